@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL, by readers who had only
+the requirements and the plan. They worked concrete cases through it
+and reported faults that they could show. The table keeps each case,
+what we changed and what covers it. Test names are the testbench runs
+(``+test=NAME``) and the run records under ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - With two lanes, a full-rate 3,072-sample symbol drains until
+       about cycle 12,300, so a 12-sample symbol that starts one symbol
+       time later leaves about 2,270 cycles after its last sample.
+       Three lanes miss by about 200 cycles.
+     - high
+     - Four lanes. The RTL refuses any other value at elaboration and
+       says why.
+     - ``+test=envelope`` (latency figure within 96); the elaboration
+       failure for ``LANES`` = 2 is shown in the run record of the
+       first synthesis.
+   * - 2
+     - A 3,072-sample symbol at one sample every three cycles drains
+       past the next symbol's end, and no design that keeps symbol
+       order meets the bound for the short symbol after it. Three short
+       symbols back to back use up two table banks.
+     - medium
+     - The Specification states the arrival envelope (section Arrival
+       envelope). Outside it the output is late but correct, or a
+       symbol is dropped and flagged.
+     - ``+test=envelope``: both edges of the envelope and one case
+       outside it.
+   * - 3
+     - A full symbol still drains when the next ``sa_start`` comes. With
+       one latched configuration its last samples would take the next
+       symbol's weights, size and positions.
+     - high
+     - Everything that the drain reads is kept in the symbol's table
+       bank, and the bank bit travels with each sample.
+     - ``+test=configs``: consecutive symbols with different sizes,
+       patterns and weights, checked bit-exact.
+   * - 4
+     - A multi-register update can straddle a symbol start, so a
+       symbol takes half of the old weights and half of the new.
+     - medium
+     - Shadow set and commit. The core copies the whole set at the
+       first ``sa_start`` after the commit.
+     - ``+test=commit``: ``sa_start`` swept from 4 cycles before to 4
+       after the commit's arrival, at both ``axi_clk`` phases.
+   * - 5
+     - A synchronous reset never reaches a register behind a clock
+       gate that stays closed, for example the output register with
+       ``dm_ready`` low, so a random sample leaves after reset.
+     - high
+     - Clock gates in front of registers with a reset value are forced
+       on during reset. The demapper port registers use a hold
+       multiplexer, not a gate.
+     - ``+test=resets`` with ``dm_ready`` low through reset; the
+       sign-off gate simulations start from random and all-ones states.
+   * - 6
+     - ``rst_n`` alone across a symbol start leaves the core with a
+       wrong slot and symbol number, and every later reference is
+       wrong without a flag.
+     - high
+     - A core-side valid bit, cleared by ``rst_n`` and set by a write
+       of the number. Symbols are dropped and flagged until then.
+     - ``+test=resets``: ``rst_n`` alone over 0, 1 and 3 symbol starts.
+   * - 7
+     - With ``M`` = 12, eight groups of four put group 1 at sample -1,
+       and four groups of four overlap.
+     - medium
+     - A pattern is legal only inside the allocation without overlap.
+       The Specification tabulates each pattern's minimum ``M``.
+     - ``+test=patterns``: every pattern at ``M`` = 12, at its minimum
+       and one step below.
+   * - 8
+     - With two lanes the four ramps would each step twice a sample.
+     - medium
+     - A ramp steps only when its own subarray's sample issues. With
+       four lanes this is the only mode.
+     - Every bit-exact run.
+   * - 9
+     - Two vectoring iterations a stage take about 900 ps at SS, over
+       the 888.9 ps period.
+     - medium
+     - One iteration a stage. The latency table grows by 8 cycles and
+       stays under 64.
+     - Placed timing at SS on the angle unit; the latency figure.
+   * - 10
+     - The SRAM inputs need 50 ps of hold on about 2,100 pins. Buffer
+       chains on each would add thousands of cells.
+     - medium
+     - The SRAM clock pins are tapped about 50 ps ahead of their
+       registers' leaves.
+     - Hold at FF after the clock tree, and the count of hold buffers
+       in that run's record.
+   * - -
+     - Proposed: demapper output registers on an early clock branch,
+       so that insertion delay does not eat the 311 ps.
+     - none
+     - Not changed. Port budgets count from the mean clock arrival at
+       the registers, so insertion cancels, and an early branch would
+       break the skew window at port registers.
+     - Sign-off ``clocks`` and ``slack`` checks.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A commit copies the shadow symbol number too, so a weight change
+       sets the running number back and every later reference is
+       wrong.
+     - high
+     - The running number is kept out of the committed set. It is
+       loaded only by its own write and can be read back.
+     - ``+test=commit``: a weight change mid-stream, output bit-exact
+       and the number read back.
+   * - 2
+     - The next ``sa_start`` restarts the divider while the previous
+       symbol's last slope is still being computed, so that slope takes
+       a foreign reciprocal.
+     - high
+     - The reciprocals are kept in the symbol's bank, and the bank bit
+       travels with each group through the correlators and the angle
+       unit.
+     - ``+test=configs``: a short symbol at the envelope's latest last
+       sample, followed at once by a symbol with a new size and pattern.
+   * - 3
+     - A status event in the first cycle of the two-cycle clear is
+       cleared in the second, and software never sees it.
+     - medium
+     - The core acts on the clear in its first cycle only, and an
+       event in that cycle wins.
+     - ``+test=errors``: an event placed in each cycle of the clear.
+   * - 4
+     - Shadow writes after a commit and before its ``sa_start`` leak
+       into the committed set.
+     - medium
+     - While PENDING is set, writes to the shadow set and to COMMIT get
+       ``SLVERR`` and change nothing.
+     - ``+test=commit``: shadow writes while pending, responses and
+       read-back checked.

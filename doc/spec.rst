@@ -1,0 +1,513 @@
+PTRS phase-noise corrector and subarray combiner
+================================================
+
+The ``pnc`` block removes the phase noise of four RF subarrays in the
+DFT-s-OFDM uplink and combines them into one stream for the demapper.
+Each subarray runs from its own LO, so each one gets its own phase ramp.
+The ramp is fitted to the PTRS groups of the symbol, every sample is
+rotated by it, and the four rotated streams are summed with real
+weights. The SoC has two copies, one per 400 MHz carrier.
+
+The block is hardened flat in ASAP7 at 1.125 GHz. It holds eight
+``fakeram7_256x256`` SRAMs and, by the first synthesis, about 52,000
+placed cells.
+
+Phase noise can only be removed once the last PTRS group of a symbol
+has arrived. Every symbol is therefore written into a ring buffer and
+read back after its estimates are complete. The ring, the estimate
+chain and the read pipeline are the three parts of the design.
+
+The ports and registers are specified in the Interface document. This
+document specifies the function bit for bit, the outcomes of every
+error, the resets, the timing budgets and the floorplan.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   sa_* -> input stage -+-> ring buffers (8 SRAMs) --------------+
+                        |                                        |
+                        +-> correlators -> angle and slope ->    |
+                            phase table (two banks) -> ramps -> rotation lanes
+                                                                 |
+                              combiner -> output FIFO -> dm_*  <-+
+
+We use these symbols throughout.
+
+=============  ===========================================================
+symbol         meaning
+=============  ===========================================================
+``M``          allocation size in samples, a multiple of 12, 12 to 3,072
+``G``          PTRS groups per symbol (2, 4 or 8)
+``N``          samples per PTRS group (2 or 4)
+``s``          subarray, 0 to 3
+``n``          sample index within the symbol, 0 to ``M`` - 1
+``g``          group index, 0 to ``G`` - 1, in order of position
+``p_g``        position of the first sample of group ``g``
+``m'``         PTRS sample index, ``N * g + k'``, with ``k'`` in 0 to ``N`` - 1
+=============  ===========================================================
+
+All arithmetic below is two's complement. ``>>>`` is an arithmetic
+shift right (floor division by a power of two). A binary angle of ``b``
+bits counts a full turn as ``2^b`` and wraps modulo ``2^b``.
+
+Function
+--------
+
+This section is the reference model's definition. The model in
+``model/pnc_model_pkg.sv`` implements it, and the testbench compares
+every output sample with it.
+
+PTRS positions
+~~~~~~~~~~~~~~
+
+The positions follow the PTRS symbol mapping for transform precoding in
+TS 38.211, clause 6.4.1.2.2.2. Only the five combinations of that
+clause are accepted.
+
+======  ======  ============================================================
+``G``   ``N``   ``p_g`` for ``g`` = 0 to ``G`` - 1
+======  ======  ============================================================
+2       2       ``(2g+1) * floor(M/4) - 1``
+2       4       ``0`` and ``M - 4``
+4       2       ``(2g+1) * floor(M/8) - 1``
+4       4       ``0``; ``g * floor(M/4) + floor(M/8) - 2`` for ``g`` = 1, 2;
+                ``4 * floor(M/4) - 4`` for ``g`` = 3
+8       4       ``0``; ``g * floor(M/8) + floor(M/16) - 2`` for ``g`` = 1 to 6;
+                ``8 * floor(M/8) - 4`` for ``g`` = 7
+======  ======  ============================================================
+
+Group ``g`` covers samples ``p_g`` to ``p_g + N - 1``. A pattern is
+legal for ``M`` only if every group lies inside the allocation and no
+two groups overlap. Because ``M`` is a multiple of 12, that gives a
+minimum ``M`` for each pattern.
+
+======  ======  =============  ==========================================
+``G``   ``N``   minimum ``M``  first failure below it
+======  ======  =============  ==========================================
+2       2       12             none
+2       4       12             none
+4       2       12             none
+4       4       24             ``M`` = 12: group 1 overlaps group 0
+8       4       36             ``M`` = 24: group 1 overlaps group 0
+======  ======  =============  ==========================================
+
+The distance from group ``g`` to group ``g+1`` is
+``D_g = p_{g+1} - p_g``. It is at least 2 for every legal set.
+
+Reference sequence
+~~~~~~~~~~~~~~~~~~
+
+The reference is the pi/2-BPSK PTRS of TS 38.211, clause 6.4.1.2.1.2,
+for transform precoding:
+
+``r(m') = w(k') * j^(m' mod 2) * (1 - 2c(m')) * (1 + j) / sqrt(2)``
+
+``c`` is the length-31 Gold sequence of TS 38.211, clause 5.2.1, with
+``Nc`` = 1600, initialized with
+
+``c_init = (2^17 * (14 * n_slot + l + 1) * (2 * N_ID + 1) + 2 * N_ID) mod 2^31``
+
+where ``n_slot`` is the slot within the frame (0 to 79 at 120 kHz
+subcarrier spacing), ``l`` the symbol within the slot (0 to 13) and
+``N_ID`` the scrambling identity (10 bits). The cover ``w(k')`` comes
+from the cover index ``q``, which software sets to ``n_RNTI mod 4``
+(``n_RNTI mod 2`` for ``N`` = 2 uses bit 0 of ``q``).
+
+=====  ==================  ==================
+``q``  ``N`` = 2           ``N`` = 4
+=====  ==================  ==================
+0      +1 +1               +1 +1 +1 +1
+1      +1 -1               +1 -1 +1 -1
+2      +1 +1               +1 +1 -1 -1
+3      +1 -1               +1 -1 -1 +1
+=====  ==================  ==================
+
+Correlation
+~~~~~~~~~~~
+
+For each subarray and group, the correlator sums the samples times the
+conjugate reference without the constant ``(1 - j) / sqrt(2)``, which is
+removed as an angle offset below. With ``x = (I, Q)`` the sample at
+``n = p_g + k'`` and ``m' = N * g + k'``:
+
+1. If ``m'`` is odd, ``x`` is multiplied by ``-j``: ``(I, Q)`` becomes
+   ``(Q, -I)``.
+2. If ``w(k') * (1 - 2c(m'))`` is -1, both parts are negated.
+3. The results are summed over the ``N`` samples of the group into
+   ``S_g = (X, Y)``, 19-bit signed each (no overflow is possible).
+
+Angle
+~~~~~
+
+``S_g`` is turned into a 16-bit binary angle ``phi_g`` by a vectoring
+CORDIC with a 20-bit datapath and a 20-bit angle ``z``.
+
+1. ``X`` and ``Y`` are sign-extended to 20 bits. ``z = -2^17`` (minus
+   45 degrees, which removes the ``(1 + j)`` of the reference).
+2. Quadrant step. If ``X < 0`` and ``Y >= 0``: ``(X, Y) = (Y, -X)``,
+   ``z = z + 2^18``. If ``X < 0`` and ``Y < 0``: ``(X, Y) = (-Y, X)``,
+   ``z = z - 2^18``.
+3. Iterations ``i`` = 0 to 15, each using the values before it.
+   If ``Y >= 0``: ``X = X + (Y >>> i)``, ``Y = Y - (X >>> i)``,
+   ``z = z + A_i``. Otherwise ``X = X - (Y >>> i)``,
+   ``Y = Y + (X >>> i)``, ``z = z - A_i``.
+4. ``phi_g = ((z + 8) >>> 4) mod 2^16``.
+
+``A_i = round(atan(2^-i) * 2^20 / (2 * pi))``, rounded half up:
+
+.. code-block:: text
+
+   A_0..A_7   131072 77376 40884 20753 10417 5213 2607 1304
+   A_8..A_15     652   326   163    81    41   20   10    5
+
+The magnitude stays below 2^19 at every step, so 20 bits never
+overflow.
+
+Slope and start phase
+~~~~~~~~~~~~~~~~~~~~~
+
+For ``g`` = 0 to ``G`` - 2:
+
+* ``d_g = (phi_{g+1} - phi_g) mod 2^16``, read as 16-bit signed. This is
+  the unwrap: the phase step between neighbouring groups is taken as the
+  shortest one.
+* ``R_g = floor((2^21 + D_g) / (2 * D_g))``, the reciprocal of the
+  distance, rounded half up, 20 bits unsigned.
+* ``slope_g = (d_g * R_g + 2^11) >>> 12``, a 24-bit signed slope in
+  24-bit binary-angle units per sample.
+
+The last group takes the last slope: ``slope_{G-1} = slope_{G-2}``.
+The 24-bit phase of group ``g`` is ``U_g = phi_g * 2^8``.
+
+The ramp of each subarray starts at
+
+``theta_0 = (U_0 - ((slope_0 * (2 * p_0 + N - 1)) >>> 1)) mod 2^24``
+
+which extrapolates the first segment back from the centre of group 0,
+``p_0 + (N - 1) / 2``, to sample 0. The product is taken at full
+precision before the shift.
+
+Ramp
+~~~~
+
+Each subarray's ramp is a 24-bit binary-angle accumulator. The segment
+of group ``g`` starts at ``r_g = p_g + N / 2``, half a sample after the
+group's centre. Its reload value is
+``L_g = (U_g + (slope_g >>> 1)) mod 2^24``.
+
+* ``theta(0) = theta_0``, and the slope in use is ``slope_0``.
+* For ``n`` >= 1: if ``n = r_g`` for some ``g``, then
+  ``theta(n) = L_g`` and the slope in use becomes ``slope_g``.
+  Otherwise ``theta(n) = (theta(n-1) + slope in use) mod 2^24``.
+
+``r_0`` is at least 1 for every legal set, so sample 0 always takes
+``theta_0``. In hardware the accumulator adds, reloads or holds in one
+cycle, and it moves only when its own subarray's sample issues.
+
+Rotation
+~~~~~~~~
+
+Sample ``x = (I, Q)`` of subarray ``s`` is rotated by
+``alpha = -theta(n) mod 2^24`` with a 12-iteration CORDIC on a 20-bit
+datapath.
+
+1. ``X = I * 4``, ``Y = Q * 4`` (two fraction bits), sign-extended to
+   20 bits.
+2. Quadrant step. ``t = (alpha + 2^21) mod 2^24`` and ``a = t >> 22``
+   (the quadrant, 0 to 3). The residual angle is
+   ``z = (t mod 2^22) - 2^21``, between -45 and +45 degrees. ``(X, Y)`` is
+   rotated by ``a`` quarter turns: ``a`` = 1 gives ``(-Y, X)``, 2 gives
+   ``(-X, -Y)``, 3 gives ``(Y, -X)``.
+3. Iterations ``i`` = 0 to 11, each using the values before it.
+   If ``z >= 0``: ``X = X - (Y >>> i)``, ``Y = Y + (X >>> i)``,
+   ``z = z - B_i``. Otherwise ``X = X + (Y >>> i)``,
+   ``Y = Y - (X >>> i)``, ``z = z + B_i``.
+
+``B_i = round(atan(2^-i) * 2^24 / (2 * pi))``, rounded half up:
+
+.. code-block:: text
+
+   B_0..B_5    2097152 1238021 654136 332050 166669 83416
+   B_6..B_11     41718   20860  10430   5215   2608  1304
+
+The CORDIC gain (about 1.6468) is not corrected here. The weights carry
+it.
+
+Combining and rounding
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each subarray has a 12-bit unsigned weight ``W_s``, read as
+``W_s / 4096``. For each of the I and Q parts, with ``X_s`` the lane
+output:
+
+``sum = X_0 * W_0 + X_1 * W_1 + X_2 * W_2 + X_3 * W_3`` (34-bit signed)
+
+``out = saturate16((sum + 2^13) >>> 14)``
+
+The shift removes the two fraction bits of the lanes and the twelve of
+the weights, and the added ``2^13`` rounds half up. Saturation clips to
+-32,768 and 32,767 and sets the sticky output-saturation status. A
+weight of 622 on each subarray cancels the CORDIC gain and averages the
+four subarrays.
+
+Symbols
+-------
+
+Numbering
+~~~~~~~~~
+
+The core keeps the slot and symbol number of the next symbol and a
+valid bit. A write of the number (``SYMNUM`` in the Interface document)
+loads it and sets the valid bit. ``rst_n`` clears the valid bit. The
+running number is not part of the committed set, so a commit never
+changes it.
+
+At every ``sa_start`` while the number is valid, the symbol takes the
+current number, and the number then advances to the next symbol whose
+bit is set in the 14-bit symbol map of the active set. After the last
+set bit of a slot, the slot advances modulo 80 and the symbol becomes
+the lowest set bit. The number advances whether the symbol is admitted
+or dropped, because the symbols pass on the air in any case.
+
+If a write of the number reaches the core in the same cycle as an
+``sa_start``, the symbol takes the old number and the written number
+then replaces the advanced one. Software can read the number back to
+see which symbol it applies to.
+
+Admission
+~~~~~~~~~
+
+A symbol starts with ``sa_valid`` and ``sa_start`` high together. At
+that sample the core copies the committed register set if a commit is
+pending, and the symbol is admitted only if all of these hold:
+
+* the block is enabled,
+* the symbol number is valid,
+* one of the two table banks is free,
+* the active set is legal: ``M`` a multiple of 12 from 12 to 3,072, a
+  pattern of the table above with ``M`` at least its minimum, and a
+  symbol map that is not zero.
+
+An admitted symbol takes a bank, and every value that its drain reads
+is kept there: ``M``, the pattern, the group positions and distances,
+the reciprocals, the weights, the phases and slopes. Each issued sample
+carries its bank bit down the lanes to the combiner, so the weights
+change exactly at ``dm_start``.
+
+Errors and drops
+~~~~~~~~~~~~~~~~
+
+A dropped symbol is never output, and its bank and ring words are
+freed. Every status bit below is sticky until software clears it.
+
+=============================================  ===========================  ===================
+case                                           outcome                      status bit
+=============================================  ===========================  ===================
+block disabled at ``sa_start``                 symbol dropped               ``DROPPED``
+symbol number not valid                        symbol dropped               ``DROPPED``
+no free table bank                             symbol dropped               ``DROPPED``
+active set illegal                             symbol dropped               ``DROPPED``, ``REFUSED``
+ring full: a write would reach the oldest      rest of the symbol dropped   ``OVERFLOW``, ``DROPPED``
+unread word
+``sa_start`` before ``M`` samples              previous symbol dropped      ``LENGTH``, ``DROPPED``
+samples past ``M`` before the next start       ignored                      ``LENGTH``
+``sa_valid`` in two consecutive cycles         second sample ignored,       ``LENGTH``, ``DROPPED``
+                                               symbol dropped
+combined sample clipped                        saturated value output       ``SATURATED``
+=============================================  ===========================  ===================
+
+``sa_start`` without ``sa_valid`` is ignored. Samples that arrive while
+no symbol is open are ignored without a flag.
+
+Order, rate and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every sample of an admitted symbol leaves in input order, PTRS
+positions included, with ``dm_start`` on sample 0. Symbols leave in the
+order they arrived. Symbol ``k`` starts to drain when all its samples
+are in the ring, all its groups are in its bank, and symbol ``k - 1``
+has issued its last sample. The four lanes emit one combined sample a
+cycle, so a 3,072-sample symbol drains in 3,072 cycles while
+``dm_ready`` stays high.
+
+The first sample of a symbol leaves at most 96 cycles after its last
+input sample, when the symbol arrives inside the envelope below and
+``dm_ready`` stays high. Both counts are taken at the ports: from the
+cycle in which the last ``sa_valid`` of the symbol is high to the first
+cycle in which ``dm_valid`` and ``dm_start`` are high for it.
+
+Arrival envelope
+~~~~~~~~~~~~~~~~
+
+Output keeps symbol order, so the bound can only hold when the previous
+symbol has drained. The SoC guarantees this envelope, and the block is
+specified inside it only. With ``S_k`` the cycle of symbol ``k``'s
+start and ``E_k`` the cycle of its last sample:
+
+* ``S_{k+1} - S_k >= 10,034`` (the shortest 120 kHz symbol, against the
+  10,045-cycle average),
+* ``E_k - E_{k-1} >= M_{k-1} + 64``.
+
+A full-rate burst, with ``E_k = S_k + 2M_k - 2``, lies inside it with at
+least 778 cycles to spare, since
+``E_k - E_{k-1} >= 10,034 + 24 - 6,144 = 3,914`` against at most
+3,136. A 3,072-sample symbol spread at one sample every three cycles
+and followed by a 12-sample symbol one symbol time later lies outside:
+that symbol's output is late but correct. Outside the envelope a
+symbol that finds both banks busy is dropped and flagged.
+
+Inside the envelope two banks are enough: when symbol ``k + 1`` starts,
+symbol ``k - 1`` drained at least ``S_{k+1} - E_k`` cycles ago.
+
+Clocks, resets and modes
+------------------------
+
+================  ========================  =============================================
+clock             period                    domain
+================  ========================  =============================================
+``clk``           888.9 ps (1.125 GHz)      every unit but the register block
+``axi_clk``       1,777.8 ps (562.5 MHz)    register block; divided outside from the
+                                            source of ``clk``, rising edges aligned
+================  ========================  =============================================
+
+The crossing between the two clocks is synchronous 2:1 and is timed
+single-cycle in both directions. It has no synchronizer and no
+multicycle path. A signal from ``clk`` to ``axi_clk`` is a level held
+for at least two ``clk`` cycles, because a one-cycle pulse can fall
+between two ``axi_clk`` edges. A request from ``axi_clk`` to ``clk``
+lasts two ``clk`` cycles, and the core acts on its first cycle only.
+
+Modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1,
+both clocks at 100 MHz). In ``shift`` every SRAM chip enable is held
+low. Clock gates have their test enable tied to ``scan_en``.
+
+Resets
+~~~~~~
+
+Both resets are synchronous and active low. Each is registered once at
+its port and then fanned out. Every clock gate in front of a register
+with a reset value is forced on while its domain's registered reset is
+asserted. Registers that only hold data behind a valid bit have no
+reset.
+
+==============  ==================  ===================================================
+reset           minimum length      clears
+==============  ==================  ===================================================
+``rst_n``       4 ``clk`` cycles    input stage, ring pointers, table banks, ramps, lane
+                                    and combiner valid bits, FIFO, output registers,
+                                    status, the symbol number's valid bit, the active
+                                    set (to an illegal, all-zero set)
+``axi_rst_n``   2 ``axi_clk``       AXI channel state, shadow registers, ``ENABLE``,
+                cycles              the commit request
+==============  ==================  ===================================================
+
+The minimum covers the port register, the reset fan-out register and
+the clock gate latch, with one cycle of margin.
+
+A reset of one domain alone:
+
+* ``rst_n`` alone: ``dm_valid`` is low from the second ``clk`` edge of
+  the reset on, and ``sa_*`` is ignored until the first ``clk`` edge
+  after ``rst_n`` rises. Symbols in flight are lost without a flag. The
+  register block goes on answering. While the core is in reset, reads
+  of ``STATUS`` and ``SYMNUM`` return zero, and writes to ``SYMNUM``
+  and ``STATUS`` get ``SLVERR`` and have no effect. Shadow registers
+  and ``ENABLE`` keep their values. A commit that is pending stays
+  pending and is taken at the first ``sa_start`` after the reset. After
+  the reset every ``sa_start`` is dropped and flagged until software
+  writes ``SYMNUM``, and until a set is committed the active set is
+  illegal, so symbols are also flagged ``REFUSED``.
+* ``axi_rst_n`` alone: the AXI ports accept nothing while it is held
+  (every ready and valid output low). ``ENABLE`` and the commit
+  request clear, so later symbols are dropped and flagged until
+  software enables the block again. Symbols already admitted drain
+  normally with the set they hold.
+
+Configuration commit
+~~~~~~~~~~~~~~~~~~~~
+
+Software writes the shadow set (allocation, pattern, scrambling
+identity and cover, symbol map, weights) and then sets the commit bit.
+The pending bit stays set until the core copies the whole set at the
+first ``sa_start`` after the commit. A symbol therefore uses the old
+set or the new one and never a mix. While the commit is pending,
+writes to the shadow set and to the commit bit are refused with
+``SLVERR`` and change nothing, so a second set cannot leak into the
+first.
+
+Status clear
+~~~~~~~~~~~~
+
+Status bits live in the ``clk`` domain. A write of one to a status bit
+reaches the core as a two-cycle level, and the core clears the bit only
+in the first cycle of it. An event in that same cycle wins over the
+clear, and an event in the second cycle sets the bit again after it was
+cleared. A status event is therefore never lost.
+
+Units
+-----
+
+=================  ===================  ======  ===========================================
+unit               module               copies  contents
+=================  ===================  ======  ===========================================
+input stage        ``pnc_input``        1       port registers, sample index, PTRS position
+                                                match, symbol checks, admission, numbering
+reference          ``pnc_gold``         1       ``c(0)`` to ``c(31)`` and the cover for the
+                                                admitted symbol
+correlator         ``pnc_correlator``   4       sign changes and adds over each group
+angle and slope    ``pnc_angle``        1       shared vectoring CORDIC, unwrap, slope by
+                                                reciprocal multiply, start phase
+reciprocal         ``pnc_divider``      3       iterative divider for the group distances
+phase table        ``pnc_phase_table``  1       two banks of 8 groups by 4 subarrays, with
+                                                each symbol's descriptor
+ring buffer        ``pnc_ring``         4       write assembly register, two SRAMs, read
+                                                registers at the SRAM outputs, sample select
+SRAM wrapper       ``pnc_sram``         8       one ``fakeram7_256x256``
+ring control       ``pnc_ring_ctrl``    1       pointers, SRAM arbitration, issue, credits
+ramp               ``pnc_ramp``         4       24-bit accumulator and its reload schedule
+rotation lane      ``pnc_rotator``      4       quadrant step and 12 CORDIC iterations
+combiner           ``pnc_combiner``     1       weight multiply, adder tree, rounding,
+                                                saturation
+output stage       ``pnc_output``       1       credit FIFO and demapper port registers
+register block     ``pnc_regs``         1       AXI4-Lite on ``axi_clk``, shadow set, commit
+clock gate         ``pnc_clock_gate``   many    ICG wrapper
+=================  ===================  ======  ===========================================
+
+Number of lanes
+~~~~~~~~~~~~~~~
+
+``LANES`` sets the rotation lanes, and lane ``s`` serves subarray ``s``
+every cycle. The block emits ``LANES / 4`` samples a cycle, so a
+3,072-sample symbol drains in ``12,288 / LANES`` cycles against a
+symbol time of 10,045. Take a full-rate 3,072-sample symbol (last
+sample at cycle 6,142, first issue about 30 cycles later) followed one
+symbol time later by a 12-sample symbol. With 4 lanes the first drain
+ends near cycle 9,250, before the second symbol starts. With 2 lanes it
+ends near 12,320, and the second symbol's first output comes about
+2,270 cycles after its last sample. With 3 lanes it misses by about
+200 cycles. Only 4 meets the bound, and the RTL refuses any other value
+at elaboration.
+
+Ring, issue and stall
+~~~~~~~~~~~~~~~~~~~~~
+
+* Sample ``a`` of a subarray lives in word ``a[11:3]``, slot
+  ``a[2:0]``, 32 bits a sample (Q in the upper half). Even words are in
+  one SRAM of the pair and odd words in the other, so reads and writes
+  alternate between them. Each symbol starts on a new word, and a
+  partial last word is written when the symbol ends.
+* A full assembly register is written in the next cycle. A write has
+  priority over a read, and a read then waits a cycle. Each SRAM's read
+  register is refilled two cycles ahead of use, so a one-cycle wait
+  never empties a lane.
+* A sample issues when its word is in a read register, its symbol may
+  drain and a credit is free. The four subarrays issue together. After
+  issue the pipeline never stalls, and each stage moves with a valid
+  bit that gates its clock.
+* The output FIFO has ``D`` entries, where ``D`` is the issue-to-FIFO
+  latency plus the credit return plus one. A pop returns a credit. The
+  late ``dm_ready`` therefore reaches only the output stage, and the
+  stall that it causes reaches the ramps, lanes and ring reads through
+  the registered credit count.
