@@ -1,0 +1,17 @@
+# SYNTHESIS
+# gatesyn runs the script with eight threads; the netlist is the same at any thread count.
+SYNTH_THREADS ?= 8
+SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+
+# LAYOUT
+# laypnr takes OpenROAD's Tcl; each stage script ends the session itself.
+LAYOUT_THREADS ?= 8
+LAYOUT = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+
+# VERSIONS
+# A new version of either tool makes every stage run again.
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -n 1) / $(shell laypnr --version 2>/dev/null | head -n 1)
+
+# EQUIVALENCE
+# eqcheck proves a netlist against a reference that gatesyn writes from the RTL; only exit 0 passes.
+PROVE_EQUAL = tools/eqcheck.sh
