@@ -1,0 +1,96 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_DIR := build/flow
+LOG_DIR := $(FLOW_DIR)/logs
+DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FUNC_SDC := constraints/pnc_func.sdc
+SHIFT_SDC := constraints/pnc_shift.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/rc.tcl
+
+export PLATFORM_DIR
+export RESULTS_DIR := $(FLOW_DIR)
+
+.PHONY: synth floorplan place picture equivalence ci-flow check-placed check-floorplan clean-flow FORCE
+.DELETE_ON_ERROR:
+
+synth: $(FLOW_DIR)/synth/pnc.v
+floorplan: $(FLOW_DIR)/floorplan/pnc.odb
+place: $(FLOW_DIR)/place/pnc.odb
+picture: $(FLOW_DIR)/place/pnc.png
+
+# STAGE INPUTS
+# A stage runs again when the content of its inputs or a tool's version changes, not on dates alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run,NAME,COMMAND) keeps the command's log and wall time in build/flow/logs/NAME.log and NAME.time.
+define run
+	@mkdir -p $(LOG_DIR)
+	@echo "$(1): $(strip $(2))"
+	@TIMEFORMAT='$(1) %R s'; { time $(2) > $(LOG_DIR)/$(1).log 2>&1 ; } 2> $(LOG_DIR)/$(1).time \
+	    || { tail -n 30 $(LOG_DIR)/$(1).log; exit 1; }
+	@cat $(LOG_DIR)/$(1).time
+endef
+
+# SYNTHESIS
+$(FLOW_DIR)/synth/inputs: FORCE
+	$(if $(DESIGN_FILES),,$(error design.json lists no RTL files))
+	$(call stamp,$(DESIGN_FILES) tools/synth.tcl $(FUNC_SDC))
+
+$(FLOW_DIR)/synth/pnc.v: $(FLOW_DIR)/synth/inputs
+	@rm -rf $(FLOW_DIR)/synth/stages
+	$(call run,synth,SYNTH_DIR=$(FLOW_DIR)/synth SDC_FILE=$(FUNC_SDC) DESIGN_FILES="$(DESIGN_FILES)" $(SYNTHESIZE))
+	@grep -E '^(cells|registers|area) ' $(FLOW_DIR)/synth/results.txt
+
+# FLOORPLAN
+$(FLOW_DIR)/floorplan/inputs: $(FLOW_DIR)/synth/pnc.v FORCE
+	$(call stamp,$(FLOW_DIR)/synth/pnc.v flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_order.txt \
+	    flow/power.tcl $(FLOW_COMMON) $(FUNC_SDC))
+
+$(FLOW_DIR)/floorplan/pnc.odb: $(FLOW_DIR)/floorplan/inputs
+	$(call run,floorplan,SDC_FILE=$(FUNC_SDC) $(LAYOUT) flow/floorplan.tcl)
+	@grep '^outline:' $(LOG_DIR)/floorplan.log
+
+# PLACEMENT
+$(FLOW_DIR)/place/inputs: $(FLOW_DIR)/floorplan/pnc.odb FORCE
+	$(call stamp,$(FLOW_DIR)/floorplan/pnc.odb flow/place.tcl flow/report_place.tcl $(FLOW_COMMON) $(FUNC_SDC))
+
+$(FLOW_DIR)/place/pnc.odb: $(FLOW_DIR)/place/inputs
+	$(call run,place,SDC_FILE=$(FUNC_SDC) $(LAYOUT) flow/place.tcl)
+	@head -n 1 $(FLOW_DIR)/place/timing.txt
+
+# PICTURE
+# The layout is drawn at 1600 pixels, where the cells still show, and then halved.
+$(FLOW_DIR)/place/pnc.png: $(FLOW_DIR)/place/pnc.odb flow/picture.tcl
+	$(call run,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/place/pnc.def \
+	    PICTURE=$(FLOW_DIR)/place/full.png openroad -no_init -exit flow/picture.tcl)
+	convert $(FLOW_DIR)/place/full.png -resize 50% -colors 64 $@
+
+# EQUIVALENCE
+# The placed netlist, scan flops and repair buffers included, against the RTL.
+equivalence: $(FLOW_DIR)/place/pnc.odb
+	$(call run,equivalence,$(PROVE_EQUAL) $(FLOW_DIR)/place/pnc.v $(FLOW_DIR)/synth/stages $(FLOW_DIR)/equivalence \
+	    $(DESIGN_FILES))
+	@tail -n 1 $(LOG_DIR)/equivalence.log | sed 's/.*Verdict: //' | cut -c1-100
+
+# CI
+# Through placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an open supply in either mode, on the floorplan and scan targets, and on a netlist that differs
+# from the RTL.
+ci-flow: check-placed check-floorplan equivalence
+
+check-placed: $(FLOW_DIR)/place/pnc.odb
+	$(call run,check_func,CHECK_STAGE=place SDC_FILE=$(FUNC_SDC) $(LAYOUT) flow/check.tcl)
+	$(call run,check_shift,CHECK_STAGE=place SDC_FILE=$(SHIFT_SDC) $(LAYOUT) flow/check.tcl)
+
+check-floorplan: $(FLOW_DIR)/place/pnc.odb
+	$(call run,check_floorplan,PLACED_DEF=$(FLOW_DIR)/place/pnc.def openroad -no_init -exit scripts/check_floorplan.tcl)
+	@grep -E '^(FAIL|NOTE)|checks failed' $(LOG_DIR)/check_floorplan.log
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,51 @@
+# CLOCKS
+# Scan shift runs both clock ports at 100 MHz with their rising edges aligned.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name axi_clk -period 10000 [get_ports axi_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so its arcs carry a 10% derate either way, and its setup and hold
+# requirements grow by 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_256x256]
+
+# MODE
+# Shift mode holds scan_en high, which selects every scan input and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports {dm_valid dm_start dm_i[*] dm_q[*]}]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set bus_clock [at_mean_arrival axi_clk]
+
+# CORE PORTS
+# Every port is budgeted 45% of the 10 ns shift period.
+set core_inputs [get_ports {sa_valid sa_start sa_i[*] sa_q[*] dm_ready rst_n scan_en scan_in[*]}]
+set core_outputs [get_ports {dm_valid dm_start dm_i[*] dm_q[*] scan_out[*]}]
+set_input_delay {*}$core_clock -max 4500 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 4500 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# REGISTER BUS
+set bus_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*]
+    s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready axi_rst_n}]
+set bus_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
+    s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay {*}$bus_clock -max 4500 $bus_inputs
+set_input_delay {*}$bus_clock -min 0 $bus_inputs
+set_output_delay {*}$bus_clock -max 4500 $bus_outputs
+set_output_delay {*}$bus_clock -min 0 $bus_outputs

@@ -1,0 +1,20 @@
+source [file dirname [info script]]/settings.tcl
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set sram_master fakeram7_256x256
+
+# TECHNOLOGY AND CELLS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/$sram_master.lef
+
+# TIMING LIBRARIES
+# Setup is closed at the SS corner. The SRAM has one typical view, which the constraints derate.
+foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+}
+read_liberty $platform/lib/NLDM/$sram_master.lib
