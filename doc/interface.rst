@@ -70,6 +70,17 @@ are ignored. The block serves one access at a time. When a read and a
 write are both waiting, the write goes first. Write strobes act on
 whole bytes, and a byte whose strobe is low keeps its value.
 
+A write waits when both its address and its data are valid. An address
+without its data does not hold back a read. A write takes about four
+``axi_clk`` cycles from ``awvalid`` and ``wvalid`` to ``bvalid``, and a
+read about as long, so the bus serves at most one access every four
+cycles.
+
+``bready`` and ``rready`` are the only inputs without a port register.
+Each reaches its valid flop through one gate, because ``bvalid`` and
+``rvalid`` must fall in the cycle of the handshake. Their paths have
+the whole 978 ps left inside the block.
+
 A response is ``OKAY`` (0) or ``SLVERR`` (2). ``SLVERR`` is returned
 for an address that holds no register, for a write to a read-only
 register, for a write that the commit rule refuses, and for a write to
@@ -101,7 +112,12 @@ offset      name    access   set      fields
                                       ``[3]`` SATURATED, ``[4]`` LENGTH
 ==========  ======  =======  =======  ===================================================
 
-Unlisted bits read as zero and ignore writes. Every register resets to
+Unlisted bits read as zero and ignore writes. A byte whose strobe is
+low keeps its value, with these consequences: a SYMNUM write that
+strobes neither byte 0 nor byte 1 loads nothing and leaves VALID alone;
+a STATUS write with ``wstrb[0]`` low clears nothing; a COMMIT write with
+``wstrb[0]`` low commits nothing, and still gets ``SLVERR`` while
+PENDING is set. Every register resets to
 zero. Shadow registers read back the value that software wrote, not
 the active set.
 

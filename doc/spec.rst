@@ -419,8 +419,11 @@ A reset of one domain alone:
   the reset every ``sa_start`` is dropped and flagged until software
   writes ``SYMNUM``, and until a set is committed the active set is
   illegal, so symbols are also flagged ``REFUSED``.
-* ``axi_rst_n`` alone: the AXI ports accept nothing while it is held
-  (every ready and valid output low). ``ENABLE`` and the commit
+* ``axi_rst_n`` alone: the AXI ports accept nothing while it is held.
+  Every ready and valid output is low from the second ``axi_clk`` edge
+  of the reset on, because the reset is registered once. A write whose
+  handshake the reset cuts may still have reached the core as a
+  ``SYMNUM`` load or a status clear. ``ENABLE`` and the commit
   request clear, so later symbols are dropped and flagged until
   software enables the block again. Symbols already admitted drain
   normally with the set they hold.
