@@ -465,9 +465,9 @@ module pnc_angle (
   end
 
   // ASSUMPTIONS
-  no_group_overlap : assert property (@(posedge clk) rst || !(group_valid && serial_busy));
-  group_last_agrees : assert property (@(posedge clk)
-    rst || !group_valid || group_last == (4'(group_index) == group_count[group_bank] - 4'd1));
-  no_write_overlap : assert property (@(posedge clk) rst || !(half_valid && delay_valid[2]));
+  no_group_overlap : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(group_valid && serial_busy));
+  group_last_agrees : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !group_valid || group_last == (4'(group_index) == group_count[group_bank] - 4'd1));
+  no_write_overlap : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(half_valid && delay_valid[2]));
 
 endmodule

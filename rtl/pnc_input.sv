@@ -758,7 +758,7 @@ module pnc_input (
 
   // PROPERTIES
   // A later start drops the symbol before its sample 0 is signed.
-  sequence_ready_for_sample_0: assert property (@(posedge clk)
-    rst || !start_delay[3] || start_delay[2:0] != 3'd0 || gold_ready);
+  sequence_ready_for_sample_0: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !start_delay[3] || start_delay[2:0] != 3'd0 || gold_ready);
 
 endmodule

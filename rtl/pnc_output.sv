@@ -144,8 +144,8 @@ module pnc_output #(
   end
 
   // PROPERTIES
-  no_issue_without_credit: assert property (@(posedge clk) rst || !issue || credit_available);
-  no_push_when_full: assert property (@(posedge clk)
-    rst || !push || read_pointer != write_pointer || read_wrap == write_wrap);
+  no_issue_without_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0) !issue || credit_available);
+  no_push_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !push || read_pointer != write_pointer || read_wrap == write_wrap);
 
 endmodule

@@ -372,13 +372,13 @@ module pnc_ring_ctrl (
   end
 
   // PROPERTIES
-  drop_needs_open: assert property (@(posedge clk) rst || !symbol_drop || open_valid);
-  admit_takes_free_bank: assert property (@(posedge clk)
-    rst || !symbol_admit || !busy[symbol_bank] || (symbol_drop && !symbol_drop_flush && open_bank == symbol_bank));
-  drain_starts_at_base: assert property (@(posedge clk)
-    rst || state != PRIME || read_address == {base_word[head], 3'd0});
-  done_expected: assert property (@(posedge clk)
-    rst || !bank_done || flush[bank_done_bank] || (queued[bank_done_bank] && !estimated[bank_done_bank]));
-  head_leads_queue: assert property (@(posedge clk) rst || !queued[~head] || queued[head]);
+  drop_needs_open: assert property (@(posedge clk) disable iff (rst !== 1'b0) !symbol_drop || open_valid);
+  admit_takes_free_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !symbol_admit || !busy[symbol_bank] || (symbol_drop && !symbol_drop_flush && open_bank == symbol_bank));
+  drain_starts_at_base: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    state != PRIME || read_address == {base_word[head], 3'd0});
+  done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !bank_done || flush[bank_done_bank] || (queued[bank_done_bank] && !estimated[bank_done_bank]));
+  head_leads_queue: assert property (@(posedge clk) disable iff (rst !== 1'b0) !queued[~head] || queued[head]);
 
 endmodule
