@@ -1,0 +1,91 @@
+# PROJECT CHECKS
+# The checks read the newest layout in CHECKS_LAYOUT and never build it, so they run after the final stage.
+CHECKS_DIR ?= build/checks
+CHECKS_LAYOUT ?= build/flow/final
+CHECKS_FLOORPLAN ?= build/flow/floorplan/pnc.def
+CHECKS_THREADS ?= 4
+CHECKS_SDC ?= constraints/pnc_func.sdc
+
+.PHONY: checks check-utilization check-slvt check-clock-trees check-exit-slack check-scan check-fourstate
+
+checks: check-utilization check-slvt check-clock-trees check-exit-slack check-scan check-fourstate
+
+# $(call check_run,NAME,COMMAND) keeps the log in build/checks/NAME.log and prints its CHECK lines. Only a zero exit
+# with a PASS line passes, so a crash before the verdict fails.
+define check_run
+	@mkdir -p $(CHECKS_DIR)
+	@echo "$(1): $(strip $(2))"
+	@$(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	    grep '^CHECK ' $(CHECKS_DIR)/$(1).log || { tail -n 20 $(CHECKS_DIR)/$(1).log; echo "CHECK $(1): did not run: FAIL"; }; \
+	    [ $$status -eq 0 ] && grep -q '^CHECK .*: PASS$$' $(CHECKS_DIR)/$(1).log
+endef
+
+# AREA AND CELLS
+check-utilization:
+	$(call check_run,utilization,python3 checks/utilization.py $(CHECKS_FLOORPLAN) $(CHECKS_LAYOUT)/pnc.def)
+
+check-slvt:
+	$(call check_run,slvt_share,python3 checks/slvt_share.py $(CHECKS_LAYOUT)/pnc.v)
+
+# TIMING
+# Parasitics are extracted once from the final layout and shared by both timing checks.
+TIMING_CHECK = CHECK_DEF=$(CHECKS_LAYOUT)/pnc.def CHECK_SPEF=$(CHECKS_DIR)/pnc.spef CHECK_SDC=$(CHECKS_SDC) \
+    openroad -no_init -threads $(CHECKS_THREADS) -exit
+
+$(CHECKS_DIR)/pnc.spef: $(CHECKS_LAYOUT)/pnc.def checks/extract.tcl
+	@mkdir -p $(@D)
+	CHECK_DEF=$< CHECK_SPEF=$@ openroad -no_init -threads $(CHECKS_THREADS) -exit checks/extract.tcl \
+	    > $(CHECKS_DIR)/extract.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/extract.log; exit 1; }
+
+check-clock-trees: $(CHECKS_DIR)/pnc.spef
+	$(call check_run,clock_trees,$(TIMING_CHECK) checks/clock_trees.tcl)
+
+check-exit-slack: $(CHECKS_DIR)/pnc.spef
+	$(call check_run,exit_slack,$(TIMING_CHECK) checks/exit_slack.tcl)
+
+# SCAN FLUSH
+# The cell models are read from the SS Liberty. It gives no function for the clock gate, and the bench's model
+# stands in for it.
+SCAN_LIBERTY = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)
+
+$(CHECKS_DIR)/scan_cells.v: $(SCAN_LIBERTY)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_LIBERTY); write_verilog -noattr $@"
+
+# The chains are traced in the netlist and compared with the order that the flow wrote.
+$(CHECKS_DIR)/scan_chains.svh: $(CHECKS_LAYOUT)/pnc.v checks/scan_chains.py
+	@mkdir -p $(@D)
+	python3 checks/scan_chains.py $< $(CHECKS_LAYOUT)/scan_chains.txt $@ > $(CHECKS_DIR)/scan_chains.log 2>&1 \
+	    || { tail -n 3 $(CHECKS_DIR)/scan_chains.log; exit 1; }
+
+$(CHECKS_DIR)/scan_flush/Vscan_flush_tb: $(CHECKS_DIR)/scan_chains.svh $(CHECKS_DIR)/scan_cells.v \
+    $(CHECKS_LAYOUT)/pnc.v checks/scan_flush_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_256x256.sv
+	verilator --binary --timing -j $(CHECKS_THREADS) --top-module scan_flush_tb --timescale 1ns/1ps -Wno-fatal \
+	    -Wno-lint -Wno-style --x-initial unique --x-assign unique -I$(CHECKS_DIR) -Mdir $(@D) \
+	    $(CHECKS_DIR)/scan_cells.v tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_256x256.sv \
+	    $(CHECKS_LAYOUT)/pnc.v checks/scan_flush_tb.sv > $(CHECKS_DIR)/scan_build.log 2>&1 \
+	    || { tail -n 20 $(CHECKS_DIR)/scan_build.log; exit 1; }
+
+check-scan: $(CHECKS_DIR)/scan_flush/Vscan_flush_tb
+	@grep '^CHECK ' $(CHECKS_DIR)/scan_chains.log
+	$(call check_run,scan_flush,$< +verilator+rand+reset+2 +verilator+seed+1)
+
+# FOUR-STATE RESET
+# The RTL and the final netlist, from an all-X start. The kit's cell models are written for the regular threshold
+# flavour only, so the low and super-low flavours are copies under their own names, without the shared primitives
+# and with the bench's clock gate in place of the kit's.
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v
+
+$(CHECKS_DIR)/fourstate_cells.v: $(wildcard $(CELL_MODELS))
+	@mkdir -p $(@D)
+	{ perl -0777 -pe 's/^module ICGx1_ASAP7_75t_R\b.*?^endmodule\s*//ms' $(CELL_MODELS); \
+	  for flavour in L SL; do \
+	      perl -0777 -pe "s/^primitive\b.*?^endprimitive\s*//msg; s/^module ICG\w+.*?^endmodule\s*//msg; \
+	          s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODELS); \
+	  done; } > $@
+
+check-fourstate: $(CHECKS_DIR)/fourstate_cells.v
+	$(call check_run,fourstate_rtl,tools/fourstate.sh fourstate_tb tb/models/ICGx1_ASAP7_75t_R.sv \
+	    tb/models/fakeram7_256x256.sv $(DESIGN_FILES) checks/fourstate_tb.sv)
+	$(call check_run,fourstate_netlist,tools/fourstate.sh fourstate_tb +define+NETLIST $< \
+	    tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_256x256.sv $(CHECKS_LAYOUT)/pnc.v checks/fourstate_tb.sv)
