@@ -12,6 +12,7 @@ module pnc_axi_master (
   output logic [3:0]  wstrb,
   input  logic        bvalid,
   output logic        bready,
+  input  logic        bready_at_port,      // bready as the block samples it
   input  logic [1:0]  bresp,
   output logic        arvalid,
   input  logic        arready,
@@ -19,6 +20,7 @@ module pnc_axi_master (
   output logic [2:0]  arprot,
   input  logic        rvalid,
   output logic        rready,
+  input  logic        rready_at_port,
   input  logic [31:0] rdata,
   input  logic [1:0]  rresp
 );
@@ -180,8 +182,8 @@ module pnc_axi_master (
         complain("unknown read data");
     end
 
-    held_bvalid = (reset_edges == 0) && bvalid === 1'b1 && bready !== 1'b1;
-    held_rvalid = (reset_edges == 0) && rvalid === 1'b1 && rready !== 1'b1;
+    held_bvalid = (reset_edges == 0) && bvalid === 1'b1 && bready_at_port !== 1'b1;
+    held_rvalid = (reset_edges == 0) && rvalid === 1'b1 && rready_at_port !== 1'b1;
     held_bresp  = bresp;
     held_rresp  = rresp;
     held_rdata  = rdata;

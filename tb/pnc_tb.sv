@@ -75,31 +75,152 @@ module pnc_tb;
 
   longint cycle = 0;                       // index of the latest clk rising edge
 
-  pnc dut (.*);
+  // PORT DELAY
+  // The bench drives and samples every port at a clock edge. The block and
+  // the bench exchange port values only a short delay after each clk edge,
+  // so that an input changes after the block has sampled it and an output
+  // after the bench has, whatever order a simulator gives the events of one
+  // edge in RTL or in a netlist. Clocks go straight to the block.
+
+  localparam realtime PORT_DELAY = 0.1;    // ns
+
+  logic        port_rst_n;
+  logic        port_axi_rst_n;
+  logic        port_sa_valid;
+  logic        port_sa_start;
+  logic [63:0] port_sa_i;
+  logic [63:0] port_sa_q;
+  logic        port_dm_valid;
+  logic        port_dm_start;
+  logic [15:0] port_dm_i;
+  logic [15:0] port_dm_q;
+  logic        port_dm_ready;
+  logic        port_awvalid;
+  logic        port_awready;
+  logic [11:0] port_awaddr;
+  logic [2:0]  port_awprot;
+  logic        port_wvalid;
+  logic        port_wready;
+  logic [31:0] port_wdata;
+  logic [3:0]  port_wstrb;
+  logic        port_bvalid;
+  logic        port_bready;
+  logic [1:0]  port_bresp;
+  logic        port_arvalid;
+  logic        port_arready;
+  logic [11:0] port_araddr;
+  logic [2:0]  port_arprot;
+  logic        port_rvalid;
+  logic        port_rready;
+  logic [31:0] port_rdata;
+  logic [1:0]  port_rresp;
+  logic        port_scan_en;
+  logic [11:0] port_scan_in;
+  logic [11:0] port_scan_out;
+
+  // Both clock edges, because dm_ready is driven on the falling one
+  initial forever begin
+    #PORT_DELAY;
+    port_rst_n     = rst_n;
+    port_axi_rst_n = axi_rst_n;
+    port_sa_valid  = sa_valid;
+    port_sa_start  = sa_start;
+    port_sa_i      = sa_i;
+    port_sa_q      = sa_q;
+    port_dm_ready  = dm_ready;
+    port_awvalid   = s_axi_awvalid;
+    port_awaddr    = s_axi_awaddr;
+    port_awprot    = s_axi_awprot;
+    port_wvalid    = s_axi_wvalid;
+    port_wdata     = s_axi_wdata;
+    port_wstrb     = s_axi_wstrb;
+    port_bready    = s_axi_bready;
+    port_arvalid   = s_axi_arvalid;
+    port_araddr    = s_axi_araddr;
+    port_arprot    = s_axi_arprot;
+    port_rready    = s_axi_rready;
+    port_scan_en   = scan_en;
+    port_scan_in   = scan_in;
+
+    dm_valid       = port_dm_valid;
+    dm_start       = port_dm_start;
+    dm_i           = port_dm_i;
+    dm_q           = port_dm_q;
+    s_axi_awready  = port_awready;
+    s_axi_wready   = port_wready;
+    s_axi_bvalid   = port_bvalid;
+    s_axi_bresp    = port_bresp;
+    s_axi_arready  = port_arready;
+    s_axi_rvalid   = port_rvalid;
+    s_axi_rdata    = port_rdata;
+    s_axi_rresp    = port_rresp;
+    scan_out       = port_scan_out;
+    @(clk);
+  end
+
+  pnc dut (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (port_rst_n),
+    .axi_rst_n     (port_axi_rst_n),
+    .sa_valid      (port_sa_valid),
+    .sa_start      (port_sa_start),
+    .sa_i          (port_sa_i),
+    .sa_q          (port_sa_q),
+    .dm_valid      (port_dm_valid),
+    .dm_start      (port_dm_start),
+    .dm_i          (port_dm_i),
+    .dm_q          (port_dm_q),
+    .dm_ready      (port_dm_ready),
+    .s_axi_awvalid (port_awvalid),
+    .s_axi_awready (port_awready),
+    .s_axi_awaddr  (port_awaddr),
+    .s_axi_awprot  (port_awprot),
+    .s_axi_wvalid  (port_wvalid),
+    .s_axi_wready  (port_wready),
+    .s_axi_wdata   (port_wdata),
+    .s_axi_wstrb   (port_wstrb),
+    .s_axi_bvalid  (port_bvalid),
+    .s_axi_bready  (port_bready),
+    .s_axi_bresp   (port_bresp),
+    .s_axi_arvalid (port_arvalid),
+    .s_axi_arready (port_arready),
+    .s_axi_araddr  (port_araddr),
+    .s_axi_arprot  (port_arprot),
+    .s_axi_rvalid  (port_rvalid),
+    .s_axi_rready  (port_rready),
+    .s_axi_rdata   (port_rdata),
+    .s_axi_rresp   (port_rresp),
+    .scan_en       (port_scan_en),
+    .scan_in       (port_scan_in),
+    .scan_out      (port_scan_out)
+  );
 
   pnc_axi_master u_axi (
-    .axi_clk   (axi_clk),
-    .axi_rst_n (axi_rst_n),
-    .cycle     (cycle),
-    .awvalid   (s_axi_awvalid),
-    .awready   (s_axi_awready),
-    .awaddr    (s_axi_awaddr),
-    .awprot    (s_axi_awprot),
-    .wvalid    (s_axi_wvalid),
-    .wready    (s_axi_wready),
-    .wdata     (s_axi_wdata),
-    .wstrb     (s_axi_wstrb),
-    .bvalid    (s_axi_bvalid),
-    .bready    (s_axi_bready),
-    .bresp     (s_axi_bresp),
-    .arvalid   (s_axi_arvalid),
-    .arready   (s_axi_arready),
-    .araddr    (s_axi_araddr),
-    .arprot    (s_axi_arprot),
-    .rvalid    (s_axi_rvalid),
-    .rready    (s_axi_rready),
-    .rdata     (s_axi_rdata),
-    .rresp     (s_axi_rresp)
+    .axi_clk        (axi_clk),
+    .axi_rst_n      (axi_rst_n),
+    .cycle          (cycle),
+    .awvalid        (s_axi_awvalid),
+    .awready        (s_axi_awready),
+    .awaddr         (s_axi_awaddr),
+    .awprot         (s_axi_awprot),
+    .wvalid         (s_axi_wvalid),
+    .wready         (s_axi_wready),
+    .wdata          (s_axi_wdata),
+    .wstrb          (s_axi_wstrb),
+    .bvalid         (s_axi_bvalid),
+    .bready         (s_axi_bready),
+    .bready_at_port (port_bready),
+    .bresp          (s_axi_bresp),
+    .arvalid        (s_axi_arvalid),
+    .arready        (s_axi_arready),
+    .araddr         (s_axi_araddr),
+    .arprot         (s_axi_arprot),
+    .rvalid         (s_axi_rvalid),
+    .rready         (s_axi_rready),
+    .rready_at_port (port_rready),
+    .rdata          (s_axi_rdata),
+    .rresp          (s_axi_rresp)
   );
 
   // TYPES
@@ -893,6 +1014,7 @@ module pnc_tb;
       set.ptrs = 3;
       refuse(set, "group code 3", 0);
       refuse(make_set(30, 2, 2, 1, 0, 14'h3fff, 622), "M 30", LENGTH);
+      refuse(make_set(40, 2, 2, 1, 0, 14'h3fff, 622), "M 40", 0);
       refuse(make_set(3084, 2, 2, 1, 0, 14'h3fff, 622), "M 3084", LENGTH);
       refuse(make_set(96, 2, 2, 1, 0, 0, 622), "empty symbol map", 0);
 
@@ -906,9 +1028,12 @@ module pnc_tb;
       check_status("after refusals");
     endtask
 
+    // The first symbol meets the set as a pending commit and the second as
+    // the active set, since the core checks the two apart.
     static task automatic refuse(register_set_t set, string label, bit [4:0] ignore);
       load_set(set);
       send_symbol(label, 0);
+      send_symbol({label, ", active"}, 0);
       drain();
       check_status(label, ignore);
     endtask
@@ -999,6 +1124,7 @@ module pnc_tb;
     static task automatic run_errors();
       register_set_t base;
       symbol_plan plan;
+      int ends_after_group [2] = '{85, 87};    // last group of base at samples 83 and 84
 
       base = make_set(96, 4, 2, 222, 1, 14'h0fff, 622);
       power_on(8);
@@ -1065,6 +1191,26 @@ module pnc_tb;
       drain();
       check_status("sa_start before M");
 
+      // sa_start right after the last group: first while its last sample is
+      // still in the decode pipeline, then once it has reached the angle
+      // unit. The next symbol has its own last group at its end, so a stray
+      // estimate in its bank would let it drain too early.
+      foreach (ends_after_group[k]) begin
+        plan = make_plan($sformatf("ends after %0d samples", ends_after_group[k]));
+        plan.count = ends_after_group[k];
+        fork
+          send(plan);
+          begin
+            @(posedge clk);
+            load_set(make_set(96, 2, 4, 226, 2, 14'h0fff, 622));
+          end
+        join
+        send_symbol($sformatf("after the end at %0d", ends_after_group[k]));
+        drain();
+        check_status($sformatf("sa_start after %0d samples", ends_after_group[k]));
+        load_set(base);
+      end
+
       // Samples past M
       plan = make_plan("too long", 1, 4);
       send(plan);
@@ -1118,6 +1264,7 @@ module pnc_tb;
       write_register(SYMNUM, 32'hffff_ffff);
       check_register(SYMNUM, 32'h8000_7f0f);
       set_number(10, 0);
+      byte_strobes();
       read_write_order();
       write_shadow(base);
       check_shadow(base);
@@ -1168,6 +1315,27 @@ module pnc_tb;
       check_sweep("status clear", outcome);
       set_enable(1);
       u_axi.jitter = 1;
+    endtask
+
+    // Fields that share a register keep their bytes whose strobe is low.
+    static task automatic byte_strobes();
+      logic [31:0] scram;
+      write_register(PTRS, 32'h0000_0012, OKAY, 4'b1110);
+      check_register(PTRS, shadow_set.ptrs & 32'h13);
+      scram = (shadow_set.scram & 32'h0003_0000) | 32'h0000_0155;
+      write_register(SCRAM, 32'h0000_0155 | (~shadow_set.scram & 32'h0003_0000), OKAY, 4'b0011);
+      check_register(SCRAM, scram);
+      shadow_set.scram = scram;
+
+      write_register(SYMNUM, 32'h0000_2305, OKAY, 4'b0010);
+      number.slot = 35;
+      check_number();
+      write_register(SYMNUM, 32'h0000_4c07, OKAY, 4'b0001);
+      number.symbol = 7;
+      check_number();
+      write_register(SYMNUM, 32'h0000_0102, OKAY, 4'b1100);
+      check_number();
+      set_number(10, 0);
     endtask
 
     // A read and a write waiting in the same cycle: the write goes first.
