@@ -11,12 +11,17 @@ mkdir -p "$work"
 work=$(realpath "$work")
 rm -rf "$work/in"
 mkdir -p "$work/in"
-cp "$netlist" "$work/in/netlist.v"
 cp -r "$stages" "$work/in/stages"
+
+# SCAN OUTPUTS
+# The chains drive scan_out only in the netlist, and the RTL ties it low, so the port is taken off both sides.
+# In the netlist copy it stays as a wire.
+perl -0777 -pe 's/(module pnc\s*\([^;]*?)\s*,\s*scan_out\s*\)/$1)/; s/(module pnc\s*\([^;]*?)\bscan_out\s*,\s*/$1/;
+    s/^(\s*)output \[11:0\] scan_out;/$1wire [11:0] scan_out;/m' "$netlist" > "$work/in/netlist.v"
 
 # LIBRARIES
 libs=()
-for vt in RVT LVT; do
+for vt in RVT LVT SLVT; do
     for group in INVBUF SIMPLE AO OA SEQ; do
         libs+=("$(ls "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*)")
     done
@@ -25,7 +30,7 @@ libs+=("$PLATFORM_DIR/lib/NLDM/fakeram7_256x256.lib")
 
 # REFERENCE
 gatesyn ref --top pnc $(printf -- '--lib %s ' "${libs[@]}") --findings "$work/in/findings.txt" \
-    -o "$work/in/ref.v" "$@"
+    --remove-port scan_out -o "$work/in/ref.v" "$@"
 
 # JOB
 # Both clocks are listed, so glitch and crossing checks are off (control_rule). Scan shift is held off,

@@ -4,9 +4,11 @@ SYNTH_THREADS ?= 8
 SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 
 # LAYOUT
-# laypnr takes OpenROAD's Tcl; each stage script ends the session itself.
+# laypnr takes OpenROAD's Tcl; each stage script ends the session itself. The stage scripts source the hooks,
+# which hold what laypnr adds to OpenROAD's commands.
 LAYOUT_THREADS ?= 8
 LAYOUT = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+export LAYOUT_HOOKS := $(CURDIR)/tools/layout.tcl
 
 # VERSIONS
 # A new version of either tool makes every stage run again.
