@@ -7,17 +7,24 @@ LOG_DIR := $(FLOW_DIR)/logs
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FUNC_SDC := constraints/pnc_func.sdc
 SHIFT_SDC := constraints/pnc_shift.sdc
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/rc.tcl
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/rc.tcl tools/layout.tcl
+CORNERS_COMMON := flow/corners.tcl flow/modes.tcl flow/settings.tcl flow/rc.tcl flow/report.tcl tools/layout.tcl
+MODE_SDCS := FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
 export PLATFORM_DIR
 export RESULTS_DIR := $(FLOW_DIR)
 
-.PHONY: synth floorplan place picture equivalence ci-flow check-placed check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts route final views picture equivalence ci-flow check-placed check-floorplan \
+    clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/synth/pnc.v
 floorplan: $(FLOW_DIR)/floorplan/pnc.odb
 place: $(FLOW_DIR)/place/pnc.odb
+cts: $(FLOW_DIR)/cts/pnc.odb
+route: $(FLOW_DIR)/route/pnc.odb
+final: $(FLOW_DIR)/final/pnc.odb $(FLOW_DIR)/final/pnc.gds $(FLOW_DIR)/final/pnc.png $(FLOW_DIR)/final/scan_chains.txt
+views: $(addprefix $(FLOW_DIR)/views/pnc,.lef _ss.lib _ff.lib .v .spef .sdc)
 picture: $(FLOW_DIR)/place/pnc.png
 
 # STAGE INPUTS
@@ -58,11 +65,61 @@ $(FLOW_DIR)/floorplan/pnc.odb: $(FLOW_DIR)/floorplan/inputs
 
 # PLACEMENT
 $(FLOW_DIR)/place/inputs: $(FLOW_DIR)/floorplan/pnc.odb FORCE
-	$(call stamp,$(FLOW_DIR)/floorplan/pnc.odb flow/place.tcl flow/report_place.tcl $(FLOW_COMMON) $(FUNC_SDC))
+	$(call stamp,$(FLOW_DIR)/floorplan/pnc.odb flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(FLOW_COMMON) \
+	    $(FUNC_SDC))
 
 $(FLOW_DIR)/place/pnc.odb: $(FLOW_DIR)/place/inputs
 	$(call run,place,SDC_FILE=$(FUNC_SDC) $(LAYOUT) flow/place.tcl)
 	@head -n 1 $(FLOW_DIR)/place/timing.txt
+
+# CLOCK TREE
+$(FLOW_DIR)/cts/inputs: $(FLOW_DIR)/place/pnc.odb FORCE
+	$(call stamp,$(FLOW_DIR)/place/pnc.odb flow/cts.tcl $(CORNERS_COMMON) $(FUNC_SDC) $(SHIFT_SDC))
+
+$(FLOW_DIR)/cts/pnc.odb: $(FLOW_DIR)/cts/inputs
+	$(call run,cts,$(MODE_SDCS) $(LAYOUT) flow/cts.tcl)
+	@sed -n 2,8p $(FLOW_DIR)/cts/report.txt
+
+# ROUTING
+$(FLOW_DIR)/route/inputs: $(FLOW_DIR)/cts/pnc.odb FORCE
+	$(call stamp,$(FLOW_DIR)/cts/pnc.odb flow/route.tcl $(CORNERS_COMMON) $(FUNC_SDC) $(SHIFT_SDC))
+
+$(FLOW_DIR)/route/pnc.odb: $(FLOW_DIR)/route/inputs
+	$(call run,route,$(MODE_SDCS) $(LAYOUT) flow/route.tcl)
+	@sed -n 2,10p $(FLOW_DIR)/route/report.txt
+
+# FILL AND SIGN-OFF VIEWS
+$(FLOW_DIR)/final/inputs: $(FLOW_DIR)/route/pnc.odb FORCE
+	$(call stamp,$(FLOW_DIR)/route/pnc.odb flow/final.tcl $(CORNERS_COMMON) $(FUNC_SDC) $(SHIFT_SDC))
+
+$(FLOW_DIR)/final/pnc.odb: $(FLOW_DIR)/final/inputs
+	$(call run,final,$(MODE_SDCS) $(LAYOUT) flow/final.tcl)
+	@sed -n 2,9p $(FLOW_DIR)/final/report.txt
+
+# The kit has no layout of the SRAM, so it stays an empty cell that sign-off takes as a black box.
+$(FLOW_DIR)/final/pnc.gds: $(FLOW_DIR)/final/pnc.odb flow/gds.py
+	$(call run,gds,GDS_ALLOW_EMPTY='^fakeram7_256x256$$' python3 flow/gds.py $(FLOW_DIR)/final/pnc.def $@)
+
+$(FLOW_DIR)/final/scan_chains.txt: $(FLOW_DIR)/final/pnc.odb
+	cp $(FLOW_DIR)/place/scan_chains.txt $@
+
+$(FLOW_DIR)/final/pnc.png: $(FLOW_DIR)/final/pnc.odb flow/picture.tcl
+	$(call run,final_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final/pnc.def \
+	    PICTURE=$(FLOW_DIR)/final/full.png openroad -no_init -exit flow/picture.tcl)
+	convert $(FLOW_DIR)/final/full.png -resize 50% -colors 64 $@
+
+# HAND-OFF VIEWS
+# The timing models are written from a copy of the functional constraints without their driving cells.
+$(FLOW_DIR)/views/pnc_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(FLOW_DIR)/views/pnc_ff.lib: $(FLOW_DIR)/final/pnc.odb $(FLOW_DIR)/views/pnc_model.sdc flow/views.tcl $(CORNERS_COMMON)
+	$(call run,views_ff,VIEW_CORNER=ff MODEL_SDC=$(FLOW_DIR)/views/pnc_model.sdc $(MODE_SDCS) $(LAYOUT) flow/views.tcl)
+
+$(addprefix $(FLOW_DIR)/views/pnc,.lef _ss.lib .v .spef .sdc) &: $(FLOW_DIR)/final/pnc.odb $(FLOW_DIR)/views/pnc_model.sdc \
+    flow/views.tcl $(CORNERS_COMMON)
+	$(call run,views_ss,VIEW_CORNER=ss MODEL_SDC=$(FLOW_DIR)/views/pnc_model.sdc $(MODE_SDCS) $(LAYOUT) flow/views.tcl)
 
 # PICTURE
 # The layout is drawn at 1600 pixels, where the cells still show, and then halved.
@@ -94,3 +151,27 @@ check-floorplan: $(FLOW_DIR)/place/pnc.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# SIGN-OFF GROUPS IN CI
+# Each run gets its own folder, because a run empties its folder first.
+SIGNOFF_CONFIG := signoff/pnc.toml
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci signoff signoff-function signoff-early
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/function
+
+signoff-early: $(FLOW_DIR)/place/pnc.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/pnc.def --out build/signoff/early
+
+ci: signoff-function ci-flow signoff-early
+
+# WHOLE SIGN-OFF
+# A whole run took 16 minutes on this block and needs much of the memory, so it runs alone and keeps its log
+# beside its report. Only the verdict and the lines above it are printed.
+signoff: $(FLOW_DIR)/synth/pnc.v final
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pnc > build/signoff/pnc.log 2>&1; status=$$?; \
+	    tail -n 40 build/signoff/pnc.log; exit $$status
+include checks/checks.mk

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set sram_master fakeram7_256x256

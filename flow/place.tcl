@@ -10,9 +10,18 @@ file mkdir $results/global_place $results/place
 write_db $results/global_place/pnc.odb
 write_def $results/global_place/pnc.def
 
+# SCAN CHAINS
+source [file dirname [info script]]/scan_stitch.tcl
+
+# PORT BUFFERS
+# Every port that switches meets a buffer. The constraints hold scan_en constant in the functional mode, which
+# buffer_ports leaves out, so its buffer is put in by hand; repair then builds the tree below it.
+buffer_ports
+insert_buffer -net scan_en -buffer_cell $SCAN_ENABLE_BUFFER -buffer_name scan_en_buffer -net_name scan_en_tree
+
 # DESIGN REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design_with_case_ports
 
 # DETAILED PLACEMENT
 detailed_placement

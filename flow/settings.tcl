@@ -18,10 +18,49 @@ set PLACE_DENSITY 0.60
 # Flops without a scan twin are barred, so that repair never brings one back.
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* ICG*}
 
+# CLOCK TREE
+# SLVT buffers took the latest insertion of the core clock from 306 to 256 ps, for about 1,400 cells.
+set CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+    BUFx24_ASAP7_75t_SL}
+# The tree aims at half the 30 ps of skew that the plan allows, since routing adds some. Sign-off holds register
+# clock pins to 60 ps of slew at TT, and the tree keeps to that at SS.
+set CTS_MAX_SKEW 15
+set CTS_MAX_SLEW 60
+set CLOCK_BALANCE_BUFFER BUFx4_ASAP7_75t_SL
+set CLOCK_BALANCE_TOLERANCE 5
+set SRAM_CLOCK_LEAD 50
+set SRAM_CLOCK_TOLERANCE 5
+set SRAM_CLOCK_REACH 120
+set SRAM_CLOCK_WIRE_COST 0.2
+set SRAM_CLOCK_BUFFER BUFx12f_ASAP7_75t_SL
+
+# TIMING REPAIR
+# From the clock tree on, SLVT is free for repair, within 32% of the cells.
+set REPAIR_DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* ICG*}
+set SLVT_SHARE_LIMIT 32
+set SETUP_MARGIN 0
+# Hold is repaired with a margin for what extraction moves. After routing the wires are extracted, so less is kept.
+set HOLD_MARGIN 5
+set ROUTED_HOLD_MARGIN 2
+
 # ROUTING
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
-set MIN_CLK_ROUTING_LAYER M4
+# Clock trunks, the nets that reach no register or macro, run on M6 and M7, whose resistance is under two thirds of
+# that of M4 and M5. That took the latest insertion of the core clock from 269 to 256 ps.
+set MIN_CLK_ROUTING_LAYER M6
+
+# FILL
+# The filler takes the threshold flavour of its neighbours, so each flavour has its own.
+set FILL_CELLS {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend FILL_CELLS ${cell}_ASAP7_75t_$flavour
+    }
+}
 
 # SCAN
 set SCAN_CHAINS 12
+set SCAN_LOCKUP_CELL DLLx1_ASAP7_75t_R
+set SCAN_PORT_BUFFER BUFx2_ASAP7_75t_R
+set SCAN_ENABLE_BUFFER BUFx12f_ASAP7_75t_R
