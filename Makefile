@@ -155,12 +155,13 @@ clean-flow:
 # SIGN-OFF GROUPS IN CI
 # Each run gets its own folder, because a run empties its folder first.
 SIGNOFF_CONFIG := signoff/pnc.toml
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS ?= 12
 
 .PHONY: ci signoff signoff-function signoff-early
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 signoff-early: $(FLOW_DIR)/place/pnc.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/pnc.def --out build/signoff/early

@@ -267,9 +267,12 @@ changes it.
 At every ``sa_start`` while the number is valid, the symbol takes the
 current number, and the number then advances to the next symbol whose
 bit is set in the 14-bit symbol map of the active set. After the last
-set bit of a slot, the slot advances modulo 80 and the symbol becomes
-the lowest set bit. The number advances whether the symbol is admitted
-or dropped, because the symbols pass on the air in any case.
+set bit of a slot, the slot becomes ``(slot + 1) mod 80`` and the
+symbol becomes the lowest set bit. The number advances whether the
+symbol is admitted or dropped, because the symbols pass on the air in
+any case. With an all-zero map, which is illegal, the number stays as
+it is. A written slot above 79 is used as written for that symbol's
+reference and then advances by the same rule.
 
 If a write of the number reaches the core in the same cycle as an
 ``sa_start``, the symbol takes the old number and the written number
@@ -319,7 +322,12 @@ combined sample clipped                        saturated value output       ``SA
 =============================================  ===========================  ===================
 
 ``sa_start`` without ``sa_valid`` is ignored. Samples that arrive while
-no symbol is open are ignored without a flag.
+no symbol is open are ignored without a flag. A symbol dropped at
+admission never opens, so its samples raise no ``LENGTH``. ``REFUSED``
+is set whenever the active set is illegal at an ``sa_start``, whatever
+other reason also drops the symbol. A sample in the cycle after a valid
+cycle is ignored together with its ``sa_start``, so a symbol cannot
+start there.
 
 Order, rate and latency
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -514,3 +522,136 @@ Ring, issue and stall
   late ``dm_ready`` therefore reaches only the output stage, and the
   stall that it causes reaches the ramps, lanes and ring reads through
   the registered credit count.
+
+Latency
+~~~~~~~
+
+The chain that sets the 96-cycle bound starts at the last input
+sample, because with two groups the last group can end there. The word
+holding sample 0 is read ahead and waits in its read register.
+
+================================================  ======
+step                                              cycles
+================================================  ======
+port register, PTRS decode, sign and issue
+decision, FIFO and output register (together)     10
+last product and group sum                        2
+angle unit: four subarrays through the vectoring  29
+CORDIC, unwrap, slope and start phase
+ramp load                                         1
+quadrant step and 12 iterations                   13
+weight multiply, adder tree, round and saturate   5
+total, port to port                               60
+================================================  ======
+
+The total is the testbench's ``FIGURE latency_cycles`` in the workload
+run, worst over its symbols. The steps of the angle unit, lanes and
+combiner are the RTL's fixed pipeline depths, and the first row is the
+rest. The bound leaves 36 cycles for timing fixes that add stages.
+
+Output FIFO
+~~~~~~~~~~~
+
+Issue to FIFO is 19 cycles (ramp load, 13 lane stages and 5 combiner
+stages). A pop returns its credit two cycles later, through a register
+in the output stage. The FIFO therefore has ``D = 19 + 2 + 1 = 22``
+entries. With fewer, a ``dm_ready`` that falls for one cycle would cost
+more than one cycle of output, and the drain would no longer reach one
+sample a cycle.
+
+Timing budgets
+--------------
+
+The corners are the kit's SS (0.63 V, 100 C) for setup and SS and FF
+for hold. Setup carries 5% OCV and 27 ps of uncertainty, hold 8 ps. The
+SRAM view is typical only, so its arcs carry a 10% derate and figures
+that rest on it are estimates.
+
+================================  ================  ==========================================
+path                              inside the block  how it is met
+================================  ================  ==========================================
+``sa_*`` to port registers        489 ps            registers at the west edge
+port registers to ``dm_*``        311 ps            registers at the east edge, one buffer
+``dm_ready`` to output register   311 ps            fewer than 45 loads, no clock gate, next
+and FIFO read pointer                               entry prefetched
+``s_axi_*``                       978 ps            registers at the south edge
+ramp loop                         888.9 ps          24-bit add with reload and hold, inputs
+                                                    from registers
+SRAM clock to read register       one cycle         read register beside the SRAM pins
+``clk`` and ``axi_clk`` crossing  one ``clk``       the two trees balanced at the crossing
+                                  period            registers
+================================  ================  ==========================================
+
+The port budgets are the specification's percentages of the period
+(45% outside for the subarray and register ports, 65% for the demapper
+link), counted from the mean clock arrival at the block's registers.
+Insertion delay therefore cancels, and the port registers stay on the
+ordinary tree within 30 ps of that mean.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is set by 54% utilization at 1.3:1, long side horizontal,
+where utilization counts standard cells, taps and SRAMs against the core
+area. The first synthesis gave 9,764 um2 of standard cells with scan
+flops, and the SRAMs take 8 x 33.25 x 84 = 22,344 um2. The core is
+therefore (9,764 + 22,344) / 0.54 = 59,459 um2, that is 278.0 by
+213.8 um. The flow derives it from the synthesized area until the RTL
+freeze fixes it.
+
+Placement of units
+~~~~~~~~~~~~~~~~~~
+
+* Each subarray's two SRAMs face each other across a 14 um channel,
+  the left one mirrored (MY) so that both pin edges open onto it. The
+  channel holds the ring's assembly register, read registers and sample
+  select.
+* Subarrays 0 and 1 form a row flush with the north core edge, 2 and 3
+  a row flush with the south edge, from x = 25 um eastwards.
+* The west strip takes the input registers, correlators and the Gold
+  generator. The band between the SRAM rows takes the angle unit,
+  phase table and ring control. The east region takes the ramps, lanes,
+  combiner and output stage, with the output registers on the east
+  edge. The register block sits in the south-east, below the AXI pins.
+
+Pins
+~~~~
+
+Pins are placed by script from the pin order file
+(``flow/pin_order.txt``): subarray inputs on the west, the demapper link
+on the east, AXI4-Lite and ``axi_rst_n`` on the south, and clocks,
+``rst_n`` and scan on the north. Vertical edges take their pins on M4
+and horizontal edges on M5.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the follow-pin rails. M5 and M6 straps at a 5.4 um
+pitch join the rails to an M8 and M9 mesh at a 21.6 um pitch, and the
+block's supply pins are on M9. M7 is left to signals. Each SRAM's M4
+supply pins are joined on M5. The static drop is judged at 3 mW for
+each SRAM and must stay under 2% on each rail.
+
+Signals route on M2 to M7, with clock trunks on M6 and M7.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock has one tree from its north pin, built for skew under 30 ps
+among registers and insertion under 300 ps. The SRAM clock pins are
+taken off before the tree is built and hung on the register tree about
+50 ps ahead of their registers' leaves, which both SRAM setup paths
+afford and which spares a hold buffer chain on every SRAM input. The
+two trees are balanced at the registers that cross between them.
+
+Scan
+~~~~
+
+Every flop is swapped for its scan twin after the floorplan. Twelve
+chains, balanced to one flop, are stitched by location after the first
+global placement, with a lockup latch wherever a chain passes from one
+clock to the other. ``scan_en`` has its own buffer tree, and every
+clock gate's test enable is tied to it.

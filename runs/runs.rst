@@ -1,0 +1,64 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at SS
+(setup) and at the worse of SS and FF (hold), with 5% OCV and the
+specification's uncertainty. Area is the placed standard-cell area
+without the SRAMs. Each run has its record below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - r01
+     - first full RTL, trial floorplan
+     - detailed placement, ideal clocks
+     - +20.8
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 52,917 (synthesis)
+     - 9,764
+   * - r02
+     - scan, trees and routing added
+     - GDS, whole sign-off
+     - +14.9
+     - 0
+     - +3.6
+     - 0
+     - 0 judged
+     - 56,996
+     - 10,180
+   * - r03
+     - bench port timing fixed
+     - mutants, coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r04
+     - RTL freeze
+     - GDS, whole sign-off with record
+     - +14.9
+     - 0
+     - +3.6
+     - 0
+     - 0 judged
+     - 56,996
+     - 10,180
+
+Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
+``r03_mutant_bench.rst``, ``r04_rtl_freeze.rst``.
