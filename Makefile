@@ -166,7 +166,29 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/place/pnc.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/pnc.def --out build/signoff/early
 
-ci: signoff-function ci-flow signoff-early
+# MODEL SELF-TEST
+# The reference model against the physics it stands for: known phase ramps on synthetic samples are removed.
+.PHONY: model-selftest
+model-selftest:
+	@mkdir -p build/selftest
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module pnc_model_selftest \
+	    -Mdir build/selftest -f tests/model_selftest.f > build/selftest/build.log 2>&1 \
+	    || { tail -n 20 build/selftest/build.log; exit 1; }
+	build/selftest/Vpnc_model_selftest > build/selftest/run.log 2>&1; grep "^SELFTEST" build/selftest/run.log
+	@grep -q '^SELFTEST PASS' build/selftest/run.log
+
+# Every step runs, even after one has failed, and the last line counts them.
+CI_STEPS := model-selftest signoff-function ci-flow signoff-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # WHOLE SIGN-OFF
 # A whole run took 16 minutes on this block and needs much of the memory, so it runs alone and keeps its log

@@ -143,7 +143,7 @@ Second review
      - The reciprocals are kept in the symbol's bank, and the bank bit
        travels with each group through the correlators and the angle
        unit.
-     - ``+test=configs``: a short symbol at the envelope's latest last
+     - ``+test=envelope``: a symbol at the envelope's latest last
        sample, followed at once by a symbol with a new size and pattern.
    * - 3
      - A status event in the first cycle of the two-cycle clear is

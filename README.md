@@ -57,10 +57,11 @@ with a 10% derate, and are estimates.
 ## Test command
 
 ```
-bash .ci/run
+make ci
 ```
 
-It runs `make ci`: sign-off's `lock`, `design`, `bench`, `coverage` and
+CI runs it from `.ci/run` on a clean checkout. It runs the reference
+model's self-test; sign-off's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks; synthesis, floorplan and placement with their
 constraint, macro, supply, floorplan and scan checks; equivalence of the
 placed netlist with the RTL; and sign-off's early check on the placed
