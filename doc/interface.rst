@@ -91,26 +91,26 @@ zero.
 Registers
 ---------
 
-==========  ======  =======  =======  ===================================================
-offset      name    access   set      fields
-==========  ======  =======  =======  ===================================================
-``0x000``   CTRL    RW       direct   ``[0]`` ENABLE
-``0x004``   COMMIT  RW       direct   write ``[0]`` = 1: commit the shadow set; read
-                                      ``[0]``: PENDING
-``0x008``   ALLOC   RW       shadow   ``[11:0]`` M
-``0x00C``   PTRS    RW       shadow   ``[1:0]`` GROUPS (0: 2, 1: 4, 2: 8, 3: illegal),
-                                      ``[4]`` SAMPLES (0: 2, 1: 4)
-``0x010``   SCRAM   RW       shadow   ``[9:0]`` NID, ``[17:16]`` COVER (``n_RNTI mod 4``)
-``0x014``   SYMMAP  RW       shadow   ``[13:0]`` MAP, bit ``l`` for symbol ``l``
-``0x018``   SYMNUM  RW       core     ``[3:0]`` SYMBOL, ``[14:8]`` SLOT, ``[31]`` VALID
-                                      (read only)
-``0x020``   WEIGHT0 RW       shadow   ``[11:0]`` weight of subarray 0
-``0x024``   WEIGHT1 RW       shadow   ``[11:0]`` weight of subarray 1
-``0x028``   WEIGHT2 RW       shadow   ``[11:0]`` weight of subarray 2
-``0x02C``   WEIGHT3 RW       shadow   ``[11:0]`` weight of subarray 3
-``0x030``   STATUS  R/W1C    core     ``[0]`` OVERFLOW, ``[1]`` DROPPED, ``[2]`` REFUSED,
-                                      ``[3]`` SATURATED, ``[4]`` LENGTH
-==========  ======  =======  =======  ===================================================
+==========  =======  =======  =======  ===================================================
+offset      name     access   set      fields
+==========  =======  =======  =======  ===================================================
+``0x000``   CTRL     RW       direct   ``[0]`` ENABLE
+``0x004``   COMMIT   RW       direct   write ``[0]`` = 1: commit the shadow set; read
+                                       ``[0]``: PENDING
+``0x008``   ALLOC    RW       shadow   ``[11:0]`` M
+``0x00C``   PTRS     RW       shadow   ``[1:0]`` GROUPS (0: 2, 1: 4, 2: 8, 3: illegal),
+                                       ``[4]`` SAMPLES (0: 2, 1: 4)
+``0x010``   SCRAM    RW       shadow   ``[9:0]`` NID, ``[17:16]`` COVER (``n_RNTI mod 4``)
+``0x014``   SYMMAP   RW       shadow   ``[13:0]`` MAP, bit ``l`` for symbol ``l``
+``0x018``   SYMNUM   RW       core     ``[3:0]`` SYMBOL, ``[14:8]`` SLOT, ``[31]`` VALID
+                                       (read only)
+``0x020``   WEIGHT0  RW       shadow   ``[11:0]`` weight of subarray 0
+``0x024``   WEIGHT1  RW       shadow   ``[11:0]`` weight of subarray 1
+``0x028``   WEIGHT2  RW       shadow   ``[11:0]`` weight of subarray 2
+``0x02C``   WEIGHT3  RW       shadow   ``[11:0]`` weight of subarray 3
+``0x030``   STATUS   R/W1C    core     ``[0]`` OVERFLOW, ``[1]`` DROPPED, ``[2]`` REFUSED,
+                                       ``[3]`` SATURATED, ``[4]`` LENGTH
+==========  =======  =======  =======  ===================================================
 
 Unlisted bits read as zero and ignore writes. A byte whose strobe is
 low keeps its value, with these consequences: a SYMNUM write that

@@ -9,8 +9,8 @@ rotated by it, and the four rotated streams are summed with real
 weights. The SoC has two copies, one per 400 MHz carrier.
 
 The block is hardened flat in ASAP7 at 1.125 GHz. It holds eight
-``fakeram7_256x256`` SRAMs and, by the first synthesis, about 52,000
-placed cells.
+``fakeram7_256x256`` SRAMs. The first synthesis gave 52,917 cells,
+within 2% of the planned 52,000, and the routed block holds 56,996.
 
 Phase noise can only be removed once the last PTRS group of a symbol
 has arrived. Every symbol is therefore written into a ring buffer and
