@@ -66,7 +66,8 @@
       "+test=configs",
       "+test=commit",
       "+test=random",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=crossing"
     ]
   },
   "spec": "doc/spec.rst",

@@ -33,6 +33,8 @@ module pnc_axi_master (
   bit     jitter = 1;                      // random delays on every channel
   int     errors = 0;
   longint write_cycle;                     // clk edge of the last write's later handshake
+  bit     write_taken;                     // the last write's address and data were both taken
+  bit     cut;                             // axi_rst_n ended the last access before its response
   longint read_cycle;
   bit     write_busy = 0;
   bit     read_busy = 0;
@@ -67,9 +69,12 @@ module pnc_axi_master (
     int waited;
     longint address_cycle;
     longint data_cycle;
+    bit address_taken;
+    bit data_taken;
     while (write_busy)
       @(posedge axi_clk);
     write_busy = 1;
+    cut = 0;
 
     fork
       begin : address_channel
@@ -81,7 +86,8 @@ module pnc_axi_master (
         do begin
           @(posedge axi_clk);
           waited++;
-        end while (awready !== 1'b1 && waited < STUCK_CYCLES);
+        end while (awready !== 1'b1 && axi_rst_n !== 1'b0 && waited < STUCK_CYCLES);
+        address_taken = awready === 1'b1;
         address_cycle = cycle;
         awvalid <= 0;
         awaddr  <= 12'($urandom());
@@ -96,13 +102,23 @@ module pnc_axi_master (
         do begin
           @(posedge axi_clk);
           data_waited++;
-        end while (wready !== 1'b1 && data_waited < STUCK_CYCLES);
+        end while (wready !== 1'b1 && axi_rst_n !== 1'b0 && data_waited < STUCK_CYCLES);
+        data_taken = wready === 1'b1;
         data_cycle = cycle;
         wvalid <= 0;
         wdata  <= $urandom();
       end
     join
     write_cycle = (address_cycle > data_cycle) ? address_cycle : data_cycle;
+    write_taken = address_taken && data_taken;
+
+    // A master in reset drops its requests and waits for no response
+    if (!write_taken && axi_rst_n === 1'b0) begin
+      cut = 1;
+      resp = 2'bxx;
+      write_busy = 0;
+      return;
+    end
 
     repeat (pause()) @(posedge axi_clk);
     bready <= 1;
@@ -110,11 +126,15 @@ module pnc_axi_master (
     do begin
       @(posedge axi_clk);
       waited++;
-    end while (bvalid !== 1'b1 && waited < STUCK_CYCLES);
-    if (waited >= STUCK_CYCLES)
-      complain($sformatf("write to %h got no response", addr));
+    end while (bvalid !== 1'b1 && axi_rst_n !== 1'b0 && waited < STUCK_CYCLES);
     resp = bresp;
     bready <= 0;
+    if (bvalid !== 1'b1 && axi_rst_n === 1'b0) begin
+      cut = 1;
+      resp = 2'bxx;
+    end else if (waited >= STUCK_CYCLES) begin
+      complain($sformatf("write to %h got no response", addr));
+    end
     write_busy = 0;
   endtask
 

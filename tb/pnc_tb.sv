@@ -322,6 +322,7 @@ module pnc_tb;
   logic [1:0]  spare_resp;
 
   int          offsets_low  = -6;         // race sweeps, in clk cycles from the arrival
+  int          window_ready_rise = 132;   // dm_ready rises this many cycles after the flushed start
   int          offsets_high = 10;
 
   // BENCH ROUTINES
@@ -1164,6 +1165,7 @@ module pnc_tb;
       ready_mode = READY_HIGH;
       drain();
       check_status("no free bank");
+      bank_busy_window();
 
       // Ring full: the second full symbol meets the unread first one
       load_set(make_set(3072, 8, 4, 224, 3, 14'h0fff, 622));
@@ -1269,6 +1271,55 @@ module pnc_tb;
       write_shadow(base);
       check_shadow(base);
       clear_sweep();
+    endtask
+
+    // Both banks busy and neither queued: the first symbol has issued its
+    // last sample, which is still in the lanes, and the second was dropped
+    // after its last group reached the angle unit, so its bank waits for the
+    // estimate to finish. A full symbol started then finds no free bank.
+    static task automatic bank_busy_window();
+      symbol_plan holder;
+      symbol_plan flushed;
+      symbol_plan refused;
+      longint start;
+
+      load_set(make_set(36, 4, 2, 227, 1, 14'h0fff, 622));
+      ready_mode = READY_LOW;
+      holder = make_plan("issued in the window");
+      fork
+        send(holder);
+        begin
+          @(posedge clk);
+          load_set(make_set(96, 2, 2, 228, 3, 14'h0fff, 500));
+        end
+      join
+
+      // Last group at samples 71 and 72, dropped at sample 76
+      start = cycle + 10;
+      wait_for_edge(start);
+      flushed = make_plan("flushed in the window");
+      flushed.wait_room = 0;
+      flushed.double_at = 76;
+      flushed.count     = 77;
+      refused = make_plan("no bank in the window");
+      refused.wait_room = 0;
+      refused.bank_busy = 1;
+      fork
+        begin
+          send(flushed);
+          send(refused);
+        end
+        begin
+          while (cycle < start + window_ready_rise)
+            @(posedge clk);
+          ready_mode = READY_HIGH;
+        end
+      join
+      drain();
+      check_status("no bank in the window");
+      send_symbol("after the window");
+      drain();
+      check_status("after the window");
     endtask
 
     // Second review case 3: a status event placed in each cycle of the
@@ -1629,6 +1680,466 @@ module pnc_tb;
       end
     endtask
 
+    // RESETS ACROSS THE CROSSING
+
+    // Each reset alone at its minimum length, started in every cycle of a
+    // transfer between the clocks: a commit from its handshake until PENDING
+    // clears after the next start, a SYMNUM load and a status clear.
+    static task automatic run_crossing();
+      register_set_t sets [2];
+      int latency;
+
+      sets[0] = make_set(12, 2, 2, 911, 1, 14'h3fff, 622);
+      sets[1] = random_weights(make_set(12, 2, 4, 912, 2, 14'h3fff, 0), 300, 1000);
+      start_up(sets[0], 21, 0);
+      send_symbol("before the sweeps");
+      drain();
+
+      u_axi.jitter = 0;
+      measure_write_latency(latency);
+      commit_core_sweep(sets, latency);
+      commit_register_sweep(sets, latency);
+      number_core_sweep(sets, latency);
+      number_register_sweep(latency);
+      clear_core_sweep(sets, latency);
+      clear_register_sweep(latency);
+      u_axi.jitter = 1;
+      check_status("crossing");
+    endtask
+
+    // rst_n low from the given edge for its minimum length
+    static task automatic core_reset_from(longint first_edge, output longint rise);
+      while (cycle < first_edge)
+        @(posedge clk);
+      rst_n <= 0;
+      repeat (CORE_RESET) @(posedge clk);
+      rst_n <= 1;
+      rise = cycle;
+    endtask
+
+    // axi_rst_n low from the given axi_clk edge for its minimum length
+    static task automatic register_reset_from(longint first_edge, output longint rise);
+      if (!first_edge[0])
+        stop_bench("register reset off an axi_clk edge");
+      while (cycle < first_edge)
+        @(posedge clk);
+      axi_rst_n <= 0;
+      repeat (2 * REGISTER_RESET) @(posedge clk);
+      axi_rst_n <= 1;
+      rise = cycle;
+    endtask
+
+    // Random samples at full rate that the bench does not model, the first
+    // driven at the given edge.
+    static task automatic raw_symbol_from(longint first_edge, int count);
+      pnc_input_t samples [];
+      random_symbol(count, samples);
+      while (cycle < first_edge - 1)
+        @(posedge clk);
+      for (int n = 0; n < count; n++) begin
+        if (n > 0)
+          idle_cycle();
+        input_cycle(samples[n], n == 0);
+      end
+      idle_cycle();
+    endtask
+
+    static task automatic write_at(longint first_edge, logic [11:0] addr, logic [31:0] data,
+                                   output logic [1:0] resp);
+      while (cycle < first_edge)
+        @(posedge clk);
+      u_axi.write(addr, data, 4'hf, resp);
+    endtask
+
+    // The register block reads the core's registered reset when it decodes
+    // a write, at the axi_clk edge before the handshake, and that register
+    // follows rst_n one clk edge late. SLVERR exactly then, and the write
+    // has no effect.
+    static function automatic void check_core_refusal(string label, logic [1:0] resp, longint handshake,
+                                                      longint reset_edge, longint rise);
+      bit refused;
+      refused = reset_edge + 1 < handshake - 2 && rise + 1 >= handshake - 2;
+      if (resp !== (refused ? SLVERR : OKAY))
+        error($sformatf("%s: response %b, expected %0d", label, resp, refused ? SLVERR : OKAY));
+    endfunction
+
+    // The next set to commit and a number to write, for each sweep point
+    static function automatic pnc_number_t sweep_number(int offset);
+      pnc_number_t written;
+      written.slot   = 40 + offset;
+      written.symbol = (offset + 14) % 14;
+      return written;
+    endfunction
+
+    // After a core reset: dropped and flagged until SYMNUM is written, then
+    // a set and a number, and a symbol bit-exact.
+    static task automatic recover_core(string label, register_set_t set, int offset);
+      pnc_number_t written;
+      if (!number_valid) begin
+        send_symbol({label, ", no number"}, 0);
+        idle(60);
+        check_status({label, ", no number"});
+      end
+      if (!set_legal(decode(next_set())))
+        load_set(set);
+      if (!number_valid) begin
+        written = sweep_number(offset);
+        set_number(written.slot, written.symbol);
+      end
+      send_symbol({label, ", recovered"});
+      drain();
+      check_number();
+      check_status({label, ", recovered"});
+    endtask
+
+    // COMMIT UNDER rst_n
+    // The start that takes the commit comes six cycles after the handshake.
+    // A start before the reset is copied and then lost with the active set,
+    // unless the reset also cleared the core's acknowledge first, so either
+    // PENDING value is accepted there and decides what follows. A start in
+    // the reset is ignored, and one after it takes the commit.
+    static task automatic commit_core_sweep(register_set_t sets [2], int latency);
+      int current;
+      register_set_t next;
+      longint write_edge;
+      longint handshake;
+      longint start_edge;
+      longint reset_edge;
+      longint rise;
+      logic [1:0] resp;
+      logic [31:0] data;
+      bit [4:0] refused_ignored;
+      string label;
+      string line;
+
+      current = 0;
+      line = "";
+      for (int offset = -4; offset <= 12; offset++) begin
+        label = $sformatf("commit and rst_n at %0d", offset);
+        refused_ignored = 0;
+        next  = sets[1 - current];
+        update_shadow(next);
+        while (!cycle[0])
+          idle_cycle();
+        write_edge = cycle + 8;
+        handshake  = write_edge + latency;
+        start_edge = handshake + 6;
+        reset_edge = handshake + offset;
+        fork
+          write_at(write_edge, COMMIT, 1, resp);
+          raw_symbol_from(start_edge, 12);
+          core_reset_from(reset_edge, rise);
+        join
+        forget_core();
+        if (resp !== OKAY)
+          error($sformatf("%s: commit response %b", label, resp));
+
+        idle(10);
+        read_register(COMMIT, data);
+        if (start_edge >= rise) begin
+          line = {line, "C"};
+          if (data[0] !== 1'b0)
+            error($sformatf("%s: PENDING still set after a start that followed the reset", label));
+          active_set      = next;
+          status_expected = DROPPED;
+        end else if (start_edge >= reset_edge) begin
+          line = {line, "I"};
+          if (data[0] !== 1'b1)
+            error($sformatf("%s: PENDING cleared by a start inside the reset", label));
+          commit_pending = 1;
+        end else begin
+          line = {line, data[0] ? "P" : "L"};
+          commit_pending = data[0];
+        end
+        check_number();
+        check_status(label, refused_ignored);
+        recover_core(label, next, offset);
+        current = 1 - current;
+      end
+      $display("commit and rst_n from offset -4: %s (C taken after, I ignored in reset, P pending kept, L lost)",
+               line);
+    endtask
+
+    // COMMIT UNDER axi_rst_n
+    // Whether a commit cut by the register reset is taken depends on whether
+    // the start came before PENDING cleared. Either is accepted, but the
+    // symbols after it must agree, a commit whose write was not taken must
+    // never be taken, and the sweep must step once from withdrawn to taken.
+    static task automatic commit_register_sweep(register_set_t sets [2], int latency);
+      register_set_t previous;
+      register_set_t next;
+      symbol_plan racing;
+      symbol_plan after;
+      longint write_edge;
+      longint handshake;
+      longint start_edge;
+      longint reset_edge;
+      longint rise;
+      logic [1:0] resp;
+      logic [1:0] read_resp;
+      logic [31:0] data;
+      bit taken;
+      int outcome [$];
+      int current;
+      string label;
+
+      current = (active_set.scram == sets[0].scram) ? 0 : 1;
+      for (int offset = -3; offset <= 6; offset++) begin
+        label    = $sformatf("commit and axi_rst_n at %0d", offset);
+        previous = sets[current];
+        next     = sets[1 - current];
+        update_shadow(next);
+        while (!cycle[0])
+          idle_cycle();
+        write_edge = cycle + 8;
+        handshake  = write_edge + latency;
+        start_edge = handshake + 6;
+        reset_edge = handshake + 2 * offset;
+
+        commit_pending = 1;
+        racing = make_plan(label);
+        racing.race       = 1;
+        racing.alt_set    = previous;
+        racing.alt_number = number;
+        racing.optional   = 1;
+        racing.wait_room  = 0;
+        fork
+          write_at(write_edge, COMMIT, 1, resp);
+          begin
+            wait_for_edge(start_edge);
+            send(racing);
+          end
+          begin
+            register_reset_from(reset_edge, rise);
+            u_axi.read(COMMIT, data, read_resp);
+            if (read_resp !== OKAY || data !== 0)
+              error($sformatf("%s: COMMIT read at once after the reset gives %h, response %0d", label,
+                              data, read_resp));
+          end
+        join
+        forget_registers();
+        if (!u_axi.cut && resp !== OKAY)
+          error($sformatf("%s: commit response %b", label, resp));
+        idle(LATENCY_BOUND + 24);
+        drain();
+        check_register(CTRL, 0);
+        check_shadow(shadow_set);
+        set_enable(1);
+
+        // The set in use decides between the two outcomes
+        active_set = next;
+        after = make_plan({label, ", after"});
+        after.race       = 1;
+        after.alt_set    = previous;
+        after.alt_number = number;
+        send(after);
+        drain();
+        taken = after.entry.chosen == 0;
+        if (racing.entry.done && (racing.entry.chosen == 0) != taken)
+          error($sformatf("%s: the racing symbol and the next one use different sets", label));
+        if (taken && !u_axi.write_taken)
+          error($sformatf("%s: a commit whose write was never taken was applied", label));
+        outcome.push_back(taken);
+        active_set = taken ? next : previous;
+        current    = taken ? 1 - current : current;
+        if (racing.entry.skipped)
+          status_expected |= DROPPED;
+        check_status(label);
+      end
+      check_sweep("commit and axi_rst_n", outcome, -3);
+    endtask
+
+    // SYMNUM UNDER rst_n
+    static task automatic number_core_sweep(register_set_t sets [2], int latency);
+      pnc_number_t written;
+      longint write_edge;
+      longint handshake;
+      longint reset_edge;
+      longint rise;
+      logic [1:0] resp;
+      logic [31:0] data;
+      int outcome [$];
+      string label;
+      string line;
+
+      line = "";
+      for (int offset = -10; offset <= 6; offset++) begin
+        label   = $sformatf("SYMNUM and rst_n at %0d", offset);
+        written = sweep_number(offset + 20);
+        while (!cycle[0])
+          idle_cycle();
+        write_edge = cycle + 8;
+        handshake  = write_edge + latency;
+        reset_edge = handshake + offset;
+        fork
+          write_at(write_edge, SYMNUM, (written.slot << 8) | written.symbol, resp);
+          core_reset_from(reset_edge, rise);
+        join
+        forget_core();
+        check_core_refusal(label, resp, handshake, reset_edge, rise);
+        line = {line, resp === SLVERR ? "E" : "."};
+
+        idle(4);
+        read_register(SYMNUM, data);
+        if (data[31]) begin
+          if (resp !== OKAY || data !== (32'h8000_0000 | (written.slot << 8) | written.symbol))
+            error($sformatf("%s: SYMNUM reads %h after response %0d", label, data, resp));
+          number_valid = 1;
+          number       = written;
+        end else if (data !== 0) begin
+          error($sformatf("%s: SYMNUM reads %h without VALID", label, data));
+        end
+        outcome.push_back(!data[31]);
+        check_status(label);
+        recover_core(label, sets[offset & 1], offset);
+      end
+      $display("SYMNUM and rst_n from offset -10, SLVERR at E: %s", line);
+      check_sweep("SYMNUM and rst_n, VALID lost", outcome, -10);
+    endtask
+
+    // SYMNUM UNDER axi_rst_n
+    // The number lives in the core, so it is the old one or the written one.
+    static task automatic number_register_sweep(int latency);
+      pnc_number_t written;
+      pnc_number_t old_number;
+      longint write_edge;
+      longint handshake;
+      longint reset_edge;
+      longint rise;
+      logic [1:0] resp;
+      logic [1:0] read_resp;
+      logic [31:0] data;
+      bit loaded;
+      int outcome [$];
+      string label;
+
+      for (int offset = -3; offset <= 3; offset++) begin
+        label   = $sformatf("SYMNUM and axi_rst_n at %0d", offset);
+        written = sweep_number(offset + 30);
+        old_number  = number;
+        while (!cycle[0])
+          idle_cycle();
+        write_edge = cycle + 8;
+        handshake  = write_edge + latency;
+        reset_edge = handshake + 2 * offset;
+        fork
+          write_at(write_edge, SYMNUM, (written.slot << 8) | written.symbol, resp);
+          begin
+            register_reset_from(reset_edge, rise);
+            u_axi.read(SYMNUM, data, read_resp);
+          end
+        join
+        forget_registers();
+        loaded = data === (32'h8000_0000 | (written.slot << 8) | written.symbol);
+        if (read_resp !== OKAY ||
+            (!loaded && data !== (32'h8000_0000 | (old_number.slot << 8) | old_number.symbol)))
+          error($sformatf("%s: SYMNUM read at once after the reset gives %h, response %0d", label, data,
+                          read_resp));
+        if (u_axi.write_taken && !loaded)
+          error($sformatf("%s: a SYMNUM write that was taken did not load", label));
+        if (!u_axi.cut && resp !== OKAY)
+          error($sformatf("%s: SYMNUM response %b", label, resp));
+        number = loaded ? written : old_number;
+        outcome.push_back(loaded);
+
+        check_register(CTRL, 0);
+        set_enable(1);
+        send_symbol({label, ", after"});
+        drain();
+        check_number();
+        check_status(label);
+      end
+      check_sweep("SYMNUM and axi_rst_n", outcome, -3);
+    endtask
+
+    // STATUS CLEAR UNDER rst_n
+    // The reset clears every status bit anyway. After it the active set is
+    // illegal until a commit, so the first start is also REFUSED.
+    static task automatic clear_core_sweep(register_set_t sets [2], int latency);
+      longint write_edge;
+      longint handshake;
+      longint reset_edge;
+      longint rise;
+      logic [1:0] resp;
+      string label;
+      string line;
+
+      line = "";
+      for (int offset = -10; offset <= 6; offset++) begin
+        label = $sformatf("status clear and rst_n at %0d", offset);
+        set_enable(0);
+        send_symbol({label, ", sets DROPPED"}, 0);
+        idle(40);
+        set_enable(1);
+        while (!cycle[0])
+          idle_cycle();
+        write_edge = cycle + 8;
+        handshake  = write_edge + latency;
+        reset_edge = handshake + offset;
+        fork
+          write_at(write_edge, STATUS, DROPPED, resp);
+          core_reset_from(reset_edge, rise);
+        join
+        forget_core();
+        check_core_refusal(label, resp, handshake, reset_edge, rise);
+        line = {line, resp === SLVERR ? "E" : "."};
+        idle(4);
+        check_status(label);
+
+        send_symbol({label, ", no set"}, 0);
+        idle(60);
+        check_status({label, ", no set"});
+        recover_core(label, sets[offset & 1], offset);
+      end
+      $display("status clear and rst_n from offset -10, SLVERR at E: %s", line);
+    endtask
+
+    // STATUS CLEAR UNDER axi_rst_n
+    static task automatic clear_register_sweep(int latency);
+      longint write_edge;
+      longint handshake;
+      longint reset_edge;
+      longint rise;
+      logic [1:0] resp;
+      logic [31:0] data;
+      bit cleared;
+      int outcome [$];
+      string label;
+
+      for (int offset = -3; offset <= 3; offset++) begin
+        label = $sformatf("status clear and axi_rst_n at %0d", offset);
+        set_enable(0);
+        send_symbol({label, ", sets DROPPED"}, 0);
+        idle(40);
+        while (!cycle[0])
+          idle_cycle();
+        write_edge = cycle + 8;
+        handshake  = write_edge + latency;
+        reset_edge = handshake + 2 * offset;
+        fork
+          write_at(write_edge, STATUS, DROPPED, resp);
+          register_reset_from(reset_edge, rise);
+        join
+        forget_registers();
+        if (!u_axi.cut && resp !== OKAY)
+          error($sformatf("%s: STATUS response %b", label, resp));
+        read_register(STATUS, data);
+        cleared = !data[1];
+        if (u_axi.write_taken && !cleared)
+          error($sformatf("%s: a status clear that was taken did not clear", label));
+        outcome.push_back(cleared);
+        status_expected = cleared ? 0 : DROPPED;
+        check_status(label);
+
+        check_register(CTRL, 0);
+        set_enable(1);
+        send_symbol({label, ", after"});
+        drain();
+        check_status({label, ", after"});
+      end
+      check_sweep("status clear and axi_rst_n", outcome, -3);
+    endtask
+
     // ENVELOPE
 
     // Design review cases 1 and 2 and second review case 2. Inside the envelope: a
@@ -1893,7 +2404,7 @@ module pnc_tb;
     endtask
 
     // Each sweep must go once from the first outcome to the second, never back.
-    static function automatic void check_sweep(string label, int outcome [$]);
+    static function automatic void check_sweep(string label, int outcome [$], int first = offsets_low);
       int changes;
       string line;
       changes = 0;
@@ -1903,7 +2414,7 @@ module pnc_tb;
         if (k > 0 && outcome[k] != outcome[k - 1])
           changes++;
       end
-      $display("%s sweep from offset %0d: %s", label, offsets_low, line);
+      $display("%s sweep from offset %0d: %s", label, first, line);
       if (outcome[0] != 0 || outcome[outcome.size() - 1] != 1 || changes != 1)
         error($sformatf("%s sweep is not a single step from 0 to 1: %s", label, line));
     endfunction
@@ -2083,6 +2594,7 @@ module pnc_tb;
       "configs":      begin watchdog_cycles = 40000;  bench::run_configs();      end
       "commit":       begin watchdog_cycles = 60000;  bench::run_commit();       end
       "random":       begin watchdog_cycles = 150000; bench::run_random();       end
+      "crossing":     begin watchdog_cycles = 150000; bench::run_crossing();     end
       default:        bench::stop_bench($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_run();
