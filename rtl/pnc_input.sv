@@ -207,15 +207,12 @@ module pnc_input (
   logic legal_now;
 
   // Shadow writes are refused while a commit is pending, so the registered
-  // check is current by the time the commit request is seen.
+  // check is current by the time the commit request is seen. Both checks
+  // follow their sets through a core reset, because the shadow set outlives
+  // it and a start in the first cycle after the reset reads the shadow check.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      shadow_legal <= 1'b0;
-      active_legal <= 1'b0;
-    end else begin
-      shadow_legal <= set_legal(shadow_alloc, shadow_groups, shadow_samples, shadow_map);
-      active_legal <= set_legal(active_alloc, active_groups, active_samples, active_map);
-    end
+    shadow_legal <= set_legal(shadow_alloc, shadow_groups, shadow_samples, shadow_map);
+    active_legal <= set_legal(active_alloc, active_groups, active_samples, active_map);
   end
 
   assign legal_now = commit_request ? shadow_legal : active_legal;
