@@ -171,4 +171,9 @@ access while ``rst_n`` holds the core         served by the register block; SYMN
                                               read zero, and writes to them get ``SLVERR``
 ``sa_valid`` in the first cycle after         taken normally
 ``rst_n`` rises
+pending commit and ``axi_rst_n``              withdrawn, unless an ``sa_start`` reached the core
+                                              before PENDING cleared
+commit taken just before ``rst_n``            still pending or lost; PENDING tells which
+``SYMNUM`` or STATUS write and ``axi_rst_n``  reaches the core exactly when its handshake
+                                              completed
 ============================================  =================================================

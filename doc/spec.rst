@@ -426,12 +426,19 @@ A reset of one domain alone:
   pending and is taken at the first ``sa_start`` after the reset. After
   the reset every ``sa_start`` is dropped and flagged until software
   writes ``SYMNUM``, and until a set is committed the active set is
-  illegal, so symbols are also flagged ``REFUSED``.
+  illegal, so symbols are also flagged ``REFUSED``. A set that the core
+  copied in the last cycles before the reset is either still pending
+  (PENDING reads 1, and the next start takes it again) or lost with the
+  active set (PENDING reads 0). A ``SYMNUM`` or ``STATUS`` write answered
+  just before the reset leaves no trace, because the reset clears the
+  number's valid bit and the status anyway.
 * ``axi_rst_n`` alone: the AXI ports accept nothing while it is held.
   Every ready and valid output is low from the second ``axi_clk`` edge
-  of the reset on, because the reset is registered once. A write whose
-  handshake the reset cuts may still have reached the core as a
-  ``SYMNUM`` load or a status clear. ``ENABLE`` and the commit
+  of the reset on, because the reset is registered once. A ``SYMNUM`` load or status
+  clear reaches the core exactly when its write handshake completed
+  before the reset took hold. A pending commit is withdrawn when the
+  reset clears PENDING, unless an ``sa_start`` reached the core before
+  that, in which case the symbol takes the new set. ``ENABLE`` and the commit
   request clear, so later symbols are dropped and flagged until
   software enables the block again. Symbols already admitted drain
   normally with the set they hold.
