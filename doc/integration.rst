@@ -40,8 +40,8 @@ Clocks and resets
   single-cycle in both directions and has no synchronizer, so the skew
   between the two at the block's pins adds directly to those paths.
   Inside the block the two trees are balanced at the crossing
-  registers (within 6 ps at SS in the final layout).
-* The block's clock insertion is about 250 ps at SS and 165 ps at FF
+  registers (within 1 ps at SS in the final layout).
+* The block's clock insertion is about 260 ps at SS and 170 ps at FF
   for both clocks. Port timing in the Liberty views already counts it.
 * ``rst_n`` and ``axi_rst_n`` are synchronous and active low. They must
   be deasserted synchronously to their clocks and held for at least 4
@@ -87,8 +87,8 @@ Power and pins
 --------------
 
 * Supply pins ``VDD`` and ``VSS`` are on M9 straps at a 21.6 um pitch.
-  The static drop inside the block was 0.82% at 64 mW in the sign-off
-  run that the README names, with ideal supplies at the M9 pins. The
+  The static drop inside the block was 1.19% at 64.5 mW in the
+  sign-off run that the README names, with ideal supplies at the M9 pins. The
   SoC's own drop to those pins adds to it, within the 2% for each rail
   that the specification allows in total.
 * Signals use M2 to M7, and the block's power mesh takes M8 and M9.

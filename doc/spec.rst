@@ -321,6 +321,12 @@ samples past ``M`` before the next start       ignored                      ``LE
 combined sample clipped                        saturated value output       ``SATURATED``
 =============================================  ===========================  ===================
 
+A symbol that an early ``sa_start`` drops gives its bank to the new
+symbol at that start, unless its last group has already reached the
+angle unit. The bank then stays busy until the angle unit has finished
+with it, and the new symbol needs the other bank. Ring overflow is
+judged when a word takes its first sample.
+
 ``sa_start`` without ``sa_valid`` is ignored. Samples that arrive while
 no symbol is open are ignored without a flag. A symbol dropped at
 admission never opens, so its samples raise no ``LENGTH``. ``REFUSED``
@@ -540,21 +546,27 @@ holding sample 0 is read ahead and waits in its read register.
 ================================================  ======
 step                                              cycles
 ================================================  ======
-port register, PTRS decode, sign and issue
-decision, FIFO and output register (together)     10
+port register                                     1
+PTRS decode and sign, to the correlator input     5
 last product and group sum                        2
 angle unit: four subarrays through the vectoring  29
 CORDIC, unwrap, slope and start phase
-ramp load                                         1
+read register primed, issue                       2
+ring output register and ramp load                1
 quadrant step and 12 iterations                   13
 weight multiply, adder tree, round and saturate   5
+FIFO and output register                          2
 total, port to port                               60
 ================================================  ======
 
+The decode takes five cycles because the Gold sequence of the new
+symbol is ready four cycles after its start, and sample 0 can be a
+PTRS sample.
+
 The total is the testbench's ``FIGURE latency_cycles`` in the workload
-run, worst over its symbols. The steps of the angle unit, lanes and
-combiner are the RTL's fixed pipeline depths, and the first row is the
-rest. The bound leaves 36 cycles for timing fixes that add stages.
+run, worst over its symbols, and the steps were measured in a
+simulation of a 3,072-sample symbol with four groups of four. The bound
+leaves 36 cycles for timing fixes that add stages.
 
 Output FIFO
 ~~~~~~~~~~~

@@ -60,5 +60,17 @@ without the SRAMs. Each run has its record below the table.
      - 56,996
      - 10,180
 
+   * - r05
+     - legality fix after a core reset
+     - GDS, whole sign-off with record
+     - +36.8
+     - 0
+     - +2.4
+     - 0
+     - 0 judged
+     - 56,609
+     - 10,139
+
 Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
-``r03_mutant_bench.rst``, ``r04_rtl_freeze.rst``.
+``r03_mutant_bench.rst``, ``r04_rtl_freeze.rst``,
+``r05_reset_fix.rst``.

@@ -13,40 +13,41 @@ block on a 562.5 MHz clock.
 
 ## Status
 
-Signed off. The whole sign-off run r04 gave `SIGNOFF PASS` at the one
+Signed off. The whole sign-off run r05 gave `SIGNOFF PASS` at the one
 level, `pnc` (28 checks passed; frozen, antenna, rebuilt, levels,
 faults and record had nothing to judge), and every one of the
 project's own checks passes on the same layout. Nothing is pending.
 
-RTL freeze is declared at this point: from here on an RTL change needs
+RTL freeze was declared with run r04: from then on an RTL change needs
 a reason from a report, a review or a failing test, written in its
-commit. The outline that 54% utilization gives at 1.3:1 is derived in
-the specification (section Outline): a core of 278.0 by 213.8 um.
+commit. One such change followed, for a failing test (run r05). The
+outline that 54% utilization gives at 1.3:1 is derived in the
+specification (section Outline): a core of 278.0 by 213.8 um.
 
 ## Targets and results
 
-Figures come from run r04 (`runs/r04_rtl_freeze.rst`), the whole
-sign-off run on the commit that records `runs/signoff.csv`, and from
-the project's own checks on the same layout.
+Figures come from run r05 (`runs/r05_reset_fix.rst`), the whole
+sign-off run recorded in `runs/signoff.csv`, and from the project's own
+checks on the same layout.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | >= 0 | +14.9 ps | sign-off `slack` |
-| hold at SS and FF, 8 ps | >= 0 | +19.1 ps at SS, +3.6 ps at FF | sign-off `slack` |
-| ramp accumulators, worst setup slack | >= 0 | 44.4 ps (ramp 1); 89.2, 157.6, 80.2 ps for ramps 0, 2, 3 | `make check-exit-slack` |
-| demapper link, worst setup slack | >= 0 | `dm_ready` in 18.0 ps, `dm_*` out 123.8 ps | `make check-exit-slack` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | >= 0 | +36.8 ps | sign-off `slack` |
+| hold at SS and FF, 8 ps | >= 0 | +13.7 ps at SS, +2.4 ps at FF | sign-off `slack` |
+| ramp accumulators, worst setup slack | >= 0 | 160.7 ps (ramp 0); 182.1, 181.7, 184.4 ps for ramps 1, 2, 3 | `make check-exit-slack` |
+| demapper link, worst setup slack | >= 0 | `dm_ready` in 38.7 ps, `dm_*` out 103.9 ps | `make check-exit-slack` |
 | first output after last input | <= 96 cycles | 60 cycles | testbench `FIGURE latency_cycles` |
 | drain of a 3,072-sample symbol | <= 10,045 cycles, and x 4 lanes <= 12,288 | 3,072 cycles, 12,288 | testbench `FIGURE drain_cycles` |
 | port budgets (sa 400 ps, dm 578 ps, AXI 800 ps) | as locked | met | sign-off `sdc`, `slack` |
-| SLVT share | <= 32% of cells | 3.4% | `make check-slvt` |
-| utilization at the floorplan | 54% | 54.2% (55.1% routed) | `make check-utilization` |
+| SLVT share | <= 32% of cells | 8.4% | `make check-slvt` |
+| utilization at the floorplan | 54% | 54.2% (55.0% routed) | `make check-utilization` |
 | outline | 1.3:1, long side horizontal | 277.99 x 213.84 um core | `make check-utilization` |
-| static IR drop, 3 mW an SRAM | <= 2% a rail | 0.82% (VSS), 0.81% (VDD) | sign-off `ir` |
-| clock skew among registers | < 30 ps | 20.9 ps `clk`, 3.0 ps `axi_clk` (SS) | `make check-clock-trees` |
-| clock insertion | < 300 ps | 246 ps `clk`, 242 ps `axi_clk` (SS) | `make check-clock-trees` |
+| static IR drop, 3 mW an SRAM | <= 2% a rail | 1.19% | sign-off `ir` |
+| clock skew among registers | < 30 ps | 22.1 ps `clk`, 5.2 ps `axi_clk` (SS) | `make check-clock-trees` |
+| clock insertion | < 300 ps | 264 ps `clk`, 257 ps `axi_clk` (SS) | `make check-clock-trees` |
 | scan | 12 chains balanced to one flop | 12 chains of 1,278 to 1,279, all flushed | `make check-scan` |
-| control outputs after reset | never unknown | none in 64 cycles, RTL and netlist | `make check-fourstate` |
-| cells | about 52,000 | 52,917 at synthesis, 56,996 routed | synthesis, sign-off `size` |
+| control outputs after reset | never unknown | none, after both resets and after each alone, RTL and netlist | `make check-fourstate` |
+| cells | about 52,000 | 51,692 at synthesis, 56,609 routed | synthesis, sign-off `size` |
 | DRC, LVS | as a stock block | pass | sign-off `drc`, `lvs` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | over 99% | sign-off `coverage` |
@@ -118,5 +119,14 @@ folder.
 - The scan flush is a zero-delay simulation, and shift timing rests on
   sign-off's `shift` mode timing. The four-state check applies both
   resets together, not each alone.
-- The north SRAM row has its clock pins at the north core edge, so
-  their clock lead is 40 to 61 ps rather than exactly 50 ps.
+- The SRAM clock pins lead their read registers by 42 to 54 ps at SS,
+  around the planned 50 ps. The north row's clock pins sit at the north
+  core edge, which limits how closely that lead can be set.
+- Hold at FF has the least margin: +2.4 ps beyond the 8 ps uncertainty.
+- Rotation lanes 1 to 3 carry the 3-bit sample tag through their 13
+  stages although only lane 0's copy is read, about 117 flops that
+  serve no function. Found after the RTL freeze and left for a later
+  change.
+- A status event in the second cycle of a clear, and the exact cycle a
+  request reaches the core, are seen by the bench only through the
+  ports.
