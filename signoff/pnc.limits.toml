@@ -94,3 +94,9 @@ max = 10045
 figure = "drain_cycles_times_lanes"
 value = "bench_drain_cycles * bench_lanes"
 max = 12288
+
+# The outline fixed at RTL freeze: 54% utilization at 1.3:1 gives a core of
+# 278.0 by 213.8 um, and the die adds a 2.16 um margin on each side.
+[[goal]]
+figure = "die_area_um2"
+max = 61600
