@@ -2,7 +2,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-FLOW_DIR := build/flow
+FLOW_DIR ?= build/flow
 LOG_DIR := $(FLOW_DIR)/logs
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FUNC_SDC := constraints/pnc_func.sdc

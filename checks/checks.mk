@@ -5,10 +5,12 @@ CHECKS_LAYOUT ?= build/flow/final
 CHECKS_FLOORPLAN ?= build/flow/floorplan/pnc.def
 CHECKS_THREADS ?= 4
 CHECKS_SDC ?= constraints/pnc_func.sdc
+CHECKS_NETLIST ?= build/flow/synth/pnc.v
 
-.PHONY: checks check-utilization check-slvt check-clock-trees check-exit-slack check-scan check-fourstate
+.PHONY: checks check-utilization check-slvt check-clock-trees check-exit-slack check-scan check-fourstate \
+    check-unread-registers
 
-checks: check-utilization check-slvt check-clock-trees check-exit-slack check-scan check-fourstate
+checks: check-utilization check-slvt check-clock-trees check-exit-slack check-scan check-fourstate check-unread-registers
 
 # $(call check_run,NAME,COMMAND) keeps the log in build/checks/NAME.log and prints its CHECK lines. Only a zero exit
 # with a PASS line passes, so a crash before the verdict fails.
@@ -89,3 +91,8 @@ check-fourstate: $(CHECKS_DIR)/fourstate_cells.v
 	    tb/models/fakeram7_256x256.sv $(DESIGN_FILES) checks/fourstate_tb.sv)
 	$(call check_run,fourstate_netlist,tools/fourstate.sh fourstate_tb +define+NETLIST $< \
 	    tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_256x256.sv $(CHECKS_LAYOUT)/pnc.v checks/fourstate_tb.sv)
+
+# UNREAD REGISTERS
+# The synthesized netlist, before scan stitching makes every flop feed the next.
+check-unread-registers:
+	$(call check_run,unread_registers,CHECK_NETLIST=$(CHECKS_NETLIST) openroad -no_init -exit checks/unread_registers.tcl)
