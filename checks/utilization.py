@@ -6,6 +6,9 @@ UTILIZATION_TARGET = 54.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT_TARGET = 1.3
 ASPECT_TOLERANCE = 0.01
+# The outline frozen at the RTL freeze, core width and height in um.
+FROZEN_CORE = (277.99, 213.84)
+FROZEN_TOLERANCE = 0.01
 
 
 def read_lef_masters(paths):
@@ -128,13 +131,17 @@ def main():
         print(f"{stage}: core {figures['width']:.2f} x {figures['height']:.2f} um, "
               f"utilization {figures['utilization']:.1f}%, cells over the area free of SRAMs {figures['free_share']:.1f}%")
 
+    # Both layouts keep the frozen outline.
+    frozen = all(abs(figures["width"] - FROZEN_CORE[0]) <= FROZEN_TOLERANCE
+                 and abs(figures["height"] - FROZEN_CORE[1]) <= FROZEN_TOLERANCE for figures in (floorplan, final))
     aspect = floorplan["width"] / floorplan["height"]
-    passed = (abs(floorplan["utilization"] - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
+    passed = (frozen and abs(floorplan["utilization"] - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
               and abs(aspect - ASPECT_TARGET) <= ASPECT_TOLERANCE and floorplan["width"] > floorplan["height"])
     print(f"CHECK utilization: floorplan {floorplan['utilization']:.1f}% (final {final['utilization']:.1f}%), "
           f"outline {floorplan['width']:.2f} x {floorplan['height']:.2f} um, aspect {aspect:.3f} "
           f"vs {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f}%, aspect {ASPECT_TARGET} +- {ASPECT_TOLERANCE}, "
-          f"width over height: {'PASS' if passed else 'FAIL'}")
+          f"width over height, frozen core {FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f} um "
+          f"{'kept' if frozen else 'NOT KEPT'}: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
 

@@ -8,7 +8,7 @@ source [file dirname [info script]]/scan_swap.tcl
 read_sdc $::env(SDC_FILE)
 
 # OUTLINE
-# Until the outline is frozen in CORE_AREA, the core holds the cells, scan flops included, and the SRAMs at
+# The core is fixed in CORE_AREA. Without it, the core holds the cells, scan flops included, and the SRAMs at
 # CORE_UTILIZATION, in a 1.3:1 rectangle with the long side horizontal. Its height is a multiple of 2.16 um,
 # which puts both the rows (0.27 um) and the pins (M4 tracks, 0.048 um) of an SRAM flush with the north edge
 # on grid.
@@ -38,10 +38,14 @@ if {[llength $CORE_AREA]} {
     set core_urx [expr {$CORE_MARGIN + $core_width}]
     set core_ury [expr {$CORE_MARGIN + $core_height}]
 }
+set utilization [expr {100 * ($cell_area + $macro_area) / (($core_urx - $core_llx) * ($core_ury - $core_lly))}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (CORE_AREA %.3f %.3f %.3f %.3f), utilization %.1f%%" \
     $cell_area $macro_area [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}] \
-    $core_llx $core_lly $core_urx $core_ury \
-    [expr {100 * ($cell_area + $macro_area) / (($core_urx - $core_llx) * ($core_ury - $core_lly))}]]
+    $core_llx $core_lly $core_urx $core_ury $utilization]
+if {$utilization > $CORE_UTILIZATION + $CORE_UTILIZATION_TOLERANCE} {
+    error [format "the cells and SRAMs take %.1f%% of the frozen core, over the planned %.0f%% and its %.0f-point\
+        tolerance: the netlist no longer fits the outline" $utilization $CORE_UTILIZATION $CORE_UTILIZATION_TOLERANCE]
+}
 
 # The core stands CORE_MARGIN inside the die on every side, room for the pins' first wires.
 initialize_floorplan -site $PLACE_SITE \

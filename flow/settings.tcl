@@ -1,8 +1,10 @@
 # FLOORPLAN
 set PLACE_SITE asap7sc7p5t
-# Left empty until the outline is frozen, so that the floorplan derives the core from the synthesized area.
-set CORE_AREA {}
+# The outline frozen at the RTL freeze (run r04): 54% utilization at 1.3:1 gave a core of 277.99 by 213.84 um.
+# The floorplan stops if the cells and SRAMs take more than the planned utilization, plus a point, of it.
+set CORE_AREA {2.160 2.160 280.152 216.000}
 set CORE_UTILIZATION 54
+set CORE_UTILIZATION_TOLERANCE 1.0
 set CORE_ASPECT_RATIO 1.3
 set CORE_MARGIN 2.16
 set MACRO_PLACE_HALO 1.08
