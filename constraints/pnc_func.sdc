@@ -10,11 +10,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM has a typical view only, so its arcs carry a 10% derate either way, and its setup and hold
-# requirements grow by 10%.
+# The SRAM has a typical view only, so its arcs carry a 10% derate either way, and its setup requirement
+# grows by 10%. Its hold requirement grows by 30%, the spread of the kit's flop timing from TT to FF, because a
+# hold miss at an SRAM input is the one SRAM exposure that the layout's slack does not cover many times over.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
-set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -cell_check -early 1.30 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_256x256]
 
 # MODE
