@@ -8,9 +8,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 and M2 follow the rows, and M5 and M6 straps every 5.4 um feed them through V2 to V4 stacks. At twice
 # that pitch the drop on M5 and the stacks alone took 4.4% of VDD, at 107 mW (TT, inputs toggling once in
 # ten cycles, about 3 mW an SRAM); at this pitch the whole grid dropped 1.1% on each rail, and sign-off
-# reads 0.8% at the 64 mW of its workload, with the M6 to M9 stacks below. M7 carries no supply straps. The M8 and M9 mesh carries the block's supply pins on M9. Each M8 strap lies on an M6 strap of
-# its net, because an M8 strap between M6 straps leaves too little room beside the M6 to M9 via stacks.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# reads 0.8% at the 64 mW of its workload, with the M6 to M9 stacks below. M7 carries no supply straps. The
+# M8 and M9 mesh carries the block's supply pins, so that the top can join it on either layer. Each M8 strap
+# lies on an M6 strap of its net, because an M8 strap between M6 straps leaves too little room beside the M6
+# to M9 via stacks.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch 5.4 -offset 1.35

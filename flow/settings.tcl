@@ -40,10 +40,12 @@ set SRAM_CLOCK_BUFFER BUFx12f_ASAP7_75t_SL
 # From the clock tree on, SLVT is free for repair, within 32% of the cells.
 set REPAIR_DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* ICG*}
 set SLVT_SHARE_LIMIT 32
-set SETUP_MARGIN 0
-# Hold is repaired with a margin for what extraction moves. After routing the wires are extracted, so less is kept.
-set HOLD_MARGIN 5
-set ROUTED_HOLD_MARGIN 2
+set SETUP_MARGIN 15
+# Hold is repaired with a margin for what extraction moves. After routing the wires are extracted, so less is
+# kept, but still 7 ps, because flat timing at the top reads hold inside a block 4 to 6 ps worse than the block
+# alone.
+set HOLD_MARGIN 10
+set ROUTED_HOLD_MARGIN 7
 
 # ROUTING
 set MIN_ROUTING_LAYER M2
