@@ -10,12 +10,13 @@ SHIFT_SDC := constraints/pnc_shift.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/rc.tcl tools/layout.tcl
 CORNERS_COMMON := flow/corners.tcl flow/modes.tcl flow/settings.tcl flow/rc.tcl flow/report.tcl tools/layout.tcl
 MODE_SDCS := FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+HANDOFF_VIEWS := pnc.lef pnc_ss.lib pnc_ff.lib pnc.sdc pnc_pins.txt
 
 export PLATFORM_DIR
 export RESULTS_DIR := $(FLOW_DIR)
 
-.PHONY: synth floorplan place cts route final views picture equivalence ci-flow check-placed check-floorplan \
-    clean-flow FORCE
+.PHONY: synth floorplan place cts route final views update-views picture equivalence ci-flow check-placed \
+    check-floorplan clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/synth/pnc.v
@@ -24,7 +25,8 @@ place: $(FLOW_DIR)/place/pnc.odb
 cts: $(FLOW_DIR)/cts/pnc.odb
 route: $(FLOW_DIR)/route/pnc.odb
 final: $(FLOW_DIR)/final/pnc.odb $(FLOW_DIR)/final/pnc.gds $(FLOW_DIR)/final/pnc.png $(FLOW_DIR)/final/scan_chains.txt
-views: $(addprefix $(FLOW_DIR)/views/pnc,.lef _ss.lib _ff.lib .v .spef .sdc)
+views: $(addprefix $(FLOW_DIR)/views/pnc,.lef _ss.lib _ff.lib .v .spef .sdc) \
+    $(addprefix $(FLOW_DIR)/views/handoff/,$(HANDOFF_VIEWS))
 picture: $(FLOW_DIR)/place/pnc.png
 
 # STAGE INPUTS
@@ -120,6 +122,26 @@ $(FLOW_DIR)/views/pnc_ff.lib: $(FLOW_DIR)/final/pnc.odb $(FLOW_DIR)/views/pnc_mo
 $(addprefix $(FLOW_DIR)/views/pnc,.lef _ss.lib .v .spef .sdc) &: $(FLOW_DIR)/final/pnc.odb $(FLOW_DIR)/views/pnc_model.sdc \
     flow/views.tcl $(CORNERS_COMMON)
 	$(call run,views_ss,VIEW_CORNER=ss MODEL_SDC=$(FLOW_DIR)/views/pnc_model.sdc $(MODE_SDCS) $(LAYOUT) flow/views.tcl)
+
+# COMMITTED VIEWS
+# views/ keeps the abstract, the timing models, the constraints and the pin table of the signed-off layout. They
+# are made again here with the writer's header line replaced, and sign-off compares the two ([[rebuilt]]).
+# The netlist and the parasitics stay build products only.
+$(FLOW_DIR)/views/handoff/pnc_pins.txt: $(FLOW_DIR)/final/pnc.odb flow/pin_table.py
+	@mkdir -p $(@D)
+	python3 flow/pin_table.py $(FLOW_DIR)/final/pnc.def > $@
+
+$(FLOW_DIR)/views/handoff/%.lib: $(FLOW_DIR)/views/%.lib
+	@mkdir -p $(@D)
+	sed 's|^/\* generated-by: .*\*/$$|/* Made by make views from the final layout. */|' $< > $@
+
+$(FLOW_DIR)/views/handoff/%: $(FLOW_DIR)/views/%
+	@mkdir -p $(@D)
+	sed 's|^# generated-by: .*$$|# Made by make views from the final layout.|' $< > $@
+
+# The committed copies are renewed by hand once a layout is signed off.
+update-views: views
+	cp $(addprefix $(FLOW_DIR)/views/handoff/,$(HANDOFF_VIEWS)) views/
 
 # PICTURE
 # The layout is drawn at 1600 pixels, where the cells still show, and then halved.
