@@ -1,11 +1,15 @@
-include = "signoff/pnc.limits.toml"
+include = ["signoff/pnc.limits.toml", "signoff/pnc.faults.toml", "signoff/pnc.check_faults.toml"]
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
+# A trial layout in another folder is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/pnc.v"
-def = "build/flow/final/pnc.def"
-gds = "build/flow/final/pnc.gds"
+synth = "$flow/synth/pnc.v"
+def = "$flow/final/pnc.def"
+gds = "$flow/final/pnc.gds"
 
 [[mode]]
 name = "func"
