@@ -8,9 +8,10 @@ CHECKS_SDC ?= constraints/pnc_func.sdc
 CHECKS_NETLIST ?= build/flow/synth/pnc.v
 
 .PHONY: checks check-utilization check-slvt check-clock-trees check-exit-slack check-scan check-fourstate \
-    check-unread-registers
+    check-unread-registers check-abstract check-timing-models
 
-checks: check-utilization check-slvt check-clock-trees check-exit-slack check-scan check-fourstate check-unread-registers
+checks: check-utilization check-slvt check-clock-trees check-exit-slack check-scan check-fourstate check-unread-registers \
+    check-abstract check-timing-models
 
 # $(call check_run,NAME,COMMAND) keeps the log in build/checks/NAME.log and prints its CHECK lines. Only a zero exit
 # with a PASS line passes, so a crash before the verdict fails.
@@ -96,3 +97,16 @@ check-fourstate: $(CHECKS_DIR)/fourstate_cells.v
 # The synthesized netlist, before scan stitching makes every flop feed the next.
 check-unread-registers:
 	$(call check_run,unread_registers,CHECK_NETLIST=$(CHECKS_NETLIST) openroad -no_init -exit checks/unread_registers.tcl)
+
+# HAND-OFF VIEWS
+# The committed views against the final layout. The timing models are compared with a flat run on the parasitics
+# that check-exit-slack extracted, which this target reads but does not make.
+CHECKS_VIEWS ?= views
+CHECKS_SPEF ?= $(CHECKS_DIR)/pnc.spef
+
+check-abstract:
+	$(call check_run,abstract,python3 checks/abstract.py $(CHECKS_LAYOUT)/pnc.def $(CHECKS_VIEWS)/pnc.lef)
+
+check-timing-models:
+	$(call check_run,timing_models,python3 checks/timing_models.py $(CHECKS_LAYOUT)/pnc.def $(CHECKS_SPEF) \
+	    $(CHECKS_SDC) $(CHECKS_VIEWS) $(CHECKS_DIR) $(CHECKS_THREADS))
