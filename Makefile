@@ -116,12 +116,22 @@ $(FLOW_DIR)/views/pnc_model.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(FLOW_DIR)/views/pnc_ff.lib: $(FLOW_DIR)/final/pnc.odb $(FLOW_DIR)/views/pnc_model.sdc flow/views.tcl $(CORNERS_COMMON)
-	$(call run,views_ff,VIEW_CORNER=ff MODEL_SDC=$(FLOW_DIR)/views/pnc_model.sdc $(MODE_SDCS) $(LAYOUT) flow/views.tcl)
+# The parasitics view is OpenROAD's extraction of the final DEF, the one that sign-off and the project's timing
+# checks read, and the timing models are written from it too.
+$(FLOW_DIR)/views/pnc.spef: $(FLOW_DIR)/final/pnc.odb checks/extract.tcl
+	@mkdir -p $(@D)
+	$(call run,views_spef,CHECK_DEF=$(FLOW_DIR)/final/pnc.def CHECK_SPEF=$@ openroad -no_init -exit checks/extract.tcl)
 
-$(addprefix $(FLOW_DIR)/views/pnc,.lef _ss.lib .v .spef .sdc) &: $(FLOW_DIR)/final/pnc.odb $(FLOW_DIR)/views/pnc_model.sdc \
-    flow/views.tcl $(CORNERS_COMMON)
-	$(call run,views_ss,VIEW_CORNER=ss MODEL_SDC=$(FLOW_DIR)/views/pnc_model.sdc $(MODE_SDCS) $(LAYOUT) flow/views.tcl)
+VIEW_INPUTS := $(FLOW_DIR)/final/pnc.odb $(FLOW_DIR)/views/pnc_model.sdc $(FLOW_DIR)/views/pnc.spef flow/views.tcl \
+    $(CORNERS_COMMON)
+VIEW_SESSION = MODEL_SDC=$(FLOW_DIR)/views/pnc_model.sdc VIEW_SPEF=$(FLOW_DIR)/views/pnc.spef $(MODE_SDCS) $(LAYOUT) \
+    flow/views.tcl
+
+$(FLOW_DIR)/views/pnc_ff.lib: $(VIEW_INPUTS)
+	$(call run,views_ff,VIEW_CORNER=ff $(VIEW_SESSION))
+
+$(addprefix $(FLOW_DIR)/views/pnc,.lef _ss.lib .v .sdc) &: $(VIEW_INPUTS)
+	$(call run,views_ss,VIEW_CORNER=ss $(VIEW_SESSION))
 
 # COMMITTED VIEWS
 # views/ keeps the abstract, the timing models, the constraints and the pin table of the signed-off layout. They

@@ -8,8 +8,10 @@ file mkdir $results/views
 
 # TIMING MODEL
 # The constraints carry no driving cell, because the model would count it into every arc of the clock port.
+# The parasitics are sign-off's extraction, not the layout tool's own estimate: on the estimate the clock
+# insertion read 9 ps later, and the models missed flat timing by up to 13 ps at the ports.
 read_sdc $::env(MODEL_SDC)
-extract_for_timing $platform/rcx_patterns.rules
+read_spef $::env(VIEW_SPEF)
 write_timing_model -corner $::env(VIEW_CORNER) -library_name pnc_$::env(VIEW_CORNER) -cell_name pnc \
     $results/views/pnc_$::env(VIEW_CORNER).lib
 
@@ -17,8 +19,6 @@ write_timing_model -corner $::env(VIEW_CORNER) -library_name pnc_$::env(VIEW_COR
 if {$::env(VIEW_CORNER) eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $results/views/pnc.lef
     write_verilog -remove_cells [concat $TAP_CELL_NAME $FILL_CELLS] $results/views/pnc.v
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $results/views/pnc.spef
     read_sdc $::env(FUNC_SDC)
     write_sdc -map_hpins $results/views/pnc.sdc
 }
