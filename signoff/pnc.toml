@@ -1,4 +1,5 @@
-include = ["signoff/pnc.limits.toml", "signoff/pnc.faults.toml", "signoff/pnc.check_faults.toml"]
+include = ["signoff/pnc.limits.toml", "signoff/pnc.faults.toml", "signoff/pnc.check_faults.toml",
+           "signoff/pnc.view_faults.toml"]
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
@@ -47,3 +48,25 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
          "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]",
          "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "the interface ignores address bits 1:0 and the protection bits, and no register has a writable field in data bits 15 and 18 to 31"
+
+# HAND-OFF VIEWS
+# The committed views against the ones that make views has just written from this layout.
+[[rebuilt]]
+committed = "views/pnc.lef"
+built = "$flow/views/handoff/pnc.lef"
+
+[[rebuilt]]
+committed = "views/pnc_ss.lib"
+built = "$flow/views/handoff/pnc_ss.lib"
+
+[[rebuilt]]
+committed = "views/pnc_ff.lib"
+built = "$flow/views/handoff/pnc_ff.lib"
+
+[[rebuilt]]
+committed = "views/pnc.sdc"
+built = "$flow/views/handoff/pnc.sdc"
+
+[[rebuilt]]
+committed = "views/pnc_pins.txt"
+built = "$flow/views/handoff/pnc_pins.txt"
