@@ -36,6 +36,14 @@ proc repair_routed {setup_margin hold_margin rules} {
         -extract_args [list -ext_model_file $rules]
 }
 
+# TIMING MODELS
+# laypnr times the inputs of a gate that carry one signal as switching together, where sign-off's timer takes
+# them one by one. The models are written with that off, or they read the rise of dm_ready through the AO32
+# cells on its stall net 6 ps later than flat timing does.
+proc time_inputs_one_by_one {} {
+    set_joint_inputs 0
+}
+
 # CHECKS
 proc count_route_violations {report} {
     detailed_route -check_only -output_drc $report
