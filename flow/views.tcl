@@ -10,8 +10,10 @@ file mkdir $results/views
 # The constraints carry no driving cell, because the model would count it into every arc of the clock port.
 # The parasitics are sign-off's extraction, not the layout tool's own estimate: on the estimate the clock
 # insertion read 9 ps later, and the models missed flat timing by up to 13 ps at the ports.
+# Inputs of one gate that carry one signal are timed one by one, as sign-off times them.
 read_sdc $::env(MODEL_SDC)
 read_spef $::env(VIEW_SPEF)
+time_inputs_one_by_one
 write_timing_model -corner $::env(VIEW_CORNER) -library_name pnc_$::env(VIEW_CORNER) -cell_name pnc \
     $results/views/pnc_$::env(VIEW_CORNER).lib
 
