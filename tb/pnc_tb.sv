@@ -1125,7 +1125,7 @@ module pnc_tb;
     static task automatic run_errors();
       register_set_t base;
       symbol_plan plan;
-      int ends_after_group [2] = '{85, 87};    // last group of base at samples 83 and 84
+      int ends_after_group [3] = '{85, 86, 87};    // last group of base at samples 83 and 84
 
       base = make_set(96, 4, 2, 222, 1, 14'h0fff, 622);
       power_on(8);
@@ -1193,10 +1193,11 @@ module pnc_tb;
       drain();
       check_status("sa_start before M");
 
-      // sa_start right after the last group: first while its last sample is
-      // still in the decode pipeline, then once it has reached the angle
-      // unit. The next symbol has its own last group at its end, so a stray
-      // estimate in its bank would let it drain too early.
+      // sa_start right after the last group: while its last sample is in the
+      // delay stage (85) or the sign stage (86) of the decode pipeline, then
+      // once it has reached the angle unit (87). The next symbol has its own
+      // last group at its end, so a stray estimate in its bank would let it
+      // drain too early.
       foreach (ends_after_group[k]) begin
         plan = make_plan($sformatf("ends after %0d samples", ends_after_group[k]));
         plan.count = ends_after_group[k];
