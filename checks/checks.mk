@@ -110,3 +110,22 @@ check-abstract:
 check-timing-models:
 	$(call check_run,timing_models,python3 checks/timing_models.py $(CHECKS_LAYOUT)/pnc.def $(CHECKS_SPEF) \
 	    $(CHECKS_SDC) $(CHECKS_VIEWS) $(CHECKS_DIR) $(CHECKS_THREADS))
+
+# REPORTS
+# Not checks: the run records quote them. The worst hold paths at each corner in both modes, by class, and the
+# worst setup slack between the units that the floorplan places apart.
+.PHONY: report-hold report-unit-paths
+
+report-hold: $(CHECKS_DIR)/pnc.spef
+	for mode in func shift; do \
+	    CHECK_MODE=$$mode CHECK_SDC=constraints/pnc_$$mode.sdc CHECK_DEF=$(CHECKS_LAYOUT)/pnc.def CHECK_SPEF=$< \
+	        openroad -no_init -threads $(CHECKS_THREADS) -exit checks/hold_paths.tcl > $(CHECKS_DIR)/hold_$$mode.log 2>&1 \
+	        || { tail -n 20 $(CHECKS_DIR)/hold_$$mode.log; exit 1; }; \
+	done
+	grep -h '^HOLD' $(CHECKS_DIR)/hold_func.log $(CHECKS_DIR)/hold_shift.log | sort -k2,2 -k4,4n \
+	    | awk '{ count[$$2]++; if (count[$$2] <= 20) print }' > $(CHECKS_DIR)/hold_paths.txt
+	cat $(CHECKS_DIR)/hold_paths.txt
+
+report-unit-paths: $(CHECKS_DIR)/pnc.spef
+	$(TIMING_CHECK) checks/unit_paths.tcl > $(CHECKS_DIR)/unit_paths.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/unit_paths.log; exit 1; }
+	grep '^UNIT' $(CHECKS_DIR)/unit_paths.log
