@@ -210,7 +210,7 @@ model-selftest:
 	@grep -q '^SELFTEST PASS' build/selftest/run.log
 
 # Every step runs, even after one has failed, and the last line counts them.
-CI_STEPS := model-selftest signoff-function ci-flow signoff-early
+CI_STEPS := model-selftest signoff-function ci-flow check-unread-registers signoff-early
 
 ci:
 	@passed=0; failed=0; \
@@ -223,10 +223,27 @@ ci:
 	[ $$failed -eq 0 ]
 
 # WHOLE SIGN-OFF
-# A whole run took 16 minutes on this block and needs much of the memory, so it runs alone and keeps its log
-# beside its report. Only the verdict and the lines above it are printed.
-signoff: $(FLOW_DIR)/synth/pnc.v final
-	@mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pnc > build/signoff/pnc.log 2>&1; status=$$?; \
-	    tail -n 40 build/signoff/pnc.log; exit $$status
+# make signoff builds every stage that sign-off reads, runs the project's own checks (whose extraction the
+# checks' faults read) and then the whole sign-off, and fails if either fails. A whole run took about 20 minutes
+# on this block and needs much of the memory, so it runs alone and keeps its log beside its report. Only the
+# verdict and the lines above it are printed. make signoff-record also writes runs/signoff.csv, and make release
+# applies the release bars, on the layout whose figures were recorded.
+SIGNOFF_OUT ?= build/signoff/pnc
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff-record release
+
+signoff: final views
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@status=0; $(MAKE) --no-print-directory -k checks || status=1; \
+	    echo "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)"; \
+	    signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	    tail -n 40 $(SIGNOFF_OUT).log; exit $$status
+
+signoff-record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--record
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release SIGNOFF_OUT=build/signoff/release
+
 include checks/checks.mk
