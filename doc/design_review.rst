@@ -143,15 +143,21 @@ Second review
      - The reciprocals are kept in the symbol's bank, and the bank bit
        travels with each group through the correlators and the angle
        unit.
-     - ``+test=envelope``: a symbol at the envelope's latest last
-       sample, followed at once by a symbol with a new size and pattern.
+     - ``+test=configs``: a symbol with a new size and pattern starts
+       right after the previous symbol's last sample, while its last
+       slope is still being computed. The planted fault that shares the
+       reciprocals between banks fails this run. The envelope run's case
+       waits for the set to load and does not reach the hazard.
    * - 3
      - A status event in the first cycle of the two-cycle clear is
        cleared in the second, and software never sees it.
      - medium
      - The core acts on the clear in its first cycle only, and an
        event in that cycle wins.
-     - ``+test=errors``: an event placed in each cycle of the clear.
+     - ``+test=errors``: an event placed in each cycle of the clear,
+       with the cleared-to-kept step pinned three cycles before the
+       write handshake. The planted fault that acts on both clear
+       cycles fails this run.
    * - 4
      - Shadow writes after a commit and before its ``sa_start`` leak
        into the committed set.

@@ -470,6 +470,15 @@ in the first cycle of it. An event in that same cycle wins over the
 clear, and an event in the second cycle sets the bit again after it was
 cleared. A status event is therefore never lost.
 
+Counted at the ports, a write of one to a status bit clears a flag
+raised by an ``sa_start`` taken four or more ``clk`` cycles before the
+write handshake, and a flag raised by an ``sa_start`` taken three
+cycles before it, or later, stays set. The handshake is the ``clk``
+edge at which the later of the address and data handshakes completes,
+and an ``sa_start`` is counted in the cycle in which ``sa_valid`` and
+``sa_start`` are high. These offsets were read from the design's
+outputs and then fixed here, so that the testbench holds them.
+
 Units
 -----
 

@@ -54,3 +54,8 @@ fails = "bench:run/test=configs"
 name = "review_shadow_write_pending"
 patch = "tests/faults/review_shadow_write_pending.patch"
 fails = "bench:run/test=commit"
+
+[[fault]]
+name = "review_clear_both_cycles"
+patch = "tests/faults/review_clear_both_cycles.patch"
+fails = "bench:run/test=errors"

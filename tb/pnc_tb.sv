@@ -34,6 +34,7 @@ module pnc_tb;
   localparam int REGISTER_RESET   = 2;     // minimum axi_rst_n length in axi_clk cycles
   localparam int RING_SAMPLES     = 4096;
   localparam int MAX_ERRORS       = 20;
+  localparam int CLEAR_KEPT_FROM  = -3;    // status clear: starts from this offset on keep their flag
 
   // PORTS
 
@@ -1324,10 +1325,11 @@ module pnc_tb;
     endtask
 
     // Second review case 3: a status event placed in each cycle of the
-    // two-cycle clear. Events before the clear are cleared, later ones must
-    // stay set. The ports do not show which cycle the clear reaches the core
-    // in, so the sweep can only check that the outcome steps once from
-    // cleared to set.
+    // two-cycle clear. A start taken at the ports three clk cycles before the
+    // write handshake raises its flag in the first core cycle of the clear,
+    // so its flag and every later one stay set and every earlier one is
+    // cleared. A clear that also acts in its second cycle moves the step one
+    // offset later.
     static task automatic clear_sweep();
       symbol_plan plan;
       logic [31:0] data;
@@ -1357,6 +1359,9 @@ module pnc_tb;
             send(plan);
           end
         join
+        if (u_axi.write_cycle != write_edge + write_latency)
+          error($sformatf("status clear at %0d: handshake at edge %0d, planned %0d", offset,
+                          u_axi.write_cycle, write_edge + write_latency));
         idle(40);
         read_register(STATUS, data);
         outcome.push_back(data[1]);
@@ -1364,7 +1369,7 @@ module pnc_tb;
           write_register(STATUS, DROPPED);
         status_expected = 0;
       end
-      check_sweep("status clear", outcome);
+      check_step("status clear", outcome, CLEAR_KEPT_FROM);
       set_enable(1);
       u_axi.jitter = 1;
     endtask
@@ -2418,6 +2423,23 @@ module pnc_tb;
       $display("%s sweep from offset %0d: %s", label, first, line);
       if (outcome[0] != 0 || outcome[outcome.size() - 1] != 1 || changes != 1)
         error($sformatf("%s sweep is not a single step from 0 to 1: %s", label, line));
+    endfunction
+
+    // A sweep whose step is known must also change at exactly that offset.
+    static function automatic void check_step(string label, int outcome [$], int step,
+                                              int first = offsets_low);
+      string line;
+      string expected;
+      line = "";
+      expected = "";
+      foreach (outcome[k]) begin
+        line     = {line, $sformatf("%0d", outcome[k])};
+        expected = {expected, (first + k >= step) ? "1" : "0"};
+      end
+      $display("%s sweep from offset %0d: %s", label, first, line);
+      if (line != expected)
+        error($sformatf("%s sweep from offset %0d is %s, expected %s (set from offset %0d)", label, first,
+                        line, expected, step));
     endfunction
 
     // RANDOM TRAFFIC
