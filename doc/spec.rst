@@ -592,8 +592,13 @@ Timing budgets
 
 The corners are the kit's SS (0.63 V, 100 C) for setup and SS and FF
 for hold. Setup carries 5% OCV and 27 ps of uncertainty, hold 8 ps. The
-SRAM view is typical only, so its arcs carry a 10% derate and figures
-that rest on it are estimates.
+SRAM view is typical only, so its arcs and its setup requirement carry
+a 10% derate, and figures that rest on it are estimates. Its hold
+requirement carries 30%, the spread of the kit's flop timing from TT to
+FF, because SRAM input hold at FF is the only SRAM path without a
+margin many times that large. Hold is repaired to 7 ps beyond the
+uncertainty, since flat timing at the top reads hold inside a block 4
+to 6 ps worse than the block alone.
 
 ================================  ================  ==========================================
 path                              inside the block  how it is met
@@ -627,8 +632,9 @@ where utilization counts standard cells, taps and SRAMs against the core
 area. The first synthesis gave 9,764 um2 of standard cells with scan
 flops, and the SRAMs take 8 x 33.25 x 84 = 22,344 um2. The core is
 therefore (9,764 + 22,344) / 0.54 = 59,459 um2, that is 278.0 by
-213.8 um. The flow derives it from the synthesized area until the RTL
-freeze fixes it.
+213.8 um. The RTL freeze fixed it, and the flow's settings hold it
+(``CORE_AREA``). The floorplan stops if the cells and SRAMs take more
+than 55% of it.
 
 Placement of units
 ~~~~~~~~~~~~~~~~~~
@@ -659,7 +665,7 @@ Power grid
 
 M1 and M2 carry the follow-pin rails. M5 and M6 straps at a 5.4 um
 pitch join the rails to an M8 and M9 mesh at a 21.6 um pitch, and the
-block's supply pins are on M9. M7 is left to signals. Each SRAM's M4
+block's supply pins are on both M8 and M9. M7 is left to signals. Each SRAM's M4
 supply pins are joined on M5. The static drop is judged at 3 mW for
 each SRAM and must stay under 2% on each rail.
 
