@@ -128,4 +128,4 @@ report-hold: $(CHECKS_DIR)/pnc.spef
 
 report-unit-paths: $(CHECKS_DIR)/pnc.spef
 	$(TIMING_CHECK) checks/unit_paths.tcl > $(CHECKS_DIR)/unit_paths.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/unit_paths.log; exit 1; }
-	grep '^UNIT' $(CHECKS_DIR)/unit_paths.log
+	grep -E '^(UNIT|CROSSING)' $(CHECKS_DIR)/unit_paths.log

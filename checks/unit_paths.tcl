@@ -37,3 +37,23 @@ worst "correlators to angle unit" [registers "g_correlator*"] [registers "u_angl
 worst "angle unit to phase table" [registers "u_angle.*"] [registers "u_phase_table.*"]
 worst "phase table to ramps" [registers "u_phase_table.*"] [registers "g_sub*.u_ramp.*"]
 worst "input registers to correlators" [registers "u_input.*"] [registers "g_correlator*"]
+
+# CLOCK CROSSING
+# Skew between the block's two clock pins adds to these paths one for one, so their slack is what the top may
+# spend on it.
+proc worst_crossing {label from_clock to_clock delay scene} {
+    set paths [find_timing_paths -scenes $scene -path_delay $delay -from [get_clocks $from_clock] \
+        -to [get_clocks $to_clock] -group_path_count 1]
+    if {![llength $paths]} {
+        error "no path for $label"
+    }
+    set path [lindex $paths 0]
+    puts [format "CROSSING %-24s %-3s %-5s %8.1f ps  %s -> %s" $label $scene $delay [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+foreach {from_clock to_clock} {clk axi_clk axi_clk clk} {
+    worst_crossing "$from_clock to $to_clock" $from_clock $to_clock max ss
+    worst_crossing "$from_clock to $to_clock" $from_clock $to_clock min ss
+    worst_crossing "$from_clock to $to_clock" $from_clock $to_clock min ff
+}
