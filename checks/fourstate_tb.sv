@@ -160,10 +160,10 @@ module fourstate_tb;
       for (int k = 0; k < 3; k++) begin
         if (copy_unknown(k)) begin
           if (unknown_cycles[k] == 0) begin
-            $display({"%s, cycle %0d after reset: dm_valid %b dm_start %b awready %b wready %b arready %b",
-                      " bvalid %b rvalid %b scan_out %b"}, copy_name[k], cycle, dm_valid[k], dm_start[k],
-                     s_axi_awready[k], s_axi_wready[k], s_axi_arready[k], s_axi_bvalid[k], s_axi_rvalid[k],
-                     scan_out[k]);
+            $write("%s, cycle %0d after reset: dm_valid %b dm_start %b awready %b wready %b arready %b",
+                   copy_name[k], cycle, dm_valid[k], dm_start[k], s_axi_awready[k], s_axi_wready[k],
+                   s_axi_arready[k]);
+            $display(" bvalid %b rvalid %b scan_out %b", s_axi_bvalid[k], s_axi_rvalid[k], scan_out[k]);
           end
           unknown_cycles[k]++;
         end
