@@ -1,52 +1,87 @@
 Integration notes
 =================
 
-``pnc`` is a flat hard block of 282.3 by 218.2 um (die) for the uplink
-of the small-cell SoC, one copy per 400 MHz carrier. These notes give
-what the SoC must provide and what it receives. Ports and registers are
-specified in the Interface document, and the function in the
-Specification.
+``pnc`` is a flat hard block of 282.312 by 218.160 um (die) for the
+uplink of the small-cell SoC, one copy per 400 MHz carrier. These notes
+give what the SoC must provide and what it receives. Ports and
+registers are specified in the Interface document and the function in
+the Specification. Figures come from the signed-off layout r06 (the
+whole sign-off run of release 1.0 and the project's own checks on it,
+recorded in ``runs/r06_closure.rst``).
 
-Views
------
+What the SoC receives
+---------------------
 
-``make final views`` builds the hand-off views from a clean checkout
-into ``build/flow/``:
+The block's views are committed in ``views/``, each made by ``make
+views`` from the final layout and held by sign-off to the one just
+built from the committed sources (``[[rebuilt]]`` in
+``signoff/pnc.toml``). The netlist, the parasitics and the GDS are too
+large for the repository, or are netlists, and are built by ``make
+final views`` from a clean checkout into ``build/flow/``.
 
-====================================  =============================================
-view                                  file
-====================================  =============================================
-layout                                ``final/pnc.gds``
-abstract                              ``views/pnc.lef``
-timing model, SS and FF               ``views/pnc_ss.lib``, ``views/pnc_ff.lib``
-netlist                               ``views/pnc.v``
-parasitics                            ``views/pnc.spef``
-constraints                           ``views/pnc.sdc``
-====================================  =============================================
+================================  ==============================  =============================================
+view                              file                            made by
+================================  ==============================  =============================================
+LEF abstract                      ``views/pnc.lef``               ``flow/views.tcl``, at SS
+timing model, SS                  ``views/pnc_ss.lib``            ``flow/views.tcl``, a session of its own
+timing model, FF                  ``views/pnc_ff.lib``            ``flow/views.tcl``, a session of its own
+constraints                       ``views/pnc.sdc``               the functional SDC as timed on the layout
+pin table                         ``views/pnc_pins.txt``          ``flow/pin_table.py`` from the final DEF
+pin order (as written)            ``flow/pin_order.txt``          by hand
+netlist                           ``build/flow/views/pnc.v``      ``make views``, fill and taps removed
+parasitics                        ``build/flow/views/pnc.spef``   ``make views``, OpenROAD's extraction
+layout                            ``build/flow/final/pnc.gds``    ``make final``
+================================  ==============================  =============================================
 
-Each Liberty corner is written in a session of its own, from the
-functional SDC without its driving cells, so that the fast view keeps
-the fast clock-to-output times.
+The timing models are written from the functional SDC without its
+driving cells, from the same extraction that sign-off reads, with a
+gate's inputs timed one by one as sign-off times them. An own check
+(``make check-timing-models``) times a wrapper through each model with
+the locked port budgets and compares every port group's worst setup
+and hold slack with flat timing at the same corner. On r06 the largest
+difference was 1.5 ps, against a tolerance of 5 ps, which stays under
+the 8 ps hold uncertainty. A second check (``make check-abstract``)
+holds the abstract to the final DEF: its size, and every pin's
+direction, edge, layer and position within 1 nm.
 
-The GDS holds the SRAMs as empty cells, because the kit ships no layout
-for ``fakeram7_256x256``. The SoC's stream-out must merge the memory
-layout from the memory provider.
+The GDS holds the eight SRAMs as empty cells, because the kit ships no
+layout for ``fakeram7_256x256``. The SoC's stream-out must merge the
+memory layout from the memory's provider.
 
-Clocks and resets
------------------
+Clocks
+------
 
 * ``clk`` (1.125 GHz) and ``axi_clk`` (562.5 MHz) must come from one
   source with their rising edges aligned. The block times the crossing
-  single-cycle in both directions and has no synchronizer, so the skew
-  between the two at the block's pins adds directly to those paths.
-  Inside the block the two trees are balanced at the crossing
-  registers (within 1 ps at SS in the final layout).
-* The block's clock insertion is about 260 ps at SS and 170 ps at FF
-  for both clocks. Port timing in the Liberty views already counts it.
-* ``rst_n`` and ``axi_rst_n`` are synchronous and active low. They must
-  be deasserted synchronously to their clocks and held for at least 4
-  ``clk`` and 2 ``axi_clk`` cycles. Either may be applied alone, with
-  the outcomes that the Specification gives.
+  single-cycle in both directions and has no synchronizer.
+* Skew between the two clock pins adds directly to the crossing paths.
+  On r06 they keep 202 ps of setup at SS and hold of 41 ps (``clk`` to
+  ``axi_clk``) and 19 ps (``axi_clk`` to ``clk``) at FF, beyond the
+  8 ps uncertainty. ``clk`` may therefore reach its pin at most 19 ps
+  after ``axi_clk``, and ``axi_clk`` at most 41 ps after ``clk``.
+* Insertion from the clock pins to the registers:
+
+  =========  ===========  ===========
+  clock      SS           FF
+  =========  ===========  ===========
+  ``clk``    270 ps       179 ps
+  ``axi_clk`` 253 ps      163 ps
+  =========  ===========  ===========
+
+  Skew among the block's registers is 24 ps for ``clk`` and 5 ps for
+  ``axi_clk`` at SS. The Liberty models carry the insertion in their
+  port arcs.
+
+Resets
+------
+
+``rst_n`` (core) and ``axi_rst_n`` (register bus) are synchronous and
+active low. Each must be held low for at least 4 ``clk`` cycles
+(``rst_n``) or 2 ``axi_clk`` cycles (``axi_rst_n``) and released
+synchronously to its clock. Either may be applied alone, in any order
+and at any time, with the outcomes that the Specification gives
+(section Resets). No port accepts a transfer while the logic behind it
+is in reset.
 
 Arrival envelope
 ----------------
@@ -57,24 +92,35 @@ symbol starts at least 10,034 ``clk`` cycles apart, and each symbol's
 last sample at least ``M + 64`` cycles after the previous symbol's last
 sample. A full-rate burst after each ``sa_start`` meets it with about
 780 cycles to spare. Outside it the output stays correct but late, and
-a symbol that finds both table banks busy is dropped and flagged.
+a symbol that finds both table banks busy is dropped and flagged. The
+testbench measured 60 cycles from last input to first output, and a
+3,072-sample symbol drains in 3,072 cycles.
 
 Demapper link
 -------------
 
-The link is valid/ready. The block expects the demapper to take
-``dm_*`` with 578 ps of the period spent outside the block, and it
-allows 578 ps outside for ``dm_ready``. ``dm_ready`` may stay low for
-any time. The block stops reading its ring when its 22-entry FIFO is
-full, and input goes on into the ring until the ring overflows, which
-the block flags.
+The link is valid/ready. The block keeps 311 ps of the period inside
+for ``dm_*`` and for ``dm_ready``, and leaves 578 ps outside in each
+direction, counted from the mean clock arrival at its registers. Its
+output registers drive the ``dm_*`` pins through one buffer, and
+``dm_ready`` reaches the output registers and the FIFO read pointer
+through a buffer tree with no register in between. The demapper sits
+across the die and its first stage is unregistered, so the route to
+it, that stage's logic and its setup must fit in the 578 ps on
+``dm_*``, and its ``dm_ready`` must leave its register, cross the
+route and arrive within 578 ps as well. On r06 ``dm_ready`` keeps
+48 ps of setup at SS inside the block and the ``dm_*`` outputs 108 ps. ``dm_ready`` may
+stay low for any time. The block stops reading its ring when its
+22-entry FIFO is full, and input goes on into the ring until the ring
+overflows, which the block flags.
 
 Software sequence
 -----------------
 
 1. Write the shadow set (ALLOC, PTRS, SCRAM, SYMMAP, WEIGHT0 to 3).
 2. Write COMMIT = 1, and wait for PENDING to read 0 before the next
-   set is written.
+   set is written. Writes to the shadow set or COMMIT while PENDING is
+   set get ``SLVERR`` and change nothing.
 3. Write SYMNUM with the slot and symbol of the next symbol to arrive,
    and read it back after that symbol to confirm which symbol it took.
 4. Write CTRL.ENABLE = 1.
@@ -83,24 +129,75 @@ Software sequence
 After ``rst_n`` alone, step 3 must be repeated and a set committed
 again. After ``axi_rst_n`` alone, every step must be repeated.
 
-Power and pins
---------------
-
-* Supply pins ``VDD`` and ``VSS`` are on M9 straps at a 21.6 um pitch.
-  The static drop inside the block was 1.19% at 64.5 mW in the
-  sign-off run that the README names, with ideal supplies at the M9 pins. The
-  SoC's own drop to those pins adds to it, within the 2% for each rail
-  that the specification allows in total.
-* Signals use M2 to M7, and the block's power mesh takes M8 and M9.
-* Pins: subarray inputs on the west, the demapper link on the east,
-  AXI4-Lite and ``axi_rst_n`` on the south, clocks, ``rst_n`` and scan
-  on the north, in the order of ``flow/pin_order.txt``.
-
 Scan
 ----
 
-Twelve chains run from ``scan_in[c]`` to ``scan_out[c]``, 1,278 or 1,279
-flops each, shifted at 100 MHz with ``scan_en`` = 1. Chains 0 to 9
-invert the data that passes through them and chains 10 and 11 do not,
-because the kit's scan flop has only an inverted output. In shift
-mode every SRAM chip enable is held low.
+Twelve chains run from ``scan_in[c]`` to ``scan_out[c]``, with 1,279
+flops in chains 0 to 9 and 1,278 in chains 10 and 11. They shift at
+100 MHz with ``scan_en`` = 1. Every flop passes the inverse of its
+scan input, because the kit's scan flop has only an inverted output,
+so chains 0 to 9, with an odd number of flops, invert the data that
+passes through them, and chains 10 and 11 do not. Chains 9, 10 and 11
+each pass between the two clocks once, through a lockup latch. In shift
+mode every SRAM chip enable is held low. Each chain was flushed with
+256 bits in a zero-delay simulation of the final netlist.
+
+Power
+-----
+
+* ``VDD`` and ``VSS`` are pins on both M8 and M9 straps, 1.6 um wide at
+  a 21.6 um pitch. M5 and M6 straps at 5.4 um feed the rails.
+* The static drop inside the block was 0.87% (6.1 mV) at 64.5 mW (TT, the
+  sign-off workload, 3 mW for each SRAM), with ideal supplies at the
+  M9 pins. The SoC's own drop to those pins adds to it, so the SoC may
+  spend the rest of the 2% for each rail that the specification
+  allows, about 1.1% of each rail.
+* Signals use M2 to M7, and the block's power mesh takes M8 and M9.
+
+Pins
+----
+
+Subarray inputs are on the west edge, the demapper link on the east,
+AXI4-Lite and ``axi_rst_n`` on the south, and the clocks, ``rst_n`` and
+scan on the north, in the order of ``flow/pin_order.txt``. Vertical
+edges carry their pins on M4 and horizontal edges on M5.
+``views/pnc_pins.txt`` gives each pin's edge, layer and position in the
+final layout.
+
+SRAMs
+-----
+
+The SRAM has one typical timing view. Every timing figure that touches
+an SRAM is therefore an estimate: its arcs and its setup requirement
+carry a 10% derate, and its hold requirement 30%. On r06 the SRAM
+paths keep far larger margins than those derates cover, except input
+hold at FF, which the 30% derate is there for (at least 4.7 ps beyond
+the 8 ps uncertainty in sign-off). Power and IR drop take 3 mW for each
+SRAM. The GDS has no SRAM layout, so DRC and LVS took the SRAMs as
+their LEF pins.
+
+Known weaknesses
+----------------
+
+================================================  ==============================================
+weakness                                          effect on the SoC
+================================================  ==============================================
+No SRAM layout in the kit; the GDS holds empty    The SoC must merge the memory layout and run
+cells, and DRC and LVS took the SRAMs as pins.    its own DRC and LVS over the SRAMs.
+SRAM timing and power rest on a typical view      Figures near the SRAMs are estimates; input
+with derates.                                     hold at FF keeps only 4.7 ps beyond 8 ps.
+Sign-off's DRC checks sampled windows: five       Windows never drawn (mostly over the SRAMs and
+draws covered 282 of the die's 638.               in empty corners) were not checked.
+Sign-off's RTL check rests 474 of 48,252 compare  Those registers are compared on random cycles
+points on 20,000 random cycles.                   only; the placed netlist is proved equal to
+                                                  the RTL by the equivalence check.
+One control mutant (phase table entry enable)     None seen; a reset in one cycle is argued, not
+is proved equivalent only without a core reset    proved, never to change an entry that a drain
+in the cycle of a table load.                     reads.
+The commit and SYMNUM sweeps of the testbench     A change of the exact cycle at which those
+check one step, not its position; the status      requests reach the core would go unseen by the
+clear's position was read from the design.        bench.
+The scan flush is a zero-delay simulation.        Shift timing rests on sign-off's shift mode.
+Hold inside the block is repaired to 7 ps beyond  Hold at the top reads 4 to 6 ps worse than
+the uncertainty.                                  alone; the block leaves that margin.
+================================================  ==============================================

@@ -70,7 +70,19 @@ without the SRAMs. Each run has its record below the table.
      - 0 judged
      - 56,609
      - 10,139
+   * - r06
+     - review closure: SRAM hold derate, hold margin, views
+     - GDS, whole sign-off with record, release
+     - +32.1
+     - 0
+     - +4.7
+     - 0
+     - 0 judged, five draws
+     - 58,184
+     - 10,242
 
 Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r03_mutant_bench.rst``, ``r04_rtl_freeze.rst``,
-``r05_reset_fix.rst``.
+``r05_reset_fix.rst``, ``r06_closure.rst``, with
+``r06_drc_windows.rst`` (DRC draws), ``mutants.rst`` (mutant draws),
+``exit_criteria.rst`` and ``release.rst``.
