@@ -5,8 +5,9 @@ Release 1.0 is the first hand-off of ``pnc``, the PTRS phase-noise
 corrector and subarray combiner, as a flat ASAP7 hard block at
 1.125 GHz with four rotation lanes and eight ``fakeram7_256x256``
 SRAMs. It is built from the layout of run r06, which sign-off passed
-in a whole run, and the release run repeated it from a clean checkout
-(``runs/release.rst``).
+in a whole run. The release run, ``make release`` from a clean
+checkout of commit ``90cd2c2``, rebuilt the same layout and gave
+``SIGNOFF PASS`` with sign-off's release bars (``runs/release.rst``).
 
 Contents
 --------

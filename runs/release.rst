@@ -1,0 +1,114 @@
+Release run, pnc 1.0
+====================
+
+What was run
+------------
+
+``make release`` on a clean clone of commit ``90cd2c2``, with ``build/``
+an empty folder and ``HOME`` an empty temporary folder, on a 15-core
+machine with 48 GiB. The target builds every stage from synthesis to
+GDS and the hand-off views, runs the project's own checks (``make -k
+checks``), and then ``signoff run signoff/pnc.toml --release --out
+build/signoff/release``. The whole target took 30 minutes of wall time
+(05:44 to 06:14 UTC on 2026-12-23): the flow's stages, synthesis to the
+views, 3.7 minutes by their own logs; the own checks up to 05:56; and
+the sign-off run 18.5 minutes, to judge by the times of the files in
+its folder.
+
+The release bars of sign-off require that nothing is open and that
+every figure equals the one recorded in ``runs/signoff.csv`` (recorded
+in ``cd1ca84`` from the r06 layout on commit ``c7d8279``). The RTL,
+constraints, flow, settings and sign-off configuration of ``90cd2c2``
+are those of ``c7d8279``; the commits in between changed the documents
+and run records, the unit-path report's output, and the message that
+the four-state check prints on a miss.
+
+Verdict
+-------
+
+::
+
+   SIGNOFF PASS pnc: 31 passed; not applicable: frozen, antenna, levels
+
+``make release`` exited with 0. The layout that the clean checkout
+built is the r06 layout: sign-off's ``rebuilt`` check found the five
+committed views equal to the ones just built, and its ``record`` check
+found all 19 recorded figures equal to the new ones.
+
+Excerpts of the report
+----------------------
+
+From ``build/signoff/release.log``, in the order that sign-off printed
+them, with the figures line wrapped and the rtl note's list of points
+left out::
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  size         2 of 2 items passed, 38 s
+           note: the design has 51479 of the 104000 cells planned
+   PASS  crossings    2 of 2 items passed, 124 s
+   PASS  slack        36 of 36 items passed, 171 s
+           note: paths that touch fakeram7_256x256 are estimates: the timing views are typical only
+   PASS  equiv        6 of 6 items passed, 268 s
+   PASS  lvs          7 of 7 items passed, 300 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  gatesim      22 of 22 items passed, 492 s
+   PASS  mutants      2 of 2 items passed, 580 s
+           note: survivor 104 (control): rtl/pnc_ring_ctrl.sv:73: u_ring_ctrl.head stuck at 0 as the condition of 'queued[head]', in the logic of u_input.admit_bank
+   PASS  rtl          7 of 7 items passed, 581 s
+           note: not a full proof: 474 of 48252 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 727 s
+           note: the deck ran on 128 of the die's 638 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 763 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       22 of 22 items passed, 349 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_drain_cycles=3072 bench_lanes=4 bench_latency_cycles=60 bench_cycles=30753
+            synth_cells=51684 die_area_um2=61589 core_area_um2=59446 cell_area_um2=10242
+            wire_length_um=3.4643e+05 power_mw=64.458 period_ns=0.8889 setup_slack_ns=0.032069
+            hold_slack_ns=0.004666 timed_endpoints=66170 exceptions=2 excepted_endpoints=0
+            drain_cycles_times_lanes=12288
+
+The other checks (lock, placement, structure, design, grid, bench,
+macros, coverage, parasitics, electrical, corners, exceptions,
+constrained, clocks, sdc, routing, power) passed with all their items.
+
+The 22 faults are the 14 that every whole run plants (12 design-review
+fixes broken by an RTL patch, and the own checks that need no layout)
+and the eight marked for release (the own checks and view checks that
+read the layout). Each was caught, for instance::
+
+   unread_tag_flop            the command exited with 2 and printed 'reach no register, port or SRAM: FAIL'
+   view_abstract_pin_moved    the command exited with 2 and printed 'dm_valid: no shape on M4'
+   view_model_driver_in_arcs  the command exited with 2 and printed 'dm_outputs ff setup'
+   ramp_net_capacitance       the command exited with 2 and printed 'CHECK exit_slack: worst -'
+   review_clear_both_cycles   caught by bench:run/test=errors: BENCH FAIL errors: 1 errors
+
+Own checks in the same run
+--------------------------
+
+All twelve lines that ``make -k checks`` printed end in PASS (shortened
+here with ``...``)::
+
+   CHECK utilization: floorplan 54.2% (final 55.2%), outline 277.99 x 213.84 um, ..., frozen core 277.99 x 213.84 um kept: PASS
+   CHECK slvt_share: 6.4% (3705 of 58184 standard cells, 8 SRAMs left out) vs at most 32%: PASS
+   CHECK clock_trees: clk ss skew 24.2 insertion 269.7 ps (15168 registers), clk ff skew 21.8 insertion 179.1 ps, axi_clk ss skew 5.1 insertion 252.9 ps, ...: PASS
+   CHECK exit_slack: worst 48.4 ps (..., ramp1_out 122.0, ..., dm_ready_in 48.4, dm_out 107.6) vs not negative: PASS
+   CHECK scan_chains: 12 chains of 1278 to 1279 flops traced from scan_in to scan_out, ...: PASS
+   CHECK scan_flush: 12 of 12 chains pass (1278 to 1279 flops, 256 bits each) vs all 12: PASS
+   CHECK fourstate_rtl: 0 cycles with an unknown control output after both resets, rst_n alone and axi_rst_n alone vs none: PASS
+   CHECK fourstate_netlist: 0 cycles with an unknown control output after both resets, rst_n alone and axi_rst_n alone vs none: PASS
+   CHECK unread_registers: 0 of 15354 registers reach no register, port or SRAM: PASS
+   CHECK abstract: 306 signal pins, size 282.312 x 218.160 um, no differences ..., VDD and VSS on M8 and M9: PASS
+   CHECK timing_models: worst difference -1.5 ps (sa_inputs ff setup) vs model slack within 5 ps of flat at SS and FF: PASS
+
+The four-state check prints one line for the RTL and one for the
+netlist, so the eleven checks print twelve lines.
+
+Not run here
+------------
+
+- DRC ran on one draw of 128 of the 638 windows, the default seed. The
+  five draws of ``runs/r06_drc_windows.rst`` were run on the same
+  layout in an earlier build, not in this run.
+- The mutant draws at seeds 2 and 3 (``runs/mutants.rst``) were not
+  repeated; this run drew the default seed only.

@@ -18,8 +18,10 @@ signoff-record` on commit `c7d8279`, recorded in `cd1ca84`, gave `SIGNOFF PASS` 
 one level, `pnc` (30 checks passed; frozen, antenna, levels and record had nothing to judge),
 and all eleven of the project's own checks passed on the same layout.
 Its figures are in `runs/signoff.csv`. The release run, `make release`
-from a clean checkout, is recorded in `runs/release.rst`. Nothing is
-pending. The release notes are in
+from a clean checkout of commit `90cd2c2` with `build/` empty, gave
+`SIGNOFF PASS` (31 checks passed, the 22 planted faults caught, and
+every recorded figure equal) and all eleven own checks passed
+(`runs/release.rst`). Nothing is pending. The release notes are in
 `doc/release_notes.rst`, and the SoC's side of the hand-off in
 `doc/integration.rst`.
 
@@ -84,8 +86,8 @@ make signoff
 From a clean checkout with `build/` empty, this builds every stage that
 sign-off reads (synthesis to GDS and the hand-off views), runs the
 project's own checks and then the whole sign-off, and fails if either
-fails. It takes about 45 minutes and most of the memory of a 48 GB
-machine. `make signoff-record` also writes `runs/signoff.csv`, and
+fails. The release run, which is the same target with sign-off's
+release bars, took 30 minutes on a 15-core machine with 48 GiB. `make signoff-record` also writes `runs/signoff.csv`, and
 `make release` applies sign-off's release bars.
 
 ## Building
