@@ -61,12 +61,12 @@ Clocks
   after ``axi_clk``, and ``axi_clk`` at most 41 ps after ``clk``.
 * Insertion from the clock pins to the registers:
 
-  =========  ===========  ===========
-  clock      SS           FF
-  =========  ===========  ===========
-  ``clk``    270 ps       179 ps
-  ``axi_clk`` 253 ps      163 ps
-  =========  ===========  ===========
+  ===========  ===========  ===========
+  clock        SS           FF
+  ===========  ===========  ===========
+  ``clk``      270 ps       179 ps
+  ``axi_clk``  253 ps       163 ps
+  ===========  ===========  ===========
 
   Skew among the block's registers is 24 ps for ``clk`` and 5 ps for
   ``axi_clk`` at SS. The Liberty models carry the insertion in their
@@ -198,6 +198,8 @@ The commit and SYMNUM sweeps of the testbench     A change of the exact cycle at
 check one step, not its position; the status      requests reach the core would go unseen by the
 clear's position was read from the design.        bench.
 The scan flush is a zero-delay simulation.        Shift timing rests on sign-off's shift mode.
-Hold inside the block is repaired to 7 ps beyond  Hold at the top reads 4 to 6 ps worse than
-the uncertainty.                                  alone; the block leaves that margin.
+The flow repairs hold to 7 ps beyond the          The Liberty models carry no internal path. A
+uncertainty, but sign-off read the worst          top that times the block flat, with its own
+internal hold at FF (an SRAM input) as 4.7 ps     extraction and derates, has 4.7 ps at FF in
+beyond it on r06.                                 hand before a path inside the block misses.
 ================================================  ==============================================
