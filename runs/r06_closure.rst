@@ -27,8 +27,10 @@ What changed
   r05 were wrong, and no RTL change was needed. With one lane-1 tag
   flop put back into a copy of the netlist, the check fails on it.
 * **SRAM input hold.** See the hold section below.
-* **Hold margin.** Flat timing at a top reads hold inside a block 4 to
-  6 ps worse than the block alone, so hold is now repaired to 10 ps
+* **Hold margin.** Flat timing at a top has read hold inside a block 4
+  to 6 ps worse than the block alone (sign-off's notes on closing,
+  section "asap7, at 20,000 cells and more"; not measured on this
+  block, which has no top here), so hold is now repaired to 10 ps
   before routing and 7 ps after (5 and 2 before). The extra hold
   buffers took the flow's setup at SS to 14 ps, so setup repair now
   keeps a 15 ps margin.
