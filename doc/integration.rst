@@ -186,8 +186,8 @@ No SRAM layout in the kit; the GDS holds empty    The SoC must merge the memory 
 cells, and DRC and LVS took the SRAMs as pins.    its own DRC and LVS over the SRAMs.
 SRAM timing and power rest on a typical view      Figures near the SRAMs are estimates; input
 with derates.                                     hold at FF keeps only 4.7 ps beyond 8 ps.
-Sign-off's DRC checks sampled windows: five       Windows never drawn (mostly over the SRAMs and
-draws covered 282 of the die's 638.               in empty corners) were not checked.
+Sign-off's DRC checks sampled windows: ten        Windows never drawn (mostly over the SRAMs and
+draws covered 341 of the die's 638.               in empty corners) were not checked.
 Sign-off's RTL check rests 474 of 48,252 compare  Those registers are compared on random cycles
 points on 20,000 random cycles.                   only; the placed netlist is proved equal to
                                                   the RTL by the equivalence check.

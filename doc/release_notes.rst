@@ -92,7 +92,7 @@ Known weaknesses
   and LVS took them as their LEF pins.
 * SRAM timing and power rest on a typical view with derates and are
   estimates.
-* Sign-off's DRC checks sampled windows. Five draws covered 282 of 638
+* Sign-off's DRC checks sampled windows. Ten draws covered 341 of 638
   and found nothing.
 * Sign-off's RTL check rests 474 of 48,252 compare points on random
   cycles.

@@ -274,7 +274,7 @@ cells, routed                     56,609               58,184
 standard-cell area                10,139 um2           10,242 um2
 ================================  ===================  ===================
 
-DRC on five draws of windows is in ``r06_drc_windows.rst``, and the
+DRC on ten draws of windows is in ``r06_drc_windows.rst``, and the
 mutant draws in ``mutants.rst``. What was not checked: the windows
 that no draw reached, the SRAMs' own layout and timing beyond the
 typical view, and the 474 compare points of sign-off's RTL check that

@@ -107,8 +107,9 @@ netlist, so the eleven checks print twelve lines.
 Not run here
 ------------
 
-- DRC ran on one draw of 128 of the 638 windows, the default seed. The
-  five draws of ``runs/r06_drc_windows.rst`` were run on the same
-  layout in an earlier build, not in this run.
+- DRC ran on one draw of 128 of the 638 windows, the default seed.
+  Seeds 2 to 10 ran after it, on the layout that this run built, each
+  as a DRC-only run of its own (``runs/r06_drc_windows.rst``), not as
+  part of the release run.
 - The mutant draws at seeds 2 and 3 (``runs/mutants.rst``) were not
   repeated; this run drew the default seed only.

@@ -77,7 +77,7 @@ without the SRAMs. Each run has its record below the table.
      - 0
      - +4.7
      - 0
-     - 0 judged, five draws
+     - 0 judged, ten draws
      - 58,184
      - 10,242
 

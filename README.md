@@ -57,7 +57,7 @@ run.
 | abstract against the layout | equal | equal, supply on M8 and M9 | `make check-abstract` |
 | timing models against flat timing | within 5 ps | within 1.5 ps | `make check-timing-models` |
 | cells | about 52,000 | 51,684 at synthesis, 58,184 routed | synthesis, sign-off `size` |
-| DRC, LVS | as a stock block | pass; five DRC draws found nothing | sign-off `drc`, `lvs` |
+| DRC, LVS | as a stock block | pass; ten DRC draws found nothing | sign-off `drc`, `lvs` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; three draws in `runs/mutants.rst` | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | sign-off `coverage` |
 
@@ -132,8 +132,10 @@ link to a cache folder.
   pending row.
 - The kit has no layout for `fakeram7_256x256`. The GDS holds empty
   SRAM cells, and DRC and LVS take them as their LEF pins.
-- Sign-off's DRC checks 128 of the die's 638 windows a run. Five draws
-  on r06 covered 282 and found nothing (`runs/r06_drc_windows.rst`).
+- Sign-off's DRC checks 128 of the die's 638 windows a run. Ten draws
+  on the r06 layout covered 341 and found nothing; 297 windows, most of
+  them over the SRAMs and in the empty north-east and south-east
+  corners, were never drawn (`runs/r06_drc_windows.rst`).
 - Sign-off's RTL check proved all but 474 of 48,252 compare points,
   which rest on 20,000 random cycles.
 - Of the mutants that survived three draws, one real one now fails a
