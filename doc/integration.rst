@@ -27,7 +27,7 @@ timing model, SS                  ``views/pnc_ss.lib``            ``flow/views.t
 timing model, FF                  ``views/pnc_ff.lib``            ``flow/views.tcl``, a session of its own
 constraints                       ``views/pnc.sdc``               the functional SDC as timed on the layout
 pin table                         ``views/pnc_pins.txt``          ``flow/pin_table.py`` from the final DEF
-pin order (as written)            ``flow/pin_order.txt``          by hand
+pin order (as written)            ``flow/pin_order.txt``          read by the floorplan
 netlist                           ``build/flow/views/pnc.v``      ``make views``, fill and taps removed
 parasitics                        ``build/flow/views/pnc.spef``   ``make views``, OpenROAD's extraction
 layout                            ``build/flow/final/pnc.gds``    ``make final``
