@@ -14,14 +14,15 @@ proc extract_for_timing {rules} {
 }
 
 # CLOCK TREE
-proc build_clock_trees {buffers max_skew max_slew} {
-    clock_tree_synthesis -buf_list $buffers -max_skew $max_skew -max_slew $max_slew
+proc build_clock_trees {buffers max_skew max_slew max_sink_slew buffer_distance} {
+    clock_tree_synthesis -buf_list $buffers -max_skew $max_skew -max_slew $max_slew -max_sink_slew $max_sink_slew \
+        -distance_between_buffers $buffer_distance
 }
 
 # REPAIR
 # repair_design leaves the nets of ports under case analysis whole unless -case_ports is given (RSZ-9702).
-proc repair_design_with_case_ports {} {
-    repair_design -case_ports
+proc repair_design_with_case_ports {slew_margin} {
+    repair_design -case_ports -slew_margin $slew_margin
 }
 
 # Without -hold_missed_only, hold repair also pads ends that meet the margin already: 1,690 hold buffers against
