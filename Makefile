@@ -16,7 +16,7 @@ export PLATFORM_DIR
 export RESULTS_DIR := $(FLOW_DIR)
 
 .PHONY: synth floorplan place cts route final views update-views picture equivalence ci-flow check-placed \
-    check-floorplan clean-flow FORCE
+    check-placed-spares check-floorplan clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/synth/pnc.v
@@ -67,7 +67,7 @@ $(FLOW_DIR)/floorplan/pnc.odb: $(FLOW_DIR)/floorplan/inputs
 
 # PLACEMENT
 $(FLOW_DIR)/place/inputs: $(FLOW_DIR)/floorplan/pnc.odb FORCE
-	$(call stamp,$(FLOW_DIR)/floorplan/pnc.odb flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(FLOW_COMMON) \
+	$(call stamp,$(FLOW_DIR)/floorplan/pnc.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report_place.tcl $(FLOW_COMMON) \
 	    $(FUNC_SDC))
 
 $(FLOW_DIR)/place/pnc.odb: $(FLOW_DIR)/place/inputs
@@ -171,11 +171,14 @@ equivalence: $(FLOW_DIR)/place/pnc.odb
 # Through placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal
 # macro or an open supply in either mode, on the floorplan and scan targets, and on a netlist that differs
 # from the RTL.
-ci-flow: check-placed check-floorplan equivalence
+ci-flow: check-placed check-floorplan check-placed-spares equivalence
 
 check-placed: $(FLOW_DIR)/place/pnc.odb
 	$(call run,check_func,CHECK_STAGE=place SDC_FILE=$(FUNC_SDC) $(LAYOUT) flow/check.tcl)
 	$(call run,check_shift,CHECK_STAGE=place SDC_FILE=$(SHIFT_SDC) $(LAYOUT) flow/check.tcl)
+
+check-placed-spares: $(FLOW_DIR)/place/pnc.odb
+	$(MAKE) --no-print-directory check-spares CHECKS_LAYOUT=$(FLOW_DIR)/place
 
 check-floorplan: $(FLOW_DIR)/place/pnc.odb
 	$(call run,check_floorplan,PLACED_DEF=$(FLOW_DIR)/place/pnc.def openroad -no_init -exit scripts/check_floorplan.tcl)

@@ -8,10 +8,10 @@ CHECKS_SDC ?= constraints/pnc_func.sdc
 CHECKS_NETLIST ?= build/flow/synth/pnc.v
 
 .PHONY: checks check-utilization check-slvt check-clock-trees check-exit-slack check-scan check-fourstate \
-    check-unread-registers check-abstract check-timing-models
+    check-unread-registers check-abstract check-timing-models check-spares
 
 checks: check-utilization check-slvt check-clock-trees check-exit-slack check-scan check-fourstate check-unread-registers \
-    check-abstract check-timing-models
+    check-abstract check-timing-models check-spares
 
 # $(call check_run,NAME,COMMAND) keeps the log in build/checks/NAME.log and prints its CHECK lines. Only a zero exit
 # with a PASS line passes, so a crash before the verdict fails.
@@ -29,6 +29,11 @@ check-utilization:
 
 check-slvt:
 	$(call check_run,slvt_share,python3 checks/slvt_share.py $(CHECKS_LAYOUT)/pnc.v)
+
+# SPARE CELLS
+# The cluster mix, ties and open outputs, and the distance from every register to its nearest cluster.
+check-spares:
+	$(call check_run,spares,python3 checks/spares.py $(CHECKS_LAYOUT)/pnc.def)
 
 # TIMING
 # Parasitics are extracted once from the final layout and shared by both timing checks.

@@ -678,8 +678,66 @@ Each clock has one tree from its north pin, built for skew under 30 ps
 among registers and insertion under 300 ps. The SRAM clock pins are
 taken off before the tree is built and hung on the register tree about
 50 ps ahead of their registers' leaves, which both SRAM setup paths
-afford and which spares a hold buffer chain on every SRAM input. The
+afford and which spares a hold buffer chain on every SRAM input. Each
+SRAM's clock buffer stands beside the driver of the tree net that it
+taps, so that the long wire to the SRAM loads the buffer and not the
+tree. The
 two trees are balanced at the registers that cross between them.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers hold spare cells, so that a fix found after the base
+masks are made can be done in metal only (Integration notes, metal-only
+fixes). They are grouped in 40 clusters of the same mix:
+
+==============  =====  ==================================================
+cell            count  note
+==============  =====  ==================================================
+``NAND2x1``     2
+``NOR2x1``      2
+``INVx1``       2      one of them also serves as the multiplexer select
+``AOI21x1``     1
+``OAI21x1``     1
+``AO22x1``      1      the 2:1 multiplexer, with an inverter on the
+                       select, since the kit has no multiplexer cell
+``XOR2x1``      1
+``BUFx2``       1
+``SDFHx1``      2      flops, on a clock tree and on a scan chain
+``TIELOx1``     1      ties the inputs of the cluster
+==============  =====  ==================================================
+
+Every cell is of the regular threshold flavour, at the smallest size that
+the flow admits (the ``xp`` sizes are barred everywhere). A late fix is
+expected to be a few gates and at most two flops, which one or two
+clusters serve. The usual start of about 1% of the standard cells gives
+520 spares for the 51,684 cells of synthesis, that is 40 clusters of 13,
+plus a tie cell each. Forty clusters also keep every register within
+40 um of one, measured along the axes as a wire runs, which is the limit
+that ``make check-spares`` holds.
+
+The clusters go where the registers are. After global placement the
+flow splits the placed registers into 40 groups by k-means, then pulls
+the centres toward the registers that are farthest from all, and stands
+each cluster on the register nearest its centre, so that none lands on
+an SRAM. The clusters therefore follow the logic: the west strip (input
+registers, correlators), the SRAM channels and the central band (ring,
+angle unit, phase table, ring control), the east region (ramps, lanes,
+combiner, output stage) and the register block in the south-east.
+Detailed placement legalizes them with the rest.
+
+Every input of a logic spare and the D input of each spare flop are on
+the cluster's tie net, and the logic outputs are open. The logic spares
+and the tie cell are marked dont-touch at insertion, so that repair
+neither sizes, buffers nor removes them. The spare flops are scan flops
+on the ungated tree of ``clk``, so that an ECO flop gets a balanced clock
+without a change to the tree. The tree builder stops on a flop that is
+marked dont-touch, so they are marked only once the tree is built. In
+the five clusters with ten or more register-block flops nearest to them,
+the second spare flop is on ``axi_clk``. The spare flops are on the scan
+chains like every other flop. A spare flop that an ECO takes into use is
+then tested like the rest, and the chain needs no new wiring, while the
+unused ones are checked by every chain flush.
 
 Scan
 ~~~~

@@ -28,8 +28,15 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-build_clock_trees $CTS_BUFFERS $CTS_MAX_SKEW $CTS_MAX_SLEW
+build_clock_trees $CTS_BUFFERS $CTS_MAX_SKEW $CTS_MAX_SLEW $CTS_MAX_SINK_SLEW $CTS_BUFFER_DISTANCE
 estimate_parasitics -placement
+
+# The tree builder stops on a flop that may not be touched, so spare flops are held only from here on.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM's clock pin gets a buffer of its own, fed from a net of its old clock's tree that makes it arrive
@@ -44,6 +51,11 @@ proc driver_arrival {net} {
     return [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
 }
 
+proc place_at_driver {buffer net} {
+    $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
 dict for {name entry} $srams {
     lassign $entry inst clock_net registers
     set clock_pin [$inst findITerm clk]
@@ -51,8 +63,10 @@ dict for {name entry} $srams {
     set register_clocks [lmap register $registers { get_pins [$register getName]/CLK }]
     set wanted [expr {[mean_arrival $register_clocks] - $SRAM_CLOCK_LEAD}]
 
-    # Only nets driven within SRAM_CLOCK_REACH of the pin are taken, and nearer ones are preferred, because the
-    # wire to a far buffer slows every register below that net.
+    # Nets driven within SRAM_CLOCK_REACH of the pin are taken, and nearer ones are preferred. The buffer stands
+    # beside the net's driver, so that the long wire to the SRAM hangs on the buffer and not on the tree, whose
+    # registers it would slow. With the buffer at the SRAM pin, two taps on nets that fed whole branches added
+    # 16 ps of skew on the first layout with spares.
     set candidates {}
     foreach net [lrange [tree_nets [$block findNet $clock_net]] 1 end] {
         lassign [[[$net getFirstOutput] getInst] getLocation] x y
@@ -77,7 +91,7 @@ dict for {name entry} $srams {
     set added [expr {$SRAM_CLOCK_LEAD / 3.0}]
     set best {}
     set input [$buffer findITerm A]
-    for {set try 0} {$try < 8 && [llength $candidates]} {incr try} {
+    for {set try 0} {$try < 16 && [llength $candidates]} {incr try} {
         set ranked [lsort -real -index 3 [lmap candidate $candidates {
             lassign $candidate net arrival distance
             list $net $arrival $distance [expr {abs($arrival + $added - $wanted) + $SRAM_CLOCK_WIRE_COST * $distance}]
@@ -88,6 +102,7 @@ dict for {name entry} $srams {
             $input disconnect
         }
         $input connect $source
+        place_at_driver $buffer $source
         estimate_parasitics -placement
         set arrival [clock_arrival [get_pins $name/clk]]
         set lead [expr {$wanted + $SRAM_CLOCK_LEAD - $arrival}]
@@ -99,6 +114,7 @@ dict for {name entry} $srams {
     }
     $input disconnect
     $input connect [lindex $best 0]
+    place_at_driver $buffer [lindex $best 0]
     puts [format "SRAM clock: %s from %s, %.1f ps ahead of %d read registers" $name [[lindex $best 0] getName] \
         [lindex $best 1] [llength $registers]]
 }
@@ -162,11 +178,30 @@ puts "hold repair: $hold_buffers cells added"
 foreach inst $clock_cells {
     $inst setDoNotTouch 0
 }
+
+# SCAN-ENABLE NETS
+# The tree builder moves each clock gate to its registers, which leaves the gate's enable and test-enable nets
+# where placement buffered them. The input stage's gate moved 180 um west, and its test-enable pin then read 337 ps
+# of slew against a limit of 320 ps. Both modes hold scan_en constant, so their scenes give its nets no slew, and
+# repair sees them only in a scene of the functional constraints without that case.
+set free_sdc $results/cts/scan_enable_free.sdc
+file mkdir $results/cts
+set source [open $::env(FUNC_SDC)]
+set constraints [read $source]
+close $source
+set stream [open $free_sdc w]
+puts $stream [regsub -all -line {^set_case_analysis .*scan_en.*$} $constraints {}]
+close $stream
+read_sdc -mode scan_enable_free $free_sdc
+define_scene ss_scan_enable_free -mode scan_enable_free -liberty [dict get $corner_libraries ss]
+set_mode scan_enable_free
+estimate_parasitics -placement
+repair_design_with_case_ports $SLEW_MARGIN
+set_mode func
 detailed_placement
 check_placement -verbose
 global_connect
 
-file mkdir $results/cts
 write_db $results/cts/pnc.odb
 write_def $results/cts/pnc.def
 write_verilog -remove_cells $TAP_CELL_NAME $results/cts/pnc.v

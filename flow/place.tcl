@@ -10,6 +10,9 @@ file mkdir $results/global_place $results/place
 write_db $results/global_place/pnc.odb
 write_def $results/global_place/pnc.def
 
+# SPARE CELLS
+source [file dirname [info script]]/spares.tcl
+
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl
 
@@ -20,8 +23,12 @@ buffer_ports
 insert_buffer -net scan_en -buffer_cell $SCAN_ENABLE_BUFFER -buffer_name scan_en_buffer -net_name scan_en_tree
 
 # DESIGN REPAIR
+# Under the functional mode's case analysis scan_en is constant, and its tree has no slew to repair. The case is
+# lifted while repair builds that tree: with it in place, the 80 spare flops were left on one net across the die.
 estimate_parasitics -placement
-repair_design_with_case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design_with_case_ports $SLEW_MARGIN
+set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -10,35 +10,6 @@ set lockup_master [$db findMaster $SCAN_LOCKUP_CELL]
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 
-# CLOCK OF EACH FLOP
-# A clock net is followed back through clock gates and buffers to its port.
-proc clock_port {net} {
-    global clock_port_of
-    set start $net
-    if {[info exists clock_port_of($start)]} {
-        return $clock_port_of($start)
-    }
-    set port ""
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        set terms [$net getBTerms]
-        if {[llength $terms]} {
-            set port [[lindex $terms 0] getName]
-            break
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        set input [$inst findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$inst findITerm A]
-        }
-        if {$input eq "NULL"} break
-        set net [$input getNet]
-    }
-    set clock_port_of($start) $port
-    return $port
-}
-
 set flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL"} continue

@@ -20,6 +20,30 @@ set PLACE_DENSITY 0.60
 # Flops without a scan twin are barred, so that repair never brings one back.
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* ICG*}
 
+# SPARE CELLS
+# 40 clusters of 13 spares make 520, 1.0% of the 51,684 synthesized cells. The cluster mix and the placement rule
+# are derived in the specification, section Spare cells.
+set SPARE_CLUSTERS 40
+set SPARE_COLUMNS 8
+set SPARE_BIN 2.0
+set SPARE_ROUNDS 30
+set SPARE_STEPS 25
+set SPARE_STEP_ROUNDS 10
+set SPARE_CELLS {
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2 NOR2x1_ASAP7_75t_R 2
+    inv INVx1_ASAP7_75t_R 2
+    aoi21 AOI21x1_ASAP7_75t_R 1
+    oai21 OAI21x1_ASAP7_75t_R 1
+    ao22 AO22x1_ASAP7_75t_R 1
+    xor2 XOR2x1_ASAP7_75t_R 1
+    buf BUFx2_ASAP7_75t_R 1
+}
+set SPARE_FLOP SDFHx1_ASAP7_75t_R
+set SPARE_FLOPS 2
+set SPARE_BUS_REGISTERS 10
+set SPARE_TIE TIELOx1_ASAP7_75t_R
+
 # CLOCK TREE
 # SLVT buffers took the latest insertion of the core clock from 306 to 256 ps, for about 1,400 cells.
 set CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
@@ -28,13 +52,22 @@ set CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx1
 # clock pins to 60 ps of slew at TT, and the tree keeps to that at SS.
 set CTS_MAX_SKEW 15
 set CTS_MAX_SLEW 60
+# With the tree's own spacing of its cells, the core clock's latest insertion moved between 270 and 307 ps from
+# one placement to the next. Up to 150 um between cells, which the trunks on M6 and M7 carry, and a 45 ps limit
+# at the registers took it to 267 ps, with 10 ps of skew in the tree.
+set CTS_MAX_SINK_SLEW 45
+set CTS_BUFFER_DISTANCE 150
 set CLOCK_BALANCE_BUFFER BUFx4_ASAP7_75t_SL
 set CLOCK_BALANCE_TOLERANCE 5
 set SRAM_CLOCK_LEAD 50
 set SRAM_CLOCK_TOLERANCE 5
-set SRAM_CLOCK_REACH 120
-set SRAM_CLOCK_WIRE_COST 0.2
+set SRAM_CLOCK_REACH 200
+set SRAM_CLOCK_WIRE_COST 0.05
 set SRAM_CLOCK_BUFFER BUFx12f_ASAP7_75t_SL
+
+# DESIGN REPAIR
+# A tenth of each slew limit is kept in hand for what routing and extraction add to the estimates.
+set SLEW_MARGIN 10
 
 # TIMING REPAIR
 # From the clock tree on, SLVT is free for repair, within 32% of the cells.

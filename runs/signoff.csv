@@ -3,16 +3,16 @@ pnc,bench_cycles,30753
 pnc,bench_drain_cycles,3072
 pnc,bench_lanes,4
 pnc,bench_latency_cycles,60
-pnc,cell_area_um2,10241.6
+pnc,cell_area_um2,10496.5
 pnc,core_area_um2,59445.8
 pnc,die_area_um2,61589.2
 pnc,drain_cycles_times_lanes,12288
 pnc,excepted_endpoints,0
 pnc,exceptions,2
-pnc,hold_slack_ns,0.004666
+pnc,hold_slack_ns,0.007782
 pnc,period_ns,0.8889
-pnc,power_mw,64.4578
-pnc,setup_slack_ns,0.032069
+pnc,power_mw,64.9646
+pnc,setup_slack_ns,0.013721
 pnc,synth_cells,51684
-pnc,timed_endpoints,66170
-pnc,wire_length_um,346429
+pnc,timed_endpoints,66330
+pnc,wire_length_um,354334

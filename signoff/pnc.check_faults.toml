@@ -65,3 +65,12 @@ build = "python3 tests/faults/check_unread_tag_flop.py"
 command = "make check-unread-registers"
 says = "reach no register, port or SRAM: FAIL"
 needs = ["build/flow/synth/pnc.v"]
+
+# SPARE CELLS
+[[fault]]
+name = "register_block_spares_removed"
+build = "python3 tests/faults/check_spares_region_removed.py"
+command = "make check-spares"
+says = "faults: FAIL"
+release = true
+needs = ["build/flow/final/pnc.def"]
