@@ -10,6 +10,10 @@ LAYOUT_THREADS ?= 8
 LAYOUT = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 export LAYOUT_HOOKS := $(CURDIR)/tools/layout.tcl
 
+# SIMULATION
+# The simulator's Verilator-compatible build serves the two-state runs (the scan flush).
+VERILATE = poppy verilate
+
 # VERSIONS
 # A new version of either tool makes every stage run again.
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -n 1) / $(shell laypnr --version 2>/dev/null | head -n 1)
