@@ -68,7 +68,7 @@ $(CHECKS_DIR)/scan_chains.svh: $(CHECKS_LAYOUT)/pnc.v checks/scan_chains.py
 
 $(CHECKS_DIR)/scan_flush/Vscan_flush_tb: $(CHECKS_DIR)/scan_chains.svh $(CHECKS_DIR)/scan_cells.v \
     $(CHECKS_LAYOUT)/pnc.v checks/scan_flush_tb.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_256x256.sv
-	verilator --binary --timing -j $(CHECKS_THREADS) --top-module scan_flush_tb --timescale 1ns/1ps -Wno-fatal \
+	$(VERILATE) --binary --timing -j $(CHECKS_THREADS) --top-module scan_flush_tb --timescale 1ns/1ps -Wno-fatal \
 	    -Wno-lint -Wno-style --x-initial unique --x-assign unique -I$(CHECKS_DIR) -Mdir $(@D) \
 	    $(CHECKS_DIR)/scan_cells.v tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_256x256.sv \
 	    $(CHECKS_LAYOUT)/pnc.v checks/scan_flush_tb.sv > $(CHECKS_DIR)/scan_build.log 2>&1 \
@@ -101,7 +101,7 @@ check-fourstate: $(CHECKS_DIR)/fourstate_cells.v
 # UNREAD REGISTERS
 # The synthesized netlist, before scan stitching makes every flop feed the next.
 check-unread-registers:
-	$(call check_run,unread_registers,CHECK_NETLIST=$(CHECKS_NETLIST) openroad -no_init -exit checks/unread_registers.tcl)
+	$(call check_run,unread_registers,CHECK_NETLIST=$(CHECKS_NETLIST) $(LAYOUT) checks/unread_registers.tcl)
 
 # HAND-OFF VIEWS
 # The committed views against the final layout. The timing models are compared with a flat run on the parasitics
