@@ -80,9 +80,19 @@ without the SRAMs. Each run has its record below the table.
      - 0 judged, ten draws
      - 58,184
      - 10,242
+   * - r07
+     - spare cells, SRAM taps, scan-enable repair, tree spacing
+     - GDS, whole sign-off with record
+     - +13.7
+     - 0
+     - +7.8
+     - 0
+     - 0 judged
+     - 60,698
+     - 10,497
 
 Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r03_mutant_bench.rst``, ``r04_rtl_freeze.rst``,
-``r05_reset_fix.rst``, ``r06_closure.rst``, with
+``r05_reset_fix.rst``, ``r06_closure.rst``, ``r07_spares.rst``, with
 ``r06_drc_windows.rst`` (DRC draws), ``mutants.rst`` (mutant draws),
 ``exit_criteria.rst`` and ``release.rst``.
