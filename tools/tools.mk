@@ -14,6 +14,12 @@ export LAYOUT_HOOKS := $(CURDIR)/tools/layout.tcl
 # The simulator's Verilator-compatible build serves the two-state runs (the scan flush).
 VERILATE = poppy verilate
 
+# METAL-ONLY ECO
+# eqcheck proves the changed design's netlist against the released one, with registers paired by name, and
+# names every point that differs; gatesyn maps the patch logic onto the spare cell types alone.
+PROVE_CHANGE = tools/eco_prove.sh
+MAP_PATCH = gatesyn tools/eco_map.tcl
+
 # VERSIONS
 # A new version of either tool makes every stage run again.
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -n 1) / $(shell laypnr --version 2>/dev/null | head -n 1)
