@@ -250,3 +250,53 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release SIGNOFF_OUT=build/signoff/release
 
 include checks/checks.mk
+
+# METAL-ONLY ECO
+# make eco ECO_PATCH=FILE applies the patch to a copy of the tree in build/eco/NAME, synthesizes it, proves the
+# new netlist against the released one (with any new registers added to it, so that registers pair by name) to
+# find the points whose logic changed, maps that logic onto the nearest
+# free spares, and routes only the touched nets on a copy of the released database. The stage stops, and writes
+# no layout, where a needed cell type has no free spare within ECO_REACH um.
+ECO_PATCH ?= tests/cases/eco_drill.patch
+ECO_NAME ?= $(basename $(notdir $(ECO_PATCH)))
+ECO_DIR = build/eco/$(ECO_NAME)
+ECO_START ?= $(FLOW_DIR)
+ECO_REACH ?= 60
+ECO_TREE := design.json rtl model tb doc
+
+.PHONY: eco eco-signoff
+
+eco: LOG_DIR = $(ECO_DIR)/logs
+eco: $(ECO_START)/final/pnc.odb $(ECO_START)/synth/pnc.v
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)/src $(ECO_DIR)/patch $(ECO_DIR)/proof
+	cp -r $(ECO_TREE) $(ECO_DIR)/src/
+	patch -s -p1 -d $(ECO_DIR)/src < $(ECO_PATCH)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/src/design.json")); \
+	    p = lambda f: sys.argv[1] + "/src/" + f; \
+	    d["files"] = [p(f) for f in d["files"]]; d["bench"]["files"] = [p(f) for f in d["bench"]["files"]]; \
+	    d["spec"] = p(d["spec"]); d["model"] = p(d["model"]); \
+	    json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_DIR)
+	$(call run,eco_synth,SYNTH_DIR=$(ECO_DIR)/synth SDC_FILE=$(FUNC_SDC) \
+	    DESIGN_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
+	    sed 's|rtl/|$(ECO_DIR)/src/rtl/|g')" $(SYNTHESIZE))
+	$(call run,eco_pair,python3 scripts/eco_patch.py pair --old $(ECO_START)/synth/pnc.v --new $(ECO_DIR)/synth/pnc.v \
+	    --out $(ECO_DIR)/proof/paired.v)
+	$(call run,eco_prove,$(PROVE_CHANGE) $(ECO_DIR)/proof/paired.v $(ECO_DIR)/synth/pnc.v $(ECO_DIR)/proof)
+	$(call run,eco_cut,python3 scripts/eco_patch.py cut --old $(ECO_START)/synth/pnc.v --new $(ECO_DIR)/synth/pnc.v \
+	    --proof $(ECO_DIR)/proof/report.json --layout $(ECO_START)/final/pnc.def --name $(ECO_NAME) --out $(ECO_DIR)/patch)
+	$(call run,eco_map,$(MAP_PATCH) $(ECO_DIR)/patch/patch.v $(ECO_DIR)/patch/mapped.v)
+	$(call run,eco_assign,python3 scripts/eco_patch.py assign --mapped $(ECO_DIR)/patch/mapped.v \
+	    --layout $(ECO_START)/final/pnc.def --reach $(ECO_REACH) --out $(ECO_DIR)/patch)
+	$(call run,eco_route,RESULTS_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START)/final/pnc.odb \
+	    ECO_EDITS=$(ECO_DIR)/patch/edits.txt $(MODE_SDCS) $(LAYOUT) flow/eco.tcl)
+	@grep -E '^(touched nets|untouched nets changed|layers used|detailed route violations|wiring faults) ' \
+	    $(ECO_DIR)/final/eco.txt
+	$(call run,eco_gds,GDS_ALLOW_EMPTY='^fakeram7_256x256$$' python3 flow/gds.py $(ECO_DIR)/final/pnc.def \
+	    $(ECO_DIR)/final/pnc.gds)
+
+# The fix is judged with the locked limits, its own [frozen] table and its targets.
+eco-signoff:
+	@mkdir -p build/signoff
+	signoff run signoff/pnc_eco.toml -D eco=$(ECO_DIR) --out build/signoff/eco_$(ECO_NAME) \
+	    > build/signoff/eco_$(ECO_NAME).log 2>&1; status=$$?; tail -n 40 build/signoff/eco_$(ECO_NAME).log; exit $$status

@@ -176,6 +176,41 @@ the 8 ps uncertainty in sign-off). Power and IR drop take 3 mW for each
 SRAM. The GDS has no SRAM layout, so DRC and LVS took the SRAMs as
 their LEF pins.
 
+Metal-only fixes
+----------------
+
+The layout carries 40 clusters of spare cells (Specification, section
+Spare cells), so that a late fix can be made in metal only, on the
+base masks already made. The SoC team asks for such a fix with the
+change in RTL terms, and we return it as a patch and a new layout:
+
+1. The change is written as one patch against the released tree, RTL
+   together with the reference model, the specification and the
+   testbench, so that the bench judges the changed design. A real fix
+   goes into ``eco/``, and a drill into ``tests/cases/``.
+2. ``make eco ECO_PATCH=FILE`` applies it to a copy of the tree in
+   ``build/eco/NAME/``, synthesizes the copy, proves the new netlist
+   against the released one to find the registers and outputs whose
+   input logic changed, maps that logic onto the nearest free spares
+   within 60 um, and routes only the touched nets on the released
+   database. Every base-layer cell, fill included, and the pins and
+   outline stay. If a needed cell type has no free spare within reach,
+   the stage stops with a message that names the type and the place,
+   and writes no layout.
+3. ``make eco-signoff ECO_NAME=NAME`` judges the result with
+   ``signoff/pnc_eco.toml``: the same locked limits, a ``[frozen]``
+   table that holds the ports, base layers, pins, pin order and outline
+   of the released layout, equivalence of the new netlist with the
+   changed RTL's synthesis, and timing, DRC, LVS, IR drop and the bench
+   on the changed design.
+
+The SoC receives the new GDS and netlist from ``build/eco/NAME/final/``
+and replaces only the metal and via masks. The pin table and abstract
+stay valid. The stage writes no new timing models: a fix whose ports'
+timing moves must have them made again from its layout. A spare flop that a fix takes
+into use stays on its scan chain, so the chain order in ``Scan`` above
+does not change.
+
 Known weaknesses
 ----------------
 
