@@ -11,19 +11,29 @@ block on a 562.5 MHz clock.
 
 ![Routed layout](runs/pnc_layout.png)
 
-## Release 1.0
+## Release 1.1 (not yet released)
 
-Signed off. The whole sign-off run of the r06 layout, `make
-signoff-record` on commit `c7d8279`, recorded in `cd1ca84`, gave `SIGNOFF PASS` at the
-one level, `pnc` (30 checks passed; frozen, antenna, levels and record had nothing to judge),
-and all eleven of the project's own checks passed on the same layout.
-Its figures are in `runs/signoff.csv`. The release run, `make release`
-from a clean checkout of commit `90cd2c2` with `build/` empty, gave
-`SIGNOFF PASS` (31 checks passed, the 22 planted faults caught, and
-every recorded figure equal) and all eleven own checks passed
-(`runs/release.rst`). Nothing is pending. The release notes are in
-`doc/release_notes.rst`, and the SoC's side of the hand-off in
-`doc/integration.rst`.
+Signed off, not yet released. Release 1.1 ships 1.0's function on a layout with spare
+cells: 40 clusters of 13 spares in the base layers, so that a late fix
+can be made in metal only, and a scripted metal-only ECO stage (`make
+eco`). The stage ran on a drill, whose own sign-off has not been run yet. The whole sign-off run of the r07
+layout, `make signoff-record` on the tree of commit `d8004a6`, gave
+`SIGNOFF PASS` at the one level, `pnc` (30 checks passed; frozen,
+antenna, levels and record had nothing to judge), and all twelve of the
+project's own checks passed on the same layout (`runs/r07_spares.rst`).
+The release run, `make release` on a clean checkout of `213195b`,
+gave `SIGNOFF FAIL` on one item: the planted fault `slvt_share_exceeded`
+(every scan flop swapped to SLVT) gave 30% on the layout with spares,
+under the 32% limit, so the SLVT check did not fail on it. The fault
+now swaps the buffers too (39.2%, the check fails); the release run has
+not been repeated. All 30 other checks, the 19 recorded figures and the
+five views passed in that run. Nothing is pending in `signoff/pending`. The release notes are in
+`doc/release_notes.rst`, and the SoC's side of the hand-off, metal-only
+fixes included, in `doc/integration.rst`.
+
+Release 1.0 (layout r06, without spares) stays buildable from commit
+`1e862a5`, where `make release` gave `SIGNOFF PASS` on a clean checkout
+of `90cd2c2` (`runs/release.rst`).
 
 The outline was fixed at the RTL freeze (run r04) and is held by the
 flow's settings: a core of 277.99 by 213.84 um, 54% utilization at
@@ -31,33 +41,33 @@ flow's settings: a core of 277.99 by 213.84 um, 54% utilization at
 
 ## Targets and results
 
-Figures come from the r06 layout: sign-off's whole run on commit
-`c7d8279`, recorded in `cd1ca84` (`runs/r06_closure.rst`), the
-project's own checks on the same layout, and the testbench in that
-run.
+Figures come from the r07 layout: sign-off's whole run on the tree of
+commit `d8004a6` (`runs/r07_spares.rst`), the project's own checks on
+the same layout, and the testbench in that run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | >= 0 | +32.1 ps (lane 0 into the combiner) | sign-off `slack` |
-| hold at SS and FF, 8 ps | >= 0 | +22.0 ps at SS, +4.7 ps at FF (an SRAM input under a 30% derate) | sign-off `slack` |
-| ramp accumulators, worst setup slack at SS | >= 0 | into theta and slope: 241.8, 234.9, 248.4, 230.2 ps; out: 161.9, 122.0, 193.7, 184.1 ps (ramps 0 to 3) | `make check-exit-slack` |
-| demapper link, worst setup slack at SS | >= 0 | `dm_ready` in 48.4 ps, `dm_*` out 107.6 ps | `make check-exit-slack` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | >= 0 | +13.7 ps (`dm_ready` into the output register) | sign-off `slack` |
+| hold at SS and FF, 8 ps | >= 0 | +25.7 ps at SS, +7.8 ps at FF (a scan input) | sign-off `slack` |
+| ramp accumulators, worst setup slack at SS | >= 0 | into theta and slope: 211.9, 265.3, 213.0, 243.9 ps; out: 178.5, 177.1, 164.2, 198.9 ps (ramps 0 to 3) | `make check-exit-slack` |
+| demapper link, worst setup slack at SS | >= 0 | `dm_ready` in 16.3 ps, `dm_*` out 111.7 ps | `make check-exit-slack` |
 | first output after last input | <= 96 cycles | 60 cycles | testbench `FIGURE latency_cycles` |
 | drain of a 3,072-sample symbol | <= 10,045 cycles, and x 4 lanes <= 12,288 | 3,072 cycles, 12,288 | testbench `FIGURE drain_cycles` |
 | port budgets (sa 400 ps, dm 578 ps, AXI 800 ps) | as locked | met | sign-off `sdc`, `slack` |
-| SLVT share | <= 32% of cells | 6.4% | `make check-slvt` |
-| utilization at the floorplan | 54% | 54.2% (55.2% routed) | `make check-utilization` |
+| SLVT share | <= 32% of cells | 4.7% | `make check-slvt` |
+| utilization at the floorplan | 54% | 54.2% (55.6% routed) | `make check-utilization` |
 | outline | 1.3:1, frozen core, die <= 61,600 um2 | 277.99 x 213.84 um core, 61,589 um2 die | `make check-utilization`, sign-off `goals` |
-| static IR drop, 3 mW an SRAM | <= 2% a rail | 0.87% (6.1 mV at 64.5 mW) | sign-off `ir` |
-| clock skew among registers | < 30 ps | 24.2 ps `clk`, 5.1 ps `axi_clk` (SS) | `make check-clock-trees` |
-| clock insertion | < 300 ps | 270 ps `clk`, 253 ps `axi_clk` (SS) | `make check-clock-trees` |
-| scan | 12 chains balanced to one flop | 12 chains of 1,278 to 1,279, all flushed | `make check-scan` |
+| static IR drop, 3 mW an SRAM | <= 2% a rail | 0.95% (6.7 mV at 65.0 mW) | sign-off `ir` |
+| clock skew among registers | < 30 ps | 19.2 ps `clk`, 3.1 ps `axi_clk` (SS) | `make check-clock-trees` |
+| clock insertion | < 300 ps | 261 ps `clk`, 254 ps `axi_clk` (SS) | `make check-clock-trees` |
+| scan | 12 chains balanced to one flop | 12 chains of 1,285 to 1,286, all flushed | `make check-scan` |
 | control outputs after reset | never unknown | none, after both resets and after each alone, RTL and netlist | `make check-fourstate` |
 | registers that nothing reads | none | none of 15,354 | `make check-unread-registers` |
 | abstract against the layout | equal | equal, supply on M8 and M9 | `make check-abstract` |
-| timing models against flat timing | within 5 ps | within 1.5 ps | `make check-timing-models` |
-| cells | about 52,000 | 51,684 at synthesis, 58,184 routed | synthesis, sign-off `size` |
-| DRC, LVS | as a stock block | pass; ten DRC draws found nothing | sign-off `drc`, `lvs` |
+| timing models against flat timing | within 5 ps | within 0.5 ps | `make check-timing-models` |
+| spare cells | every register within 40 um of a cluster | 34.7 um; 520 spares in 40 clusters | `make check-spares` |
+| cells | about 52,000 | 51,684 at synthesis, 60,698 routed (520 spares) | synthesis, sign-off `size` |
+| DRC, LVS | as a stock block | pass | sign-off `drc`, `lvs` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; three draws in `runs/mutants.rst` | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | sign-off `coverage` |
 
@@ -86,9 +96,12 @@ make signoff
 From a clean checkout with `build/` empty, this builds every stage that
 sign-off reads (synthesis to GDS and the hand-off views), runs the
 project's own checks and then the whole sign-off, and fails if either
-fails. The release run, which is the same target with sign-off's
-release bars, took 30 minutes on a 15-core machine with 48 GiB. `make signoff-record` also writes `runs/signoff.csv`, and
-`make release` applies sign-off's release bars.
+fails. A whole run from a clean checkout took between 30 and 40
+minutes of wall time: 30 for the 1.0 release run on a 15-core machine
+with 48 GiB (`runs/release.rst`), 40 for `make signoff` on a clean clone
+of `1e862a5` on another machine, and 25 minutes for the 1.1 release run. `make
+signoff-record` also writes `runs/signoff.csv`, and `make release`
+applies sign-off's release bars.
 
 ## Building
 
@@ -98,6 +111,8 @@ release bars, took 30 minutes on a 15-core machine with 48 GiB. `make signoff-re
 | `make views` | LEF, Liberty at SS and FF, netlist, SPEF, SDC and pin table for integration, in `build/flow/views/` |
 | `make update-views` | copies the views that are committed into `views/` |
 | `make checks` | the project's own checks of the targets above |
+| `make eco ECO_PATCH=FILE` | a metal-only fix on the released layout, in `build/eco/NAME/` (integration notes, metal-only fixes) |
+| `make eco-signoff ECO_NAME=NAME` | that fix judged with `signoff/pnc_eco.toml` |
 | `make report-hold`, `report-unit-paths` | the hold and unit-path reports that the run records quote |
 
 The flow needs the `signoff` command, which is the project's sign-off,
@@ -132,10 +147,11 @@ link to a cache folder.
   pending row.
 - The kit has no layout for `fakeram7_256x256`. The GDS holds empty
   SRAM cells, and DRC and LVS take them as their LEF pins.
-- Sign-off's DRC checks 128 of the die's 638 windows a run. Ten draws
-  on the r06 layout covered 341 and found nothing; 297 windows, most of
-  them over the SRAMs and in the empty north-east and south-east
-  corners, were never drawn (`runs/r06_drc_windows.rst`).
+- Sign-off's DRC checks 128 of the die's 638 windows a run. On r07 the
+  default draw found nothing. Ten draws on the r06 layout (release 1.0)
+  covered 341 and found nothing; 297 windows, most of them over the
+  SRAMs and in the empty north-east and south-east corners, were never
+  drawn there (`runs/r06_drc_windows.rst`), and r07 was not drawn again.
 - Sign-off's RTL check proved all but 474 of 48,252 compare points,
   which rest on 20,000 random cycles.
 - Of the mutants that survived three draws, one real one now fails a
