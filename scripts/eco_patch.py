@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import gzip
 import hashlib
 import json
@@ -162,11 +163,15 @@ class Cell:
         return self.functions[pin](mask, *patterns)
 
 
+@functools.lru_cache(maxsize=None)
 def projection(index, count):
-    value = 0
-    for row in range(1 << count):
-        if row >> index & 1:
-            value |= 1 << row
+    # Truth table of input INDEX over all 2**COUNT rows: runs of 2**INDEX zeros and ones, doubled up to full width.
+    run = 1 << index
+    value = ((1 << run) - 1) << run
+    width = run << 1
+    while width < 1 << count:
+        value |= value << width
+        width <<= 1
     return value
 
 
@@ -946,10 +951,36 @@ def find_changed_points(old, new, shapes, proof, log):
     return [new_points[name] for name in changed], [new_points[name] for name in added], removed
 
 
-def same_function(old, old_net, new, new_net, inverted):
-    support = sorted((old.leaves([old_net]) | new.leaves([new_net])) - {("const", 0), ("const", 1)}, key=repr)
-    if len(support) > EXHAUSTIVE_LEAVES:
+def small_support(netlist, net, cache):
+    if net in cache:
+        return cache[net]
+    found = set()
+    seen = set()
+    stack = [netlist.resolve(net)]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        key = netlist.leaf_key(current)
+        if key is None:
+            instance, _ = netlist.driver[current]
+            stack += [netlist.resolve(instance.pins.get(pin, f"{instance.name}/{pin}:open")) for pin in instance.cell.inputs]
+        elif key[0] != "const":
+            found.add(key)
+            if len(found) > EXHAUSTIVE_LEAVES:
+                found = None
+                break
+    cache[net] = found
+    return found
+
+
+def same_function(old, old_net, new, new_net, inverted, caches):
+    old_support = small_support(old, old_net, caches[0])
+    new_support = small_support(new, new_net, caches[1])
+    if old_support is None or new_support is None or len(old_support | new_support) > EXHAUSTIVE_LEAVES:
         return False
+    support = sorted(old_support | new_support, key=repr)
     count = len(support)
     patterns = {key: projection(index, count) for index, key in enumerate(support)}
     mask = (1 << (1 << count)) - 1
@@ -1012,6 +1043,7 @@ def cut_patch(old, new, shapes, layout, changed, added, log):
     visited = set()
     found = {}
     proved = 0
+    caches = ({}, {})
     while stack:
         net = new.resolve(stack.pop())
         if net in visited:
@@ -1029,12 +1061,12 @@ def cut_patch(old, new, shapes, layout, changed, added, log):
                     found[number] = dict(tap, inverted=False)
                     break
         tap = found[number]
-        if tap is None and key is None:
+        if tap is None and key is None and small_support(new, net, caches[1]) is not None:
             for inverted in (False, True):
                 value = new_values[net] ^ (mask if inverted else 0)
                 for old_net in by_value.get(value, [])[:8]:
                     candidate = layout_tap(layout, old, old_net)
-                    if candidate and same_function(old, old_net, new, net, inverted):
+                    if candidate and same_function(old, old_net, new, net, inverted, caches):
                         tap = dict(candidate, inverted=inverted)
                         proved += 1
                         break
