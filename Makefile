@@ -295,8 +295,13 @@ eco: $(ECO_START)/final/pnc.odb $(ECO_START)/synth/pnc.v
 	$(call run,eco_gds,GDS_ALLOW_EMPTY='^fakeram7_256x256$$' python3 flow/gds.py $(ECO_DIR)/final/pnc.def \
 	    $(ECO_DIR)/final/pnc.gds)
 
-# The fix is judged with the locked limits, its own [frozen] table and its targets.
+# The fix is judged with the locked limits, its own [frozen] table and its targets. make eco-signoff-record
+# writes its figures into runs/signoff.csv under the name pnc-eco, beside the released layout's.
+.PHONY: eco-signoff-record
+eco-signoff-record:
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS=--record
+
 eco-signoff:
 	@mkdir -p build/signoff
-	signoff run signoff/pnc_eco.toml -D eco=$(ECO_DIR) --out build/signoff/eco_$(ECO_NAME) \
+	signoff run signoff/pnc_eco.toml -D eco=$(ECO_DIR) $(SIGNOFF_ARGS) --out build/signoff/eco_$(ECO_NAME) \
 	    > build/signoff/eco_$(ECO_NAME).log 2>&1; status=$$?; tail -n 40 build/signoff/eco_$(ECO_NAME).log; exit $$status
