@@ -5,9 +5,11 @@ Integration notes
 uplink of the small-cell SoC, one copy per 400 MHz carrier. These notes
 give what the SoC must provide and what it receives. Ports and
 registers are specified in the Interface document and the function in
-the Specification. Figures come from the signed-off layout r06 (the
-whole sign-off run of release 1.0 and the project's own checks on it,
-recorded in ``runs/r06_closure.rst``).
+the Specification. Figures come from the signed-off layout r07 of
+release 1.1, with spare cells (the whole sign-off run of the tree of
+commit ``d8004a6`` and the project's own checks and reports on the same
+layout, recorded in ``runs/r07_spares.rst``). Release 1.0's figures, on
+the layout r06 without spares, are in ``runs/r06_closure.rst``.
 
 What the SoC receives
 ---------------------
@@ -38,8 +40,8 @@ driving cells, from the same extraction that sign-off reads, with a
 gate's inputs timed one by one as sign-off times them. An own check
 (``make check-timing-models``) times a wrapper through each model with
 the locked port budgets and compares every port group's worst setup
-and hold slack with flat timing at the same corner. On r06 the largest
-difference was 1.5 ps, against a tolerance of 5 ps, which stays under
+and hold slack with flat timing at the same corner. On r07 the largest
+difference was 0.5 ps, against a tolerance of 5 ps, which stays under
 the 8 ps hold uncertainty. A second check (``make check-abstract``)
 holds the abstract to the final DEF: its size, and every pin's
 direction, edge, layer and position within 1 nm.
@@ -55,20 +57,21 @@ Clocks
   source with their rising edges aligned. The block times the crossing
   single-cycle in both directions and has no synchronizer.
 * Skew between the two clock pins adds directly to the crossing paths.
-  On r06 they keep 202 ps of setup at SS and hold of 41 ps (``clk`` to
-  ``axi_clk``) and 19 ps (``axi_clk`` to ``clk``) at FF, beyond the
-  8 ps uncertainty. ``clk`` may therefore reach its pin at most 19 ps
-  after ``axi_clk``, and ``axi_clk`` at most 41 ps after ``clk``.
+  On r07 they keep 189 ps of setup at SS and hold of 43 ps (``clk`` to
+  ``axi_clk``) and 18 ps (``axi_clk`` to ``clk``) at FF, beyond the
+  8 ps uncertainty (``make report-unit-paths``). ``clk`` may therefore
+  reach its pin at most 18 ps after ``axi_clk``, and ``axi_clk`` at most
+  43 ps after ``clk``.
 * Insertion from the clock pins to the registers:
 
   ===========  ===========  ===========
   clock        SS           FF
   ===========  ===========  ===========
-  ``clk``      270 ps       179 ps
-  ``axi_clk``  253 ps       163 ps
+  ``clk``      261 ps       169 ps
+  ``axi_clk``  254 ps       164 ps
   ===========  ===========  ===========
 
-  Skew among the block's registers is 24 ps for ``clk`` and 5 ps for
+  Skew among the block's registers is 19 ps for ``clk`` and 3 ps for
   ``axi_clk`` at SS. The Liberty models carry the insertion in their
   port arcs.
 
@@ -108,8 +111,8 @@ through a buffer tree with no register in between. The demapper sits
 across the die and its first stage is unregistered, so the route to
 it, that stage's logic and its setup must fit in the 578 ps on
 ``dm_*``, and its ``dm_ready`` must leave its register, cross the
-route and arrive within 578 ps as well. On r06 ``dm_ready`` keeps
-48 ps of setup at SS inside the block and the ``dm_*`` outputs 108 ps. ``dm_ready`` may
+route and arrive within 578 ps as well. On r07 ``dm_ready`` keeps
+16 ps of setup at SS inside the block and the ``dm_*`` outputs 112 ps. ``dm_ready`` may
 stay low for any time. The block stops reading its ring when its
 22-entry FIFO is full, and input goes on into the ring until the ring
 overflows, which the block flags.
@@ -132,12 +135,13 @@ again. After ``axi_rst_n`` alone, every step must be repeated.
 Scan
 ----
 
-Twelve chains run from ``scan_in[c]`` to ``scan_out[c]``, with 1,279
-flops in chains 0 to 9 and 1,278 in chains 10 and 11. They shift at
+Twelve chains run from ``scan_in[c]`` to ``scan_out[c]``, with 1,286
+flops in chains 0 to 5 and 1,285 in chains 6 to 11, the 80 spare flops
+included. They shift at
 100 MHz with ``scan_en`` = 1. Every flop passes the inverse of its
 scan input, because the kit's scan flop has only an inverted output,
-so chains 0 to 9, with an odd number of flops, invert the data that
-passes through them, and chains 10 and 11 do not. Chains 9, 10 and 11
+so chains 6 to 11, with an odd number of flops, invert the data that
+passes through them, and chains 0 to 5 do not. Chains 9, 10 and 11
 each pass between the two clocks once, through a lockup latch. In shift
 mode every SRAM chip enable is held low. Each chain was flushed with
 256 bits in a zero-delay simulation of the final netlist.
@@ -147,11 +151,11 @@ Power
 
 * ``VDD`` and ``VSS`` are pins on both M8 and M9 straps, 1.6 um wide at
   a 21.6 um pitch. M5 and M6 straps at 5.4 um feed the rails.
-* The static drop inside the block was 0.87% (6.1 mV) at 64.5 mW (TT, the
+* The static drop inside the block was 0.95% (6.7 mV) at 65.0 mW (TT, the
   sign-off workload, 3 mW for each SRAM), with ideal supplies at the
   M9 pins. The SoC's own drop to those pins adds to it, so the SoC may
   spend the rest of the 2% for each rail that the specification
-  allows, about 1.1% of each rail.
+  allows, about 1.0% of each rail.
 * Signals use M2 to M7, and the block's power mesh takes M8 and M9.
 
 Pins
@@ -169,10 +173,11 @@ SRAMs
 
 The SRAM has one typical timing view. Every timing figure that touches
 an SRAM is therefore an estimate: its arcs and its setup requirement
-carry a 10% derate, and its hold requirement 30%. On r06 the SRAM
+carry a 10% derate, and its hold requirement 30%. On r07 the SRAM
 paths keep far larger margins than those derates cover, except input
-hold at FF, which the 30% derate is there for (at least 4.7 ps beyond
-the 8 ps uncertainty in sign-off). Power and IR drop take 3 mW for each
+hold at FF, which the 30% derate is there for: no SRAM input is among
+the 20 worst hold paths at FF, which end at 9.4 ps beyond the 8 ps
+uncertainty (``make report-hold``). On r06 one kept 4.7 ps. Power and IR drop take 3 mW for each
 SRAM. The GDS has no SRAM layout, so DRC and LVS took the SRAMs as
 their LEF pins.
 
@@ -220,7 +225,7 @@ weakness                                          effect on the SoC
 No SRAM layout in the kit; the GDS holds empty    The SoC must merge the memory layout and run
 cells, and DRC and LVS took the SRAMs as pins.    its own DRC and LVS over the SRAMs.
 SRAM timing and power rest on a typical view      Figures near the SRAMs are estimates; input
-with derates.                                     hold at FF keeps only 4.7 ps beyond 8 ps.
+with derates.                                     hold at FF keeps more than 9.4 ps beyond 8 ps.
 Sign-off's DRC checks sampled windows: ten        Windows never drawn (mostly over the SRAMs and
 draws covered 341 of the die's 638.               in empty corners) were not checked.
 Sign-off's RTL check rests 474 of 48,252 compare  Those registers are compared on random cycles
@@ -234,7 +239,7 @@ check one step, not its position; the status      requests reach the core would 
 clear's position was read from the design.        bench.
 The scan flush is a zero-delay simulation.        Shift timing rests on sign-off's shift mode.
 The flow repairs hold to 7 ps beyond the          The Liberty models carry no internal path. A
-uncertainty, but sign-off read the worst          top that times the block flat, with its own
-internal hold at FF (an SRAM input) as 4.7 ps     extraction and derates, has 4.7 ps at FF in
-beyond it on r06.                                 hand before a path inside the block misses.
+uncertainty; sign-off read the worst internal     top that times the block flat, with its own
+hold at FF (a scan input in the functional        extraction and derates, has 7.8 ps at FF in
+mode) as 7.8 ps beyond it on r07.                 hand before a path inside the block misses.
 ================================================  ==============================================
