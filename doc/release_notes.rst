@@ -1,5 +1,100 @@
-Release notes, pnc 1.0
-======================
+Release notes, pnc
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 ships 1.0's function, unchanged RTL, on a layout with spare
+cells, so that a fix found after the base masks are made can be made in
+metal only. It is built from the layout of run r07, which sign-off
+passed in a whole run (``make signoff-record`` on the tree of commit
+``d8004a6``, ``runs/r07_spares.rst``). The release run is recorded in
+``runs/release.rst`` (section Release 1.1).
+
+What changes from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+* **Spare cells.** 40 clusters of 13 spares (two NAND2, two NOR2, two
+  INV, AOI21, OAI21, AO22 as the 2:1 multiplexer, XOR2, BUF and two
+  scan flops), each with a tie-low cell: 520 spares, 1.0% of the 51,684
+  cells of synthesis (Specification, section Spare cells). Every
+  register has a cluster within 40 um (34.7 um on r07,
+  ``make check-spares``). The spare flops sit on the ungated ``clk``
+  tree, five of them on ``axi_clk`` among the register block's flops,
+  and on the scan chains.
+* **Metal-only ECO stage.** ``make eco ECO_PATCH=FILE`` maps a changed
+  RTL onto free spares of the released layout and reroutes only the
+  touched nets; ``make eco-signoff`` judges the result with a sign-off
+  configuration of its own that holds the base layers, pins and
+  outline (integration notes, section Metal-only fixes). A drill ran
+  through both (``runs/r08_eco_drill.rst``); it is not part of the
+  release.
+* **Flow.** Each SRAM's clock buffer stands beside the driver of the
+  tree net that it taps; the scan-enable nets are repaired once more
+  after the clock tree; the tree builder spaces its cells 150 um apart
+  with a 45 ps slew limit at the registers; design repair at placement
+  keeps a tenth of each slew limit in hand.
+* **Scan.** 12 chains of 1,285 to 1,286 flops (1,278 to 1,279 in 1.0),
+  the 80 spare flops included; chains 6 to 11 now invert, 0 to 5 do
+  not (integration notes, section Scan).
+* **Views.** The abstract is unchanged. The timing models and the SDC
+  were written again from the r07 layout and differ by the new clock
+  arrivals.
+* **Own checks.** A new check of the spares' placement (``make
+  check-spares``), with a planted fault that removes the register
+  block's clusters. The planted SLVT fault swaps the buffers as well as
+  the scan flops, since the flops alone stay under the limit on r07.
+
+Figures, 1.0 against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+r06 is sign-off's whole run on commit ``c7d8279`` (release 1.0), r07
+the one on the tree of ``d8004a6``; the own-check figures are from the
+same layouts.
+
+=====================================  ====================  ====================
+figure                                 r06 (1.0)             r07 (1.1)
+=====================================  ====================  ====================
+setup slack at SS, 5% OCV, 27 ps       +32.1 ps              +13.7 ps
+hold slack at SS / FF, 8 ps            +22.0 / +4.7 ps       +25.7 / +7.8 ps
+demapper link, worst setup slack       48.4 ps               16.3 ps
+ramp accumulators, worst setup slack   122.0 ps              164.2 ps
+static drop, worst rail                0.87%                 0.95%
+power, sign-off workload at TT         64.5 mW               65.0 mW
+SLVT share                             6.4%                  4.7%
+clock skew / insertion, ``clk`` at SS  24.2 / 270 ps         19.2 / 261 ps
+utilization, floorplan / final         54.2 / 55.2%          54.2 / 55.6%
+cells, synthesis / routed              51,684 / 58,184       51,684 / 60,698
+standard-cell area                     10,242 um2            10,497 um2
+hold buffers                           2,388                 4,327
+spare cells                            none                  520 in 40 clusters
+die                                    282.312 x 218.160 um  282.312 x 218.160 um
+latency / drain of 3,072 samples       60 / 3,072 cycles     60 / 3,072 cycles
+=====================================  ====================  ====================
+
+Known weaknesses of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.0 below stand, with these changes and additions:
+
+* The least hold margin at FF is now a scan input in the functional
+  mode, 7.8 ps beyond the uncertainty; no SRAM input is among the 20
+  worst hold paths at FF (``make report-hold`` on r07).
+* The SRAM clocks lead their read registers by 50 to 89 ps after
+  routing, where the plan asks for about 50 ps. Every SRAM path meets
+  timing.
+* Sign-off's DRC drew one set of 128 windows on r07 (the default seed);
+  the ten draws of 1.0 were not repeated on the new layout.
+* The hold buffers nearly doubled from 1.0, and were not traced further
+  than by the pins that they end at on a trial layout.
+* The ECO stage maps only onto the spare types of a cluster, reaches
+  60 um, and writes no new timing models; a fix whose ports' timing
+  moves needs them made again.
+
+Release 1.0
+-----------
+
+Release 1.0 stays buildable from commit ``1e862a5``.
 
 Release 1.0 is the first hand-off of ``pnc``, the PTRS phase-noise
 corrector and subarray combiner, as a flat ASAP7 hard block at
@@ -10,7 +105,7 @@ checkout of commit ``90cd2c2``, rebuilt the same layout and gave
 ``SIGNOFF PASS`` with sign-off's release bars (``runs/release.rst``).
 
 Contents
---------
+~~~~~~~~
 
 * RTL (``rtl/``, 17 modules), frozen since run r04 with one later
   change in r05, and the bit-exact reference model (``model/``).
@@ -26,7 +121,7 @@ Contents
   notes (``doc/``), and the run records (``runs/``).
 
 Views
------
+~~~~~
 
 ==========================  ========================================
 view                        where
@@ -43,7 +138,7 @@ The integration notes give what each view is made from and what the
 SoC must provide.
 
 Figures
--------
+~~~~~~~
 
 All from the r06 layout: sign-off's whole run on commit ``c7d8279``,
 recorded in ``cd1ca84``, and the own checks on the same layout.
@@ -69,7 +164,7 @@ coverage, lines / branches                  99.9% / 99.8%
 ==========================================  ================================
 
 Changes since the first full pass (r05)
----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The outline is held by the flow's settings, and the floorplan stops
   if the netlist no longer fits it.
@@ -86,7 +181,7 @@ Changes since the first full pass (r05)
   faults.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * The kit has no SRAM layout: the GDS holds empty SRAM cells, and DRC
   and LVS took them as their LEF pins.

@@ -90,9 +90,20 @@ without the SRAMs. Each run has its record below the table.
      - 0 judged
      - 60,698
      - 10,497
+   * - r08
+     - ECO drill on r07 (not released): 6 spares, 15 nets rerouted
+     - GDS, the drill's own whole sign-off with record
+     - +12.9
+     - 0
+     - +7.8
+     - 0
+     - 0 judged
+     - 60,698
+     - 10,497
 
 Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r03_mutant_bench.rst``, ``r04_rtl_freeze.rst``,
-``r05_reset_fix.rst``, ``r06_closure.rst``, ``r07_spares.rst``, with
+``r05_reset_fix.rst``, ``r06_closure.rst``, ``r07_spares.rst``,
+``r08_eco_drill.rst``, with
 ``r06_drc_windows.rst`` (DRC draws), ``mutants.rst`` (mutant draws),
 ``exit_criteria.rst`` and ``release.rst``.

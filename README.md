@@ -11,25 +11,27 @@ block on a 562.5 MHz clock.
 
 ![Routed layout](runs/pnc_layout.png)
 
-## Release 1.1 (not yet released)
+## Release 1.1
 
-Signed off, not yet released. Release 1.1 ships 1.0's function on a layout with spare
-cells: 40 clusters of 13 spares in the base layers, so that a late fix
-can be made in metal only, and a scripted metal-only ECO stage (`make
-eco`). The stage ran on a drill, whose own sign-off has not been run yet. The whole sign-off run of the r07
-layout, `make signoff-record` on the tree of commit `d8004a6`, gave
-`SIGNOFF PASS` at the one level, `pnc` (30 checks passed; frozen,
-antenna, levels and record had nothing to judge), and all twelve of the
-project's own checks passed on the same layout (`runs/r07_spares.rst`).
-The release run, `make release` on a clean checkout of `213195b`,
-gave `SIGNOFF FAIL` on one item: the planted fault `slvt_share_exceeded`
-(every scan flop swapped to SLVT) gave 30% on the layout with spares,
-under the 32% limit, so the SLVT check did not fail on it. The fault
-now swaps the buffers too (39.2%, the check fails); the release run has
-not been repeated. All 30 other checks, the 19 recorded figures and the
-five views passed in that run. Nothing is pending in `signoff/pending`. The release notes are in
-`doc/release_notes.rst`, and the SoC's side of the hand-off, metal-only
-fixes included, in `doc/integration.rst`.
+Release 1.1 ships 1.0's function, with unchanged RTL, on a layout with
+spare cells: 40 clusters of 13 spares in the base layers, so that a late
+fix can be made in metal only, and a scripted metal-only ECO stage
+(`make eco`). The whole sign-off run of the r07 layout, `make
+signoff-record` on the tree of commit `d8004a6`, gave `SIGNOFF PASS` at
+the one level, `pnc` (30 checks passed; frozen, antenna, levels and
+record had nothing to judge), and all twelve of the project's own
+checks passed on the same layout (`runs/r07_spares.rst`). A drill, a
+small fix of the input stage written as a patch under `tests/cases/`,
+went through the ECO stage on 6 spares with 15 nets rerouted, and its
+own sign-off (`signoff/pnc_eco.toml`, base layers, pins and outline
+frozen) gave `SIGNOFF PASS pnc-eco` with setup +12.9 ps and hold +7.8 ps
+(`runs/r08_eco_drill.rst`). The drill is not part of the release. A
+change made too large on purpose stops the stage with no layout, on "16
+SDFHx1 on clk needed within 60 um ..., 10 free there". The release run
+is in `runs/release.rst` (section Release 1.1). Nothing is pending in
+`signoff/pending`. The release notes are in `doc/release_notes.rst`,
+and the SoC's side of the hand-off, metal-only fixes included, in
+`doc/integration.rst`.
 
 Release 1.0 (layout r06, without spares) stays buildable from commit
 `1e862a5`, where `make release` gave `SIGNOFF PASS` on a clean checkout
@@ -112,7 +114,7 @@ applies sign-off's release bars.
 | `make update-views` | copies the views that are committed into `views/` |
 | `make checks` | the project's own checks of the targets above |
 | `make eco ECO_PATCH=FILE` | a metal-only fix on the released layout, in `build/eco/NAME/` (integration notes, metal-only fixes) |
-| `make eco-signoff ECO_NAME=NAME` | that fix judged with `signoff/pnc_eco.toml` |
+| `make eco-signoff ECO_NAME=NAME` | that fix judged with `signoff/pnc_eco.toml`; `make eco-signoff-record` also writes its figures under `pnc-eco` |
 | `make report-hold`, `report-unit-paths` | the hold and unit-path reports that the run records quote |
 
 The flow needs the `signoff` command, which is the project's sign-off,
@@ -166,8 +168,18 @@ link to a cache folder.
   then written into the specification.
 - The scan flush is a zero-delay simulation, and shift timing rests on
   sign-off's `shift` mode.
-- SRAM input hold at FF keeps the least margin, 4.7 ps beyond the
-  8 ps uncertainty and a 30% derate of the typical hold requirement.
+- The least hold margin at FF is 7.8 ps beyond the 8 ps uncertainty,
+  on a scan input in the functional mode (r07). SRAM input hold, which
+  kept the least margin on r06 (4.7 ps), rests on a 30% derate of the
+  typical hold requirement; no SRAM input is among the 20 worst hold
+  paths at FF on r07 (`make report-hold`).
+- The SRAM clocks lead their read registers by 50 to 89 ps after
+  routing on r07, where the plan asks for about 50 ps. Every SRAM path
+  meets timing.
+- The metal-only ECO stage maps only onto the spare types of a
+  cluster, within 60 um, and writes no new timing models. On the drill
+  the port budgets' origin, the mean clock arrival, read 0.8 ps later
+  with no clock net touched; the cause was not traced.
 - The layout tool times a gate's inputs that carry one signal as
   switching together. Sign-off does not, and the timing models are
   written as sign-off times, so they agree with sign-off rather than
