@@ -8,8 +8,10 @@ Release 1.1 ships 1.0's function, unchanged RTL, on a layout with spare
 cells, so that a fix found after the base masks are made can be made in
 metal only. It is built from the layout of run r07, which sign-off
 passed in a whole run (``make signoff-record`` on the tree of commit
-``d8004a6``, ``runs/r07_spares.rst``). The release run is recorded in
-``runs/release.rst`` (section Release 1.1).
+``d8004a6``, ``runs/r07_spares.rst``). The release run, ``make
+release`` on a clean checkout of commit ``2505f41``, rebuilt the same
+layout and gave ``SIGNOFF PASS`` with sign-off's release bars
+(``runs/release.rst``, section Release 1.1).
 
 What changes from 1.0
 ~~~~~~~~~~~~~~~~~~~~~

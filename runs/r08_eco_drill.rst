@@ -140,5 +140,5 @@ empty) took 25 minutes and gave ``SIGNOFF FAIL`` on one item of
 
 With the spares layout's SLVT share at 4.7%, swapping every scan flop
 gave 30%, under the limit. The fault now swaps the buffers too, which
-gives 39.2% and fails the check; the release run was not repeated, so
-1.1 is signed off (r07) but not released.
+gives 39.2% and fails the check. The release run was repeated on
+``2505f41`` and passed (``runs/release.rst``, section Release 1.1).

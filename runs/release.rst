@@ -1,8 +1,114 @@
-Release run, pnc 1.0
-====================
+Release runs
+============
+
+Release 1.1
+-----------
 
 What was run
-------------
+~~~~~~~~~~~~
+
+``make release`` on a clean clone of commit ``2505f41``, with ``build/``
+an empty folder and ``HOME`` an empty folder, on a 15-core machine with
+48 GiB, on 2026-12-23 from 18:27 to 18:58 UTC: 31 minutes of wall time.
+The flow's stages, synthesis to the views, took 4.3 minutes by their
+own logs; the own checks ran to 18:39, and the sign-off run took
+18.9 minutes, to judge by the times of the files in its folder.
+
+The record that the release bars compare against is the r07 one in
+``runs/signoff.csv`` (``pnc`` rows, written by ``make signoff-record``
+on the tree of ``d8004a6``). Between ``d8004a6`` and ``2505f41`` the
+RTL, constraints and layout stages did not change. The commits moved
+the scan flush onto the simulator's Verilator-compatible build and the
+unread-register check onto the layout tool, added the ECO stage, its
+sign-off configuration (the block's design part split out of
+``signoff/pnc.toml`` into ``signoff/pnc.design.toml``) and the drill's
+figures under ``pnc-eco``, made the planted SLVT fault swap buffers
+too, and changed documents.
+
+An earlier release run, on ``213195b``, failed on that planted fault
+(``runs/r08_eco_drill.rst``, section Release run).
+
+Verdict
+~~~~~~~
+
+::
+
+   SIGNOFF PASS pnc: 31 passed; not applicable: frozen, antenna, levels
+
+``make release`` exited with 0. The clean checkout built the r07
+layout: ``rebuilt`` found the five committed views equal to the ones
+just built, and ``record`` found all 19 recorded figures within their
+bounds: setup 0.013721 ns and hold 0.007782 ns as recorded, 64.965 mW,
+and 3.5433e+05 um of wire against 354,334 recorded. The SLVT check
+counted 60,698 standard cells, as on r07.
+
+Excerpts of the report
+~~~~~~~~~~~~~~~~~~~~~~
+
+From ``build/signoff/release.log``, in the order that sign-off printed
+them, times left out::
+
+   PASS  rebuilt      5 of 5 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 474 of 48319 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 128 of the die's 638 windows; --seed draws others
+   PASS  ir           2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  faults       23 of 23 items passed
+   PASS  record       19 of 19 items passed
+
+The other checks (lock, placement, size, structure, design, grid,
+macros, bench, crossings, coverage, parasitics, electrical, corners,
+routing, gatesim, exceptions, constrained, clocks, sdc, mutants, power)
+passed with all their items. The 23 faults are 1.0's 22 and the new
+spares fault; each was caught, for instance::
+
+   slvt_share_exceeded            the command exited with 2 and printed 'vs at most 32%: FAIL'
+   register_block_spares_removed  the command exited with 2 and printed 'faults: FAIL'
+   scan_enable_tied_low           the command exited with 2 and printed 'CHECK scan_flush: 11 of 12 chains pass'
+   view_model_driver_in_arcs      the command exited with 2 and printed 'dm_outputs ff setup'
+
+Own checks in the same run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All thirteen lines that ``make -k checks`` printed end in PASS
+(shortened here with ``...``)::
+
+   CHECK utilization: floorplan 54.2% (final 55.6%), outline 277.99 x 213.84 um, ..., frozen core 277.99 x 213.84 um kept: PASS
+   CHECK slvt_share: 4.7% (2846 of 60698 standard cells, 8 SRAMs left out) vs at most 32%: PASS
+   CHECK clock_trees: clk ss skew 19.2 insertion 260.8 ps (15243 registers), clk ff skew 15.0 insertion 169.2 ps, ...: PASS
+   CHECK exit_slack: worst 16.3 ps (..., ramp2_out 164.2, ..., dm_ready_in 16.3, dm_out 111.7) vs not negative: PASS
+   CHECK scan_chains: 12 chains of 1285 to 1286 flops traced from scan_in to scan_out, ...: PASS
+   CHECK scan_flush: 12 of 12 chains pass (1285 to 1286 flops, 256 bits each) vs all 12: PASS
+   CHECK fourstate_rtl: 0 cycles with an unknown control output after both resets, ... vs none: PASS
+   CHECK fourstate_netlist: 0 cycles with an unknown control output after both resets, ... vs none: PASS
+   CHECK unread_registers: 0 of 15354 registers reach no register, port or SRAM: PASS
+   CHECK abstract: 306 signal pins, size 282.312 x 218.160 um, no differences ..., VDD and VSS on M8 and M9: PASS
+   CHECK timing_models: worst difference -0.5 ps (axi_outputs ss setup) vs model slack within 5 ps of flat at SS and FF: PASS
+   CHECK spares: 520 spare cells in 40 clusters, every register within 34.7 um of one (...), vs 40 um, 0 faults: PASS
+
+The four-state check prints one line for the RTL and one for the
+netlist, so the twelve checks print thirteen lines.
+
+Not run here
+~~~~~~~~~~~~
+
+- DRC ran on one draw of 128 of the 638 windows, the default seed.
+  The ten draws of 1.0 were not repeated on the r07 layout.
+- The mutant draws at seeds 2 and 3 were not repeated; this run drew
+  the default seed only.
+- The ECO drill is not part of the release and was not run here; its
+  own sign-off is in ``runs/r08_eco_drill.rst``.
+
+Release 1.0
+-----------
+
+What was run
+~~~~~~~~~~~~
 
 ``make release`` on a clean clone of commit ``90cd2c2``, with ``build/``
 an empty folder and ``HOME`` an empty temporary folder, on a 15-core
@@ -24,7 +130,7 @@ and run records, the unit-path report's output, and the message that
 the four-state check prints on a miss.
 
 Verdict
--------
+~~~~~~~
 
 ::
 
@@ -36,7 +142,7 @@ committed views equal to the ones just built, and its ``record`` check
 found all 19 recorded figures equal to the new ones.
 
 Excerpts of the report
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 From ``build/signoff/release.log``, in the order that sign-off printed
 them, with the figures line wrapped and the rtl note's list of points
@@ -84,7 +190,7 @@ read the layout). Each was caught, for instance::
    review_clear_both_cycles   caught by bench:run/test=errors: BENCH FAIL errors: 1 errors
 
 Own checks in the same run
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 All twelve lines that ``make -k checks`` printed end in PASS (shortened
 here with ``...``)::
@@ -105,7 +211,7 @@ The four-state check prints one line for the RTL and one for the
 netlist, so the eleven checks print twelve lines.
 
 Not run here
-------------
+~~~~~~~~~~~~
 
 - DRC ran on one draw of 128 of the 638 windows, the default seed.
   Seeds 2 to 10 ran after it, on the layout that this run built, each

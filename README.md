@@ -27,8 +27,12 @@ own sign-off (`signoff/pnc_eco.toml`, base layers, pins and outline
 frozen) gave `SIGNOFF PASS pnc-eco` with setup +12.9 ps and hold +7.8 ps
 (`runs/r08_eco_drill.rst`). The drill is not part of the release. A
 change made too large on purpose stops the stage with no layout, on "16
-SDFHx1 on clk needed within 60 um ..., 10 free there". The release run
-is in `runs/release.rst` (section Release 1.1). Nothing is pending in
+SDFHx1 on clk needed within 60 um ..., 10 free there". The release
+run, `make release` on a clean checkout of `2505f41` with `build/` and
+`HOME` empty, rebuilt the r07 layout and gave `SIGNOFF PASS pnc: 31
+passed` with sign-off's release bars: the five views and all 19
+recorded figures equal, all 23 planted faults caught
+(`runs/release.rst`, section Release 1.1). Nothing is pending in
 `signoff/pending`. The release notes are in `doc/release_notes.rst`,
 and the SoC's side of the hand-off, metal-only fixes included, in
 `doc/integration.rst`.
@@ -101,7 +105,8 @@ project's own checks and then the whole sign-off, and fails if either
 fails. A whole run from a clean checkout took between 30 and 40
 minutes of wall time: 30 for the 1.0 release run on a 15-core machine
 with 48 GiB (`runs/release.rst`), 40 for `make signoff` on a clean clone
-of `1e862a5` on another machine, and 25 minutes for the 1.1 release run. `make
+of `1e862a5` on another machine, and 31 minutes for the 1.1 release run
+on the 15-core machine (`runs/release.rst`). `make
 signoff-record` also writes `runs/signoff.csv`, and `make release`
 applies sign-off's release bars.
 
@@ -154,7 +159,7 @@ link to a cache folder.
   covered 341 and found nothing; 297 windows, most of them over the
   SRAMs and in the empty north-east and south-east corners, were never
   drawn there (`runs/r06_drc_windows.rst`), and r07 was not drawn again.
-- Sign-off's RTL check proved all but 474 of 48,252 compare points,
+- Sign-off's RTL check proved all but 474 of 48,319 compare points (r07),
   which rest on 20,000 random cycles.
 - Of the mutants that survived three draws, one real one now fails a
   new test, two are proved equivalent (one of them under two of the
