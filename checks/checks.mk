@@ -117,9 +117,10 @@ check-timing-models:
 	    $(CHECKS_SDC) $(CHECKS_VIEWS) $(CHECKS_DIR) $(CHECKS_THREADS))
 
 # REPORTS
-# Not checks: the run records quote them. The worst hold paths at each corner in both modes, by class, and the
-# worst setup slack between the units that the floorplan places apart.
-.PHONY: report-hold report-unit-paths
+# Not checks: the run records quote them. The worst hold paths at each corner in both modes, by class, the
+# worst setup slack between the units that the floorplan places apart, and the hold buffers by the pins that
+# their chains end at.
+.PHONY: report-hold report-unit-paths report-hold-buffers
 
 report-hold: $(CHECKS_DIR)/pnc.spef
 	for mode in func shift; do \
@@ -134,3 +135,6 @@ report-hold: $(CHECKS_DIR)/pnc.spef
 report-unit-paths: $(CHECKS_DIR)/pnc.spef
 	$(TIMING_CHECK) checks/unit_paths.tcl > $(CHECKS_DIR)/unit_paths.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/unit_paths.log; exit 1; }
 	grep -E '^(UNIT|CROSSING)' $(CHECKS_DIR)/unit_paths.log
+
+report-hold-buffers: $(CHECKS_LAYOUT)/pnc.v
+	python3 scripts/hold_buffers.py $<

@@ -87,8 +87,10 @@ Those of 1.0 below stand, with these changes and additions:
   timing.
 * Sign-off's DRC drew one set of 128 windows on r07 (the default seed);
   the ten draws of 1.0 were not repeated on the new layout.
-* The hold buffers nearly doubled from 1.0, and were not traced further
-  than by the pins that they end at on a trial layout.
+* The hold buffers nearly doubled from 1.0: 1,736 of the 1,939 added
+  ones feed SRAM inputs (``make report-hold-buffers``,
+  ``runs/r07_spares.rst``). Why hold repair needed them there was not
+  traced further; they cost area and power, not timing.
 * The ECO stage maps only onto the spare types of a cluster, reaches
   60 um, and writes no new timing models; a fix whose ports' timing
   moves needs them made again.

@@ -104,5 +104,26 @@ Unchecked and open
   routing, where the plan asks for about 50 ps. The taps are chosen on
   the clock stage's estimates, which read the long buffer-to-SRAM wires
   slower than extraction does. Every SRAM path meets timing.
-* The hold buffer count nearly doubled, and was not traced further
-  than by class.
+* The hold buffer count nearly doubled. Traced after this record was
+  written, with ``make report-hold-buffers`` (``scripts/hold_buffers.py``,
+  which follows each chain of hold buffers, and any buffers and
+  inverters after it, to the pins that it ends at) on the r07 final
+  netlist and on the r06 one rebuilt from commit ``1e862a5``:
+
+  ============  =======  =======
+  chain ends    r06      r07
+  ============  =======  =======
+  SRAM input    667      2,403
+  scan input    1,164    1,329
+  data input    556      594
+  other         1        1
+  all           2,388    4,327
+  ============  =======  =======
+
+  1,736 of the 1,939 added buffers feed SRAM inputs, now 246 to 377 for
+  each SRAM where r06 had 3 to 208. At the clock stage each SRAM clock
+  led its read registers by 46 to 53 ps (the clock stage's log), as
+  planned; why hold repair then needed more buffers at the SRAM inputs
+  than on r06, whose SRAM clock buffers stood at the SRAM pins, was not
+  traced further. The buffers cost area and power (both counted in the
+  table above), not timing.
