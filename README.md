@@ -120,7 +120,7 @@ applies sign-off's release bars.
 | `make checks` | the project's own checks of the targets above |
 | `make eco ECO_PATCH=FILE` | a metal-only fix on the released layout, in `build/eco/NAME/` (integration notes, metal-only fixes) |
 | `make eco-signoff ECO_NAME=NAME` | that fix judged with `signoff/pnc_eco.toml`; `make eco-signoff-record` also writes its figures under `pnc-eco` |
-| `make report-hold`, `report-unit-paths` | the hold and unit-path reports that the run records quote |
+| `make report-hold`, `report-unit-paths`, `report-hold-buffers` | the hold, unit-path and hold-buffer reports that the run records quote |
 
 The flow needs the `signoff` command, which is the project's sign-off,
 and the synthesis, layout, simulation and equivalence tools that
