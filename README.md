@@ -11,6 +11,9 @@ block on a 562.5 MHz clock.
 
 ![Routed layout](runs/pnc_layout.png)
 
+The picture is the r07 layout of release 1.1, as `make final` drew it
+(`build/flow/final/pnc.png`) in the 1.1 release run.
+
 ## Release 1.1
 
 Release 1.1 ships 1.0's function, with unchanged RTL, on a layout with
