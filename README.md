@@ -33,8 +33,8 @@ change made too large on purpose stops the stage with no layout, on "16
 SDFHx1 on clk needed within 60 um ..., 10 free there". The release
 run, `make release` on a clean checkout of `2505f41` with `build/` and
 `HOME` empty, rebuilt the r07 layout and gave `SIGNOFF PASS pnc: 31
-passed` with sign-off's release bars: the five views and all 19
-recorded figures equal, all 23 planted faults caught
+passed` with sign-off's release bars: the five views equal, all 19
+recorded figures within their bounds, all 23 planted faults caught
 (`runs/release.rst`, section Release 1.1). Nothing is pending in
 `signoff/pending`. The release notes are in `doc/release_notes.rst`,
 and the SoC's side of the hand-off, metal-only fixes included, in
