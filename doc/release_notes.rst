@@ -85,8 +85,8 @@ Those of 1.0 below stand, with these changes and additions:
 * The SRAM clocks lead their read registers by 50 to 89 ps after
   routing, where the plan asks for about 50 ps. Every SRAM path meets
   timing.
-* Sign-off's DRC drew one set of 128 windows on r07 (the default seed);
-  the ten draws of 1.0 were not repeated on the new layout.
+* Sign-off's DRC checks sampled windows: ten draws on r07 covered 337
+  of the 638 and found nothing (``runs/r07_drc_windows.rst``).
 * The hold buffers nearly doubled from 1.0: 1,736 of the 1,939 added
   ones feed SRAM inputs (``make report-hold-buffers``,
   ``runs/r07_spares.rst``). Why hold repair needed them there was not

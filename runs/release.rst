@@ -98,7 +98,9 @@ Not run here
 ~~~~~~~~~~~~
 
 - DRC ran on one draw of 128 of the 638 windows, the default seed.
-  The ten draws of 1.0 were not repeated on the r07 layout.
+  Seeds 2 to 10 ran after it, each as a DRC-only run of its own, on a
+  build of the same layout (``runs/r07_drc_windows.rst``), not as part
+  of the release run.
 - The mutant draws at seeds 2 and 3 were not repeated; this run drew
   the default seed only.
 - The ECO drill is not part of the release and was not run here; its

@@ -105,5 +105,6 @@ Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r03_mutant_bench.rst``, ``r04_rtl_freeze.rst``,
 ``r05_reset_fix.rst``, ``r06_closure.rst``, ``r07_spares.rst``,
 ``r08_eco_drill.rst``, with
-``r06_drc_windows.rst`` (DRC draws), ``mutants.rst`` (mutant draws),
+``r06_drc_windows.rst`` and ``r07_drc_windows.rst`` (DRC draws),
+``mutants.rst`` (mutant draws),
 ``exit_criteria.rst`` and ``release.rst``.
