@@ -25,6 +25,10 @@ sign-off configuration (the block's design part split out of
 figures under ``pnc-eco``, made the planted SLVT fault swap buffers
 too, and changed documents.
 
+The commits after ``2505f41`` change documents, run records and the
+layout picture, and add a report target (``make report-hold-buffers``)
+that no check or stage reads.
+
 An earlier release run, on ``213195b``, failed on that planted fault
 (``runs/r08_eco_drill.rst``, section Release run).
 
