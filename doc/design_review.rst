@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed twice before the RTL, by readers who had only
-the requirements and the plan. They worked concrete cases through it
+the requirements and the plan, and the SRAM clock gate of release 1.2
+was reviewed before its RTL, by a reader who had only the
+specification and the change. They worked concrete cases through it
 and reported faults that they could show. The table keeps each case,
 what we changed and what covers it. Test names are the testbench runs
 (``+test=NAME``) and the run records under ``runs/``.
@@ -166,3 +168,65 @@ Second review
        ``SLVERR`` and change nothing.
      - ``+test=commit``: shadow writes while pending, responses and
        read-back checked.
+
+SRAM clock gate
+---------------
+
+The change put a clock gate in front of each SRAM and set the SRAM
+clock's lead at FF. The reader worked the gate's enable against the
+early clock, shift, each reset alone and both together, the first
+access after each reset, and hold at the SRAM inputs and read
+registers. Two faults were shown. The cases that worked are listed
+after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A lead of 50 ps at FF is about 1.5 times as large at SS, where
+       the read registers' hold bounds it. The macro's data leaves
+       196 ps after its clock at the earliest, so the read register
+       hold at SS falls to the 7 ps repair margin at a lead of about
+       83 ps at FF. A rule measured at FF alone does not watch that
+       bound.
+     - low
+     - The lead has a window at FF, 40 to 75 ps, derived in the
+       Specification (section Clock trees). The flow aims at 50 ps and
+       takes a lead up to 75 ps before one under 45 ps. The clock stage
+       and the final report give every SRAM's lead at both corners.
+     - The SRAM lead lines of the clock stage and final reports, and
+       sign-off hold at SS and FF (read registers and SRAM inputs), in
+       run r09.
+   * - 2
+     - With the clock gated, the macro keeps its last read data instead
+       of going unknown after a cycle without an access. A read register
+       that loads one cycle late then still takes the right word, and
+       the fault shows only when another access of the same macro
+       follows the read at once. A mutant that delays the capture can
+       survive.
+     - low
+     - No change in the design. The testbench is held for this release,
+       so the better test (an assertion that each read register loads
+       exactly one cycle after a read of its own macro) waits for the
+       next functional change. The risk is listed in the README.
+     - The mutants check of run r09 names the survivors.
+
+The cases that showed no fault, with the reader's figures: the gate's
+enable setup at SS (306 ps of slack) and hold at FF (64 ps), since the
+enable changes only while the gate's latch is closed; no access added
+or lost and no stage added, so the latency stays at 60 cycles; SRAM
+input hold at FF (48.6 ps at a 50 ps lead, 20.1 ps with the launching
+register 30 ps early); write and read setup at SS (548 and 668 ps);
+read register hold at FF (115 ps); shift with the gate open (2.15 mW at
+100 MHz, the macro idle); leaving shift; power-up, which behaves as with
+the free-running clock; ``rst_n`` alone, after which no macro edge
+arrives from the fourth edge of the reset, inside the 4-cycle minimum;
+``axi_rst_n`` alone, which touches no SRAM; both together; and the first
+access after each reset. The reader put the saving at 23.3 mW on the
+eight macros at the workload's 3.75% access duty.
