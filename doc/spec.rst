@@ -497,7 +497,8 @@ phase table        ``pnc_phase_table``  1       two banks of 8 groups by 4 subar
                                                 each symbol's descriptor
 ring buffer        ``pnc_ring``         4       write assembly register, two SRAMs, read
                                                 registers at the SRAM outputs, sample select
-SRAM wrapper       ``pnc_sram``         8       one ``fakeram7_256x256``
+SRAM wrapper       ``pnc_sram``         8       one ``fakeram7_256x256`` behind its own
+                                                clock gate
 ring control       ``pnc_ring_ctrl``    1       pointers, SRAM arbitration, issue, credits
 ramp               ``pnc_ramp``         4       24-bit accumulator and its reload schedule
 rotation lane      ``pnc_rotator``      4       quadrant step and 12 CORDIC iterations
@@ -675,14 +676,67 @@ Clock trees
 ~~~~~~~~~~~
 
 Each clock has one tree from its north pin, built for skew under 30 ps
-among registers and insertion under 300 ps. The SRAM clock pins are
-taken off before the tree is built and hung on the register tree about
-50 ps ahead of their registers' leaves, which both SRAM setup paths
-afford and which spares a hold buffer chain on every SRAM input. Each
-SRAM's clock buffer stands beside the driver of the tree net that it
-taps, so that the long wire to the SRAM loads the buffer and not the
-tree. The
-two trees are balanced at the registers that cross between them.
+among registers and insertion under 300 ps. The two trees are balanced
+at the registers that cross between them.
+
+SRAM clocks
+^^^^^^^^^^^
+
+The SRAM view charges 1.345 pJ on every edge of its clock, whether the
+macro is accessed or not. Each SRAM wrapper therefore holds a clock gate
+in front of the macro, enabled by the macro's chip enable (``sram_enable``
+of its parity, a register in the ring control). The gate passes an edge
+exactly in the cycles in which the chip enable is sampled high, so the
+function is unchanged and no stage is added. Its test enable is tied to
+``scan_en`` like that of every gate. In ``shift`` the macro is therefore
+clocked at 100 MHz, and its chip enable, held low by ``scan_en``, keeps
+it idle. Holding the clock off in shift would save about 2 mW in that
+mode only and would need a gate whose test enable is not ``scan_en``.
+The gate is not forced on during reset, because the macro holds nothing
+with a reset value and ``sram_enable`` is reset to 0. The read data
+registers keep their own gate, opened one cycle after each read.
+
+The gate's clock input is taken off before the tree is built and then
+hung on the register tree, so that the macro's clock pin arrives a
+planned lead ahead of the mean arrival at its 256 read registers. The
+gate stands beside the macro's clock pin, with a buffer that drives the
+pin. A buffer beside the driver of the tapped tree net drives the long
+wire to the gate. Another SRAM's clock net is never tapped.
+
+The lead is set at FF, because it serves SRAM input hold, which is
+closest at FF. It must be set there because the branch to the SRAM has a
+long wire, whose delay does not shrink at FF as the register tree's cell
+delays do. On the 1.1 layout the SRAM clocks led by 46 to 53 ps at SS
+and by only 1 to 27 ps at FF, so that hold repair padded nearly every
+SRAM input. The window for the lead ``L`` comes from the SRAM paths with
+the view's derated figures (access 196 ps early and 240 ps late, setup
+55 ps, hold 65 ps):
+
+=========================  ======  =====================================  ==================
+path                       corner  figures                                bound
+=========================  ======  =====================================  ==================
+SRAM input hold            FF      worst input slack before repair is     ``L`` >= 40 ps
+                                   about ``L`` - 25 ps on the 1.0 and 1.1
+                                   layouts, and repair at the clock
+                                   stage works to 10 ps
+read register hold         SS      196 ps access less the read register's ``L`` <= 83 ps
+                                   hold and uncertainty, with the lead
+                                   about 1.5 times larger at SS than at
+                                   FF
+SRAM input setup           SS      write and address paths of at most     none in practice
+                                   250 ps, 55 ps setup, 27 ps
+                                   uncertainty, 5% OCV                    (``L`` <= 500 ps)
+gate enable setup          SS      ``sram_enable`` straight from its      none in practice
+                                   register
+read path setup            SS      240 ps access, one cycle               none, the lead
+                                                                          helps
+=========================  ======  =====================================  ==================
+
+The flow aims at 50 ps within 5 ps and takes a lead up to 75 ps before
+one under 45 ps, because a lead under the window costs hold buffers and
+one over it costs nothing up to the read registers' bound. Where the
+tree's levels are too far apart for the aim, a weaker buffer on the tap
+takes up the rest.
 
 Spare cells
 ~~~~~~~~~~~

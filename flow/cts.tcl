@@ -6,13 +6,22 @@ source [file dirname [info script]]/rc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, so their clock pins come off here and are
-# hung on the register tree once it stands. Each SRAM's read registers are the loads of its outputs.
+# SRAM CLOCK GATES
+# Each SRAM's clock comes through a clock gate of its own. The tree builder would put the gates and SRAMs on a tree
+# of their own, so each gate's clock input comes off here and is hung on the register tree once it stands. The gate
+# moves beside its SRAM's clock pin, so that the long wire from the tree ends on the gate's small input and not on
+# the macro pin, and a buffer beside the pin drives the macro. On the first layout with the gates, the gate alone
+# drove the macro's 25 fF with 223 ps of delay and 381 ps of slew at SS. Each SRAM's read registers are the loads
+# of its outputs.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set pin [$inst findITerm clk]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "the clock of [$inst getName] comes from [$gate getName], not from a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
     set registers {}
     foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
@@ -23,8 +32,21 @@ foreach inst [$block getInsts] {
             }
         }
     }
-    dict set srams [$inst getName] [list $inst [[$pin getNet] getName] $registers]
+    dict set srams [$inst getName] [list $inst [[$gate_clock getNet] getName] $registers $gate]
+    $gate_clock disconnect
+    lassign [$pin getAvgXY] found pin_x pin_y
+    $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $gate setPlacementStatus PLACED
+
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $SRAM_CLOCK_BUFFER] "[$inst getName]_clock_driver"]
+    set macro_net [odb::dbNet_create $block "[$inst getName]_gated_clock"]
+    $macro_net setSigType CLOCK
+    [$driver findITerm A] connect [$pin getNet]
     $pin disconnect
+    $pin connect $macro_net
+    [$driver findITerm Y] connect $macro_net
+    $driver setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $driver setPlacementStatus PLACED
 }
 
 # CLOCK TREES
@@ -39,16 +61,29 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM CLOCKS ON THE REGISTER TREE
-# Each SRAM's clock pin gets a buffer of its own, fed from a net of its old clock's tree that makes it arrive
-# SRAM_CLOCK_LEAD ahead of its read registers. Only nets reached through buffers alone qualify, since the read
-# registers sit behind a clock gate. The early clock gives every SRAM input that much more hold slack, which
-# its setup paths afford.
+# Each SRAM's clock gate gets a buffer of its own, fed from a net of its old clock's tree that makes the SRAM's
+# clock pin arrive SRAM_CLOCK_LEAD ahead of its read registers at FF. Only nets reached through buffers alone
+# qualify, since the read registers sit behind a clock gate. The early clock gives every SRAM input that much more
+# hold slack, which its setup paths afford. The lead is set at FF, where it serves hold, because it is smaller there
+# than at SS wherever wire delay, which does not scale with the corner, makes up part of the SRAM's branch.
 proc driver_arrival {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
         return 0.0
     }
-    return [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    return [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] ff]
+}
+
+# A lead under the target costs hold buffers at the SRAM inputs, and one over it costs nothing up to
+# SRAM_CLOCK_LEAD_MAX, where the read registers' hold would start to shrink. A lead inside that window is therefore
+# preferred to any outside it.
+proc lead_cost {lead} {
+    global SRAM_CLOCK_LEAD SRAM_CLOCK_TOLERANCE SRAM_CLOCK_LEAD_MAX
+    set cost [expr {abs($lead - $SRAM_CLOCK_LEAD)}]
+    if {$lead < $SRAM_CLOCK_LEAD - $SRAM_CLOCK_TOLERANCE || $lead > $SRAM_CLOCK_LEAD_MAX} {
+        set cost [expr {$cost + 1000.0}]
+    }
+    return $cost
 }
 
 proc place_at_driver {buffer net} {
@@ -57,18 +92,20 @@ proc place_at_driver {buffer net} {
 }
 
 dict for {name entry} $srams {
-    lassign $entry inst clock_net registers
-    set clock_pin [$inst findITerm clk]
+    lassign $entry inst clock_net registers gate
+    set clock_pin [$gate findITerm CLK]
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set register_clocks [lmap register $registers { get_pins [$register getName]/CLK }]
-    set wanted [expr {[mean_arrival $register_clocks] - $SRAM_CLOCK_LEAD}]
+    set wanted [expr {[mean_arrival $register_clocks ff] - $SRAM_CLOCK_LEAD}]
 
     # Nets driven within SRAM_CLOCK_REACH of the pin are taken, and nearer ones are preferred. The buffer stands
     # beside the net's driver, so that the long wire to the SRAM hangs on the buffer and not on the tree, whose
     # registers it would slow. With the buffer at the SRAM pin, two taps on nets that fed whole branches added
     # 16 ps of skew on the first layout with spares.
     set candidates {}
+    # Another SRAM's clock net is no candidate, since a tap there would move that SRAM's arrival after it was set.
     foreach net [lrange [tree_nets [$block findNet $clock_net]] 1 end] {
+        if {[string match *_clock_buffer [[[$net getFirstOutput] getInst] getName]]} continue
         lassign [[[$net getFirstOutput] getInst] getLocation] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         if {$distance <= $SRAM_CLOCK_REACH} {
@@ -80,6 +117,7 @@ dict for {name entry} $srams {
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $SRAM_CLOCK_BUFFER] "${name}_clock_buffer"]
     set sram_net [odb::dbNet_create $block "${name}_clock"]
+    $sram_net setSigType CLOCK
     [$buffer findITerm Y] connect $sram_net
     $clock_pin connect $sram_net
     $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
@@ -90,6 +128,7 @@ dict for {name entry} $srams {
     # wires add is first guessed and then measured.
     set added [expr {$SRAM_CLOCK_LEAD / 3.0}]
     set best {}
+    set tried {}
     set input [$buffer findITerm A]
     for {set try 0} {$try < 16 && [llength $candidates]} {incr try} {
         set ranked [lsort -real -index 3 [lmap candidate $candidates {
@@ -104,19 +143,47 @@ dict for {name entry} $srams {
         $input connect $source
         place_at_driver $buffer $source
         estimate_parasitics -placement
-        set arrival [clock_arrival [get_pins $name/clk]]
+        set arrival [clock_arrival [get_pins $name/clk] ff]
         set lead [expr {$wanted + $SRAM_CLOCK_LEAD - $arrival}]
-        if {![llength $best] || abs($lead - $SRAM_CLOCK_LEAD) < abs([lindex $best 1] - $SRAM_CLOCK_LEAD)} {
-            set best [list $source $lead]
+        puts [format "SRAM clock try: %s from %s (%.1f ps at FF, %.0f um), %.1f ps ahead" $name [$source getName] $source_arrival [lindex [lindex $ranked 0] 2] $lead]
+        if {![llength $best] || [lead_cost $lead] < [lead_cost [lindex $best 1]]} {
+            set best [list $source $lead $SRAM_CLOCK_BUFFER]
         }
+        lappend tried [list $source $lead]
         if {abs($lead - $SRAM_CLOCK_LEAD) <= $SRAM_CLOCK_TOLERANCE} break
         set added [expr {$arrival - $source_arrival}]
     }
+
+    # The tree's levels lie 35 to 40 ps apart at FF, so a lead can fall between two nets. The net that gives the
+    # smallest lead above the target is then tried with weaker buffers, which take longer to drive the wire.
+    set above [lsort -real -index 1 [lmap entry $tried {
+        if {[lindex $entry 1] - $SRAM_CLOCK_LEAD > $SRAM_CLOCK_TOLERANCE} { set entry } else { continue }
+    }]]
+    if {[lead_cost [lindex $best 1]] > $SRAM_CLOCK_TOLERANCE && [llength $above]} {
+        set source [lindex $above 0 0]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $source
+        place_at_driver $buffer $source
+        foreach master $SRAM_CLOCK_WEAKER_BUFFERS {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set lead [expr {$wanted + $SRAM_CLOCK_LEAD - [clock_arrival [get_pins $name/clk] ff]}]
+            puts [format "SRAM clock try: %s from %s through %s, %.1f ps ahead" $name [$source getName] $master $lead]
+            if {[lead_cost $lead] < [lead_cost [lindex $best 1]]} {
+                set best [list $source $lead $master]
+            }
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 2]]
     $input disconnect
     $input connect [lindex $best 0]
     place_at_driver $buffer [lindex $best 0]
-    puts [format "SRAM clock: %s from %s, %.1f ps ahead of %d read registers" $name [[lindex $best 0] getName] \
-        [lindex $best 1] [llength $registers]]
+    estimate_parasitics -placement
+    set lead_ss [expr {[mean_arrival $register_clocks] - [clock_arrival [get_pins $name/clk]]}]
+    puts [format "SRAM clock: %s from %s through %s, %.1f ps ahead of %d read registers at FF, %.1f ps at SS" \
+        $name [[lindex $best 0] getName] [lindex $best 2] [lindex $best 1] [llength $registers] $lead_ss]
 }
 estimate_parasitics -placement
 

@@ -72,7 +72,8 @@ foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
         -filter "direction == input"]
     set read_clocks [get_pins -quiet -of_objects [get_cells -of_objects $reads] -filter "name == CLK"]
     set sram_clock [get_pins -of_objects $sram -filter "name == clk"]
-    puts $report [format "SRAM clock lead at ss: %5.1f ps, %s" \
+    puts $report [format "SRAM clock lead at ff: %5.1f ps, at ss: %5.1f ps, %s" \
+        [expr {[mean_arrival $read_clocks ff] - [clock_arrival $sram_clock ff]}] \
         [expr {[mean_arrival $read_clocks] - [clock_arrival $sram_clock]}] [get_full_name $sram]]
 }
 

@@ -59,11 +59,14 @@ set CTS_MAX_SINK_SLEW 45
 set CTS_BUFFER_DISTANCE 150
 set CLOCK_BALANCE_BUFFER BUFx4_ASAP7_75t_SL
 set CLOCK_BALANCE_TOLERANCE 5
+# Each SRAM clock leads its read registers by 50 ps at FF, derived in the specification, section Clock trees.
 set SRAM_CLOCK_LEAD 50
 set SRAM_CLOCK_TOLERANCE 5
+set SRAM_CLOCK_LEAD_MAX 75
 set SRAM_CLOCK_REACH 200
 set SRAM_CLOCK_WIRE_COST 0.05
 set SRAM_CLOCK_BUFFER BUFx12f_ASAP7_75t_SL
+set SRAM_CLOCK_WEAKER_BUFFERS {BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
 
 # DESIGN REPAIR
 # A tenth of each slew limit is kept in hand for what routing and extraction add to the estimates.
