@@ -120,7 +120,7 @@ check-timing-models:
 # Not checks: the run records quote them. The worst hold paths at each corner in both modes, by class, the
 # worst setup slack between the units that the floorplan places apart, and the hold buffers by the pins that
 # their chains end at.
-.PHONY: report-hold report-unit-paths report-hold-buffers
+.PHONY: report-hold report-unit-paths report-hold-buffers report-power-parts
 
 report-hold: $(CHECKS_DIR)/pnc.spef
 	for mode in func shift; do \
@@ -138,3 +138,8 @@ report-unit-paths: $(CHECKS_DIR)/pnc.spef
 
 report-hold-buffers: $(CHECKS_LAYOUT)/pnc.v
 	python3 scripts/hold_buffers.py $<
+
+# The power of a sign-off run with the power check, by part of the block.
+SIGNOFF_OUT ?= build/signoff/pnc
+report-power-parts:
+	python3 scripts/power_parts.py $(SIGNOFF_OUT) signoff/pnc.limits.toml
