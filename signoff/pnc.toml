@@ -11,6 +11,17 @@ synth = "$flow/synth/pnc.v"
 def = "$flow/final/pnc.def"
 gds = "$flow/final/pnc.gds"
 
+# POWER AND AREA RECOVERY
+# Release 1.2 targets: about a third below the 1.1 layout's 64.96 mW on the workload, and fewer cells than its
+# 60,698. Both figures are the whole run's, with the SRAMs' assumed 3 mW each counted in power_mw.
+[[goal]]
+figure = "power_mw"
+max = 42
+
+[[goal]]
+figure = "placed_cells"
+max = 58500
+
 # HAND-OFF VIEWS
 # The committed views against the ones that make views has just written from this layout.
 [[rebuilt]]

@@ -105,11 +105,13 @@ make signoff
 From a clean checkout with `build/` empty, this builds every stage that
 sign-off reads (synthesis to GDS and the hand-off views), runs the
 project's own checks and then the whole sign-off, and fails if either
-fails. A whole run from a clean checkout took between 30 and 40
+fails. A whole run from a clean checkout took between 30 and 53
 minutes of wall time: 30 for the 1.0 release run on a 15-core machine
 with 48 GiB (`runs/release.rst`), 40 for `make signoff` on a clean clone
-of `1e862a5` on another machine, and 31 minutes for the 1.1 release run
-on the 15-core machine (`runs/release.rst`). `make
+of `1e862a5` on another machine, 31 minutes for the 1.1 release run
+on the 15-core machine (`runs/release.rst`), and 53 minutes for
+`make signoff` on a clean clone of `e195b24` on a 15-core machine with
+47 GiB, `HOME` empty. `make
 signoff-record` also writes `runs/signoff.csv`, and `make release`
 applies sign-off's release bars.
 
