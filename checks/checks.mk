@@ -139,7 +139,7 @@ report-unit-paths: $(CHECKS_DIR)/pnc.spef
 report-hold-buffers: $(CHECKS_LAYOUT)/pnc.v
 	python3 scripts/hold_buffers.py $<
 
-# The power of a sign-off run with the power check, by part of the block.
+# The power of a sign-off run with the power check, by part of the block and by clock.
 SIGNOFF_OUT ?= build/signoff/pnc
 report-power-parts:
-	python3 scripts/power_parts.py $(SIGNOFF_OUT) signoff/pnc.limits.toml
+	python3 scripts/power_parts.py $(SIGNOFF_OUT) signoff/pnc.limits.toml $(SIGNOFF_OUT)/layout/final.v
