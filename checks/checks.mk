@@ -118,9 +118,10 @@ check-timing-models:
 
 # REPORTS
 # Not checks: the run records quote them. The worst hold paths at each corner in both modes, by class, the
-# worst setup slack between the units that the floorplan places apart, and the hold buffers by the pins that
-# their chains end at.
-.PHONY: report-hold report-unit-paths report-hold-buffers report-power-parts
+# worst setup slack between the units that the floorplan places apart, the hold buffers by the pins that
+# their chains end at, every register group with its clock gate and load duty on the workload, and the power by
+# part and by clock.
+.PHONY: report-hold report-unit-paths report-hold-buffers report-register-gating report-power-parts
 
 report-hold: $(CHECKS_DIR)/pnc.spef
 	for mode in func shift; do \
@@ -138,6 +139,13 @@ report-unit-paths: $(CHECKS_DIR)/pnc.spef
 
 report-hold-buffers: $(CHECKS_LAYOUT)/pnc.v
 	python3 scripts/hold_buffers.py $<
+
+# The activity is the one that sign-off's power check writes, from a run such as
+# signoff run signoff/pnc.toml --only power --out build/so_power.
+REGISTER_ACTIVITY ?= build/so_power/activity/activity.tcl
+
+report-register-gating: $(CHECKS_LAYOUT)/pnc.v
+	python3 scripts/register_gating.py $< $(REGISTER_ACTIVITY)
 
 # The power of a sign-off run with the power check, by part of the block and by clock.
 SIGNOFF_OUT ?= build/signoff/pnc
