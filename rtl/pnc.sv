@@ -290,6 +290,7 @@ module pnc #(
   for (genvar s = 0; s < 4; s++) begin : g_correlator
     pnc_correlator u_correlator (
       .clk         (clk),
+      .scan_en     (scan_en),
       .sample_valid(correlator_valid),
       .first       (correlator_first),
       .last        (correlator_last),

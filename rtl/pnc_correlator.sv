@@ -1,6 +1,7 @@
 // PTRS group correlator of one subarray.
 module pnc_correlator (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               sample_valid,
   input  logic               first,
   input  logic               last,
@@ -36,28 +37,53 @@ module pnc_correlator (
     closing <= {closing[LATENCY-2:0], sample_valid & last};
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      case ({rotate, negate})
-        2'b00: begin
-          term_x <= plain_i;
-          term_y <= plain_q;
-        end
-        2'b01: begin
-          term_x <= negated_i;
-          term_y <= negated_q;
-        end
-        2'b10: begin
-          term_x <= plain_q;
-          term_y <= negated_i;
-        end
-        default: begin
-          term_x <= negated_q;
-          term_y <= plain_i;
-        end
-      endcase
-      term_first <= first;
-    end
+  // CLOCK GATES
+  // Each stage is clocked only when it loads. None of these registers has a reset value.
+  logic term_clk;
+  logic accumulator_clk;
+  logic sum_clk;
+
+  pnc_clock_gate u_term_gate (
+    .clk      (clk),
+    .enable   (sample_valid),
+    .scan_en  (scan_en),
+    .gated_clk(term_clk)
+  );
+
+  pnc_clock_gate u_accumulator_gate (
+    .clk      (clk),
+    .enable   (term_valid),
+    .scan_en  (scan_en),
+    .gated_clk(accumulator_clk)
+  );
+
+  pnc_clock_gate u_sum_gate (
+    .clk      (clk),
+    .enable   (closing[0]),
+    .scan_en  (scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    case ({rotate, negate})
+      2'b00: begin
+        term_x <= plain_i;
+        term_y <= plain_q;
+      end
+      2'b01: begin
+        term_x <= negated_i;
+        term_y <= negated_q;
+      end
+      2'b10: begin
+        term_x <= plain_q;
+        term_y <= negated_i;
+      end
+      default: begin
+        term_x <= negated_q;
+        term_y <= plain_i;
+      end
+    endcase
+    term_first <= first;
   end
 
   // GROUP SUM
@@ -69,20 +95,16 @@ module pnc_correlator (
   assign next_x = (term_first ? 19'sd0 : accumulator_x) + 19'(term_x);
   assign next_y = (term_first ? 19'sd0 : accumulator_y) + 19'(term_y);
 
-  always_ff @(posedge clk) begin
-    if (term_valid) begin
-      accumulator_x <= next_x;
-      accumulator_y <= next_y;
-    end
+  always_ff @(posedge accumulator_clk) begin
+    accumulator_x <= next_x;
+    accumulator_y <= next_y;
   end
 
   assign done = closing[LATENCY-1];
 
-  always_ff @(posedge clk) begin
-    if (closing[0]) begin
-      sum_x <= next_x;
-      sum_y <= next_y;
-    end
+  always_ff @(posedge sum_clk) begin
+    sum_x <= next_x;
+    sum_y <= next_y;
   end
 
 endmodule
