@@ -327,6 +327,7 @@ module pnc #(
   pnc_angle u_angle (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .group_valid      (correlator_done[0]),
     .group_bank       (group_bank),
     .group_index      (group_index),

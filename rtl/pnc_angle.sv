@@ -2,6 +2,7 @@
 module pnc_angle (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
 
   input  logic                    group_valid,
   input  logic                    group_bank,
@@ -109,11 +110,17 @@ module pnc_angle (
   end
 
   // QUADRANT STEP
+  // Every stage from here on is clocked only when its valid bit loads it.
+  // Only the valid bits have a reset value, and they stay on the free clock.
   logic [ITERATIONS:0]       cordic_valid;
   tag_t                      cordic_tag [ITERATIONS+1];
   logic signed [19:0]        cordic_x [ITERATIONS];
   logic signed [19:0]        cordic_y [ITERATIONS];
   logic [19:0]               cordic_z [2:ITERATIONS];
+  logic                      quadrant_clk;
+  tag_t                      quadrant_tag;
+  logic signed [19:0]        quadrant_x;
+  logic signed [19:0]        quadrant_y;
   logic [1:0]                quadrant_turn;
   logic signed [19:0]        feed_x;
   logic signed [19:0]        feed_y;
@@ -129,24 +136,33 @@ module pnc_angle (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (feed_valid) begin
-      cordic_tag[0] <= feed_tag;
-      if (feed_x[19] && !feed_y[19]) begin
-        cordic_x[0] <= feed_y;
-        cordic_y[0] <= -feed_x;
-        quadrant_turn <= TURN_LEFT;
-      end else if (feed_x[19]) begin
-        cordic_x[0] <= -feed_y;
-        cordic_y[0] <= feed_x;
-        quadrant_turn <= TURN_RIGHT;
-      end else begin
-        cordic_x[0] <= feed_x;
-        cordic_y[0] <= feed_y;
-        quadrant_turn <= TURN_NONE;
-      end
+  pnc_clock_gate u_quadrant_gate (
+    .clk      (clk),
+    .enable   (feed_valid),
+    .scan_en  (scan_en),
+    .gated_clk(quadrant_clk)
+  );
+
+  always_ff @(posedge quadrant_clk) begin
+    quadrant_tag <= feed_tag;
+    if (feed_x[19] && !feed_y[19]) begin
+      quadrant_x <= feed_y;
+      quadrant_y <= -feed_x;
+      quadrant_turn <= TURN_LEFT;
+    end else if (feed_x[19]) begin
+      quadrant_x <= -feed_y;
+      quadrant_y <= feed_x;
+      quadrant_turn <= TURN_RIGHT;
+    end else begin
+      quadrant_x <= feed_x;
+      quadrant_y <= feed_y;
+      quadrant_turn <= TURN_NONE;
     end
   end
+
+  assign cordic_tag[0] = quadrant_tag;
+  assign cordic_x[0] = quadrant_x;
+  assign cordic_y[0] = quadrant_y;
 
   // VECTORING ITERATIONS
   // The quadrant step and the first two iterations only pick one of twelve
@@ -156,49 +172,63 @@ module pnc_angle (
 
   for (genvar i = 0; i < ITERATIONS; i++) begin : g_iteration
     logic upper_half;
+    logic stage_clk;
+    tag_t stage_tag;
 
     assign upper_half = ~cordic_y[i][19];
 
-    always_ff @(posedge clk) begin
-      if (cordic_valid[i]) begin
-        cordic_tag[i + 1] <= cordic_tag[i];
-      end
+    pnc_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (cordic_valid[i]),
+      .scan_en  (scan_en),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_tag <= cordic_tag[i];
     end
 
+    assign cordic_tag[i + 1] = stage_tag;
+
     if (i == 0) begin : g_first
-      always_ff @(posedge clk) begin
-        if (cordic_valid[i]) begin
-          early_turn <= quadrant_turn;
-          early_upper <= upper_half;
-        end
+      always_ff @(posedge stage_clk) begin
+        early_turn <= quadrant_turn;
+        early_upper <= upper_half;
       end
     end else if (i == 1) begin : g_second
-      always_ff @(posedge clk) begin
-        if (cordic_valid[i]) begin
-          cordic_z[i + 1] <= early_angle(early_turn, early_upper, upper_half);
-        end
+      logic [19:0] stage_z;
+
+      always_ff @(posedge stage_clk) begin
+        stage_z <= early_angle(early_turn, early_upper, upper_half);
       end
+
+      assign cordic_z[i + 1] = stage_z;
     end else begin : g_later
-      always_ff @(posedge clk) begin
-        if (cordic_valid[i]) begin
-          cordic_z[i + 1] <= upper_half ? cordic_z[i] + ANGLE[i] : cordic_z[i] - ANGLE[i];
-        end
+      logic [19:0] stage_z;
+
+      always_ff @(posedge stage_clk) begin
+        stage_z <= upper_half ? cordic_z[i] + ANGLE[i] : cordic_z[i] - ANGLE[i];
       end
+
+      assign cordic_z[i + 1] = stage_z;
     end
 
     if (i < ITERATIONS - 1) begin : g_vector
       logic signed [19:0] shifted_x;
       logic signed [19:0] shifted_y;
+      logic signed [19:0] stage_x;
+      logic signed [19:0] stage_y;
 
       assign shifted_x = cordic_x[i] >>> i;
       assign shifted_y = cordic_y[i] >>> i;
 
-      always_ff @(posedge clk) begin
-        if (cordic_valid[i]) begin
-          cordic_x[i + 1] <= upper_half ? cordic_x[i] + shifted_y : cordic_x[i] - shifted_y;
-          cordic_y[i + 1] <= upper_half ? cordic_y[i] - shifted_x : cordic_y[i] + shifted_x;
-        end
+      always_ff @(posedge stage_clk) begin
+        stage_x <= upper_half ? cordic_x[i] + shifted_y : cordic_x[i] - shifted_y;
+        stage_y <= upper_half ? cordic_y[i] - shifted_x : cordic_y[i] + shifted_x;
       end
+
+      assign cordic_x[i + 1] = stage_x;
+      assign cordic_y[i + 1] = stage_y;
     end
   end
 
@@ -228,24 +258,46 @@ module pnc_angle (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cordic_valid[ITERATIONS]) begin
-      phase_kept[angle_tag.bank][angle_tag.subarray] <= phase;
+  for (genvar b = 0; b < 2; b++) begin : g_kept_bank
+    for (genvar s = 0; s < 4; s++) begin : g_kept_subarray
+      logic kept_clk;
+
+      pnc_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (cordic_valid[ITERATIONS] && angle_tag.bank == 1'(b) && angle_tag.subarray == 2'(s)),
+        .scan_en  (scan_en),
+        .gated_clk(kept_clk)
+      );
+
+      logic [15:0] entry;
+
+      always_ff @(posedge kept_clk) begin
+        entry <= phase;
+      end
+
+      assign phase_kept[b][s] = entry;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (angle_pair) begin
-      unwrap_tag <= angle_tag;
-      unwrap_previous <= phase_kept[angle_tag.bank][angle_tag.subarray];
-      unwrap_step <= phase - phase_kept[angle_tag.bank][angle_tag.subarray];
-      if (angle_tag.group == 3'd1) begin
-        unwrap_reciprocal <= reciprocal_first[angle_tag.bank];
-      end else if (angle_tag.last) begin
-        unwrap_reciprocal <= reciprocal_last[angle_tag.bank];
-      end else begin
-        unwrap_reciprocal <= reciprocal_middle[angle_tag.bank];
-      end
+  logic unwrap_clk;
+
+  pnc_clock_gate u_unwrap_gate (
+    .clk      (clk),
+    .enable   (angle_pair),
+    .scan_en  (scan_en),
+    .gated_clk(unwrap_clk)
+  );
+
+  always_ff @(posedge unwrap_clk) begin
+    unwrap_tag <= angle_tag;
+    unwrap_previous <= phase_kept[angle_tag.bank][angle_tag.subarray];
+    unwrap_step <= phase - phase_kept[angle_tag.bank][angle_tag.subarray];
+    if (angle_tag.group == 3'd1) begin
+      unwrap_reciprocal <= reciprocal_first[angle_tag.bank];
+    end else if (angle_tag.last) begin
+      unwrap_reciprocal <= reciprocal_last[angle_tag.bank];
+    end else begin
+      unwrap_reciprocal <= reciprocal_middle[angle_tag.bank];
     end
   end
 
@@ -263,11 +315,18 @@ module pnc_angle (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (unwrap_valid) begin
-      partial_tag <= unwrap_tag;
-      partial_previous <= unwrap_previous;
-    end
+  logic partial_clk;
+
+  pnc_clock_gate u_partial_gate (
+    .clk      (clk),
+    .enable   (unwrap_valid),
+    .scan_en  (scan_en),
+    .gated_clk(partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_tag <= unwrap_tag;
+    partial_previous <= unwrap_previous;
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_partial
@@ -277,10 +336,8 @@ module pnc_angle (
     assign step_wide = 21'(unwrap_step);
     assign slice = 21'(unwrap_reciprocal[5*k +: 5]);
 
-    always_ff @(posedge clk) begin
-      if (unwrap_valid) begin
-        partial_product[k] <= step_wide * slice;
-      end
+    always_ff @(posedge partial_clk) begin
+      partial_product[k] <= step_wide * slice;
     end
   end
 
@@ -300,13 +357,20 @@ module pnc_angle (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      half_tag <= partial_tag;
-      half_previous <= partial_previous;
-      half_low <= 27'(partial_product[0]) + (27'(partial_product[1]) <<< 5) + 27'sd2048;
-      half_high <= 26'(partial_product[2]) + (26'(partial_product[3]) <<< 5);
-    end
+  logic half_clk;
+
+  pnc_clock_gate u_half_gate (
+    .clk      (clk),
+    .enable   (partial_valid),
+    .scan_en  (scan_en),
+    .gated_clk(half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    half_tag <= partial_tag;
+    half_previous <= partial_previous;
+    half_low <= 27'(partial_product[0]) + (27'(partial_product[1]) <<< 5) + 27'sd2048;
+    half_high <= 26'(partial_product[2]) + (26'(partial_product[3]) <<< 5);
   end
 
   // TABLE WRITE
@@ -330,7 +394,16 @@ module pnc_angle (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic table_clk;
+
+  pnc_clock_gate u_table_gate (
+    .clk      (clk),
+    .enable   (delay_valid[2] | half_valid),
+    .scan_en  (scan_en),
+    .gated_clk(table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (delay_valid[2]) begin
       table_repeat <= 1'b1;
       table_last <= 1'b1;
@@ -339,7 +412,7 @@ module pnc_angle (
       table_subarray <= delay_tag[2].subarray;
       table_phase <= phase_kept[delay_tag[2].bank][delay_tag[2].subarray];
       table_slope <= delay_slope[2];
-    end else if (half_valid) begin
+    end else begin
       table_repeat <= 1'b0;
       table_last <= half_tag.last;
       table_bank <= half_tag.bank;
@@ -358,20 +431,39 @@ module pnc_angle (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (table_write && table_last && !table_repeat) begin
-      delay_tag[0] <= '{bank: table_bank, group: table_group + 3'd1, last: 1'b1, subarray: table_subarray};
-      delay_slope[0] <= table_slope;
-    end
-  end
+  for (genvar k = 0; k < 3; k++) begin : g_delay
+    logic        stage_clk;
+    tag_t        stage_tag;
+    logic [23:0] stage_slope;
 
-  for (genvar k = 1; k < 3; k++) begin : g_delay
-    always_ff @(posedge clk) begin
-      if (delay_valid[k - 1]) begin
-        delay_tag[k] <= delay_tag[k - 1];
-        delay_slope[k] <= delay_slope[k - 1];
+    if (k == 0) begin : g_first
+      pnc_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (table_write & table_last & ~table_repeat),
+        .scan_en  (scan_en),
+        .gated_clk(stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        stage_tag <= '{bank: table_bank, group: table_group + 3'd1, last: 1'b1, subarray: table_subarray};
+        stage_slope <= table_slope;
+      end
+    end else begin : g_later
+      pnc_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (delay_valid[k - 1]),
+        .scan_en  (scan_en),
+        .gated_clk(stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        stage_tag <= delay_tag[k - 1];
+        stage_slope <= delay_slope[k - 1];
       end
     end
+
+    assign delay_tag[k] = stage_tag;
+    assign delay_slope[k] = stage_slope;
   end
 
   // START PHASE PARTIAL PRODUCTS
@@ -397,15 +489,22 @@ module pnc_angle (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (first_pair) begin
-      theta_bank <= table_bank;
-      theta_subarray <= table_subarray;
-      theta_phase <= table_phase;
-      theta_low <= 25'($signed(table_slope)) * 25'(centre[4:0]);
-      theta_middle <= 20'(table_slope) * 20'(centre[9:5]);
-      theta_high <= 15'(table_slope) * 15'(centre[12:10]);
-    end
+  logic theta_clk;
+
+  pnc_clock_gate u_theta_gate (
+    .clk      (clk),
+    .enable   (first_pair),
+    .scan_en  (scan_en),
+    .gated_clk(theta_clk)
+  );
+
+  always_ff @(posedge theta_clk) begin
+    theta_bank <= table_bank;
+    theta_subarray <= table_subarray;
+    theta_phase <= table_phase;
+    theta_low <= 25'($signed(table_slope)) * 25'(centre[4:0]);
+    theta_middle <= 20'(table_slope) * 20'(centre[9:5]);
+    theta_high <= 15'(table_slope) * 15'(centre[12:10]);
   end
 
   // START PHASE PRODUCT
@@ -423,13 +522,20 @@ module pnc_angle (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (theta_valid) begin
-      product_bank <= theta_bank;
-      product_subarray <= theta_subarray;
-      product_phase <= theta_phase;
-      product <= theta_low + {theta_middle, 5'd0} + {theta_high, 10'd0};
-    end
+  logic product_clk;
+
+  pnc_clock_gate u_product_gate (
+    .clk      (clk),
+    .enable   (theta_valid),
+    .scan_en  (scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_bank <= theta_bank;
+    product_subarray <= theta_subarray;
+    product_phase <= theta_phase;
+    product <= theta_low + {theta_middle, 5'd0} + {theta_high, 10'd0};
   end
 
   // START PHASE
@@ -441,12 +547,19 @@ module pnc_angle (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      start_bank <= product_bank;
-      start_subarray <= product_subarray;
-      start_theta <= {product_phase, 8'd0} - product[24:1];
-    end
+  logic start_clk;
+
+  pnc_clock_gate u_start_gate (
+    .clk      (clk),
+    .enable   (product_valid),
+    .scan_en  (scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_bank <= product_bank;
+    start_subarray <= product_subarray;
+    start_theta <= {product_phase, 8'd0} - product[24:1];
   end
 
   // BANK DONE
