@@ -331,11 +331,13 @@ def main():
     rows.sort(key=lambda row: (row[4] is None, row[4] or 0, row[1]), reverse=True)
     print("duty: gated clock pulses a clk cycle, or the share of cycles in which the enable loads")
     print("idle: flops clocked without a load, a cycle, where no gate stops the clock")
-    print(f"{'group':<48} {'flops':>6} {'gate':<40} {'duty':>7} {'idle':>8}  duty from")
+    group_width = max(len(row[0]) for row in rows)
+    gate_width = max(len(row[2]) for row in rows)
+    print(f"{'group':<{group_width}} {'flops':>6} {'gate':<{gate_width}} {'duty':>7} {'idle':>8}  duty from")
     for group, count, gate, duty, waste, how in rows:
         duty_text = "unknown" if duty is None else f"{duty:.4f}"
         waste_text = "unknown" if waste is None else f"{waste:.1f}"
-        print(f"{group:<48} {count:>6} {gate:<40} {duty_text:>7} {waste_text:>8}  {how}")
+        print(f"{group:<{group_width}} {count:>6} {gate:<{gate_width}} {duty_text:>7} {waste_text:>8}  {how}")
 
     flops = sum(row[1] for row in rows)
     gated = sum(row[1] for row in rows if not row[2].startswith("none"))
