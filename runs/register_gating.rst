@@ -22,7 +22,8 @@ bit index and synthesis suffix. For every group it gives:
   pins back through buffers and inverters, or ``none`` with the clock
   port,
 * the duty. For a gated group this is the gated clock's transitions
-  divided by those of ``clk``. For an ungated group with hold
+  divided by those of the clock port behind the gate (``clk`` or
+  ``axi_clk``). For an ungated group with hold
   multiplexers it is the static probability of the enable, which is
   found by evaluating the D-side cone of each flop with the kit's
   Liberty functions. The enable is the one net of the cone at whose one

@@ -263,7 +263,6 @@ def main():
     cells, driver, loads = read_netlist(sys.argv[1])
     activity = read_activity(sys.argv[2])
     functions = read_functions()
-    clock_rate = activity["clk"][0]
 
     groups = defaultdict(list)
     for name, (master, _) in cells.items():
@@ -292,11 +291,14 @@ def main():
             gate = source
             how = "clock comes from a cell that is neither a gate nor a buffer"
         elif gate is not None:
+            # The gate's own clock may be axi_clk, so its pulses are counted against that port.
+            root_kind, port, _ = clock_source(cells, driver, cells[gate][1].get("CLK", ""))
+            rate = activity.get(port, activity["clk"])[0] if root_kind == "port" else activity["clk"][0]
             gated_net = cells[gate][1].get("GCLK")
             for net in [gated_net] + path:
                 key, figures = net_activity(activity, driver, loads, net)
                 if key:
-                    duty = figures[0] / clock_rate
+                    duty = figures[0] / rate
                     how = f"gated clock at {key}"
                     break
             else:
@@ -326,21 +328,21 @@ def main():
                 duty = 1.0
                 how = "loads every cycle"
         waste = None if duty is None else len(flops) * (1 - duty) if gate is None else 0.0
-        rows.append((group, len(flops), gate or f"none ({source})", duty, waste, how))
+        rows.append((group, len(flops), gate or f"none ({source})", duty, waste, how, kind == "gate" and len(sources) == 1))
 
     rows.sort(key=lambda row: (row[4] is None, row[4] or 0, row[1]), reverse=True)
-    print("duty: gated clock pulses a clk cycle, or the share of cycles in which the enable loads")
+    print("duty: gated clock pulses a cycle of its clock, or the share of cycles in which the enable loads")
     print("idle: flops clocked without a load, a cycle, where no gate stops the clock")
     group_width = max(len(row[0]) for row in rows)
     gate_width = max(len(row[2]) for row in rows)
     print(f"{'group':<{group_width}} {'flops':>6} {'gate':<{gate_width}} {'duty':>7} {'idle':>8}  duty from")
-    for group, count, gate, duty, waste, how in rows:
+    for group, count, gate, duty, waste, how, _ in rows:
         duty_text = "unknown" if duty is None else f"{duty:.4f}"
         waste_text = "unknown" if waste is None else f"{waste:.1f}"
         print(f"{group:<{group_width}} {count:>6} {gate:<{gate_width}} {duty_text:>7} {waste_text:>8}  {how}")
 
     flops = sum(row[1] for row in rows)
-    gated = sum(row[1] for row in rows if not row[2].startswith("none"))
+    gated = sum(row[1] for row in rows if row[6])
     known = [row for row in rows if row[4] is not None]
     unknown = sum(row[1] for row in rows if row[4] is None)
     idle = sum(row[4] for row in known)
