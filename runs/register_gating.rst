@@ -169,9 +169,13 @@ Checks
   the angle unit. The bench caught five, and the sixth is the
   equivalent one.
 * The power check passed on both layouts.
+* On the new layout ``make check-clock-trees``, ``check-fourstate``
+  (RTL and final netlist, no unknown control output after either reset)
+  and ``check-scan`` (12 chains of 1,285 to 1,286 flops, all flushed)
+  passed.
 
 We did not run the whole sign-off on the new layout, nor ``gatesim``,
 ``rtl``, ``coverage``, ``slack``, ``electrical`` or the project's other
-checks besides ``check-clock-trees``. The committed views in ``views/``
+checks. The committed views in ``views/``
 are still r07's, so sign-off's ``rebuilt`` check would fail on this
 layout until ``make update-views`` is run on a signed-off one.
