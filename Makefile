@@ -76,7 +76,7 @@ $(FLOW_DIR)/place/pnc.odb: $(FLOW_DIR)/place/inputs
 
 # CLOCK TREE
 $(FLOW_DIR)/cts/inputs: $(FLOW_DIR)/place/pnc.odb FORCE
-	$(call stamp,$(FLOW_DIR)/place/pnc.odb flow/cts.tcl $(CORNERS_COMMON) $(FUNC_SDC) $(SHIFT_SDC))
+	$(call stamp,$(FLOW_DIR)/place/pnc.odb flow/cts.tcl flow/scan_reorder.tcl $(CORNERS_COMMON) $(FUNC_SDC) $(SHIFT_SDC))
 
 $(FLOW_DIR)/cts/pnc.odb: $(FLOW_DIR)/cts/inputs
 	$(call run,cts,$(MODE_SDCS) $(LAYOUT) flow/cts.tcl)
@@ -102,8 +102,9 @@ $(FLOW_DIR)/final/pnc.odb: $(FLOW_DIR)/final/inputs
 $(FLOW_DIR)/final/pnc.gds: $(FLOW_DIR)/final/pnc.odb flow/gds.py
 	$(call run,gds,GDS_ALLOW_EMPTY='^fakeram7_256x256$$' python3 flow/gds.py $(FLOW_DIR)/final/pnc.def $@)
 
+# The clock stage stitches the chains again by clock leaf, and its order is the one that the netlist keeps.
 $(FLOW_DIR)/final/scan_chains.txt: $(FLOW_DIR)/final/pnc.odb
-	cp $(FLOW_DIR)/place/scan_chains.txt $@
+	cp $(FLOW_DIR)/cts/scan_chains.txt $@
 
 $(FLOW_DIR)/final/pnc.png: $(FLOW_DIR)/final/pnc.odb flow/picture.tcl
 	$(call run,final_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final/pnc.def \

@@ -52,6 +52,7 @@ foreach inst [$block getInsts] {
 # CLOCK TREES
 build_clock_trees $CTS_BUFFERS $CTS_MAX_SKEW $CTS_MAX_SLEW $CTS_MAX_SINK_SLEW $CTS_BUFFER_DISTANCE
 estimate_parasitics -placement
+source [file dirname [info script]]/scan_reorder.tcl
 
 # The tree builder stops on a flop that may not be touched, so spare flops are held only from here on.
 foreach inst [$block getInsts] {
