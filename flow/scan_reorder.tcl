@@ -162,10 +162,9 @@ foreach group $groups {
 }
 
 # ORDER
-# Each band is walked as a serpentine of an odd number of sub-rows of leaves, sized as in placement's stitching but
-# with each leaf counted as one point, so that a chain starts at the west and ends at the east. A leaf's walk
-# starts at the flop nearest to where the walk stands, ends at the one nearest to the next leaf, and is shortened
-# by reversing stretches of it.
+# The leaves of a band are taken from west to east by the x of their centres, and that order is then shortened
+# between the chain's two ports. A leaf's walk starts at the flop nearest to where the walk stands, ends at the one
+# nearest to the next leaf, and is shortened in the same way.
 proc distance {first second} {
     return [expr {abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2])}]
 }
@@ -236,26 +235,13 @@ proc port_point {block name} {
     return [list $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set chains {}
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
-    set band [lsort -real -decreasing -index 2 [dict get $bands $chain]]
-    set height [expr {[lindex $band 0 2] - [lindex $band end 2]}]
-    set points [llength $band]
-    set rows [expr {max(1, 2 * int(round((sqrt($points * $height / 3.0 / $die_width) - 1) / 2.0)) + 1)}]
-
-    set sequence {}
-    for {set row 0} {$row < $rows} {incr row} {
-        set part [lrange $band [expr {$row * $points / $rows}] [expr {($row + 1) * $points / $rows - 1}]]
-        lappend sequence {*}[lsort -real [expr {$row % 2 ? "-decreasing" : "-increasing"}] -index 1 $part]
-    }
-
-    set at [port_point $block "scan_in\[$chain\]"]
+    set ends [list [port_point $block "scan_in\[$chain\]"] [port_point $block "scan_out\[$chain\]"]]
+    set sequence [shorten [concat [lrange $ends 0 0] [lsort -real -index 1 [dict get $bands $chain]] [lrange $ends 1 1]]]
+    set at [lindex $sequence 0]
     set walk {}
-    foreach group $sequence next [lrange $sequence 1 end] {
-        if {$next eq ""} {
-            set next [port_point $block "scan_out\[$chain\]"]
-        }
+    foreach group [lrange $sequence 1 end-1] next [lrange $sequence 2 end] {
         foreach flop [leaf_walk [lindex $group 3] $at $next] {
             lappend walk $flop
         }
