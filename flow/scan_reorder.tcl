@@ -81,8 +81,9 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
 
 # TAKE THE CHAINS APART
 # Every scan input and every tail buffer comes off its net, and the lockup latches go. A buffer left driving
-# nothing goes too, back to the first net that still has a load or is driven by a flop. The input nets are kept,
-# since their port buffers would otherwise go with them.
+# nothing goes too, back to the first net that still has a load or is driven by a flop. That takes the leaf
+# buffers that the tree builder gave to the old lockup latches alone. The input nets are kept, since their port
+# buffers would otherwise go with them.
 set freed {}
 foreach flop $flops {
     set scan_input [[lindex $flop 0] findITerm SI]
@@ -97,7 +98,9 @@ foreach tail $tails {
 set old_lockups 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $SCAN_LOCKUP_CELL || ![string match scan_lockup_* [$inst getName]]} continue
-    lappend freed [[[$inst findITerm D] getNet] getName] [[[$inst findITerm Q] getNet] getName]
+    foreach pin {D Q CLK} {
+        lappend freed [[[$inst findITerm $pin] getNet] getName]
+    }
     odb::dbInst_destroy $inst
     incr old_lockups
 }
