@@ -797,7 +797,14 @@ Scan
 ~~~~
 
 Every flop is swapped for its scan twin after the floorplan. Twelve
-chains, balanced to one flop, are stitched by location after the first
-global placement, with a lockup latch wherever a chain passes from one
-clock to the other. ``scan_en`` has its own buffer tree, and every
-clock gate's test enable is tied to it.
+chains, balanced to one flop, are first stitched by location after the
+first global placement, with a lockup latch wherever a chain passes
+from one clock to the other. Once the clock tree stands, the chains are
+taken apart and stitched again by clock leaf, in the same bands and
+with the same ends: the flops of each leaf net follow one another, so
+that a link from a flop's output to the next scan input crosses between
+leaf nets only where a leaf's flops run out. Where the tree's skew lies
+between the two ends of a link, hold repair would otherwise pad it. On
+the 1.1 layout, stitched before the tree, 8,111 of the 15,429 links
+changed leaf and 1,329 of them carried hold buffers. ``scan_en`` has
+its own buffer tree, and every clock gate's test enable is tied to it.
