@@ -3,19 +3,19 @@ pnc,bench_cycles,30753
 pnc,bench_drain_cycles,3072
 pnc,bench_lanes,4
 pnc,bench_latency_cycles,60
-pnc,cell_area_um2,10496.5
+pnc,cell_area_um2,9954.33
 pnc,core_area_um2,59445.8
 pnc,die_area_um2,61589.2
 pnc,drain_cycles_times_lanes,12288
 pnc,excepted_endpoints,0
 pnc,exceptions,2
-pnc,hold_slack_ns,0.007782
+pnc,hold_slack_ns,0.007627
 pnc,period_ns,0.8889
-pnc,power_mw,64.9646
-pnc,setup_slack_ns,0.013721
-pnc,synth_cells,51684
-pnc,timed_endpoints,66330
-pnc,wire_length_um,354334
+pnc,power_mw,37.9721
+pnc,setup_slack_ns,0.033242
+pnc,synth_cells,48982
+pnc,timed_endpoints,66424
+pnc,wire_length_um,341844
 pnc-eco,bench_cycles,30753
 pnc-eco,bench_drain_cycles,3072
 pnc-eco,bench_lanes,4
