@@ -285,7 +285,8 @@ eco: $(ECO_START)/final/pnc.odb $(ECO_START)/synth/pnc.v
 	    --out $(ECO_DIR)/proof/paired.v)
 	$(call run,eco_prove,$(PROVE_CHANGE) $(ECO_DIR)/proof/paired.v $(ECO_DIR)/synth/pnc.v $(ECO_DIR)/proof)
 	$(call run,eco_cut,python3 scripts/eco_patch.py cut --old $(ECO_START)/synth/pnc.v --new $(ECO_DIR)/synth/pnc.v \
-	    --proof $(ECO_DIR)/proof/report.json --layout $(ECO_START)/final/pnc.def --name $(ECO_NAME) --out $(ECO_DIR)/patch)
+	    --proof $(ECO_DIR)/proof/report.json --layout $(ECO_START)/final/pnc.def \
+	    --layout-netlist $(ECO_START)/final/pnc.v --name $(ECO_NAME) --out $(ECO_DIR)/patch)
 	$(call run,eco_map,$(MAP_PATCH) $(ECO_DIR)/patch/patch.v $(ECO_DIR)/patch/mapped.v)
 	$(call run,eco_assign,python3 scripts/eco_patch.py assign --mapped $(ECO_DIR)/patch/mapped.v \
 	    --layout $(ECO_START)/final/pnc.def --reach $(ECO_REACH) --out $(ECO_DIR)/patch)

@@ -999,7 +999,29 @@ class Patch:
         self.identifiers = {}
 
 
-def cut_patch(old, new, shapes, layout, changed, added, log):
+def checked_tap(layout, placed, old, old_net, old_values, leaf_value, mask, placed_values, rejected):
+    """The layout's net at the released driver, if the placed netlist gives it the released function there.
+
+    Repair after synthesis can move an inversion or rebuild a cone upstream of a driver that keeps its name and
+    its cell, so the driver's own function is not enough. Both netlists are simulated on the same draws, with
+    registers, SRAMs and ports as leaves, which keep their names through the layout."""
+    tap = layout_tap(layout, old, old_net)
+    if not tap or tap["driver"][0] is None:
+        return tap
+    instance, pin = tap["driver"]
+    placed_instance = placed.instances.get(instance)
+    if placed_instance is None or pin not in placed_instance.pins:
+        rejected.add(old_net)
+        return None
+    net = placed.resolve(placed_instance.pins[pin])
+    placed.simulate([net], leaf_value, mask, placed_values)
+    if placed_values[net] != old_values[old_net]:
+        rejected.add(old_net)
+        return None
+    return tap
+
+
+def cut_patch(old, new, shapes, layout, placed, changed, added, log):
     old_numbers = shape_numbers(old, shapes, sorted(old.driver))
     by_number = defaultdict(list)
     for net in sorted(old_numbers):
@@ -1044,6 +1066,8 @@ def cut_patch(old, new, shapes, layout, changed, added, log):
     found = {}
     proved = 0
     caches = ({}, {})
+    placed_values = {}
+    rejected = set()
     while stack:
         net = new.resolve(stack.pop())
         if net in visited:
@@ -1056,7 +1080,8 @@ def cut_patch(old, new, shapes, layout, changed, added, log):
         if number not in found:
             found[number] = None
             for old_net in by_number.get(number, []):
-                tap = layout_tap(layout, old, old_net)
+                tap = checked_tap(layout, placed, old, old_net, old_values, leaf_value, mask, placed_values,
+                                  rejected)
                 if tap:
                     found[number] = dict(tap, inverted=False)
                     break
@@ -1065,7 +1090,8 @@ def cut_patch(old, new, shapes, layout, changed, added, log):
             for inverted in (False, True):
                 value = new_values[net] ^ (mask if inverted else 0)
                 for old_net in by_value.get(value, [])[:8]:
-                    candidate = layout_tap(layout, old, old_net)
+                    candidate = checked_tap(layout, placed, old, old_net, old_values, leaf_value, mask,
+                                            placed_values, rejected)
                     if candidate and same_function(old, old_net, new, net, inverted, caches):
                         tap = dict(candidate, inverted=inverted)
                         proved += 1
@@ -1082,6 +1108,7 @@ def cut_patch(old, new, shapes, layout, changed, added, log):
         for pin in instance.cell.inputs:
             stack.append(instance.pins[pin])
     log(f"taps: {len(patch.taps)}, {proved} of them found by simulation and proved on all input values")
+    log(f"released nets whose layout driver computes another function, not taken: {len(rejected)}")
     patch.visited = visited
     return patch, registers
 
@@ -1168,6 +1195,7 @@ def command_cut(arguments):
     old = Netlist(arguments.old, library)
     new = Netlist(arguments.new, library)
     layout = Layout(arguments.layout, library, views)
+    placed = Netlist(arguments.layout_netlist, library)
     shapes = Shapes()
 
     proof = read_proof(arguments.proof)
@@ -1185,7 +1213,7 @@ def command_cut(arguments):
     for name in removed:
         log_line(f"gone, left in place: {name}")
 
-    patch, registers = cut_patch(old, new, shapes, layout, changed, added, log_line)
+    patch, registers = cut_patch(old, new, shapes, layout, placed, changed, added, log_line)
     log_line(f"patch logic: {len(patch.cells)} cells ({cell_counts(instance.cell for instance in patch.cells.values())})")
     for net, tap in sorted(patch.taps.items(), key=lambda item: item[1]["net"]):
         owner, pin = tap["driver"]
@@ -1569,6 +1597,7 @@ def main():
     cut.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     cut.add_argument("--proof", required=True, help="report of the proof of the new netlist against the old")
     cut.add_argument("--layout", required=True, help="DEF of the released layout")
+    cut.add_argument("--layout-netlist", required=True, help="Verilog of the released layout")
     cut.add_argument("--name", default="eco")
     cut.add_argument("--out", required=True)
     pair = commands.add_parser("pair", help="released netlist with the new registers added, for the proof")
