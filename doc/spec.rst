@@ -712,25 +712,24 @@ SRAM input. The window for the lead ``L`` comes from the SRAM paths with
 the view's derated figures (access 196 ps early and 240 ps late, setup
 55 ps, hold 65 ps):
 
-=========================  ======  =====================================  ==================
-path                       corner  figures                                bound
-=========================  ======  =====================================  ==================
-SRAM input hold            FF      worst input slack before repair is     ``L`` >= 40 ps
-                                   about ``L`` - 25 ps on the 1.0 and 1.1
-                                   layouts, and repair at the clock
-                                   stage works to 10 ps
-read register hold         SS      196 ps access less the read register's ``L`` <= 83 ps
-                                   hold and uncertainty, with the lead
-                                   about 1.5 times larger at SS than at
-                                   FF
-SRAM input setup           SS      write and address paths of at most     none in practice
-                                   250 ps, 55 ps setup, 27 ps
-                                   uncertainty, 5% OCV                    (``L`` <= 500 ps)
-gate enable setup          SS      ``sram_enable`` straight from its      none in practice
-                                   register
-read path setup            SS      240 ps access, one cycle               none, the lead
+======================  ======  ========================================  ================
+path                    corner  figures                                   bound
+======================  ======  ========================================  ================
+SRAM input hold         FF      worst input slack before repair is the    ``L`` >= 40 ps
+                                FF lead less 18 to 30 ps on the 1.0 and
+                                1.1 layouts, and repair at the clock
+                                stage works to 10 ps
+read register hold      SS      196 ps access less the read register's    ``L`` <= 83 ps
+                                hold and uncertainty, with the lead
+                                about 1.5 times larger at SS than at FF
+SRAM input setup        SS      write and address paths of at most        ``L`` <= 500 ps
+                                250 ps, 55 ps setup, 27 ps uncertainty,
+                                5% OCV
+gate enable setup       SS      ``sram_enable`` straight from its         no bound in
+                                register                                  practice
+read path setup         SS      240 ps access, one cycle                  none, the lead
                                                                           helps
-=========================  ======  =====================================  ==================
+======================  ======  ========================================  ================
 
 The flow aims at 50 ps within 5 ps and takes a lead up to 75 ps before
 one under 45 ps, because a lead under the window costs hold buffers and

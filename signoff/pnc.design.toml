@@ -15,7 +15,7 @@ name = "fakeram7_256x256"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after the first global placement and stitched again by clock leaf after the clock tree"
 
 [[allow]]
 what = "latch"
