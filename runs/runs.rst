@@ -100,11 +100,52 @@ without the SRAMs. Each run has its record below the table.
      - 0 judged
      - 60,698
      - 10,497
+   * - gating
+     - trial on r07: clock gates on the correlators and angle unit
+     - GDS, power check (flow's own timing)
+     - +25.1
+     - 0
+     - +7.5
+     - 0
+     - not judged
+     - 59,437
+     - not read
+   * - leaves
+     - trial on r07: scan chains stitched by clock leaf after the tree
+     - GDS, sign-off slack and electrical
+     - +13.8
+     - 0
+     - +8.4
+     - 0
+     - not judged
+     - 59,616
+     - not read
+   * - r09
+     - release 1.2: SRAM and register clock gates, SRAM lead at FF, scan by leaf
+     - GDS, whole sign-off with record
+     - +33.2
+     - 0
+     - +7.6
+     - 0
+     - 0 judged
+     - 54,245
+     - 9,954
+   * - r10
+     - ECO drill on r09 (not released): 6 spares, 15 nets rerouted, tap check
+     - GDS, the drill's own whole sign-off with record
+     - +33.2
+     - 0
+     - +7.6
+     - 0
+     - 0 judged
+     - 54,245
+     - 9,954
 
 Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r03_mutant_bench.rst``, ``r04_rtl_freeze.rst``,
 ``r05_reset_fix.rst``, ``r06_closure.rst``, ``r07_spares.rst``,
-``r08_eco_drill.rst``, with
+``r08_eco_drill.rst``, ``r09_power_recovery.rst``, ``r10_eco_drill.rst``,
+with ``register_gating.rst`` and ``scan_reorder.rst`` (the two trials),
 ``r06_drc_windows.rst`` and ``r07_drc_windows.rst`` (DRC draws),
 ``mutants.rst`` (mutant draws),
 ``exit_criteria.rst`` and ``release.rst``.
