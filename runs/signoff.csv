@@ -20,16 +20,16 @@ pnc-eco,bench_cycles,30753
 pnc-eco,bench_drain_cycles,3072
 pnc-eco,bench_lanes,4
 pnc-eco,bench_latency_cycles,60
-pnc-eco,cell_area_um2,10496.5
+pnc-eco,cell_area_um2,9954.33
 pnc-eco,core_area_um2,59445.8
 pnc-eco,die_area_um2,61589.2
 pnc-eco,drain_cycles_times_lanes,12288
 pnc-eco,excepted_endpoints,0
 pnc-eco,exceptions,2
-pnc-eco,hold_slack_ns,0.007782
+pnc-eco,hold_slack_ns,0.007628
 pnc-eco,period_ns,0.8889
-pnc-eco,power_mw,64.9646
-pnc-eco,setup_slack_ns,0.012946
-pnc-eco,synth_cells,52102
-pnc-eco,timed_endpoints,66330
-pnc-eco,wire_length_um,354493
+pnc-eco,power_mw,37.9722
+pnc-eco,setup_slack_ns,0.033242
+pnc-eco,synth_cells,49104
+pnc-eco,timed_endpoints,66424
+pnc-eco,wire_length_um,341975
