@@ -5,11 +5,13 @@ Integration notes
 uplink of the small-cell SoC, one copy per 400 MHz carrier. These notes
 give what the SoC must provide and what it receives. Ports and
 registers are specified in the Interface document and the function in
-the Specification. Figures come from the signed-off layout r07 of
-release 1.1, with spare cells (the whole sign-off run of the tree of
-commit ``d8004a6`` and the project's own checks and reports on the same
-layout, recorded in ``runs/r07_spares.rst``). Release 1.0's figures, on
-the layout r06 without spares, are in ``runs/r06_closure.rst``.
+the Specification. Figures come from the signed-off layout r09 of
+release 1.2, with SRAM and register clock gates (the whole sign-off run
+of the tree of commit ``a07764f`` and the project's own checks and
+reports on the same layout, recorded in
+``runs/r09_power_recovery.rst``). Release 1.1's figures, on the layout
+r07, are in ``runs/r07_spares.rst``, and release 1.0's, on r06, in
+``runs/r06_closure.rst``.
 
 What the SoC receives
 ---------------------
@@ -40,8 +42,8 @@ driving cells, from the same extraction that sign-off reads, with a
 gate's inputs timed one by one as sign-off times them. An own check
 (``make check-timing-models``) times a wrapper through each model with
 the locked port budgets and compares every port group's worst setup
-and hold slack with flat timing at the same corner. On r07 the largest
-difference was 0.5 ps, against a tolerance of 5 ps, which stays under
+and hold slack with flat timing at the same corner. On r09 the largest
+difference was 0.8 ps, against a tolerance of 5 ps, which stays under
 the 8 ps hold uncertainty. A second check (``make check-abstract``)
 holds the abstract to the final DEF: its size, and every pin's
 direction, edge, layer and position within 1 nm.
@@ -57,21 +59,21 @@ Clocks
   source with their rising edges aligned. The block times the crossing
   single-cycle in both directions and has no synchronizer.
 * Skew between the two clock pins adds directly to the crossing paths.
-  On r07 they keep 189 ps of setup at SS and hold of 43 ps (``clk`` to
-  ``axi_clk``) and 18 ps (``axi_clk`` to ``clk``) at FF, beyond the
+  On r09 they keep 173 ps of setup at SS and hold of 41 ps (``clk`` to
+  ``axi_clk``) and 15 ps (``axi_clk`` to ``clk``) at FF, beyond the
   8 ps uncertainty (``make report-unit-paths``). ``clk`` may therefore
-  reach its pin at most 18 ps after ``axi_clk``, and ``axi_clk`` at most
-  43 ps after ``clk``.
+  reach its pin at most 15 ps after ``axi_clk``, and ``axi_clk`` at most
+  41 ps after ``clk``.
 * Insertion from the clock pins to the registers:
 
   ===========  ===========  ===========
   clock        SS           FF
   ===========  ===========  ===========
-  ``clk``      261 ps       169 ps
-  ``axi_clk``  254 ps       164 ps
+  ``clk``      264 ps       171 ps
+  ``axi_clk``  269 ps       167 ps
   ===========  ===========  ===========
 
-  Skew among the block's registers is 19 ps for ``clk`` and 3 ps for
+  Skew among the block's registers is 12 ps for ``clk`` and 4 ps for
   ``axi_clk`` at SS. The Liberty models carry the insertion in their
   port arcs.
 
@@ -137,8 +139,8 @@ Scan
 
 Twelve chains run from ``scan_in[c]`` to ``scan_out[c]``, with 1,286
 flops in chains 0 to 5 and 1,285 in chains 6 to 11, the 80 spare flops
-included. They shift at
-100 MHz with ``scan_en`` = 1. Every flop passes the inverse of its
+included, in an order that follows the clock tree's leaves. They shift
+at 100 MHz with ``scan_en`` = 1. Every flop passes the inverse of its
 scan input, because the kit's scan flop has only an inverted output,
 so chains 6 to 11, with an odd number of flops, invert the data that
 passes through them, and chains 0 to 5 do not. Chains 9, 10 and 11
@@ -151,12 +153,53 @@ Power
 
 * ``VDD`` and ``VSS`` are pins on both M8 and M9 straps, 1.6 um wide at
   a 21.6 um pitch. M5 and M6 straps at 5.4 um feed the rails.
-* The static drop inside the block was 0.95% (6.7 mV) at 65.0 mW (TT, the
-  sign-off workload, 3 mW for each SRAM), with ideal supplies at the
-  M9 pins. The SoC's own drop to those pins adds to it, so the SoC may
-  spend the rest of the 2% for each rail that the specification
-  allows, about 1.0% of each rail.
+* The static drop inside the block was 1.06% (7.4 mV) at 37.97 mW (TT,
+  the sign-off workload, 3 mW for each SRAM), with ideal supplies at
+  the M9 pins. The SoC's own drop to those pins adds to it, so the SoC
+  may spend the rest of the 2% for each rail that the specification
+  allows, about 0.9% of each rail.
 * Signals use M2 to M7, and the block's power mesh takes M8 and M9.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check runs the testbench's sustained workload on the
+final netlist with its extracted parasitics at TT. The workload is
+four symbols in 30,753 ``clk`` cycles (27.3 us): ``sa_valid`` and
+``dm_valid`` are high 30.0% of the time, the SRAM chip enables 3.75%,
+and the register bus is nearly idle (write valid under 0.5%). Note that
+``power_mw`` counts the specification's assumed 3 mW for each SRAM,
+24 mW in all, on top of the SRAMs' own Liberty power, because the kit's
+SRAM view is typical only. The SoC's budget should therefore take the
+SRAMs from the memory's real views where it has them. On r09 (``make
+report-power-parts``):
+
+=====================  ==========  ==========
+part                   cells       power (mW)
+=====================  ==========  ==========
+SRAMs, Liberty         8           1.96
+SRAMs, assumed         8           24.00
+registers              15,429      5.33
+clock tree             2,018       3.84
+data logic             35,996      2.64
+hold buffers           802         0.19
+all                                37.97
+of which leakage                   1.11
+=====================  ==========  ==========
+
+The SRAMs' Liberty power is 1.03 mW of leakage and 0.93 mW of clock
+and access energy. The register, clock tree and logic figures include
+their share of the 1.11 mW of leakage. By clock:
+
+=====================  ==========
+clock                  power (mW)
+=====================  ==========
+``clk``                37.82, the SRAMs included
+``axi_clk``            0.14
+logic between them     0.01
+=====================  ==========
+
+The 520 spare cells are tied off and draw no dynamic power.
 
 Pins
 ----
@@ -173,11 +216,13 @@ SRAMs
 
 The SRAM has one typical timing view. Every timing figure that touches
 an SRAM is therefore an estimate: its arcs and its setup requirement
-carry a 10% derate, and its hold requirement 30%. On r07 the SRAM
+carry a 10% derate, and its hold requirement 30%. On r09 the SRAM
 paths keep far larger margins than those derates cover, except input
 hold at FF, which the 30% derate is there for: no SRAM input is among
-the 20 worst hold paths at FF, which end at 9.4 ps beyond the 8 ps
-uncertainty (``make report-hold``). On r06 one kept 4.7 ps. Power and IR drop take 3 mW for each
+the 20 worst hold paths at FF, which end at 10.8 ps beyond the 8 ps
+uncertainty (``make report-hold``). On r06 one kept 4.7 ps. Each SRAM's
+clock comes through a clock gate in its wrapper, open only in cycles
+with an access and always in shift. Power and IR drop take 3 mW for each
 SRAM. The GDS has no SRAM layout, so DRC and LVS took the SRAMs as
 their LEF pins.
 
@@ -225,10 +270,11 @@ weakness                                          effect on the SoC
 No SRAM layout in the kit; the GDS holds empty    The SoC must merge the memory layout and run
 cells, and DRC and LVS took the SRAMs as pins.    its own DRC and LVS over the SRAMs.
 SRAM timing and power rest on a typical view      Figures near the SRAMs are estimates; input
-with derates.                                     hold at FF keeps more than 9.4 ps beyond 8 ps.
+with derates.                                     hold at FF keeps more than 10.8 ps beyond 8 ps.
 Sign-off's DRC checks sampled windows: ten        Windows never drawn (mostly over the SRAMs and
-draws on r07 covered 337 of the die's 638.        in empty corners) were not checked.
-Sign-off's RTL check rests 474 of 48,319 compare  Those registers are compared on random cycles
+draws on r07 covered 337 of the die's 638, and    in empty corners) were not checked.
+r09 ran the default draw of 128.
+Sign-off's RTL check rests 480 of 48,302 compare  Those registers are compared on random cycles
 points on 20,000 random cycles.                   only; the placed netlist is proved equal to
                                                   the RTL by the equivalence check.
 One control mutant (phase table entry enable)     None seen; a reset in one cycle is argued, not
@@ -240,6 +286,6 @@ clear's position was read from the design.        bench.
 The scan flush is a zero-delay simulation.        Shift timing rests on sign-off's shift mode.
 The flow repairs hold to 7 ps beyond the          The Liberty models carry no internal path. A
 uncertainty; sign-off read the worst internal     top that times the block flat, with its own
-hold at FF (a scan input in the functional        extraction and derates, has 7.8 ps at FF in
-mode) as 7.8 ps beyond it on r07.                 hand before a path inside the block misses.
+hold at FF (inside the angle unit) as 7.6 ps      extraction and derates, has 7.6 ps at FF in
+beyond it on r09.                                 hand before a path inside the block misses.
 ================================================  ==============================================

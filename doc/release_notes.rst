@@ -1,6 +1,98 @@
 Release notes, pnc
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 ships 1.1's function on the same outline, pins and spare
+cells, with the power and cells that the function did not need taken
+out at the same clock. It is built from the layout of run r09, which
+sign-off passed in a whole run (``make signoff-record`` on the tree of
+commit ``a07764f``, ``runs/r09_power_recovery.rst``).
+
+What changes from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+* **SRAM clock gates.** Each SRAM wrapper holds a clock gate, enabled
+  by the macro's chip enable, because the SRAM view charges its clock
+  pin on every edge. In shift the gate is open and the chip enable
+  keeps the macro idle. The change was reviewed before its RTL (design
+  review, section SRAM clock gate). The SRAMs' Liberty power on the
+  workload fell from 25.31 to 1.96 mW.
+* **Register clock gates.** The four correlators and the angle unit
+  have a clock gate on each stage, in place of hold multiplexers,
+  enabled by the stage's existing valid bit or load condition (271
+  clock gates in all, 216 in 1.1). ``make report-register-gating``
+  lists every register group with its gate and load duty; the flops
+  clocked without a load each cycle fell from 2,469 to 426
+  (``runs/register_gating.rst``).
+* **SRAM clock lead at FF.** The lead of each SRAM's clock over its read
+  registers is chosen at FF, within a window of 40 to 75 ps
+  (Specification, section Clock trees). In 1.1 it was set at SS and
+  fell to 1 to 27 ps at FF, which cost 2,403 hold buffer chains at SRAM
+  inputs; in 1.2 there are none.
+* **Scan chains by clock leaf.** The chains are stitched again after
+  the clock tree, leaf by leaf, with the same ends, bands, balance and
+  lockup latches (``runs/scan_reorder.rst``). Hold buffers at scan
+  inputs fell from 1,329 to 209. The chain order changed.
+* **ECO stage.** A tap of the patch logic is now taken only where the
+  layout's net computes the released function, checked by simulating
+  the placed netlist: on the r09 layout the first drill tapped a net
+  whose driver kept its name and cell while repair had rebuilt its
+  input, and sign-off's equivalence check failed.
+* **Reports and goals.** ``make report-power-parts`` splits a sign-off
+  run's power by part and by clock. The project's sign-off
+  configuration adds goals of ``power_mw`` at most 42 mW and
+  ``placed_cells`` at most 58,500.
+* **Views.** The abstract and pin table are unchanged. The timing models
+  and the SDC were written again from the r09 layout.
+
+Figures, 1.1 against 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+r07 is sign-off's whole run on the tree of ``d8004a6`` (release 1.1),
+r09 the one on the tree of ``a07764f``; the own-check and report
+figures are from the same layouts.
+
+=====================================  ====================  ====================
+figure                                 r07 (1.1)             r09 (1.2)
+=====================================  ====================  ====================
+power, sign-off workload at TT         64.96 mW              37.97 mW
+of which SRAMs' assumed 3 mW each      24.00 mW              24.00 mW
+setup slack at SS, 5% OCV, 27 ps       +13.7 ps              +33.2 ps
+hold slack at SS / FF, 8 ps            +25.7 / +7.8 ps       +30.0 / +7.6 ps
+demapper link, worst setup slack       16.3 ps               52.1 ps
+ramp accumulators, worst setup slack   164.2 ps              68.1 ps
+static drop, worst rail                0.95%                 1.06%
+SLVT share                             4.7%                  4.1%
+clock skew / insertion, ``clk`` at SS  19.2 / 261 ps         12.0 / 264 ps
+utilization, floorplan / final         54.2 / 55.6%          53.7 / 54.7%
+cells, synthesis / routed              51,684 / 60,698       48,982 / 54,245
+standard-cell area                     10,497 um2            9,954 um2
+hold buffers                           4,327                 802
+clock gates                            216                   271
+die                                    282.312 x 218.160 um  282.312 x 218.160 um
+latency / drain of 3,072 samples       60 / 3,072 cycles     60 / 3,072 cycles
+=====================================  ====================  ====================
+
+Known weaknesses of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.1 and 1.0 below stand, with these changes and additions:
+
+* The hold buffers at SRAM inputs are explained and gone, and the SRAM
+  clocks lead by 46 to 72 ps at FF after routing, inside their window.
+* With the SRAM clock gated, a read register that captured one cycle
+  late would still take the right word unless another access of the
+  same macro followed at once (design review, section SRAM clock gate).
+  The testbench is held for this release, so the assertion that would
+  catch it waits for the next functional change.
+* The ramps' worst setup slack fell from 164.2 to 68.1 ps and the
+  static drop rose from 0.95% to 1.06%; both meet their targets and
+  neither was traced.
+* On r09 sign-off's DRC ran its default draw of 128 of the 638 windows
+  only.
+
 Release 1.1
 -----------
 

@@ -11,74 +11,85 @@ block on a 562.5 MHz clock.
 
 ![Routed layout](runs/pnc_layout.png)
 
-The picture is the r07 layout of release 1.1, as `make final` drew it
-(`build/flow/final/pnc.png`) in the 1.1 release run.
+The picture is the r09 layout of release 1.2, as `make final` drew it
+(`build/flow/final/pnc.png`).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 ships 1.0's function, with unchanged RTL, on a layout with
-spare cells: 40 clusters of 13 spares in the base layers, so that a late
-fix can be made in metal only, and a scripted metal-only ECO stage
-(`make eco`). The whole sign-off run of the r07 layout, `make
-signoff-record` on the tree of commit `d8004a6`, gave `SIGNOFF PASS` at
-the one level, `pnc` (30 checks passed; frozen, antenna, levels and
-record had nothing to judge), and all twelve of the project's own
-checks passed on the same layout (`runs/r07_spares.rst`). A drill, a
-small fix of the input stage written as a patch under `tests/cases/`,
-went through the ECO stage on 6 spares with 15 nets rerouted, and its
-own sign-off (`signoff/pnc_eco.toml`, base layers, pins and outline
-frozen) gave `SIGNOFF PASS pnc-eco` with setup +12.9 ps and hold +7.8 ps
-(`runs/r08_eco_drill.rst`). The drill is not part of the release. A
-change made too large on purpose stops the stage with no layout, on "16
-SDFHx1 on clk needed within 60 um ..., 10 free there". The release
-run, `make release` on a clean checkout of `2505f41` with `build/` and
-`HOME` empty, rebuilt the r07 layout and gave `SIGNOFF PASS pnc: 31
-passed` with sign-off's release bars: the five views equal, all 19
-recorded figures within their bounds, all 23 planted faults caught
-(`runs/release.rst`, section Release 1.1). Nothing is pending in
-`signoff/pending`. The release notes are in `doc/release_notes.rst`,
-and the SoC's side of the hand-off, metal-only fixes included, in
-`doc/integration.rst`.
+Release 1.2 keeps 1.1's function, outline, pins, spare cells and
+targets, and takes out power and cells that the function does not
+need. Each SRAM now has a clock gate in front of its clock, enabled by
+its chip enable, because the SRAM view charges its clock pin on every
+edge (design review, section SRAM clock gate). The correlators and the
+angle unit, which a new report (`make report-register-gating`) showed
+clocked every cycle for loads a few cycles in a thousand, have a clock
+gate on each stage. The SRAM clock's lead over its read registers is
+now set at FF, where it serves hold, and the scan chains are stitched
+again by clock leaf once the tree stands, so that hold repair no longer
+pads SRAM inputs and scan links. The whole sign-off run of the r09
+layout, `make signoff-record` on the tree of commit `a07764f`, gave
+`SIGNOFF PASS pnc: 30 passed` with the project's new goals of
+`power_mw` at most 42 mW and `placed_cells` at most 58,500, and all
+twelve own checks passed (`runs/r09_power_recovery.rst`):
 
-Release 1.0 (layout r06, without spares) stays buildable from commit
-`1e862a5`, where `make release` gave `SIGNOFF PASS` on a clean checkout
-of `90cd2c2` (`runs/release.rst`).
+| figure | r07 (1.1) | r09 (1.2) |
+|---|---|---|
+| power on the workload at TT | 64.96 mW | 37.97 mW |
+| cells routed | 60,698 | 54,245 |
+| hold buffers | 4,327 | 802 |
+| setup / hold slack (SS / FF) | +13.7 / +7.8 ps | +33.2 / +7.6 ps |
+
+`power_mw` counts the specification's 3 mW for each SRAM (24 mW in
+all) on top of the SRAMs' Liberty power. The
+release notes are in `doc/release_notes.rst`, and the SoC's side of
+the hand-off, power by clock and by part and metal-only fixes included,
+in `doc/integration.rst`.
+
+Release 1.1 (layout r07, spare cells and the metal-only ECO stage)
+stays buildable from commit `e195b24`, where `make release` gave
+`SIGNOFF PASS` on a clean checkout of `2505f41`, and release 1.0
+(layout r06, without spares) from commit `1e862a5`, where it did on a
+clean checkout of `90cd2c2` (`runs/release.rst`).
 
 The outline was fixed at the RTL freeze (run r04) and is held by the
 flow's settings: a core of 277.99 by 213.84 um, 54% utilization at
-1.3:1. The RTL is unchanged since r05.
+1.3:1. The RTL's function is unchanged since r05; release 1.2 adds
+only clock gates.
 
 ## Targets and results
 
-Figures come from the r07 layout: sign-off's whole run on the tree of
-commit `d8004a6` (`runs/r07_spares.rst`), the project's own checks on
-the same layout, and the testbench in that run.
+Figures come from the r09 layout: sign-off's whole run on the tree of
+commit `a07764f` (`runs/r09_power_recovery.rst`), the project's own
+checks and reports on the same layout, and the testbench in that run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | >= 0 | +13.7 ps (`dm_ready` into the output register) | sign-off `slack` |
-| hold at SS and FF, 8 ps | >= 0 | +25.7 ps at SS, +7.8 ps at FF (a scan input) | sign-off `slack` |
-| ramp accumulators, worst setup slack at SS | >= 0 | into theta and slope: 211.9, 265.3, 213.0, 243.9 ps; out: 178.5, 177.1, 164.2, 198.9 ps (ramps 0 to 3) | `make check-exit-slack` |
-| demapper link, worst setup slack at SS | >= 0 | `dm_ready` in 16.3 ps, `dm_*` out 111.7 ps | `make check-exit-slack` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | >= 0 | +33.2 ps (a lane's tag into the combiner) | sign-off `slack` |
+| hold at SS and FF, 8 ps | >= 0 | +30.0 ps at SS, +7.6 ps at FF (inside the angle unit) | sign-off `slack` |
+| ramp accumulators, worst setup slack at SS | >= 0 | 86.7, 85.6, 68.1, 93.7 ps into and out of ramps 0 to 3 | `make check-exit-slack` |
+| demapper link, worst setup slack at SS | >= 0 | `dm_ready` in 52.1 ps, `dm_*` out 116.5 ps | `make check-exit-slack` |
 | first output after last input | <= 96 cycles | 60 cycles | testbench `FIGURE latency_cycles` |
 | drain of a 3,072-sample symbol | <= 10,045 cycles, and x 4 lanes <= 12,288 | 3,072 cycles, 12,288 | testbench `FIGURE drain_cycles` |
 | port budgets (sa 400 ps, dm 578 ps, AXI 800 ps) | as locked | met | sign-off `sdc`, `slack` |
-| SLVT share | <= 32% of cells | 4.7% | `make check-slvt` |
-| utilization at the floorplan | 54% | 54.2% (55.6% routed) | `make check-utilization` |
+| power on the workload at TT (release 1.2) | <= 42 mW | 37.97 mW, 24 mW of it the SRAMs' assumed 3 mW each | sign-off `power`, `goals` |
+| cells routed (release 1.2) | <= 58,500 | 54,245 | sign-off `goals` |
+| hold buffers (release 1.2) | <= 1,500 | 802, none at an SRAM input | `make report-hold-buffers` |
+| SLVT share | <= 32% of cells | 4.1% | `make check-slvt` |
+| utilization at the floorplan | 54% | 53.7% (54.7% routed) | `make check-utilization` |
 | outline | 1.3:1, frozen core, die <= 61,600 um2 | 277.99 x 213.84 um core, 61,589 um2 die | `make check-utilization`, sign-off `goals` |
-| static IR drop, 3 mW an SRAM | <= 2% a rail | 0.95% (6.7 mV at 65.0 mW) | sign-off `ir` |
-| clock skew among registers | < 30 ps | 19.2 ps `clk`, 3.1 ps `axi_clk` (SS) | `make check-clock-trees` |
-| clock insertion | < 300 ps | 261 ps `clk`, 254 ps `axi_clk` (SS) | `make check-clock-trees` |
+| static IR drop, 3 mW an SRAM | <= 2% a rail | 1.06% (7.4 mV at 37.97 mW) | sign-off `ir` |
+| clock skew among registers | < 30 ps | 12.0 ps `clk`, 4.1 ps `axi_clk` (SS) | `make check-clock-trees` |
+| clock insertion | < 300 ps | 264 ps `clk`, 269 ps `axi_clk` (SS) | `make check-clock-trees` |
 | scan | 12 chains balanced to one flop | 12 chains of 1,285 to 1,286, all flushed | `make check-scan` |
 | control outputs after reset | never unknown | none, after both resets and after each alone, RTL and netlist | `make check-fourstate` |
 | registers that nothing reads | none | none of 15,354 | `make check-unread-registers` |
 | abstract against the layout | equal | equal, supply on M8 and M9 | `make check-abstract` |
-| timing models against flat timing | within 5 ps | within 0.5 ps | `make check-timing-models` |
-| spare cells | every register within 40 um of a cluster | 34.7 um; 520 spares in 40 clusters | `make check-spares` |
-| cells | about 52,000 | 51,684 at synthesis, 60,698 routed (520 spares) | synthesis, sign-off `size` |
+| timing models against flat timing | within 5 ps | within 0.8 ps | `make check-timing-models` |
+| spare cells | every register within 40 um of a cluster | 31.7 um; 520 spares in 40 clusters | `make check-spares` |
+| cells | about 52,000 | 48,982 at synthesis, 54,245 routed (520 spares) | synthesis, sign-off `size` |
 | DRC, LVS | as a stock block | pass | sign-off `drc`, `lvs` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; three draws in `runs/mutants.rst` | sign-off `mutants` |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; three earlier draws in `runs/mutants.rst` | sign-off `mutants` |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | sign-off `coverage` |
 
 Figures that touch the SRAMs rest on the kit's typical-only SRAM view,
 derated by 10% (arcs, setup) and 30% (hold), and are estimates.
@@ -126,6 +137,7 @@ applies sign-off's release bars.
 | `make eco ECO_PATCH=FILE` | a metal-only fix on the released layout, in `build/eco/NAME/` (integration notes, metal-only fixes) |
 | `make eco-signoff ECO_NAME=NAME` | that fix judged with `signoff/pnc_eco.toml`; `make eco-signoff-record` also writes its figures under `pnc-eco` |
 | `make report-hold`, `report-unit-paths`, `report-hold-buffers` | the hold, unit-path and hold-buffer reports that the run records quote |
+| `make report-register-gating`, `report-power-parts` | every register group with its clock gate and load duty, and the power by part and by clock, from a sign-off run's activity and power |
 
 The flow needs the `signoff` command, which is the project's sign-off,
 and the synthesis, layout, simulation and equivalence tools that
@@ -159,12 +171,13 @@ link to a cache folder.
   pending row.
 - The kit has no layout for `fakeram7_256x256`. The GDS holds empty
   SRAM cells, and DRC and LVS take them as their LEF pins.
-- Sign-off's DRC checks 128 of the die's 638 windows a run. Ten draws
-  on the r07 layout (release 1.1) covered 337 and found nothing; 301
-  windows, most of them over the SRAMs and in the empty north-east and
-  south-east corners, were never drawn (`runs/r07_drc_windows.rst`).
-  On r06 (release 1.0) ten draws covered 341 (`runs/r06_drc_windows.rst`).
-- Sign-off's RTL check proved all but 474 of 48,319 compare points (r07),
+- Sign-off's DRC checks 128 of the die's 638 windows a run. On the r09
+  layout (release 1.2) only the default draw ran. Ten draws on the r07
+  layout (release 1.1) covered 337 and found nothing; 301 windows, most
+  of them over the SRAMs and in the empty north-east and south-east
+  corners, were never drawn (`runs/r07_drc_windows.rst`). On r06
+  (release 1.0) ten draws covered 341 (`runs/r06_drc_windows.rst`).
+- Sign-off's RTL check proved all but 480 of 48,302 compare points (r09),
   which rest on 20,000 random cycles.
 - Of the mutants that survived three draws, one real one now fails a
   new test, two are proved equivalent (one of them under two of the
@@ -178,14 +191,24 @@ link to a cache folder.
   then written into the specification.
 - The scan flush is a zero-delay simulation, and shift timing rests on
   sign-off's `shift` mode.
-- The least hold margin at FF is 7.8 ps beyond the 8 ps uncertainty,
-  on a scan input in the functional mode (r07). SRAM input hold, which
-  kept the least margin on r06 (4.7 ps), rests on a 30% derate of the
-  typical hold requirement; no SRAM input is among the 20 worst hold
-  paths at FF on r07 (`make report-hold`).
-- The SRAM clocks lead their read registers by 50 to 89 ps after
-  routing on r07, where the plan asks for about 50 ps. Every SRAM path
-  meets timing.
+- The least hold margin at FF is 7.6 ps beyond the 8 ps uncertainty,
+  inside the angle unit (r09). SRAM input hold rests on a 30% derate of
+  the typical hold requirement; no SRAM input is among the 20 worst
+  hold paths at FF on r09 (`make report-hold`).
+- The SRAM clocks lead their read registers by 46 to 72 ps at FF and 64
+  to 86 ps at SS after routing on r09 (the flow's own extraction),
+  inside the window of 40 to 75 ps at FF that the specification
+  derives (section Clock trees). Two of them lead by about 70 ps at FF,
+  where the tree offered no tap nearer the aim of 50 ps.
+- With the SRAM clock gated, the macro keeps its last read data, so a
+  read register that captured one cycle late would still take the right
+  word unless another access of the same macro followed at once (design
+  review, section SRAM clock gate, finding 2). The testbench is held for
+  release 1.2, so the assertion that would catch such a fault waits for
+  the next functional change.
+- From r07 to r09 the ramps' worst setup slack fell from 164.2 to
+  68.1 ps and the static drop rose from 0.95% to 1.06% at lower power.
+  Both meet their targets; neither was traced.
 - The metal-only ECO stage maps only onto the spare types of a
   cluster, within 60 um, and writes no new timing models. On the drill
   the port budgets' origin, the mean clock arrival, read 0.8 ps later
