@@ -8,7 +8,10 @@ Release 1.2 ships 1.1's function on the same outline, pins and spare
 cells, with the power and cells that the function did not need taken
 out at the same clock. It is built from the layout of run r09, which
 sign-off passed in a whole run (``make signoff-record`` on the tree of
-commit ``a07764f``, ``runs/r09_power_recovery.rst``).
+commit ``a07764f``, ``runs/r09_power_recovery.rst``). The release run,
+``make release`` on a clean checkout of commit ``a41934e``, rebuilt the
+same layout and gave ``SIGNOFF PASS`` with sign-off's release bars
+(``runs/release.rst``, section Release 1.2).
 
 What changes from 1.1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -95,6 +98,8 @@ Those of 1.1 and 1.0 below stand, with these changes and additions:
 
 Release 1.1
 -----------
+
+Release 1.1 stays buildable from commit ``e195b24``.
 
 Release 1.1 ships 1.0's function, unchanged RTL, on a layout with spare
 cells, so that a fix found after the base masks are made can be made in

@@ -1,6 +1,62 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+What was run
+~~~~~~~~~~~~
+
+``make release`` on a clean clone of commit ``a41934e``, with ``build/``
+an empty folder and ``HOME`` an empty folder, on a 15-core machine with
+47 GiB, on 2026-12-24 from 00:22 to 00:49 UTC: 26.7 minutes of wall
+time. The flow's stages, synthesis to the views, took 3.9 minutes by
+their own logs; the own checks ran to about 00:32, and the sign-off run
+took the rest.
+
+The record that the release bars compare against is the r09 one in
+``runs/signoff.csv`` (``pnc`` rows, written by ``make signoff-record``
+on the tree of ``a07764f``). Between ``a07764f`` and ``a41934e`` the
+RTL, constraints and layout stages did not change. The commits changed
+the ECO stage's cut (a tap check), a reason text in
+``signoff/pnc.design.toml``, the drill's figures under ``pnc-eco``, and
+documents and run records.
+
+Verdict
+~~~~~~~
+
+::
+
+   SIGNOFF PASS pnc: 31 passed; not applicable: frozen, antenna, levels
+
+``make release`` exited with 0. The clean checkout built the r09
+layout: ``rebuilt`` found the five committed views equal to the ones
+just built, and ``record`` found all 19 recorded figures within their
+bounds, setup 0.033242 ns, hold 0.007627 ns and 37.972 mW as recorded.
+The final DEF is byte for byte the one of the r09 run, and the layout
+picture equal pixel for pixel to ``runs/pnc_layout.png``. All twelve
+own checks passed, the spares' distance at 31.7 um.
+
+Excerpts of the report
+~~~~~~~~~~~~~~~~~~~~~~
+
+From ``build/signoff/release.log``, in the order that sign-off printed
+them, times left out::
+
+   PASS  rebuilt      5 of 5 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 480 of 48302 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 128 of the die's 638 windows; --seed draws others
+   PASS  goals        6 of 6 items passed
+   PASS  faults       23 of 23 items passed
+   PASS  record       19 of 19 items passed
+   figures: power_mw=37.972 setup_slack_ns=0.033242 hold_slack_ns=0.007627 cell_area_um2=9954.3 synth_cells=48982
+
 Release 1.1
 -----------
 

@@ -40,7 +40,15 @@ twelve own checks passed (`runs/r09_power_recovery.rst`):
 | setup / hold slack (SS / FF) | +13.7 / +7.8 ps | +33.2 / +7.6 ps |
 
 `power_mw` counts the specification's 3 mW for each SRAM (24 mW in
-all) on top of the SRAMs' Liberty power. The
+all) on top of the SRAMs' Liberty power. The release run, `make
+release` on a clean checkout of `a41934e` with `build/` and `HOME`
+empty, rebuilt the r09 layout in 27 minutes and gave `SIGNOFF PASS pnc:
+31 passed` with sign-off's release bars: the five views equal, all 19
+recorded figures within their bounds, all 23 planted faults caught
+(`runs/release.rst`, section Release 1.2). Nothing is pending in
+`signoff/pending`. A metal-only ECO drill on r09 passed its own sign-off
+after a fix of the ECO stage (`runs/r10_eco_drill.rst`); it is not part
+of the release. The
 release notes are in `doc/release_notes.rst`, and the SoC's side of
 the hand-off, power by clock and by part and metal-only fixes included,
 in `doc/integration.rst`.
@@ -120,7 +128,8 @@ fails. A whole run from a clean checkout took between 30 and 53
 minutes of wall time: 30 for the 1.0 release run on a 15-core machine
 with 48 GiB (`runs/release.rst`), 40 for `make signoff` on a clean clone
 of `1e862a5` on another machine, 31 minutes for the 1.1 release run
-on the 15-core machine (`runs/release.rst`), and 53 minutes for
+on the 15-core machine, 27 minutes for the 1.2 release run on a
+15-core machine with 47 GiB (`runs/release.rst`), and 53 minutes for
 `make signoff` on a clean clone of `e195b24` on a 15-core machine with
 47 GiB, `HOME` empty. `make
 signoff-record` also writes `runs/signoff.csv`, and `make release`
