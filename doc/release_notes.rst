@@ -90,9 +90,10 @@ Those of 1.1 and 1.0 below stand, with these changes and additions:
   same macro followed at once (design review, section SRAM clock gate).
   The testbench is held for this release, so the assertion that would
   catch it waits for the next functional change.
-* The ramps' worst setup slack fell from 164.2 to 68.1 ps and the
-  static drop rose from 0.95% to 1.06%; both meet their targets and
-  neither was traced.
+* The ramps' worst setup slack fell from 164.2 to 68.1 ps, since the
+  ramp loop launches from a register whose gated clock arrives 42 ps
+  after its capturing register's, and the static drop rose from 0.95%
+  to 1.06%, which was not traced. Both meet their targets.
 * On r09 sign-off's DRC ran its default draw of 128 of the 638 windows
   only.
 

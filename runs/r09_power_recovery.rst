@@ -167,9 +167,14 @@ minimum delay asks for.
 Unchecked and open
 ------------------
 
-* The ramps' worst slack fell from 164.2 to 68.1 ps, and the static
-  drop rose from 0.95% to 1.06% at lower power. Both stay within their
-  targets, and neither was traced.
+* The ramps' worst slack fell from 164.2 to 68.1 ps. On r09 the worst
+  ramp path is the loop itself, ``g_sub[2].u_ramp.slope[0]`` to
+  ``theta[23]`` through eleven adder cells (727 ps at SS), launched
+  from a register behind the ramp's load gate whose clock arrives at
+  279 ps, 42 ps after the theta register's behind the step gate. The
+  two gates' subtrees were not balanced against each other. The static
+  drop rose from 0.95% to 1.06% at lower power; that was not traced.
+  Both stay within their targets.
 * The design review's second finding stands: with the SRAM clock gated,
   a read register that captured one cycle late would still take the
   right word unless another access of the same macro followed at once.

@@ -216,8 +216,11 @@ link to a cache folder.
   release 1.2, so the assertion that would catch such a fault waits for
   the next functional change.
 - From r07 to r09 the ramps' worst setup slack fell from 164.2 to
-  68.1 ps and the static drop rose from 0.95% to 1.06% at lower power.
-  Both meet their targets; neither was traced.
+  68.1 ps, because the ramp loop now launches from a register whose
+  gated clock arrives 42 ps after its capturing register's
+  (`runs/r09_power_recovery.rst`), and the static drop rose from 0.95%
+  to 1.06% at lower power, which was not traced. Both meet their
+  targets.
 - The metal-only ECO stage maps only onto the spare types of a
   cluster, within 60 um, and writes no new timing models. On the drill
   the port budgets' origin, the mean clock arrival, read 0.8 ps later
