@@ -85,5 +85,20 @@ Unchecked
 * The new tap check is a simulation on 2,048 draws, not a proof. The
   sign-off's equivalence check proves the patched layout against the
   changed RTL's synthesis, and it passed.
-* The change made too large on purpose (``tests/cases/eco_too_large.patch``)
-  was not run again on r09.
+
+The change made too large on purpose
+------------------------------------
+
+``make eco ECO_PATCH=tests/cases/eco_too_large.patch`` on r09 stopped
+after one minute and wrote no layout, as it must, but at the cut and
+not, as on r07, at the count of spare flops:
+
+::
+
+   eco: stop: build/eco/eco_too_large/proof/report.json: the list of differing points is incomplete
+
+The proof of the changed netlist against the released one found 41
+differing points and left 271 undecided. The stage takes no patch from
+an incomplete list, so it stopped before it could name the missing
+spares. Why the proof decided every point on r07's netlist and not on
+r09's was not traced.
