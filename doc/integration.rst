@@ -246,7 +246,9 @@ change in RTL terms, and we return it as a patch and a new layout:
    database. Every base-layer cell, fill included, and the pins and
    outline stay. If a needed cell type has no free spare within reach,
    the stage stops with a message that names the type and the place,
-   and writes no layout.
+   and writes no layout. It also stops, with no layout, where the proof
+   leaves a point undecided, as a large change did on r09
+   (``runs/r10_eco_drill.rst``).
 3. ``make eco-signoff ECO_NAME=NAME`` judges the result with
    ``signoff/pnc_eco.toml``: the same locked limits, a ``[frozen]``
    table that holds the ports, base layers, pins, pin order and outline
