@@ -274,8 +274,7 @@ cells, and DRC and LVS took the SRAMs as pins.    its own DRC and LVS over the S
 SRAM timing and power rest on a typical view      Figures near the SRAMs are estimates; input
 with derates.                                     hold at FF keeps more than 10.8 ps beyond 8 ps.
 Sign-off's DRC checks sampled windows: ten        Windows never drawn (mostly over the SRAMs and
-draws on r07 covered 337 of the die's 638, and    in empty corners) were not checked.
-r09 ran the default draw of 128.
+draws on r09 covered 336 of the die's 638.        in empty corners) were not checked.
 Sign-off's RTL check rests 480 of 48,302 compare  Those registers are compared on random cycles
 points on 20,000 random cycles.                   only; the placed netlist is proved equal to
                                                   the RTL by the equivalence check.

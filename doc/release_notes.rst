@@ -94,8 +94,8 @@ Those of 1.1 and 1.0 below stand, with these changes and additions:
   ramp loop launches from a register whose gated clock arrives 42 ps
   after its capturing register's, and the static drop rose from 0.95%
   to 1.06%, which was not traced. Both meet their targets.
-* On r09 sign-off's DRC ran its default draw of 128 of the 638 windows
-  only.
+* Sign-off's DRC checks sampled windows: ten draws on r09 covered 336
+  of the 638 and found nothing (``runs/r09_drc_windows.rst``).
 
 Release 1.1
 -----------

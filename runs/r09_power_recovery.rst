@@ -181,4 +181,6 @@ Unchecked and open
   The testbench is held for this release, so the assertion that would
   catch it waits for the next functional change. The mutants check of
   this run drew no such mutant.
-* The DRC deck ran on 128 of the die's 638 windows, as in every run.
+* The DRC deck ran on 128 of the die's 638 windows in this run. Ten
+  draws covered 336 of them and found nothing
+  (``runs/r09_drc_windows.rst``).

@@ -180,12 +180,12 @@ link to a cache folder.
   pending row.
 - The kit has no layout for `fakeram7_256x256`. The GDS holds empty
   SRAM cells, and DRC and LVS take them as their LEF pins.
-- Sign-off's DRC checks 128 of the die's 638 windows a run. On the r09
-  layout (release 1.2) only the default draw ran. Ten draws on the r07
-  layout (release 1.1) covered 337 and found nothing; 301 windows, most
-  of them over the SRAMs and in the empty north-east and south-east
-  corners, were never drawn (`runs/r07_drc_windows.rst`). On r06
-  (release 1.0) ten draws covered 341 (`runs/r06_drc_windows.rst`).
+- Sign-off's DRC checks 128 of the die's 638 windows a run. Ten draws
+  on the r09 layout (release 1.2) covered 336 and found nothing; 302
+  windows, most of them over the SRAMs and in the empty north-east and
+  south-east corners, were never drawn (`runs/r09_drc_windows.rst`).
+  On r07 ten draws covered 337 (`runs/r07_drc_windows.rst`) and on r06
+  341 (`runs/r06_drc_windows.rst`).
 - Sign-off's RTL check proved all but 480 of 48,302 compare points (r09),
   which rest on 20,000 random cycles.
 - Of the mutants that survived three draws, one real one now fails a
