@@ -12,6 +12,11 @@ CORNERS_COMMON := flow/corners.tcl flow/modes.tcl flow/settings.tcl flow/rc.tcl 
 MODE_SDCS := FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 HANDOFF_VIEWS := pnc.lef pnc_ss.lib pnc_ff.lib pnc.sdc pnc_pins.txt
 
+# SPEED GRADE
+# The layout is built for the faster grade, whose every budget is the tighter one, and signed off at both.
+SPEED_GRADE ?= 1250
+export SPEED_GRADE
+
 export PLATFORM_DIR
 export RESULTS_DIR := $(FLOW_DIR)
 
@@ -33,7 +38,7 @@ picture: $(FLOW_DIR)/place/pnc.png
 # A stage runs again when the content of its inputs or a tool's version changes, not on dates alone.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(1); } > $@.new
+	@{ echo "$(TOOL_VERSIONS) grade $(SPEED_GRADE)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

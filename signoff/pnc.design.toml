@@ -1,13 +1,5 @@
 related_clocks = [["clk", "axi_clk"]]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/pnc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pnc_shift.sdc"]
-
 [[macro]]
 name = "fakeram7_256x256"
 

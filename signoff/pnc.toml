@@ -6,6 +6,17 @@ design = "design.json"
 [vars]
 flow = "build/flow"
 
+# MODES
+# The functional constraints time the grade that SPEED_GRADE names, in MHz.
+[[mode]]
+name = "func"
+sdc = ["constraints/pnc_func.sdc"]
+vars = { SPEED_GRADE = "1125" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pnc_shift.sdc"]
+
 [files]
 synth = "$flow/synth/pnc.v"
 def = "$flow/final/pnc.def"

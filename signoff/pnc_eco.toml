@@ -6,6 +6,16 @@ design = "$eco/design.json"
 [vars]
 eco = "build/eco/eco_drill"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pnc_func.sdc"]
+vars = { SPEED_GRADE = "1125" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pnc_shift.sdc"]
+
 [files]
 synth = "$eco/synth/pnc.v"
 def = "$eco/final/pnc.def"
