@@ -9,9 +9,11 @@ module pnc_ramp (
   output logic [23:0] theta
 );
 
-  // CLOCK GATES
+  // CLOCK GATE
+  // The slope and the phase share one gate, so that the loop launches and
+  // captures on one clock branch. The slope holds through its own
+  // multiplexer, outside the loop.
   logic step_clk;
-  logic load_clk;
 
   pnc_clock_gate u_step_gate (
     .clk      (clk),
@@ -20,20 +22,13 @@ module pnc_ramp (
     .gated_clk(step_clk)
   );
 
-  pnc_clock_gate u_load_gate (
-    .clk      (clk),
-    .enable   (step & load),
-    .scan_en  (scan_en),
-    .gated_clk(load_clk)
-  );
-
   // ACCUMULATOR
   // The loop is one adder and one multiplexer between registers, and it sets
   // the clock, so nothing else may be added to it.
   logic [23:0] slope;
 
-  always_ff @(posedge load_clk) begin
-    slope <= load_slope;
+  always_ff @(posedge step_clk) begin
+    slope <= load ? load_slope : slope;
   end
 
   always_ff @(posedge step_clk) begin
