@@ -10,7 +10,7 @@ SHIFT_SDC := constraints/pnc_shift.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/rc.tcl tools/layout.tcl
 CORNERS_COMMON := flow/corners.tcl flow/modes.tcl flow/settings.tcl flow/rc.tcl flow/report.tcl tools/layout.tcl
 MODE_SDCS := FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
-HANDOFF_VIEWS := pnc.lef pnc_ss.lib pnc_ff.lib pnc.sdc pnc_pins.txt
+HANDOFF_VIEWS := pnc.lef pnc_ss.lib pnc_ff.lib pnc.sdc pnc_1250_ss.lib pnc_1250_ff.lib pnc_1250.sdc pnc_pins.txt
 
 # SPEED GRADE
 # The layout is built for the faster grade, whose every budget is the tighter one, and signed off at both.
@@ -30,7 +30,7 @@ place: $(FLOW_DIR)/place/pnc.odb
 cts: $(FLOW_DIR)/cts/pnc.odb
 route: $(FLOW_DIR)/route/pnc.odb
 final: $(FLOW_DIR)/final/pnc.odb $(FLOW_DIR)/final/pnc.gds $(FLOW_DIR)/final/pnc.png $(FLOW_DIR)/final/scan_chains.txt
-views: $(addprefix $(FLOW_DIR)/views/pnc,.lef _ss.lib _ff.lib .v .spef .sdc) \
+views: $(addprefix $(FLOW_DIR)/views/pnc,.lef _ss.lib _ff.lib .v .spef .sdc _1250_ss.lib _1250_ff.lib _1250.sdc) \
     $(addprefix $(FLOW_DIR)/views/handoff/,$(HANDOFF_VIEWS))
 picture: $(FLOW_DIR)/place/pnc.png
 
@@ -133,11 +133,18 @@ VIEW_INPUTS := $(FLOW_DIR)/final/pnc.odb $(FLOW_DIR)/views/pnc_model.sdc $(FLOW_
 VIEW_SESSION = MODEL_SDC=$(FLOW_DIR)/views/pnc_model.sdc VIEW_SPEF=$(FLOW_DIR)/views/pnc.spef $(MODE_SDCS) $(LAYOUT) \
     flow/views.tcl
 
+# The views of the specification's 1125 MHz grade keep their names, and the 1250 MHz grade's carry the grade.
 $(FLOW_DIR)/views/pnc_ff.lib: $(VIEW_INPUTS)
-	$(call run,views_ff,VIEW_CORNER=ff $(VIEW_SESSION))
+	$(call run,views_ff,SPEED_GRADE=1125 VIEW_NAME=pnc VIEW_CORNER=ff $(VIEW_SESSION))
 
 $(addprefix $(FLOW_DIR)/views/pnc,.lef _ss.lib .v .sdc) &: $(VIEW_INPUTS)
-	$(call run,views_ss,VIEW_CORNER=ss $(VIEW_SESSION))
+	$(call run,views_ss,SPEED_GRADE=1125 VIEW_NAME=pnc VIEW_CORNER=ss $(VIEW_SESSION))
+
+$(FLOW_DIR)/views/pnc_1250_ff.lib: $(VIEW_INPUTS)
+	$(call run,views_1250_ff,SPEED_GRADE=1250 VIEW_NAME=pnc_1250 VIEW_CORNER=ff $(VIEW_SESSION))
+
+$(addprefix $(FLOW_DIR)/views/pnc_1250,_ss.lib .sdc) &: $(VIEW_INPUTS)
+	$(call run,views_1250_ss,SPEED_GRADE=1250 VIEW_NAME=pnc_1250 VIEW_CORNER=ss $(VIEW_SESSION))
 
 # COMMITTED VIEWS
 # views/ keeps the abstract, the timing models, the constraints and the pin table of the signed-off layout. They
@@ -204,8 +211,10 @@ SIGNOFF_JOBS ?= 12
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function
 
+# The placed layout is judged early at both speed grades.
 signoff-early: $(FLOW_DIR)/place/pnc.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/pnc.def --out build/signoff/early
+	signoff run signoff/pnc.toml --early $(FLOW_DIR)/place/pnc.def --out build/signoff/early
+	signoff run signoff/pnc_1250.toml --early $(FLOW_DIR)/place/pnc.def --out build/signoff/early_1250
 
 # MODEL SELF-TEST
 # The reference model against the physics it stands for: known phase ramps on synthetic samples are removed.
@@ -233,27 +242,32 @@ ci:
 
 # WHOLE SIGN-OFF
 # make signoff builds every stage that sign-off reads, runs the project's own checks (whose extraction the
-# checks' faults read) and then the whole sign-off, and fails if either fails. A whole run took about 20 minutes
-# on this block and needs much of the memory, so it runs alone and keeps its log beside its report. Only the
-# verdict and the lines above it are printed. make signoff-record also writes runs/signoff.csv, and make release
-# applies the release bars, on the layout whose figures were recorded.
-SIGNOFF_OUT ?= build/signoff/pnc
+# checks' faults read) and then the whole sign-off of each speed grade, one after the other, and fails if any
+# fails. A whole run of one grade took about 30 minutes on this block and needs much of the memory, so the grades
+# do not run side by side. Each run keeps its log beside its report, and only the verdict and the lines above it
+# are printed. make signoff-record also writes runs/signoff.csv, and make release applies the release bars, on the
+# layout whose figures were recorded.
+SIGNOFF_CONFIGS := signoff/pnc.toml signoff/pnc_1250.toml
+SIGNOFF_DIR ?= build/signoff
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff-record release
 
 signoff: final views
-	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; $(MAKE) --no-print-directory -k checks || status=1; \
-	    echo "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)"; \
-	    signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
-	    tail -n 40 $(SIGNOFF_OUT).log; exit $$status
+	    for config in $(SIGNOFF_CONFIGS); do \
+	        out=$(SIGNOFF_DIR)/$$(basename $$config .toml); \
+	        echo "signoff run $$config $(SIGNOFF_ARGS) --out $$out"; \
+	        signoff run $$config $(SIGNOFF_ARGS) --out $$out > $$out.log 2>&1 || status=1; \
+	        tail -n 40 $$out.log; \
+	    done; exit $$status
 
 signoff-record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--record
 
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release SIGNOFF_OUT=build/signoff/release
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release SIGNOFF_DIR=build/signoff/release
 
 include checks/checks.mk
 

@@ -14,13 +14,17 @@ file mkdir $results/views
 read_sdc $::env(MODEL_SDC)
 read_spef $::env(VIEW_SPEF)
 time_inputs_one_by_one
-write_timing_model -corner $::env(VIEW_CORNER) -library_name pnc_$::env(VIEW_CORNER) -cell_name pnc \
-    $results/views/pnc_$::env(VIEW_CORNER).lib
+# Each speed grade has its own models and constraints, named by VIEW_NAME.
+set view $::env(VIEW_NAME)_$::env(VIEW_CORNER)
+write_timing_model -corner $::env(VIEW_CORNER) -library_name $view -cell_name pnc $results/views/$view.lib
 
-# ABSTRACT, NETLIST, PARASITICS AND CONSTRAINTS
+# ABSTRACT, NETLIST AND CONSTRAINTS
+# The abstract and the netlist are the same at both grades and are written once.
 if {$::env(VIEW_CORNER) eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $results/views/pnc.lef
-    write_verilog -remove_cells [concat $TAP_CELL_NAME $FILL_CELLS] $results/views/pnc.v
+    if {$::env(VIEW_NAME) eq "pnc"} {
+        write_abstract_lef -bloat_occupied_layers $results/views/pnc.lef
+        write_verilog -remove_cells [concat $TAP_CELL_NAME $FILL_CELLS] $results/views/pnc.v
+    }
     read_sdc $::env(FUNC_SDC)
-    write_sdc -map_hpins $results/views/pnc.sdc
+    write_sdc -map_hpins $results/views/$::env(VIEW_NAME).sdc
 }
