@@ -10,8 +10,21 @@ CHECKS_NETLIST ?= build/flow/synth/pnc.v
 .PHONY: checks check-utilization check-slvt check-clock-trees check-exit-slack check-scan check-fourstate \
     check-unread-registers check-abstract check-timing-models check-spares
 
-checks: check-utilization check-slvt check-clock-trees check-exit-slack check-scan check-fourstate check-unread-registers \
-    check-abstract check-timing-models check-spares
+checks: check-utilization check-slvt check-scan check-fourstate check-unread-registers check-abstract check-spares \
+    check-grades
+
+# SPEED GRADES
+# The timing checks run once for each grade, with logs that carry the grade. The 1125 MHz grade's views keep their
+# names, and the 1250 MHz grade's carry the grade.
+CHECKS_GRADES := 1125 1250
+GRADE_VIEWS = $(if $(filter 1125,$(SPEED_GRADE)),pnc,pnc_$(SPEED_GRADE))
+
+.PHONY: check-grades
+check-grades:
+	@status=0; for grade in $(CHECKS_GRADES); do \
+	    $(MAKE) --no-print-directory -k check-clock-trees check-exit-slack check-timing-models SPEED_GRADE=$$grade \
+	        || status=1; \
+	done; exit $$status
 
 # $(call check_run,NAME,COMMAND) keeps the log in build/checks/NAME.log and prints its CHECK lines. Only a zero exit
 # with a PASS line passes, so a crash before the verdict fails.
@@ -46,10 +59,10 @@ $(CHECKS_DIR)/pnc.spef: $(CHECKS_LAYOUT)/pnc.def checks/extract.tcl
 	    > $(CHECKS_DIR)/extract.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/extract.log; exit 1; }
 
 check-clock-trees: $(CHECKS_DIR)/pnc.spef
-	$(call check_run,clock_trees,$(TIMING_CHECK) checks/clock_trees.tcl)
+	$(call check_run,clock_trees_$(SPEED_GRADE),$(TIMING_CHECK) checks/clock_trees.tcl)
 
 check-exit-slack: $(CHECKS_DIR)/pnc.spef
-	$(call check_run,exit_slack,$(TIMING_CHECK) checks/exit_slack.tcl)
+	$(call check_run,exit_slack_$(SPEED_GRADE),$(TIMING_CHECK) checks/exit_slack.tcl)
 
 # SCAN FLUSH
 # The cell models are read from the SS Liberty. It gives no function for the clock gate, and the bench's model
@@ -113,8 +126,8 @@ check-abstract:
 	$(call check_run,abstract,python3 checks/abstract.py $(CHECKS_LAYOUT)/pnc.def $(CHECKS_VIEWS)/pnc.lef)
 
 check-timing-models:
-	$(call check_run,timing_models,python3 checks/timing_models.py $(CHECKS_LAYOUT)/pnc.def $(CHECKS_SPEF) \
-	    $(CHECKS_SDC) $(CHECKS_VIEWS) $(CHECKS_DIR) $(CHECKS_THREADS))
+	$(call check_run,timing_models_$(SPEED_GRADE),python3 checks/timing_models.py $(CHECKS_LAYOUT)/pnc.def \
+	    $(CHECKS_SPEF) $(CHECKS_SDC) $(CHECKS_VIEWS) $(CHECKS_DIR)/grade_$(SPEED_GRADE) $(CHECKS_THREADS) $(GRADE_VIEWS))
 
 # REPORTS
 # Not checks: the run records quote them. The worst hold paths at each corner in both modes, by class, the

@@ -37,6 +37,7 @@ foreach clock {clk axi_clk} {
             [llength $pins]]
     }
 }
-puts [format "CHECK clock_trees: %s vs skew under %.0f ps, insertion under %.0f ps: %s" [join $figures ", "] \
+puts [format "CHECK clock_trees %s MHz: %s vs skew under %.0f ps, insertion under %.0f ps: %s" $::env(SPEED_GRADE) \
+    [join $figures ", "] \
     $skew_limit $insertion_limit [expr {$failed ? "FAIL" : "PASS"}]]
 exit $failed

@@ -47,6 +47,6 @@ dict set slacks dm_out [worst_path "output registers to dm_* ports" -to $dm_outp
 
 set worst [tcl::mathfunc::min {*}[dict values $slacks]]
 set failed [expr {$worst < 0}]
-puts [format "CHECK exit_slack: worst %.1f ps (%s) vs not negative: %s" $worst \
+puts [format "CHECK exit_slack %s MHz: worst %.1f ps (%s) vs not negative: %s" $::env(SPEED_GRADE) $worst \
     [join [lmap {name slack} $slacks { format "%s %.1f" $name $slack }] ", "] [expr {$failed ? "FAIL" : "PASS"}]]
 exit $failed

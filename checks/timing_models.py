@@ -37,7 +37,8 @@ def slacks(lines):
 
 
 def main():
-    layout_def, parasitics, constraints, views, folder, threads = sys.argv[1:7]
+    layout_def, parasitics, constraints, views, folder, threads, name = sys.argv[1:8]
+    title = f"CHECK timing_models {os.environ['SPEED_GRADE']} MHz"
     os.makedirs(folder, exist_ok=True)
 
     # FLAT RUN
@@ -45,7 +46,7 @@ def main():
                          {"CHECK_MODEL": "flat", "CHECK_DEF": layout_def, "CHECK_SPEF": parasitics,
                           "CHECK_SDC": constraints}, os.path.join(folder, "timing_models_flat.log"))
     if flat_lines is None:
-        print("CHECK timing_models: the flat run failed: FAIL")
+        print(f"{title}: the flat run failed: FAIL")
         return 1
     flat = slacks(flat_lines)
     references = {}
@@ -58,12 +59,12 @@ def main():
     # MODEL RUNS
     model = {}
     for corner in CORNERS:
-        library = os.path.join(views, f"pnc_{corner}.lib")
+        library = os.path.join(views, f"{name}_{corner}.lib")
         lines = session(["sta", "-no_init", "-exit"],
                         {"CHECK_MODEL": library, "CHECK_CORNER": corner, "CHECK_SDC": constraints},
                         os.path.join(folder, f"timing_models_{corner}.log"))
         if lines is None:
-            print(f"CHECK timing_models: the {corner} model run failed: FAIL")
+            print(f"{title}: the {corner} model run failed: FAIL")
             return 1
         model.update(slacks(lines))
 
@@ -104,7 +105,7 @@ def main():
     summary = f"worst difference {worst[0]:+.1f} ps ({worst[1]})" if worst else "no timed group"
     if failures:
         summary += f", {len(failures)} of {len(flat)} outside ({', '.join(failures)})"
-    print(f"CHECK timing_models: {summary} vs model slack within {TOLERANCE:.0f} ps of flat at SS and FF: "
+    print(f"{title}: {summary} vs model slack within {TOLERANCE:.0f} ps of flat at SS and FF: "
           f"{'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 

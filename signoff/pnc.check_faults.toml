@@ -20,7 +20,7 @@ needs = ["build/flow/final/pnc.v"]
 [[fault]]
 name = "clock_leaf_via_resistance"
 build = "python3 tests/faults/check_clock_leaf_resistance.py"
-command = "make check-clock-trees"
+command = "make check-clock-trees SPEED_GRADE=1125"
 says = "insertion under 300 ps: FAIL"
 release = true
 needs = ["build/flow/final/pnc.def", "build/checks/pnc.spef"]
@@ -28,8 +28,8 @@ needs = ["build/flow/final/pnc.def", "build/checks/pnc.spef"]
 [[fault]]
 name = "ramp_net_capacitance"
 build = "python3 tests/faults/check_ramp_net_capacitance.py"
-command = "make check-exit-slack"
-says = "CHECK exit_slack: worst -"
+command = "make check-exit-slack SPEED_GRADE=1125"
+says = "CHECK exit_slack 1125 MHz: worst -"
 release = true
 needs = ["build/flow/final/pnc.def", "build/checks/pnc.spef"]
 

@@ -1,4 +1,4 @@
-include = ["signoff/pnc_1250.limits.toml", "signoff/pnc.design.toml"]
+include = ["signoff/pnc_1250.limits.toml", "signoff/pnc.design.toml", "signoff/pnc_1250.check_faults.toml"]
 design = "design.json"
 
 # A trial layout in another folder is judged with -D flow=FOLDER.
@@ -21,6 +21,11 @@ synth = "$flow/synth/pnc.v"
 def = "$flow/final/pnc.def"
 gds = "$flow/final/pnc.gds"
 
+# POWER
+# The workload runs at this grade's period, which the bench takes as a plusarg.
+[power]
+workload = "test=workload +period_ns=0.8"
+
 # POWER AND AREA
 # The 1.125 GHz budget with its part above the SRAMs' assumed 24 mW scaled by the clock ratio, and the same cell
 # bound as that grade.
@@ -31,3 +36,26 @@ max = 44
 [[goal]]
 figure = "placed_cells"
 max = 58500
+
+# HAND-OFF VIEWS
+# The abstract and the pin table are shared with the 1125 MHz grade; the timing models and constraints are this
+# grade's.
+[[rebuilt]]
+committed = "views/pnc.lef"
+built = "$flow/views/handoff/pnc.lef"
+
+[[rebuilt]]
+committed = "views/pnc_1250_ss.lib"
+built = "$flow/views/handoff/pnc_1250_ss.lib"
+
+[[rebuilt]]
+committed = "views/pnc_1250_ff.lib"
+built = "$flow/views/handoff/pnc_1250_ff.lib"
+
+[[rebuilt]]
+committed = "views/pnc_1250.sdc"
+built = "$flow/views/handoff/pnc_1250.sdc"
+
+[[rebuilt]]
+committed = "views/pnc_pins.txt"
+built = "$flow/views/handoff/pnc_pins.txt"
