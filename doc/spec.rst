@@ -8,7 +8,8 @@ The ramp is fitted to the PTRS groups of the symbol, every sample is
 rotated by it, and the four rotated streams are summed with real
 weights. The SoC has two copies, one per 400 MHz carrier.
 
-The block is hardened flat in ASAP7 at 1.125 GHz. It holds eight
+The block is hardened flat in ASAP7 at 1.125 GHz, and the same layout
+is also signed off as a faster speed grade at 1.25 GHz. It holds eight
 ``fakeram7_256x256`` SRAMs. The first synthesis gave 52,917 cells,
 within 2% of the planned 52,000, and the routed block holds 56,996.
 
@@ -378,13 +379,20 @@ symbol ``k - 1`` drained at least ``S_{k+1} - E_k`` cycles ago.
 Clocks, resets and modes
 ------------------------
 
-================  ========================  =============================================
-clock             period                    domain
-================  ========================  =============================================
-``clk``           888.9 ps (1.125 GHz)      every unit but the register block
-``axi_clk``       1,777.8 ps (562.5 MHz)    register block; divided outside from the
-                                            source of ``clk``, rising edges aligned
-================  ========================  =============================================
+================  ========================  ========================  ====================================
+clock             period, 1.125 GHz grade   period, 1.25 GHz grade    domain
+================  ========================  ========================  ====================================
+``clk``           888.9 ps (1.125 GHz)      800 ps (1.25 GHz)         every unit but the register block
+``axi_clk``       1,777.8 ps (562.5 MHz)    1,600 ps (625 MHz)        register block; divided outside
+                                                                      from the source of ``clk``, rising
+                                                                      edges aligned
+================  ========================  ========================  ====================================
+
+The 1.125 GHz grade is the specification's. The 1.25 GHz grade keeps
+the function, the outline, the pins and every target, with the port
+budgets at the same shares of its period. One layout is built for the
+faster grade, whose every budget is the tighter one, and signed off at
+both.
 
 The crossing between the two clocks is synchronous 2:1 and is timed
 single-cycle in both directions. It has no synchronizer and no
@@ -601,20 +609,22 @@ margin many times that large. Hold is repaired to 7 ps beyond the
 uncertainty, since flat timing at the top reads hold inside a block 4
 to 6 ps worse than the block alone.
 
-================================  ================  ==========================================
-path                              inside the block  how it is met
-================================  ================  ==========================================
-``sa_*`` to port registers        489 ps            registers at the west edge
-port registers to ``dm_*``        311 ps            registers at the east edge, one buffer
-``dm_ready`` to output register   311 ps            fewer than 45 loads, no clock gate, next
-and FIFO read pointer                               entry prefetched
-``s_axi_*``                       978 ps            registers at the south edge
-ramp loop                         888.9 ps          24-bit add with reload and hold, inputs
-                                                    from registers
-SRAM clock to read register       one cycle         read register beside the SRAM pins
-``clk`` and ``axi_clk`` crossing  one ``clk``       the two trees balanced at the crossing
-                                  period            registers
-================================  ================  ==========================================
+================================  ==========  ==========  ==========================================
+path                              inside,     inside,     how it is met
+                                  1.125 GHz   1.25 GHz
+================================  ==========  ==========  ==========================================
+``sa_*`` to port registers        489 ps      440 ps      registers at the west edge
+port registers to ``dm_*``        311 ps      280 ps      registers at the east edge, one buffer
+``dm_ready`` to output register   311 ps      280 ps      fewer than 45 loads, no clock gate, next
+and FIFO read pointer                                     entry prefetched
+``s_axi_*``                       978 ps      880 ps      registers at the south edge
+ramp loop                         888.9 ps    800 ps      24-bit add with reload and hold, inputs
+                                                          from registers behind one clock gate
+SRAM clock to read register       one cycle   one cycle   read register beside the SRAM pins
+``clk`` and ``axi_clk`` crossing  one         one         the two trees balanced at the crossing
+                                  ``clk``     ``clk``     registers
+                                  period      period
+================================  ==========  ==========  ==========================================
 
 The port budgets are the specification's percentages of the period
 (45% outside for the subarray and register ports, 65% for the demapper
@@ -722,14 +732,22 @@ SRAM input hold         FF      worst input slack before repair is the    ``L`` 
 read register hold      SS      196 ps access less the read register's    ``L`` <= 83 ps
                                 hold and uncertainty, with the lead
                                 about 1.5 times larger at SS than at FF
-SRAM input setup        SS      write and address paths of at most        ``L`` <= 500 ps
-                                250 ps, 55 ps setup, 27 ps uncertainty,
-                                5% OCV
+SRAM input setup        SS      write and address paths of at most        ``L`` <= 500 ps,
+                                250 ps, 55 ps setup, 27 ps uncertainty,   450 ps at
+                                5% OCV                                    1.25 GHz
 gate enable setup       SS      ``sram_enable`` straight from its         no bound in
                                 register                                  practice
 read path setup         SS      240 ps access, one cycle                  none, the lead
                                                                           helps
 ======================  ======  ========================================  ================
+
+At 800 ps only the two setup bounds move, by the 89 ps that the period
+loses, and both stay far above the hold bounds, which do not depend on
+the period. The window is therefore 40 to 75 ps at FF at both grades.
+On the layout of run r11, timed at 800 ps, the worst write or address
+path into an SRAM keeps 254 ps of setup slack at SS and the worst read
+path 532 ps, and read register hold at SS keeps 42.1 ps behind the
+largest lead (77 ps at FF, 109 ps at SS).
 
 The flow aims at 50 ps within 5 ps and takes a lead up to 75 ps before
 one under 45 ps, because a lead under the window costs hold buffers and
