@@ -381,4 +381,9 @@ module pnc_ring_ctrl (
     !bank_done || flush[bank_done_bank] || (queued[bank_done_bank] && !estimated[bank_done_bank]));
   head_leads_queue: assert property (@(posedge clk) disable iff (rst !== 1'b0) !queued[~head] || queued[head]);
 
+  // A gated macro holds its read data, so a read register that loads a cycle late takes the right word unless the
+  // macro is written in between. Each loads exactly in the cycle after an unflushed read of its own macro.
+  capture_follows_read: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    capture == $past({2{!rst && !flush_reads}} & sram_enable & ~sram_write));
+
 endmodule
