@@ -59,3 +59,11 @@ fails = "bench:run/test=commit"
 name = "review_clear_both_cycles"
 patch = "tests/faults/review_clear_both_cycles.patch"
 fails = "bench:run/test=errors"
+
+# SRAM CLOCK GATE REVIEW
+# The workload run checks its data against the model and passes with this fault; only the capture assertion
+# fails it.
+[[fault]]
+name = "review_late_capture"
+patch = "tests/faults/review_late_capture.patch"
+fails = "bench:run/test=workload"
