@@ -211,11 +211,19 @@ after the table.
        follows the read at once. A mutant that delays the capture can
        survive.
      - low
-     - No change in the design. The testbench is held for this release,
-       so the better test (an assertion that each read register loads
-       exactly one cycle after a read of its own macro) waits for the
-       next functional change. The risk is listed in the README.
-     - The mutants check of run r09 names the survivors.
+     - The ring controller asserts ``capture_follows_read``: each read
+       register loads in the cycle after a read of its own macro, unless
+       a drop flushed that read, and in no other cycle. Synthesis ignores
+       the assertion and gives the same netlist, byte for byte.
+     - Sign-off fault ``review_late_capture``, in which the odd read
+       registers load one cycle late behind an extra stage. The
+       assertion fails every bench run. Without it, ``+test=workload``,
+       ``commit`` and ``crossing`` pass, and the other eight fail on
+       data. In each of those eight an odd macro is written in the
+       cycle after a read at least once, and in the three that pass
+       never.
+       Sign-off's mutants are simulated without assertions, so that
+       check gains nothing from it.
 
 The cases that showed no fault, with the reader's figures: the gate's
 enable setup at SS (306 ps of slack) and hold at FF (64 ps), since the

@@ -88,8 +88,10 @@ Those of 1.1 and 1.0 below stand, with these changes and additions:
 * With the SRAM clock gated, a read register that captured one cycle
   late would still take the right word unless another access of the
   same macro followed at once (design review, section SRAM clock gate).
-  The testbench is held for this release, so the assertion that would
-  catch it waits for the next functional change.
+  The testbench was held for this release. Since then the ring
+  controller asserts that each read register loads in the cycle after
+  a read of its own macro, which every bench run checks. The
+  synthesized netlist is unchanged by it.
 * The ramps' worst setup slack fell from 164.2 to 68.1 ps, since the
   ramp loop launches from a register whose gated clock arrives 42 ps
   after its capturing register's, and the static drop rose from 0.95%

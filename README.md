@@ -209,12 +209,6 @@ link to a cache folder.
   inside the window of 40 to 75 ps at FF that the specification
   derives (section Clock trees). Two of them lead by about 70 ps at FF,
   where the tree offered no tap nearer the aim of 50 ps.
-- With the SRAM clock gated, the macro keeps its last read data, so a
-  read register that captured one cycle late would still take the right
-  word unless another access of the same macro followed at once (design
-  review, section SRAM clock gate, finding 2). The testbench is held for
-  release 1.2, so the assertion that would catch such a fault waits for
-  the next functional change.
 - From r07 to r09 the ramps' worst setup slack fell from 164.2 to
   68.1 ps, because the ramp loop now launches from a register whose
   gated clock arrives 42 ps after its capturing register's
