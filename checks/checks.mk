@@ -132,9 +132,9 @@ check-timing-models:
 # REPORTS
 # Not checks: the run records quote them. The worst hold paths at each corner in both modes, by class, the
 # worst setup slack between the units that the floorplan places apart, the hold buffers by the pins that
-# their chains end at, every register group with its clock gate and load duty on the workload, and the power by
-# part and by clock.
-.PHONY: report-hold report-unit-paths report-hold-buffers report-register-gating report-power-parts
+# their chains end at, every register group with its clock gate and load duty on the workload, the power by
+# part and by clock, and where the static drop sits.
+.PHONY: report-hold report-unit-paths report-hold-buffers report-register-gating report-power-parts report-ir-map
 
 report-hold: $(CHECKS_DIR)/pnc.spef
 	for mode in func shift; do \
@@ -164,3 +164,7 @@ report-register-gating: $(CHECKS_LAYOUT)/pnc.v
 SIGNOFF_OUT ?= build/signoff/pnc
 report-power-parts:
 	python3 scripts/power_parts.py $(SIGNOFF_OUT) signoff/pnc.limits.toml $(SIGNOFF_OUT)/layout/final.v
+
+# The worst drop points of a sign-off run with the power and ir checks, and the current by class and by tile.
+report-ir-map:
+	python3 scripts/ir_map.py $(SIGNOFF_OUT) $(SIGNOFF_OUT)/layout/final.def signoff/pnc.limits.toml
