@@ -172,9 +172,47 @@ Unchecked and open
   ``theta[23]`` through eleven adder cells (727 ps at SS), launched
   from a register behind the ramp's load gate whose clock arrives at
   279 ps, 42 ps after the theta register's behind the step gate. The
-  two gates' subtrees were not balanced against each other. The static
-  drop rose from 0.95% to 1.06% at lower power; that was not traced.
-  Both stay within their targets.
+  two gates' subtrees were not balanced against each other. It stays
+  within its target.
+* The static drop rose from 0.95% to 1.06% at lower power. We ran
+  ``signoff run signoff/pnc.toml --only power,grid,ir`` on r09 and on
+  r07 rebuilt from ``e195b24`` (37.97 and 64.96 mW again), then
+  ``scripts/ir_map.py`` on each (``make report-ir-map`` on this tree).
+  Both worst points are on VSS at the same place, the west end of the
+  rows in the channel of subarray 1's ring (x = 144.2 um). There the
+  followpin rails run 5.0 um to the first VSS strap stack at x = 149.18
+  um, while VDD's first stack stands 2.4 um in. The grid and the channel
+  are the same on both layouts. Each worst point is a clock tree buffer
+  at that row end, and most of its drop lies on the 4 um of M1 and M2
+  rail back to the stack:
+
+  =====================  ======================  ======================
+  VSS worst point        r07 (1.1)               r09 (1.2)
+  =====================  ======================  ======================
+  cell                   ``clkbuf_leaf_7_clk``   ``clkbuf_leaf_5_clk``
+  size                   BUFx12f, SLVT           BUFx24, SLVT
+  loads                  2 buffers, 3 gates      4 buffers, 6 gates
+  place (um)             (144.77, 154.98)        (145.10, 148.50)
+  current                35.0 uA                 51.2 uA
+  rail to the stack      4.40 um                 4.08 um
+  drop beside the stack  2.19 mV                 1.48 mV
+  drop at the cell       6.67 mV (0.95%)         7.40 mV (1.06%)
+  =====================  ======================  ======================
+
+  The drop beside the stack fell with the power, as the average drop did
+  (0.84 to 0.57 mV on VSS), and the worst VDD point fell from 5.32 to
+  3.55 mV. The drop along the rail rose from 4.48 to 5.92 mV, about 120
+  ohm times the one buffer's current. The r09 buffer drives twice the
+  loads, one of them a gate of the angle unit that 1.2 added, and is
+  twice the size. The SRAMs do not set the point. Sign-off counts each
+  at its Liberty power plus the assumed 3 mW (4.64 mA on r09, 8.80 mA on
+  r07), which enters at the macro's own grid. The SRAM clock drivers at
+  the macro pins draw 1.3 uA each and see at most 1.69 mV. The 20 um
+  tile of the worst point carries 150 uA of cell current on r09 (170 uA
+  on r07), against 594 uA in the busiest tile. Nothing was changed. A
+  VSS stack nearer the channel's west edge, or no tree buffer on the
+  last 4 um of those rows, would take most of the drop along the rail
+  away. Neither was tried.
 * The design review's second finding stands: with the SRAM clock gated,
   a read register that captured one cycle late would still take the
   right word unless another access of the same macro followed at once.
