@@ -6,7 +6,7 @@ Usage: power_parts.py SIGNOFF_OUT LIMITS.toml [NETLIST.v]
 SIGNOFF_OUT is the folder of a sign-off run with the power check (power/instances.tsv and report.json). Each
 instance is put in one part by its cell and name: the SRAMs; registers (flops and lockup latches); the clock tree
 (clock buffers, the SRAM clock taps and drivers, balance buffers and clock gates); hold buffers (named hold<N> by
-repair); taps and fill; and the rest as data logic. Sign-off adds the specification's assumed power of each SRAM
+repair); taps and fill; and the rest as data logic. The standard cells are also split by threshold flavour. Sign-off adds the specification's assumed power of each SRAM
 (power.macro_mw in the limits) on top of the SRAM's Liberty power, and that is given as a part of its own. The
 parts must add up to the run's power_mw within 0.01 mW.
 
@@ -104,6 +104,9 @@ def main():
 
     power = defaultdict(float)
     leakage = defaultdict(float)
+    by_flavour = defaultdict(float)
+    flavour_leakage = defaultdict(float)
+    flavour_cells = defaultdict(int)
     cells = defaultdict(int)
     macros = defaultdict(int)
     with open(f"{folder}/power/instances.tsv") as stream:
@@ -130,6 +133,11 @@ def main():
             power[part] += total
             leakage[part] += leak
             cells[part] += 1
+            flavour = re.search(r"_ASAP7_75t_(R|L|SL)$", row["cell"])
+            if flavour and part != "taps and fill":
+                by_flavour[flavour.group(1)] += total
+                flavour_leakage[flavour.group(1)] += leak
+                flavour_cells[flavour.group(1)] += 1
             if row["cell"] in assumed_mw:
                 macros[row["cell"]] += 1
     if not cells:
@@ -146,6 +154,15 @@ def main():
     print(f"{'all':<16} {sum(cells[part] for part in PARTS if part != 'SRAM, assumed'):>7} {total:>9.2f} "
           f"{sum(leakage.values()):>11.3f}")
     print(f"power_mw of the run {figures['power_mw']:.2f}")
+
+    # THRESHOLD FLAVOURS
+    # Standard cells other than taps and fill, by the flavour that their name ends in.
+    print()
+    print(f"{'flavour':<16} {'cells':>7} {'share':>7} {'power mW':>9} {'leakage mW':>11}")
+    counted = sum(flavour_cells.values())
+    for flavour, label in (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT")):
+        print(f"{label:<16} {flavour_cells[flavour]:>7} {100 * flavour_cells[flavour] / counted:>6.1f}% "
+              f"{by_flavour[flavour]:>9.2f} {flavour_leakage[flavour]:>11.3f}")
     if clocks is not None:
         by_clock["clk"] += power["SRAM, assumed"]
         print()
