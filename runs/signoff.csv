@@ -3,19 +3,19 @@ pnc,bench_cycles,30753
 pnc,bench_drain_cycles,3072
 pnc,bench_lanes,4
 pnc,bench_latency_cycles,60
-pnc,cell_area_um2,9954.33
+pnc,cell_area_um2,10137.5
 pnc,core_area_um2,59445.8
 pnc,die_area_um2,61589.2
 pnc,drain_cycles_times_lanes,12288
 pnc,excepted_endpoints,0
 pnc,exceptions,2
-pnc,hold_slack_ns,0.007627
+pnc,hold_slack_ns,0.007377
 pnc,period_ns,0.8889
-pnc,power_mw,37.9721
-pnc,setup_slack_ns,0.033242
-pnc,synth_cells,48982
-pnc,timed_endpoints,66424
-pnc,wire_length_um,341844
+pnc,power_mw,38.0762
+pnc,setup_slack_ns,0.060557
+pnc,synth_cells,51064
+pnc,timed_endpoints,66416
+pnc,wire_length_um,353826
 pnc-eco,bench_cycles,30753
 pnc-eco,bench_drain_cycles,3072
 pnc-eco,bench_lanes,4
@@ -33,3 +33,20 @@ pnc-eco,setup_slack_ns,0.033242
 pnc-eco,synth_cells,49104
 pnc-eco,timed_endpoints,66424
 pnc-eco,wire_length_um,341975
+pnc_1250,bench_cycles,30753
+pnc_1250,bench_drain_cycles,3072
+pnc_1250,bench_lanes,4
+pnc_1250,bench_latency_cycles,60
+pnc_1250,cell_area_um2,10137.5
+pnc_1250,core_area_um2,59445.8
+pnc_1250,die_area_um2,61589.2
+pnc_1250,drain_cycles_times_lanes,12288
+pnc_1250,excepted_endpoints,0
+pnc_1250,exceptions,2
+pnc_1250,hold_slack_ns,0.007377
+pnc_1250,period_ns,0.8
+pnc_1250,power_mw,39.5004
+pnc_1250,setup_slack_ns,0.029657
+pnc_1250,synth_cells,51064
+pnc_1250,timed_endpoints,66416
+pnc_1250,wire_length_um,353826
