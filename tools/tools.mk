@@ -15,8 +15,9 @@ export LAYOUT_HOOKS := $(CURDIR)/tools/layout.tcl
 VERILATE = poppy verilate
 
 # METAL-ONLY ECO
-# eqcheck proves the changed design's netlist against the released one, with registers paired by name, and
-# names every point that differs; gatesyn maps the patch logic onto the spare cell types alone.
+# eqcheck sweeps every compare point of the changed design's netlist against the released one, with registers
+# paired by name, and eco_prove.sh writes the points that differ or stay undecided into points.json; gatesyn maps
+# the patch logic onto the spare cell types alone.
 PROVE_CHANGE = tools/eco_prove.sh
 MAP_PATCH = gatesyn tools/eco_map.tcl
 
