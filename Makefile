@@ -276,7 +276,9 @@ include checks/checks.mk
 # new netlist against the released one (with any new registers added to it, so that registers pair by name) to
 # find the points whose logic changed, maps that logic onto the nearest
 # free spares, and routes only the touched nets on a copy of the released database. The stage stops, and writes
-# no layout, where a needed cell type has no free spare within ECO_REACH um.
+# no layout, where a needed cell type has no free spare within ECO_REACH um, or where the proof leaves a point
+# undecided. New registers are counted against the spare flops before the proof, so that a change with more of
+# them than any place of the layout can take is refused at once.
 ECO_PATCH ?= tests/cases/eco_drill.patch
 ECO_NAME ?= $(basename $(notdir $(ECO_PATCH)))
 ECO_DIR = build/eco/$(ECO_NAME)
@@ -300,11 +302,13 @@ eco: $(ECO_START)/final/pnc.odb $(ECO_START)/synth/pnc.v
 	$(call run,eco_synth,SYNTH_DIR=$(ECO_DIR)/synth SDC_FILE=$(FUNC_SDC) \
 	    DESIGN_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
 	    sed 's|rtl/|$(ECO_DIR)/src/rtl/|g')" $(SYNTHESIZE))
+	$(call run,eco_flops,python3 scripts/eco_patch.py flops --old $(ECO_START)/synth/pnc.v --new $(ECO_DIR)/synth/pnc.v \
+	    --layout $(ECO_START)/final/pnc.def --reach $(ECO_REACH))
 	$(call run,eco_pair,python3 scripts/eco_patch.py pair --old $(ECO_START)/synth/pnc.v --new $(ECO_DIR)/synth/pnc.v \
 	    --out $(ECO_DIR)/proof/paired.v)
 	$(call run,eco_prove,$(PROVE_CHANGE) $(ECO_DIR)/proof/paired.v $(ECO_DIR)/synth/pnc.v $(ECO_DIR)/proof)
 	$(call run,eco_cut,python3 scripts/eco_patch.py cut --old $(ECO_START)/synth/pnc.v --new $(ECO_DIR)/synth/pnc.v \
-	    --proof $(ECO_DIR)/proof/report.json --layout $(ECO_START)/final/pnc.def \
+	    --proof $(ECO_DIR)/proof/points.json --layout $(ECO_START)/final/pnc.def \
 	    --layout-netlist $(ECO_START)/final/pnc.v --name $(ECO_NAME) --out $(ECO_DIR)/patch)
 	$(call run,eco_map,$(MAP_PATCH) $(ECO_DIR)/patch/patch.v $(ECO_DIR)/patch/mapped.v)
 	$(call run,eco_assign,python3 scripts/eco_patch.py assign --mapped $(ECO_DIR)/patch/mapped.v \

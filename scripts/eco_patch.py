@@ -886,16 +886,13 @@ def proof_names(points, netlist):
 
 
 def read_proof(path):
-    report = json.loads(Path(path).read_text())
-    comparison = report.get("comparison", {})
-    diagnosis = report.get("diagnosis", {})
-    if report.get("exit_code") not in (0, 1):
-        raise EcoStop(f"{path}: the proof gave no answer ({report.get('verdict')}: {report.get('why')})")
-    if comparison.get("differences_truncated") or diagnosis.get("undecided") or diagnosis.get("open"):
-        raise EcoStop(f"{path}: the list of differing points is incomplete")
-    if comparison.get("compare_points_compared") != comparison.get("compare_points_comparable"):
-        raise EcoStop(f"{path}: not every compare point was compared")
-    return sorted({difference["candidate"] for difference in comparison.get("differences", [])})
+    points = json.loads(Path(path).read_text())
+    undecided = sorted(points["open"])
+    if undecided or points["unlisted"]:
+        example = f", such as {undecided[0]}" if undecided else ""
+        raise EcoStop(f"{path}: the list of differing points is incomplete: {len(undecided)} points undecided"
+                      f"{example}, {points['unlisted']} not listed")
+    return sorted(set(points["differ"]))
 
 
 def find_changed_points(old, new, shapes, proof, log):
@@ -1445,32 +1442,56 @@ def command_assign(arguments):
         return ", ".join(names)
 
     # ASSIGNMENT
+    # Every shortfall is collected before the stage stops, so that the refusal names each spare type that the
+    # change needs beyond what the layout has free, in the whole layout and round each group's anchor.
     free, ties = find_spares(layout)
     taken = {}
     distances = {}
     order = sorted(members, key=lambda root: group_label(root))
+    wanted = {}
+    totals = defaultdict(int)
     for root in order:
-        anchor = anchors[root]
-        wanted = defaultdict(list)
+        wanted[root] = defaultdict(list)
         for kind, name in members[root]:
             if kind == "cell":
-                wanted[cells[name][0]].append(("cell", name))
+                wanted[root][cells[name][0]].append(("cell", name))
             elif kind == "register":
-                wanted[(SPARE_FLOP, registers[name]["clock"])].append(("register", name))
-        for need in sorted(wanted, key=str):
-            spare_kind, clock = need if isinstance(need, tuple) else (need, None)
+                wanted[root][(SPARE_FLOP, registers[name]["clock"])].append(("register", name))
+        for need, elements in wanted[root].items():
+            totals[need] += len(elements)
+
+    def need_label(need):
+        spare_kind, clock = need if isinstance(need, tuple) else (need, None)
+        return spare_kind, clock, f"{spare_kind} on {clock}" if clock else spare_kind
+
+    short = []
+    whole = []
+    for need in sorted(totals, key=str):
+        spare_kind, clock, label = need_label(need)
+        count = sum(1 for spare in free if spare.kind == spare_kind and spare.clock == clock)
+        if totals[need] > count:
+            whole.append(f"{totals[need]} {label} for {count} free")
+    if whole:
+        short.append("in the whole layout " + ", ".join(whole))
+    for root in order:
+        anchor = anchors[root]
+        missing = []
+        for need in sorted(wanted[root], key=str):
+            spare_kind, clock, label = need_label(need)
             candidates = [spare for spare in free if spare.kind == spare_kind and spare.clock == clock
                           and spare.name not in taken.values() and distance(spare.place, anchor) <= arguments.reach]
-            label = f"{spare_kind} on {clock}" if clock else spare_kind
-            if len(candidates) < len(wanted[need]):
-                raise EcoStop(f"{len(wanted[need])} {label} needed within {arguments.reach:g} um of "
-                              f"({anchor[0]:.1f}, {anchor[1]:.1f}) um for {group_label(root, 2)}, "
-                              f"{len(candidates)} free there")
-            for element in wanted[need]:
+            if len(candidates) < len(wanted[root][need]):
+                missing.append(f"{len(wanted[root][need])} {label} for {len(candidates)} free")
+            for element in wanted[root][need][:len(candidates)]:
                 best = min(candidates, key=lambda spare: (distance(spare.place, anchor), spare.name))
                 candidates.remove(best)
                 taken[element] = best.name
                 distances[element] = distance(best.place, anchor)
+        if missing:
+            short.append(f"within {arguments.reach:g} um of ({anchor[0]:.1f}, {anchor[1]:.1f}) um for "
+                         f"{group_label(root, 2)}: " + ", ".join(missing))
+    if short:
+        raise EcoStop("the change needs more spares than are free: " + "; ".join(short))
     spare_by_name = {spare.name: spare for spare in free}
 
     # EDITS
@@ -1563,6 +1584,91 @@ def command_assign(arguments):
              f"wrote {folder / 'edits.txt'}")
 
 
+# NEW REGISTERS AGAINST THE SPARE FLOPS
+# New registers are known from the two netlists alone, so what they ask of the spare flops is judged before the
+# proof. Registers whose data logic reads one another form one patch group, and the assignment places a group
+# within the reach of one anchor. Where the anchor will be is known only after the cut, so this check takes the
+# most free spare flops that any point of the layout has within reach: it refuses only a change that the
+# assignment must refuse wherever the anchor falls.
+
+def new_registers(old, new):
+    registers = {}
+    for name in sorted(set(new.instances) - set(old.instances)):
+        instance = new.instances[name]
+        cell = instance.cell
+        if cell.logic or not cell.sequential or cell.clock_gate or len(cell.clocks) != 1 or len(cell.outputs) != 1:
+            continue
+        _, root, _ = clock_path(new, instance.pins[sorted(cell.clocks)[0]])
+        if root[0] == "port":
+            registers[name] = root[1]
+    return registers
+
+
+def best_neighbourhood(places, reach):
+    # A diamond of radius REACH is a square of side 2 REACH in the coordinates x + y and x - y, and some best
+    # square has a point on its low edge in each of them.
+    turned = [(x + y, x - y) for x, y in places]
+    best = (0, None)
+    for low_u, _ in turned:
+        for _, low_v in turned:
+            count = sum(1 for u, v in turned if low_u <= u <= low_u + 2 * reach and low_v <= v <= low_v + 2 * reach)
+            if count > best[0]:
+                centre_u, centre_v = low_u + reach, low_v + reach
+                best = (count, ((centre_u + centre_v) / 2, (centre_u - centre_v) / 2))
+    return best
+
+
+def command_flops(arguments):
+    library = platform_liberty(arguments.platform)
+    views = platform_lef(arguments.platform)
+    old = Netlist(arguments.old, library)
+    new = Netlist(arguments.new, library)
+    layout = Layout(arguments.layout, library, views)
+    clocks = new_registers(old, new)
+    if not clocks:
+        log_line("the change adds no register, so it needs no spare flop")
+        return
+    free = [spare for spare in find_spares(layout)[0] if spare.kind == SPARE_FLOP]
+
+    # GROUPS
+    groups = Groups()
+    for name in clocks:
+        groups.find(name)
+        instance = new.instances[name]
+        data = [new.resolve(instance.pins[pin]) for pin in instance.cell.inputs
+                if pin not in instance.cell.clocks and pin in instance.pins]
+        for key in new.leaves(data):
+            if key[0] == "box" and key[1] in clocks:
+                groups.join(name, key[1])
+    members = defaultdict(list)
+    for name in sorted(clocks):
+        members[groups.find(name)].append(name)
+
+    # COUNTS
+    for clock in sorted(set(clocks.values())):
+        wanted = sorted(name for name in clocks if clocks[name] == clock)
+        places = [spare.place for spare in free if spare.clock == clock]
+        count = len({groups.find(name) for name in wanted})
+        log_line(f"new registers on {clock}: {len(wanted)} in {count} group{'s' if count > 1 else ''}; "
+                 f"free spare flops on {clock}: {len(places)}")
+        if len(wanted) > len(places):
+            raise EcoStop(f"the change needs {len(wanted)} flops on {clock}, and the layout has {len(places)} free "
+                          f"spare flops on {clock}")
+        most, centre = best_neighbourhood(places, arguments.reach)
+        for root in sorted(members):
+            group = [name for name in members[root] if clocks[name] == clock]
+            if not group:
+                continue
+            label = group[0] if len(group) == 1 else f"{group[0]} and {len(group) - 1} more"
+            if len(group) > most:
+                raise EcoStop(f"the change needs {len(group)} flops on {clock} within {arguments.reach:g} um of one "
+                              f"point, for its new registers {label}, and no point of the layout has more than "
+                              f"{most} free spare flops on {clock} within {arguments.reach:g} um")
+            plural = "s" if len(group) > 1 else ""
+            log_line(f"group of {label}: {len(group)} flop{plural} on {clock}; at most {most} free within "
+                     f"{arguments.reach:g} um of one point, round ({centre[0]:.1f}, {centre[1]:.1f}) um")
+
+
 def command_pair(arguments):
     library = platform_liberty(arguments.platform)
     old = Netlist(arguments.old, library)
@@ -1595,11 +1701,16 @@ def main():
     cut = commands.add_parser("cut", help="changed points and the patch logic")
     cut.add_argument("--old", required=True, help="synthesized netlist of the released layout")
     cut.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
-    cut.add_argument("--proof", required=True, help="report of the proof of the new netlist against the old")
+    cut.add_argument("--proof", required=True, help="differing and undecided points from the proof of the new netlist")
     cut.add_argument("--layout", required=True, help="DEF of the released layout")
     cut.add_argument("--layout-netlist", required=True, help="Verilog of the released layout")
     cut.add_argument("--name", default="eco")
     cut.add_argument("--out", required=True)
+    flops = commands.add_parser("flops", help="new registers against the free spare flops, before the proof")
+    flops.add_argument("--old", required=True, help="synthesized netlist of the released layout")
+    flops.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    flops.add_argument("--layout", required=True, help="DEF of the released layout")
+    flops.add_argument("--reach", type=float, default=60.0, help="largest distance from anchor to spare, um")
     pair = commands.add_parser("pair", help="released netlist with the new registers added, for the proof")
     pair.add_argument("--old", required=True)
     pair.add_argument("--new", required=True)
@@ -1613,7 +1724,8 @@ def main():
     if not arguments.platform:
         parser.error("PLATFORM_DIR is not set and --platform is not given")
     try:
-        {"pair": command_pair, "cut": command_cut, "assign": command_assign}[arguments.command](arguments)
+        handlers = {"flops": command_flops, "pair": command_pair, "cut": command_cut, "assign": command_assign}
+        handlers[arguments.command](arguments)
     except EcoStop as stop:
         print(f"eco: stop: {stop}", file=sys.stderr)
         return 1
