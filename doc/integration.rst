@@ -244,10 +244,13 @@ change in RTL terms, and we return it as a patch and a new layout:
    input logic changed, maps that logic onto the nearest free spares
    within 60 um, and routes only the touched nets on the released
    database. Every base-layer cell, fill included, and the pins and
-   outline stay. If a needed cell type has no free spare within reach,
-   the stage stops with a message that names the type and the place,
-   and writes no layout. It also stops, with no layout, where the proof
-   leaves a point undecided, as a large change did on r09
+   outline stay. Right after synthesis the new registers are counted
+   against the free spare flops, and a change that needs more flops on
+   a clock than any place of the layout has free within reach stops
+   there. If a needed cell type has no free spare within reach of its
+   patch group, the stage stops with a message that names every type
+   short, with the counts needed and free, and writes no layout. It also
+   stops, with no layout, where the proof leaves a point undecided
    (``runs/r10_eco_drill.rst``).
 3. ``make eco-signoff ECO_NAME=NAME`` judges the result with
    ``signoff/pnc_eco.toml``: the same locked limits, a ``[frozen]``

@@ -97,8 +97,115 @@ not, as on r07, at the count of spare flops:
 
    eco: stop: build/eco/eco_too_large/proof/report.json: the list of differing points is incomplete
 
-The proof of the changed netlist against the released one found 41
-differing points and left 271 undecided. The stage takes no patch from
-an incomplete list, so it stopped before it could name the missing
-spares. Why the proof decided every point on r07's netlist and not on
-r09's was not traced.
+The proof of the changed netlist against the released one had found 41
+differing points and left 271 undecided.
+
+Cause
+~~~~~
+
+The proof's default search ends at the first difference and leaves the
+other points to a diagnosis, and how many of them that leaves undecided
+changes from run to run. We ran it again and again on the same two
+netlists, r09's synthesis and the patched one. At four threads it left
+0 in 10 of 12 runs and 98 and 122 in the other two, and at one thread
+573 to 33,721 in 7 runs. Every run found 41 differences: 4 outputs, the
+data of the 16 count bits, the 18 read bits and the read error flag,
+and the data and clock of the new read bit. The 271 of the first run
+was one such draw. It equals r09's count of clock gates, but a count
+that moves between 0 and 33,721 on the same input is not tied to them.
+The drill's proof left none undecided in five runs, and r07 was not run
+again. The stage was right to stop on an undecided point, so the fault
+was in the proof, not in the size of the change.
+
+Fix
+~~~
+
+* The proof now runs as a sweep that decides each compare point on its
+  own, with registers paired by name as before. It left 0 points
+  undecided in all ten runs on the same netlists, three of them at one
+  thread, and found the same 41. It writes the points that differ, stay
+  open or go unlisted into ``proof/points.json``, and the cut stops on
+  any open or unlisted point.
+* A new step, ``eco_flops``, counts the new registers against the free
+  spare flops right after synthesis, before the proof. Registers whose
+  data logic reads one another form one group, which the assignment
+  must place within ``ECO_REACH`` of one anchor. The step refuses a
+  change whose group needs more flops on a clock than the layout has
+  free, or than any point of the layout has free within reach, since
+  the assignment must then refuse it wherever the anchor falls.
+* The assignment collects every shortfall before it stops, in the whole
+  layout and round each group's anchor, so the refusal names each spare
+  type that is short.
+
+Runs after the fix
+~~~~~~~~~~~~~~~~~~
+
+On r09 the counter's 16 flops fit in one place: 25 free spare flops on
+``clk`` lie within 60 um of a point near (225.0, 105.9) um, so the
+early count passes on, and the size alone does not rule the change out.
+With the complete proof the cut joins the count and the register
+block's read logic in one group, anchored at (235.1, 53.9) um, and the
+assignment refuses the change for its own reason:
+
+::
+
+   eco: mapped patch: 211 spare cells (55 AO22x1, 28 AOI21x1, 38 INVx1, 38 NAND2x1, 35 NOR2x1, 17 OAI21x1)
+   eco: stop: the change needs more spares than are free: in the whole layout 55 AO22x1 for 40 free;
+        within 60 um of (235.1, 53.9) um for s_axi_rdata[31], u_regs.read_bits[0]$_DFF_P_/D and 33 more
+        points: 16 SDFHx1 on clk for 13 free, 55 AO22x1 for 8 free, 28 AOI21x1 for 8 free, 38 INVx1 for
+        16 free, 38 NAND2x1 for 16 free, 35 NOR2x1 for 16 free, 17 OAI21x1 for 8 free
+
+With ``ECO_REACH=20`` the early count refuses the same patch before the
+proof:
+
+::
+
+   eco: stop: the change needs 16 flops on clk within 20 um of one point, for its new registers
+        u_status.drop_count[0]$_DFFE_PP_ and 15 more, and no point of the layout has more than 6 free
+        spare flops on clk within 20 um
+
+An incomplete proof still stops the stage. A copy of the proof script
+with a small search budget, run outside the repository on the same
+netlists, left most points open, and the cut stopped on its list:
+
+::
+
+   eco: stop: build/exp_starved/points.json: the list of differing points is incomplete: 4758 points
+        undecided, such as g_sub[0].u_ramp.theta[10]$_DFF_P_:data, 1606 not listed
+
+The drill (``make eco``, default patch) went through end to end on
+r09, with the early count reading ``the change adds no register, so it
+needs no spare flop`` and the proof 2 points differing and 0 undecided.
+It wrote ``build/eco/eco_drill/final/pnc.def`` and ``pnc.gds`` with the
+same 5 taps, 6 spares, 15 rerouted nets, 0 untouched nets changed, 0
+route violations and 0 wiring faults as the first part of this record.
+
+=================================  ==========================  ==========================
+figure                             before the fix              after the fix
+=================================  ==========================  ==========================
+too-large patch stops at           the cut, list incomplete    the assignment, spares short
+points undecided, too-large patch  271 (first run), 0 to       0 in all ten runs
+                                   33,721 when run again
+drill                              GDS, 6 spares, 15 nets      GDS, 6 spares, 15 nets
+=================================  ==========================  ==========================
+
+The runs above used r09 rebuilt from ``861a3d1`` with
+``SPEED_GRADE=1125`` (54,245 placed cells, as r09), because the speed
+grade joined each stage's input stamp. With the Makefile's default of
+1250, ``make eco`` first rebuilds the released layout at 1.25 GHz
+(57,251 cells), which is not r09. On that rebuild the proof of the
+too-large patch was complete and the stage stopped at the spare flops.
+Proving r09's netlist against the patched RTL synthesized at 1.25 GHz
+left 5 to 75 points undecided in the default search and none in the
+sweep.
+
+Unchecked
+~~~~~~~~~
+
+* The drill's sign-off was not run again after the fix. Its edits come
+  from the same taps and spares.
+* The early count knows only the new registers and the spare flops. It
+  can refuse on logic cells or on the anchor's place only after the cut.
+* No run had a point that stays undecided for a reason of its own, so
+  the stop on such a point was seen only with the starved copy of the
+  proof script.
