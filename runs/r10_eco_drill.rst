@@ -194,7 +194,9 @@ The runs above used r09 rebuilt from ``861a3d1`` with
 grade joined each stage's input stamp. With the Makefile's default of
 1250, ``make eco`` first rebuilds the released layout at 1.25 GHz
 (57,251 cells), which is not r09. On that rebuild the proof of the
-too-large patch was complete and the stage stopped at the spare flops.
+too-large patch was complete before the fix and after it, and the fixed
+stage refused the patch with 56 AO22x1 for 40 free in the layout and 16
+flops on ``clk`` for 13 free within 60 um of (227.6, 56.2) um.
 Proving r09's netlist against the patched RTL synthesized at 1.25 GHz
 left 5 to 75 points undecided in the default search and none in the
 sweep.
