@@ -140,11 +140,52 @@ without the SRAMs. Each run has its record below the table.
      - 0 judged
      - 54,245
      - 9,954
+   * - r09 at 800 ps
+     - r09 timed with the 1.25 GHz grade's constraints, no change
+     - timing and power runs of sign-off
+     - -55.7
+     - -8,492
+     - +7.6
+     - 0
+     - not run
+     - 54,245
+     - 9,954
+   * - trial a
+     - r09's RTL rebuilt for the 1.25 GHz grade
+     - GDS, sign-off's timing at 800 ps
+     - +15.4
+     - 0
+     - +7.3
+     - 0
+     - not run
+     - 57,251
+     - not measured
+   * - r11
+     - release 1.3: both grades; ramp loop behind one clock gate, built for 800 ps
+     - GDS, whole sign-off of both grades with record
+     - +29.7 at 800 ps, +60.6 at 888.9 ps
+     - 0
+     - +7.4
+     - 0
+     - 0 judged
+     - 56,322
+     - 10,138
+   * - r12
+     - ECO drill on r11 (not released)
+     - GDS, the drill's own whole sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - 56,322
+     - 10,138
 
 Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r03_mutant_bench.rst``, ``r04_rtl_freeze.rst``,
 ``r05_reset_fix.rst``, ``r06_closure.rst``, ``r07_spares.rst``,
 ``r08_eco_drill.rst``, ``r09_power_recovery.rst``, ``r10_eco_drill.rst``,
+``r11_speed_grade.rst`` (with r09 at 800 ps and trial a), ``r12_eco_drill.rst``,
 with ``register_gating.rst`` and ``scan_reorder.rst`` (the two trials),
 ``r06_drc_windows.rst``, ``r07_drc_windows.rst`` and
 ``r09_drc_windows.rst`` (DRC draws),
