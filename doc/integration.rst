@@ -5,21 +5,32 @@ Integration notes
 uplink of the small-cell SoC, one copy per 400 MHz carrier. These notes
 give what the SoC must provide and what it receives. Ports and
 registers are specified in the Interface document and the function in
-the Specification. Figures come from the signed-off layout r09 of
-release 1.2, with SRAM and register clock gates (the whole sign-off run
-of the tree of commit ``a07764f`` and the project's own checks and
-reports on the same layout, recorded in
-``runs/r09_power_recovery.rst``). Release 1.1's figures, on the layout
-r07, are in ``runs/r07_spares.rst``, and release 1.0's, on r06, in
-``runs/r06_closure.rst``.
+the Specification. The block comes in two speed grades from one
+layout, each signed off with its own configuration:
+
+=========  =========================  ===========  ============  =========================================
+grade      configuration              ``clk``      ``axi_clk``   budgets outside the block
+=========  =========================  ===========  ============  =========================================
+1.125 GHz  ``signoff/pnc.toml``       888.9 ps     1,777.8 ps    ``sa_*`` and core ports 400 ps, demapper
+                                                                 link 578 ps, AXI4-Lite 800 ps
+1.25 GHz   ``signoff/pnc_1250.toml``  800 ps       1,600 ps      360 ps, 520 ps and 720 ps
+=========  =========================  ===========  ============  =========================================
+
+Figures come from the signed-off layout r11 of release 1.3 (the whole
+sign-off runs of both grades on the tree of commit ``f749281`` and the
+project's own checks and reports on the same layout, recorded in
+``runs/r11_speed_grade.rst``). Where a figure depends on the grade, both
+are given. Release 1.2's figures, on the layout r09, are in
+``runs/r09_power_recovery.rst``, 1.1's, on r07, in
+``runs/r07_spares.rst``, and 1.0's, on r06, in ``runs/r06_closure.rst``.
 
 What the SoC receives
 ---------------------
 
 The block's views are committed in ``views/``, each made by ``make
 views`` from the final layout and held by sign-off to the one just
-built from the committed sources (``[[rebuilt]]`` in
-``signoff/pnc.toml``). The netlist, the parasitics and the GDS are too
+built from the committed sources (``[[rebuilt]]`` in each grade's
+configuration). The netlist, the parasitics and the GDS are too
 large for the repository, or are netlists, and are built by ``make
 final views`` from a clean checkout into ``build/flow/``.
 
@@ -27,9 +38,12 @@ final views`` from a clean checkout into ``build/flow/``.
 view                              file                            made by
 ================================  ==============================  =============================================
 LEF abstract                      ``views/pnc.lef``               ``flow/views.tcl``, at SS
-timing model, SS                  ``views/pnc_ss.lib``            ``flow/views.tcl``, a session of its own
-timing model, FF                  ``views/pnc_ff.lib``            ``flow/views.tcl``, a session of its own
-constraints                       ``views/pnc.sdc``               the functional SDC as timed on the layout
+timing model, SS, 1.125 GHz       ``views/pnc_ss.lib``            ``flow/views.tcl``, a session of its own
+timing model, FF, 1.125 GHz       ``views/pnc_ff.lib``            ``flow/views.tcl``, a session of its own
+constraints, 1.125 GHz            ``views/pnc.sdc``               the functional SDC as timed on the layout
+timing model, SS, 1.25 GHz        ``views/pnc_1250_ss.lib``       ``flow/views.tcl``, a session of its own
+timing model, FF, 1.25 GHz        ``views/pnc_1250_ff.lib``       ``flow/views.tcl``, a session of its own
+constraints, 1.25 GHz             ``views/pnc_1250.sdc``          the functional SDC of that grade
 pin table                         ``views/pnc_pins.txt``          ``flow/pin_table.py`` from the final DEF
 pin order (as written)            ``flow/pin_order.txt``          read by the floorplan
 netlist                           ``build/flow/views/pnc.v``      ``make views``, fill and taps removed
@@ -42,9 +56,12 @@ driving cells, from the same extraction that sign-off reads, with a
 gate's inputs timed one by one as sign-off times them. An own check
 (``make check-timing-models``) times a wrapper through each model with
 the locked port budgets and compares every port group's worst setup
-and hold slack with flat timing at the same corner. On r09 the largest
-difference was 0.8 ps, against a tolerance of 5 ps, which stays under
-the 8 ps hold uncertainty. A second check (``make check-abstract``)
+and hold slack with flat timing at the same corner, at each grade. On
+r11 the largest difference was 0.6 ps at both grades, against a
+tolerance of 5 ps, which stays under the 8 ps hold uncertainty. The
+two grades' models differ only in their names, because a model's arcs
+do not depend on the period; the SDC views differ in the periods and
+the port budgets. A second check (``make check-abstract``)
 holds the abstract to the final DEF: its size, and every pin's
 direction, edge, layer and position within 1 nm.
 
@@ -55,25 +72,31 @@ memory layout from the memory's provider.
 Clocks
 ------
 
-* ``clk`` (1.125 GHz) and ``axi_clk`` (562.5 MHz) must come from one
-  source with their rising edges aligned. The block times the crossing
-  single-cycle in both directions and has no synchronizer.
+* ``clk`` and ``axi_clk`` (1.125 GHz and 562.5 MHz, or 1.25 GHz and
+  625 MHz) must come from one source with their rising edges aligned.
+  The block times the crossing single-cycle in both directions and has
+  no synchronizer.
 * Skew between the two clock pins adds directly to the crossing paths.
-  On r09 they keep 173 ps of setup at SS and hold of 41 ps (``clk`` to
-  ``axi_clk``) and 15 ps (``axi_clk`` to ``clk``) at FF, beyond the
-  8 ps uncertainty (``make report-unit-paths``). ``clk`` may therefore
-  reach its pin at most 15 ps after ``axi_clk``, and ``axi_clk`` at most
-  41 ps after ``clk``.
-* Insertion from the clock pins to the registers:
+  On r11 sign-off reads the ``axi_clk`` to ``clk`` crossing's hold at
+  FF as 7.4 ps beyond the 8 ps uncertainty, the least hold slack of the
+  block, so ``clk`` may reach its pin at most 7 ps after ``axi_clk``.
+  The project's own report (``make report-unit-paths``, at 800 ps)
+  reads at least 116 ps of setup at SS on either crossing, and hold at
+  FF of 43.3 ps from ``clk`` to ``axi_clk``. It reads the other
+  direction 6.7 ps above sign-off (14.1 ps), which was not traced, so
+  we take 35 ps as the most that ``axi_clk`` may reach its pin after
+  ``clk``.
+* Insertion from the clock pins to the registers, the same at both
+  grades:
 
   ===========  ===========  ===========
   clock        SS           FF
   ===========  ===========  ===========
-  ``clk``      264 ps       171 ps
-  ``axi_clk``  269 ps       167 ps
+  ``clk``      280 ps       177 ps
+  ``axi_clk``  261 ps       171 ps
   ===========  ===========  ===========
 
-  Skew among the block's registers is 12 ps for ``clk`` and 4 ps for
+  Skew among the block's registers is 22 ps for ``clk`` and 2 ps for
   ``axi_clk`` at SS. The Liberty models carry the insertion in their
   port arcs.
 
@@ -105,16 +128,19 @@ Demapper link
 -------------
 
 The link is valid/ready. The block keeps 311 ps of the period inside
-for ``dm_*`` and for ``dm_ready``, and leaves 578 ps outside in each
-direction, counted from the mean clock arrival at its registers. Its
+for ``dm_*`` and for ``dm_ready`` at 1.125 GHz (280 ps at 1.25 GHz),
+and leaves 578 ps outside in each direction (520 ps), counted from the
+mean clock arrival at its registers. Its
 output registers drive the ``dm_*`` pins through one buffer, and
 ``dm_ready`` reaches the output registers and the FIFO read pointer
 through a buffer tree with no register in between. The demapper sits
 across the die and its first stage is unregistered, so the route to
-it, that stage's logic and its setup must fit in the 578 ps on
-``dm_*``, and its ``dm_ready`` must leave its register, cross the
-route and arrive within 578 ps as well. On r07 ``dm_ready`` keeps
-16 ps of setup at SS inside the block and the ``dm_*`` outputs 112 ps. ``dm_ready`` may
+it, that stage's logic and its setup must fit in the 578 ps (520 ps)
+on ``dm_*``, and its ``dm_ready`` must leave its register, cross the
+route and arrive within that budget as well. On r11 ``dm_ready`` keeps
+61.3 ps (30.4 ps at 1.25 GHz) of setup at SS inside the block, the
+block's worst setup path at both grades, and the ``dm_*`` outputs
+110.8 ps (79.9 ps). ``dm_ready`` may
 stay low for any time. The block stops reading its ring when its
 22-entry FIFO is full, and input goes on into the ring until the ring
 overflows, which the block flags.
@@ -153,51 +179,56 @@ Power
 
 * ``VDD`` and ``VSS`` are pins on both M8 and M9 straps, 1.6 um wide at
   a 21.6 um pitch. M5 and M6 straps at 5.4 um feed the rails.
-* The static drop inside the block was 1.06% (7.4 mV) at 37.97 mW (TT,
-  the sign-off workload, 3 mW for each SRAM), with ideal supplies at
-  the M9 pins. The SoC's own drop to those pins adds to it, so the SoC
-  may spend the rest of the 2% for each rail that the specification
-  allows, about 0.9% of each rail.
+* The static drop inside the block was 0.85% (5.96 mV) at 38.08 mW at
+  1.125 GHz and 0.94% (6.55 mV) at 39.50 mW at 1.25 GHz (TT, the
+  sign-off workload, 3 mW for each SRAM), with ideal supplies at the M9
+  pins, both on VSS. The SoC's own drop to those pins adds to it, so
+  the SoC may spend the rest of the 2% for each rail that the
+  specification allows, about 1.0% of each rail at the faster grade.
+  The worst point is a clock driver at a rail end 4.7 um from the first
+  VSS via stack, where most of the drop falls along that rail end.
 * Signals use M2 to M7, and the block's power mesh takes M8 and M9.
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's power check runs the testbench's sustained workload on the
-final netlist with its extracted parasitics at TT. The workload is
-four symbols in 30,753 ``clk`` cycles (27.3 us): ``sa_valid`` and
-``dm_valid`` are high 30.0% of the time, the SRAM chip enables 3.75%,
-and the register bus is nearly idle (write valid under 0.5%). Note that
-``power_mw`` counts the specification's assumed 3 mW for each SRAM,
-24 mW in all, on top of the SRAMs' own Liberty power, because the kit's
-SRAM view is typical only. The SoC's budget should therefore take the
-SRAMs from the memory's real views where it has them. On r09 (``make
+final netlist with its extracted parasitics at TT, at each grade's
+period. The workload is four symbols in 30,753 ``clk`` cycles (27.3 us
+at 1.125 GHz, 24.6 us at 1.25 GHz): ``sa_valid`` and ``dm_valid`` are
+high 30.0% of the time, the SRAM chip enables 3.75%, and the register
+bus is nearly idle (write valid under 0.5%). Note that ``power_mw``
+counts the specification's assumed 3 mW for each SRAM, 24 mW in all,
+on top of the SRAMs' own Liberty power, because the kit's SRAM view is
+typical only. The SoC's budget should therefore take the SRAMs from the
+memory's real views where it has them. On r11 (``make
 report-power-parts``):
 
-=====================  ==========  ==========
-part                   cells       power (mW)
-=====================  ==========  ==========
-SRAMs, Liberty         8           1.96
-SRAMs, assumed         8           24.00
-registers              15,429      5.33
-clock tree             2,018       3.84
-data logic             35,996      2.64
-hold buffers           802         0.19
-all                                37.97
-of which leakage                   1.11
-=====================  ==========  ==========
+=====================  ==========  ===============  ===============
+part                   cells       1.125 GHz (mW)   1.25 GHz (mW)
+=====================  ==========  ===============  ===============
+SRAMs, Liberty         8           1.96             2.07
+SRAMs, assumed         8           24.00            24.00
+registers              15,429      5.45             6.05
+clock tree             1,979       3.69             4.09
+data logic             38,209      2.78             3.08
+hold buffers           705         0.19             0.21
+all                                38.08            39.50
+of which leakage                   1.13             1.13
+=====================  ==========  ===============  ===============
 
-The SRAMs' Liberty power is 1.03 mW of leakage and 0.93 mW of clock
-and access energy. The register, clock tree and logic figures include
-their share of the 1.11 mW of leakage. By clock:
+The SRAMs' Liberty power is 1.03 mW of leakage and the rest clock and
+access energy. The register, clock tree and logic figures include their
+share of the 1.13 mW of leakage, of which the 4,816 SLVT cells take
+0.08 mW. By clock:
 
-=====================  ==========
-clock                  power (mW)
-=====================  ==========
-``clk``                37.82, the SRAMs included
-``axi_clk``            0.14
-logic between them     0.01
-=====================  ==========
+=====================  ===============  ===============
+clock                  1.125 GHz (mW)   1.25 GHz (mW)
+=====================  ===============  ===============
+``clk``                37.89            39.30, the SRAMs included
+``axi_clk``            0.17             0.19
+logic between them     0.01             0.01
+=====================  ===============  ===============
 
 The 520 spare cells are tied off and draw no dynamic power.
 
@@ -216,11 +247,13 @@ SRAMs
 
 The SRAM has one typical timing view. Every timing figure that touches
 an SRAM is therefore an estimate: its arcs and its setup requirement
-carry a 10% derate, and its hold requirement 30%. On r09 the SRAM
+carry a 10% derate, and its hold requirement 30%. On r11 the SRAM
 paths keep far larger margins than those derates cover, except input
-hold at FF, which the 30% derate is there for: no SRAM input is among
-the 20 worst hold paths at FF, which end at 10.8 ps beyond the 8 ps
-uncertainty (``make report-hold``). On r06 one kept 4.7 ps. Each SRAM's
+hold at FF, which the 30% derate is there for: the worst SRAM input
+keeps 17.4 ps beyond the 8 ps uncertainty at FF, and at 800 ps the
+write and address paths keep 254 ps of setup at SS and the read paths
+532 ps (the project's timing session on sign-off's extraction of r11). On
+r06 one input kept 4.7 ps of hold. Each SRAM's
 clock comes through a clock gate in its wrapper, open only in cycles
 with an access and always in shift. Power and IR drop take 3 mW for each
 SRAM. The GDS has no SRAM layout, so DRC and LVS took the SRAMs as
@@ -257,7 +290,8 @@ change in RTL terms, and we return it as a patch and a new layout:
    table that holds the ports, base layers, pins, pin order and outline
    of the released layout, equivalence of the new netlist with the
    changed RTL's synthesis, and timing, DRC, LVS, IR drop and the bench
-   on the changed design.
+   on the changed design. It times the 1.125 GHz grade only; a fix for
+   the 1.25 GHz grade must also be timed with that grade's constraints.
 
 The SoC receives the new GDS and netlist from ``build/eco/NAME/final/``
 and replaces only the metal and via masks. The pin table and abstract
@@ -276,9 +310,10 @@ No SRAM layout in the kit; the GDS holds empty    The SoC must merge the memory 
 cells, and DRC and LVS took the SRAMs as pins.    its own DRC and LVS over the SRAMs.
 SRAM timing and power rest on a typical view      Figures near the SRAMs are estimates; input
 with derates.                                     hold at FF keeps more than 10.8 ps beyond 8 ps.
-Sign-off's DRC checks sampled windows: ten        Windows never drawn (mostly over the SRAMs and
-draws on r09 covered 336 of the die's 638.        in empty corners) were not checked.
-Sign-off's RTL check rests 480 of 48,302 compare  Those registers are compared on random cycles
+Sign-off's DRC checks sampled windows: on r11     Windows never drawn (mostly over the SRAMs and
+each grade's run drew the default 128 of the      in empty corners) were not checked.
+die's 638; ten draws on r09 covered 336.
+Sign-off's RTL check rests 476 of 48,301 compare  Those registers are compared on random cycles
 points on 20,000 random cycles.                   only; the placed netlist is proved equal to
                                                   the RTL by the equivalence check.
 One control mutant (phase table entry enable)     None seen; a reset in one cycle is argued, not
@@ -289,7 +324,10 @@ check one step, not its position; the status      requests reach the core would 
 clear's position was read from the design.        bench.
 The scan flush is a zero-delay simulation.        Shift timing rests on sign-off's shift mode.
 The flow repairs hold to 7 ps beyond the          The Liberty models carry no internal path. A
-uncertainty; sign-off read the worst internal     top that times the block flat, with its own
-hold at FF (inside the angle unit) as 7.6 ps      extraction and derates, has 7.6 ps at FF in
-beyond it on r09.                                 hand before a path inside the block misses.
+uncertainty; sign-off read the worst hold at FF   top that times the block flat, with its own
+(the ``axi_clk`` to ``clk`` crossing) as 7.4 ps   extraction and derates, has 7.4 ps at FF in
+beyond it on r11.                                 hand before a path inside the block misses.
+One SRAM clock leads its read registers by        None at the block's corners: the read
+77.2 ps at FF on r11, 2.2 ps over the window      register hold that bounds the window keeps
+of the Specification (section Clock trees).       42.1 ps at SS.
 ================================================  ==============================================
