@@ -11,7 +11,8 @@ weights. The SoC has two copies, one per 400 MHz carrier.
 The block is hardened flat in ASAP7 at 1.125 GHz, and the same layout
 is also signed off as a faster speed grade at 1.25 GHz. It holds eight
 ``fakeram7_256x256`` SRAMs. The first synthesis gave 52,917 cells,
-within 2% of the planned 52,000, and the routed block holds 56,996.
+within 2% of the planned 52,000, and the routed block of release 1.3
+holds 56,322 (run r11).
 
 Phase noise can only be removed once the last PTRS group of a symbol
 has arrived. Every symbol is therefore written into a ring buffer and
