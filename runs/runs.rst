@@ -171,13 +171,13 @@ without the SRAMs. Each run has its record below the table.
      - 56,322
      - 10,138
    * - r12
-     - ECO drill on r11 (not released)
-     - GDS, the drill's own whole sign-off
-     - see record
-     - see record
-     - see record
+     - ECO drill on r11 (not released): 6 spares, 15 nets rerouted
+     - GDS, the drill's own whole sign-off at 1.125 GHz with record
+     - +60.9 at 888.9 ps
      - 0
-     - see record
+     - +7.4
+     - 0
+     - 0 judged
      - 56,322
      - 10,138
 

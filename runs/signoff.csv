@@ -20,19 +20,19 @@ pnc-eco,bench_cycles,30753
 pnc-eco,bench_drain_cycles,3072
 pnc-eco,bench_lanes,4
 pnc-eco,bench_latency_cycles,60
-pnc-eco,cell_area_um2,9954.33
+pnc-eco,cell_area_um2,10137.5
 pnc-eco,core_area_um2,59445.8
 pnc-eco,die_area_um2,61589.2
 pnc-eco,drain_cycles_times_lanes,12288
 pnc-eco,excepted_endpoints,0
 pnc-eco,exceptions,2
-pnc-eco,hold_slack_ns,0.007628
+pnc-eco,hold_slack_ns,0.007368
 pnc-eco,period_ns,0.8889
-pnc-eco,power_mw,37.9722
-pnc-eco,setup_slack_ns,0.033242
-pnc-eco,synth_cells,49104
-pnc-eco,timed_endpoints,66424
-pnc-eco,wire_length_um,341975
+pnc-eco,power_mw,38.0762
+pnc-eco,setup_slack_ns,0.060855
+pnc-eco,synth_cells,52126
+pnc-eco,timed_endpoints,66416
+pnc-eco,wire_length_um,353980
 pnc_1250,bench_cycles,30753
 pnc_1250,bench_drain_cycles,3072
 pnc_1250,bench_lanes,4
