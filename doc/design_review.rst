@@ -9,6 +9,12 @@ and reported faults that they could show. The table keeps each case,
 what we changed and what covers it. Test names are the testbench runs
 (``+test=NAME``) and the run records under ``runs/``.
 
+Release 1.3 had no review of its own. Its one RTL change puts each
+ramp's slope register behind the step gate that already clocks the
+phase register, with the same load condition, and it changes no
+pipeline's depth and no ready or stall path. No register stage or skid
+stage was added for the faster grade (``runs/r11_speed_grade.rst``).
+
 First review
 ------------
 
