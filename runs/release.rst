@@ -1,6 +1,64 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+What was run
+~~~~~~~~~~~~
+
+``make release`` on a clean clone of commit ``6ef59e2``, with ``build/``
+an empty folder and ``HOME`` an empty folder, on a 15-core machine with
+47 GiB, on 2026-12-24 from 03:58 to 05:06 UTC: 68.0 minutes of wall
+time, while the ECO drill's sign-off and a CI run shared the machine.
+It ran both configurations with the release bars, one after the other.
+The flow's stages, synthesis to the views, took 4.6 minutes by their own
+logs; the own checks at both grades ran to about 04:24, the 1.125 GHz
+sign-off to 04:45 and the 1.25 GHz one to 05:06.
+
+The record that the release bars compare against is the r11 one in
+``runs/signoff.csv`` (``pnc`` and ``pnc_1250`` rows, written by ``make
+signoff-record`` on the tree of ``f749281``). Between ``f749281`` and
+``6ef59e2`` the RTL, constraints and layout stages did not change. The
+commits added the views, the record, a power report's flavour table and
+the ECO stage's proof, flop count and refusal.
+
+Verdict
+~~~~~~~
+
+::
+
+   SIGNOFF PASS pnc: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS pnc_1250: 31 passed; not applicable: frozen, antenna, levels
+
+``make release`` exited with 0. The clean checkout built the r11
+layout: ``rebuilt`` found the five views of each grade equal to the
+ones just built, and ``record`` found all 19 recorded figures of each
+grade within their bounds, setup 0.060557 and 0.029657 ns, hold
+0.007377 ns, and 38.076 and 39.5 mW as recorded. The final DEF is byte
+for byte the one of the r11 run, and the layout picture equal pixel for
+pixel to ``runs/pnc_layout.png``. Every own check passed at both grades,
+the spares' distance at 32.9 um.
+
+Excerpts of the report
+~~~~~~~~~~~~~~~~~~~~~~
+
+From ``build/signoff/release/pnc.log`` and ``pnc_1250.log``, in the
+order that sign-off printed them, times left out::
+
+   pnc                                         pnc_1250
+   PASS  rebuilt      5 of 5 items passed      PASS  rebuilt      5 of 5 items passed
+   PASS  slack        36 of 36 items passed    PASS  slack        36 of 36 items passed
+   PASS  rtl          7 of 7 items passed      PASS  rtl          7 of 7 items passed
+   PASS  power        4 of 4 items passed      PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed      PASS  drc          3 of 3 items passed
+   PASS  drc          3 of 3 items passed      PASS  ir           2 of 2 items passed
+   PASS  goals        6 of 6 items passed      PASS  goals        6 of 6 items passed
+   PASS  faults       24 of 24 items passed    PASS  faults       2 of 2 items passed
+   PASS  record       19 of 19 items passed    PASS  record       19 of 19 items passed
+   power_mw=38.076 setup_slack_ns=0.060557     power_mw=39.5 setup_slack_ns=0.029657
+   hold_slack_ns=0.007377                      hold_slack_ns=0.007377
+
 Release 1.2
 -----------
 
