@@ -5,99 +5,115 @@ uplink of a 28/39 GHz small cell and combines them into one stream for
 the demapper. Each subarray's samples are written into a ring buffer,
 a phase ramp is fitted to the symbol's PTRS groups, every sample is
 rotated by its subarray's ramp, and the four streams are summed with
-real weights. It is a flat ASAP7 block at 1.125 GHz with eight
-`fakeram7_256x256` SRAMs, four rotation lanes and an AXI4-Lite register
-block on a 562.5 MHz clock.
+real weights. It is a flat ASAP7 block with eight `fakeram7_256x256`
+SRAMs, four rotation lanes and an AXI4-Lite register block, signed off
+at two speed grades from one layout: the specification's 1.125 GHz
+(register clock 562.5 MHz) and 1.25 GHz (625 MHz).
 
 ![Routed layout](runs/pnc_layout.png)
 
-The picture is the r09 layout of release 1.2, as `make final` drew it
+The picture is the r11 layout of release 1.3, as `make final` drew it
 (`build/flow/final/pnc.png`).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 keeps 1.1's function, outline, pins, spare cells and
-targets, and takes out power and cells that the function does not
-need. Each SRAM now has a clock gate in front of its clock, enabled by
-its chip enable, because the SRAM view charges its clock pin on every
-edge (design review, section SRAM clock gate). The correlators and the
-angle unit, which a new report (`make report-register-gating`) showed
-clocked every cycle for loads a few cycles in a thousand, have a clock
-gate on each stage. The SRAM clock's lead over its read registers is
-now set at FF, where it serves hold, and the scan chains are stitched
-again by clock leaf once the tree stands, so that hold repair no longer
-pads SRAM inputs and scan links. The whole sign-off run of the r09
-layout, `make signoff-record` on the tree of commit `a07764f`, gave
-`SIGNOFF PASS pnc: 30 passed` with the project's new goals of
-`power_mw` at most 42 mW and `placed_cells` at most 58,500, and all
-twelve own checks passed (`runs/r09_power_recovery.rst`):
+Release 1.3 keeps 1.2's function, outline, pins, layers, SRAMs, spare
+cells and targets, and adds a faster speed grade. Each grade has its
+own sign-off configuration with its locked limits:
 
-| figure | r07 (1.1) | r09 (1.2) |
-|---|---|---|
-| power on the workload at TT | 64.96 mW | 37.97 mW |
-| cells routed | 60,698 | 54,245 |
-| hold buffers | 4,327 | 802 |
-| setup / hold slack (SS / FF) | +13.7 / +7.8 ps | +33.2 / +7.6 ps |
+| grade | configuration | `clk` | `axi_clk` | budgets outside (sa and core ports, demapper link, AXI) | views |
+|---|---|---|---|---|---|
+| 1.125 GHz | `signoff/pnc.toml` | 888.9 ps | 1,777.8 ps | 400, 578, 800 ps | `views/pnc_ss.lib`, `pnc_ff.lib`, `pnc.sdc` |
+| 1.25 GHz | `signoff/pnc_1250.toml` | 800 ps | 1,600 ps | 360, 520, 720 ps | `views/pnc_1250_ss.lib`, `pnc_1250_ff.lib`, `pnc_1250.sdc` |
 
-`power_mw` counts the specification's 3 mW for each SRAM (24 mW in
-all) on top of the SRAMs' Liberty power. The release run, `make
-release` on a clean checkout of `a41934e` with `build/` and `HOME`
-empty, rebuilt the r09 layout in 27 minutes and gave `SIGNOFF PASS pnc:
-31 passed` with sign-off's release bars: the five views equal, all 19
-recorded figures within their bounds, all 23 planted faults caught
-(`runs/release.rst`, section Release 1.2). Nothing is pending in
-`signoff/pending`. A metal-only ECO drill on r09 passed its own sign-off
-after a fix of the ECO stage (`runs/r10_eco_drill.rst`); it is not part
-of the release. The
-release notes are in `doc/release_notes.rst`, and the SoC's side of
-the hand-off, power by clock and by part and metal-only fixes included,
-in `doc/integration.rst`.
+The functional constraints take the grade from `SPEED_GRADE`, and the
+layout is built for the 1.25 GHz grade, whose every budget is the
+tighter one. r09 timed at 800 ps missed by 55.7 ps on 399 endpoints,
+because it had been synthesized and repaired for 888.9 ps, and its ramp
+loop launched behind the ramp's load gate 42.5 ps after it captured
+behind the step gate. The slope and phase registers of each ramp now
+share one clock gate, and the block is built for 800 ps. No pipeline
+register, no skid stage and no change to the ready or stall paths was
+needed (`runs/r11_speed_grade.rst`). `make signoff-record` on the tree
+of `f749281` gave `SIGNOFF PASS pnc: 30 passed` and `SIGNOFF PASS
+pnc_1250: 29 passed`, with every own check passing at both grades:
 
-Release 1.1 (layout r07, spare cells and the metal-only ECO stage)
-stays buildable from commit `e195b24`, where `make release` gave
-`SIGNOFF PASS` on a clean checkout of `2505f41`, and release 1.0
-(layout r06, without spares) from commit `1e862a5`, where it did on a
-clean checkout of `90cd2c2` (`runs/release.rst`).
+| figure (r11) | 1.125 GHz | 1.25 GHz | r09 (1.2), 1.125 GHz |
+|---|---|---|---|
+| setup at SS | +60.6 ps | +29.7 ps | +33.2 ps |
+| hold at FF, SS | +7.4, +25.6 ps | +7.4, +25.6 ps | +7.6, +30.0 ps |
+| ramp loop, worst | +196.8 ps | +107.9 ps | +68.1 ps |
+| `dm_ready` in, `dm_*` out | +61.3, +110.8 ps | +30.4, +79.9 ps | +52.1, +116.5 ps |
+| power on the workload (goal) | 38.08 mW (<= 42) | 39.50 mW (<= 44) | 37.97 mW |
+| cells routed (goal <= 58,500) | 56,322 | 56,322 | 54,245 |
+| hold buffers (goal <= 1,500) | 705 | 705 | 802 |
+| static IR drop | 0.85% | 0.94% | 1.06% |
+
+`power_mw` counts the specification's 3 mW for each SRAM (24 mW in all)
+on top of the SRAMs' Liberty power. The release run, `make release` on
+a clean checkout of `6ef59e2` with `build/` and `HOME` empty, rebuilt
+the r11 layout in 68 minutes and gave `SIGNOFF PASS pnc: 31 passed` and
+`SIGNOFF PASS pnc_1250: 31 passed` with sign-off's release bars: the
+views of each grade equal, all 19 recorded figures of each grade within
+their bounds, all 26 planted faults caught (`runs/release.rst`, section
+Release 1.3). Nothing is pending in `signoff/pending`. A metal-only ECO
+drill on r11 passed its own sign-off at 1.125 GHz
+(`runs/r12_eco_drill.rst`); it is not part of the release. The release
+notes are in `doc/release_notes.rst`, and the SoC's side of the
+hand-off, both grades' clocks, budgets, views and power included, in
+`doc/integration.rst`.
+
+Release 1.2 (layout r09, SRAM and register clock gates) stays
+buildable from commit `ce725db`, where `make release` gave `SIGNOFF
+PASS pnc: 31 passed` on a clean checkout of `a41934e`. Release 1.1
+(layout r07, spare cells and the metal-only ECO stage) stays buildable
+from commit `e195b24`, where `make release` gave `SIGNOFF PASS` on a
+clean checkout of `2505f41`, and release 1.0 (layout r06, without
+spares) from commit `1e862a5`, where it did on a clean checkout of
+`90cd2c2` (`runs/release.rst`).
 
 The outline was fixed at the RTL freeze (run r04) and is held by the
 flow's settings: a core of 277.99 by 213.84 um, 54% utilization at
-1.3:1. The RTL's function is unchanged since r05; release 1.2 adds
-only clock gates.
+1.3:1. The RTL's function is unchanged since r05; releases 1.2 and 1.3
+add only clock gates and move the ramps' slope registers to their step
+gate.
 
 ## Targets and results
 
-Figures come from the r09 layout: sign-off's whole run on the tree of
-commit `a07764f` (`runs/r09_power_recovery.rst`), the project's own
-checks and reports on the same layout, and the testbench in that run.
+Figures come from the r11 layout: sign-off's whole runs of both grades
+on the tree of commit `f749281` (`runs/r11_speed_grade.rst`), the
+project's own checks and reports on the same layout, and the testbench
+in those runs. Where a figure depends on the grade, the 1.125 GHz one
+comes first.
 
-| target | limit | measured | source |
+| target | limit | measured, 1.125 GHz / 1.25 GHz | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | >= 0 | +33.2 ps (a lane's tag into the combiner) | sign-off `slack` |
-| hold at SS and FF, 8 ps | >= 0 | +30.0 ps at SS, +7.6 ps at FF (inside the angle unit) | sign-off `slack` |
-| ramp accumulators, worst setup slack at SS | >= 0 | 86.7, 85.6, 68.1, 93.7 ps into and out of ramps 0 to 3 | `make check-exit-slack` |
-| demapper link, worst setup slack at SS | >= 0 | `dm_ready` in 52.1 ps, `dm_*` out 116.5 ps | `make check-exit-slack` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | >= 0 | +60.6 / +29.7 ps (`dm_ready` into the output registers) | sign-off `slack` |
+| hold at SS and FF, 8 ps | >= 0 | +25.6 ps at SS, +7.4 ps at FF (the `axi_clk` to `clk` crossing), both grades | sign-off `slack` |
+| ramp accumulators, worst setup slack at SS | >= 0 | 196.8 to 222.2 / 107.9 to 133.3 ps into and out of ramps 0 to 3 | `make check-exit-slack` |
+| demapper link, worst setup slack at SS | >= 0 | `dm_ready` in 61.3 / 30.4 ps, `dm_*` out 110.8 / 79.9 ps | `make check-exit-slack` |
 | first output after last input | <= 96 cycles | 60 cycles | testbench `FIGURE latency_cycles` |
 | drain of a 3,072-sample symbol | <= 10,045 cycles, and x 4 lanes <= 12,288 | 3,072 cycles, 12,288 | testbench `FIGURE drain_cycles` |
-| port budgets (sa 400 ps, dm 578 ps, AXI 800 ps) | as locked | met | sign-off `sdc`, `slack` |
-| power on the workload at TT (release 1.2) | <= 42 mW | 37.97 mW, 24 mW of it the SRAMs' assumed 3 mW each | sign-off `power`, `goals` |
-| cells routed (release 1.2) | <= 58,500 | 54,245 | sign-off `goals` |
-| hold buffers (release 1.2) | <= 1,500 | 802, none at an SRAM input | `make report-hold-buffers` |
-| SLVT share | <= 32% of cells | 4.1% | `make check-slvt` |
-| utilization at the floorplan | 54% | 53.7% (54.7% routed) | `make check-utilization` |
+| port budgets | as locked for each grade | met | sign-off `sdc`, `slack` |
+| power on the workload at TT | <= 42 / <= 44 mW (project goals) | 38.08 / 39.50 mW, 24 mW of it the SRAMs' assumed 3 mW each | sign-off `power`, `goals` |
+| cells routed | <= 58,500 (project goal) | 56,322 | sign-off `goals` |
+| hold buffers | <= 1,500 (project goal) | 705, none at an SRAM input | `make report-hold-buffers` |
+| SLVT share | <= 32% of cells | 8.6% | `make check-slvt` |
+| utilization at the floorplan | 54% | 54.0% (55.0% routed) | `make check-utilization` |
 | outline | 1.3:1, frozen core, die <= 61,600 um2 | 277.99 x 213.84 um core, 61,589 um2 die | `make check-utilization`, sign-off `goals` |
-| static IR drop, 3 mW an SRAM | <= 2% a rail | 1.06% (7.4 mV at 37.97 mW) | sign-off `ir` |
-| clock skew among registers | < 30 ps | 12.0 ps `clk`, 4.1 ps `axi_clk` (SS) | `make check-clock-trees` |
-| clock insertion | < 300 ps | 264 ps `clk`, 269 ps `axi_clk` (SS) | `make check-clock-trees` |
+| static IR drop, 3 mW an SRAM | <= 2% a rail | 0.85% (5.96 mV) / 0.94% (6.55 mV) | sign-off `ir` |
+| clock skew among registers | < 30 ps | 22.4 ps `clk`, 1.9 ps `axi_clk` (SS) | `make check-clock-trees` |
+| clock insertion | < 300 ps | 280 ps `clk`, 261 ps `axi_clk` (SS) | `make check-clock-trees` |
 | scan | 12 chains balanced to one flop | 12 chains of 1,285 to 1,286, all flushed | `make check-scan` |
 | control outputs after reset | never unknown | none, after both resets and after each alone, RTL and netlist | `make check-fourstate` |
 | registers that nothing reads | none | none of 15,354 | `make check-unread-registers` |
 | abstract against the layout | equal | equal, supply on M8 and M9 | `make check-abstract` |
-| timing models against flat timing | within 5 ps | within 0.8 ps | `make check-timing-models` |
-| spare cells | every register within 40 um of a cluster | 31.7 um; 520 spares in 40 clusters | `make check-spares` |
-| cells | about 52,000 | 48,982 at synthesis, 54,245 routed (520 spares) | synthesis, sign-off `size` |
+| timing models against flat timing | within 5 ps | within 0.6 ps at both grades | `make check-timing-models` |
+| spare cells | every register within 40 um of a cluster | 32.9 um; 520 spares in 40 clusters | `make check-spares` |
+| cells | about 52,000 | 51,064 at synthesis, 56,322 routed (520 spares) | synthesis, sign-off `size` |
 | DRC, LVS | as a stock block | pass | sign-off `drc`, `lvs` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; three earlier draws in `runs/mutants.rst` | sign-off `mutants` |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | sign-off `coverage` |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.75% of branches | sign-off `coverage` |
 
 Figures that touch the SRAMs rest on the kit's typical-only SRAM view,
 derated by 10% (arcs, setup) and 30% (hold), and are estimates.
@@ -113,7 +129,8 @@ model's self-test; sign-off's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks; synthesis, floorplan and placement with their
 constraint, macro, supply, floorplan and scan checks; equivalence of the
 placed netlist with the RTL; the unread-register check of the
-synthesized netlist; and sign-off's early check on the placed DEF.
+synthesized netlist; and sign-off's early check on the placed DEF at
+both grades.
 
 ## Repeating the sign-off
 
@@ -123,8 +140,14 @@ make signoff
 
 From a clean checkout with `build/` empty, this builds every stage that
 sign-off reads (synthesis to GDS and the hand-off views), runs the
-project's own checks and then the whole sign-off, and fails if either
-fails. A whole run from a clean checkout took between 30 and 53
+project's own checks at both grades and then the whole sign-off of
+each grade, one after the other, and fails if any fails. Since release
+1.3 it runs two whole sign-offs: `make signoff-record` on the r11 layout
+took 46 minutes on a 15-core machine with 47 GiB, with the layout
+already built (`runs/r11_speed_grade.rst`), and the 1.3 release run
+68 minutes from a clean checkout, with other runs sharing the machine
+(`runs/release.rst`). With one
+grade, a whole run from a clean checkout took between 27 and 53
 minutes of wall time: 30 for the 1.0 release run on a 15-core machine
 with 48 GiB (`runs/release.rst`), 40 for `make signoff` on a clean clone
 of `1e862a5` on another machine, 31 minutes for the 1.1 release run
@@ -140,13 +163,15 @@ applies sign-off's release bars.
 | command | result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | each stage's database in `build/flow/STAGE/`, rerun when its inputs' content changes |
-| `make views` | LEF, Liberty at SS and FF, netlist, SPEF, SDC and pin table for integration, in `build/flow/views/` |
+| `make views` | LEF, Liberty at SS and FF and SDC for each grade, netlist, SPEF and pin table for integration, in `build/flow/views/` |
 | `make update-views` | copies the views that are committed into `views/` |
-| `make checks` | the project's own checks of the targets above |
+| `make checks` | the project's own checks of the targets above, the timing checks at both grades |
+| `make check-exit-slack SPEED_GRADE=1250` | one timing check at one grade (1125 or 1250); the flow's stages default to 1250 |
 | `make eco ECO_PATCH=FILE` | a metal-only fix on the released layout, in `build/eco/NAME/` (integration notes, metal-only fixes) |
 | `make eco-signoff ECO_NAME=NAME` | that fix judged with `signoff/pnc_eco.toml`; `make eco-signoff-record` also writes its figures under `pnc-eco` |
 | `make report-hold`, `report-unit-paths`, `report-hold-buffers` | the hold, unit-path and hold-buffer reports that the run records quote |
-| `make report-register-gating`, `report-power-parts` | every register group with its clock gate and load duty, and the power by part and by clock, from a sign-off run's activity and power |
+| `make report-register-gating`, `report-power-parts` | every register group with its clock gate and load duty, and the power by part, by threshold flavour and by clock, from a sign-off run's activity and power |
+| `make report-ir-map SIGNOFF_OUT=FOLDER` | the static drop's worst points beside their rail's via stack, and the current by class, SRAM and tile, from a sign-off run |
 
 The flow needs the `signoff` command, which is the project's sign-off,
 and the synthesis, layout, simulation and equivalence tools that
@@ -162,7 +187,7 @@ link to a cache folder.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | the bit-exact reference model |
 | `tb/`, `tests/` | the top-level testbench, the model's self-test, planted faults and mutant proofs |
-| `constraints/` | SDC by mode (`func`, `shift`) |
+| `constraints/` | SDC by mode (`func`, `shift`), the functional one for either grade |
 | `flow/` | the layout stages, settings and pin order |
 | `views/` | the committed hand-off views |
 | `tools/` | everything that names the tools |
@@ -175,18 +200,19 @@ link to a cache folder.
 - The locked limits plan 104,000 cells, twice the estimate of about
   52,000 that the requirements give. Sign-off's size check therefore
   allows up to 156,000 synthesized cells, where 78,000 would follow
-  from the estimate. The design has 51,684 at synthesis, so nothing
+  from the estimate. The design has 51,064 at synthesis, so nothing
   depends on it. Since nothing fails under it, it cannot stand as a
   pending row.
 - The kit has no layout for `fakeram7_256x256`. The GDS holds empty
   SRAM cells, and DRC and LVS take them as their LEF pins.
-- Sign-off's DRC checks 128 of the die's 638 windows a run. Ten draws
-  on the r09 layout (release 1.2) covered 336 and found nothing; 302
+- Sign-off's DRC checks 128 of the die's 638 windows a run. On the r11
+  layout (release 1.3) each grade's run drew the default 128 and found
+  nothing. Ten draws on the r09 layout (release 1.2) covered 336; 302
   windows, most of them over the SRAMs and in the empty north-east and
   south-east corners, were never drawn (`runs/r09_drc_windows.rst`).
   On r07 ten draws covered 337 (`runs/r07_drc_windows.rst`) and on r06
   341 (`runs/r06_drc_windows.rst`).
-- Sign-off's RTL check proved all but 480 of 48,302 compare points (r09),
+- Sign-off's RTL check proved all but 476 of 48,301 compare points (r11),
   which rest on 20,000 random cycles.
 - Of the mutants that survived three draws, one real one now fails a
   new test, two are proved equivalent (one of them under two of the
@@ -200,25 +226,34 @@ link to a cache folder.
   then written into the specification.
 - The scan flush is a zero-delay simulation, and shift timing rests on
   sign-off's `shift` mode.
-- The least hold margin at FF is 7.6 ps beyond the 8 ps uncertainty,
-  inside the angle unit (r09). SRAM input hold rests on a 30% derate of
-  the typical hold requirement; no SRAM input is among the 20 worst
-  hold paths at FF on r09 (`make report-hold`).
-- The SRAM clocks lead their read registers by 46 to 72 ps at FF and 64
-  to 86 ps at SS after routing on r09 (the flow's own extraction),
-  inside the window of 40 to 75 ps at FF that the specification
-  derives (section Clock trees). Two of them lead by about 70 ps at FF,
-  where the tree offered no tap nearer the aim of 50 ps.
-- From r07 to r09 the ramps' worst setup slack fell from 164.2 to
-  68.1 ps, because the ramp loop now launches from a register whose
-  gated clock arrives 42 ps after its capturing register's
-  (`runs/r09_power_recovery.rst`), and the static drop rose from 0.95%
-  to 1.06% at lower power, which was not traced. Both meet their
-  targets.
+- The least hold margin at FF is 7.4 ps beyond the 8 ps uncertainty,
+  on the `axi_clk` to `clk` crossing (r11). The project's own timing
+  session reads 14.1 ps on that path, and the difference from
+  sign-off's extraction was not traced. SRAM input hold rests on a 30%
+  derate of the typical hold requirement (`make report-hold`).
+- The flow chose every SRAM clock's tap inside the window of 40 to
+  75 ps at FF that the specification derives (section Clock trees), but
+  after repair and routing one SRAM (subarray 1, odd words) leads by
+  77.2 ps at FF and 109.3 ps at SS, 2.2 ps over the window. The others
+  lead by 44 to 68 ps at FF. The bound that the window's top stands
+  for, read register hold at SS, keeps 42.1 ps (r11).
+- The clock skew among `clk` registers rose from 12.0 ps (r09) to
+  22.4 ps at SS (r11), inside the 30 ps limit. It was not traced.
+- The static drop's worst point on r09 and r11 is a clock driver at
+  the west end of the rows in the channel between subarray 1's SRAMs,
+  4 to 5 um along the rail from the first VSS via stack, where most of
+  the drop is in that rail end (`runs/r11_speed_grade.rst`, section
+  Static drop). No fix was tried, since the drop is under half the
+  limit.
 - The metal-only ECO stage maps only onto the spare types of a
   cluster, within 60 um, and writes no new timing models. On the drill
   the port budgets' origin, the mean clock arrival, read 0.8 ps later
-  with no clock net touched; the cause was not traced.
+  with no clock net touched; the cause was not traced. Its early count
+  of new flops refuses a change only where the flops alone rule it out
+  (the too-large drill is refused later, at the spares' count), and the
+  cut expects a clock gate's compare point under another name than the
+  proof gives, so a change to a gate's enable would stop the stage
+  rather than pass (`runs/r10_eco_drill.rst`).
 - The layout tool times a gate's inputs that carry one signal as
   switching together. Sign-off does not, and the timing models are
   written as sign-off times, so they agree with sign-off rather than
