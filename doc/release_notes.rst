@@ -1,8 +1,111 @@
 Release notes, pnc
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 ships 1.2's function on the same outline, pins, layers,
+SRAMs and spare cells, at two speed grades from one layout: the
+specification's 1.125 GHz and a faster 1.25 GHz grade. It is built
+from the layout of run r11, which sign-off passed at both grades in
+whole runs (``make signoff-record`` on the tree of commit ``f749281``,
+``runs/r11_speed_grade.rst``). The release run, ``make release`` on a
+clean checkout of commit ``6ef59e2``, rebuilt the same layout and gave
+``SIGNOFF PASS`` at both grades with sign-off's release bars
+(``runs/release.rst``, section Release 1.3).
+
+=========  =========================  ===========  ============  ===================================
+grade      configuration              ``clk``      ``axi_clk``   budgets outside: subarray and core
+                                                                 ports, demapper link, AXI4-Lite
+=========  =========================  ===========  ============  ===================================
+1.125 GHz  ``signoff/pnc.toml``       888.9 ps     1,777.8 ps    400, 578, 800 ps
+1.25 GHz   ``signoff/pnc_1250.toml``  800 ps       1,600 ps      360, 520, 720 ps
+=========  =========================  ===========  ============  ===================================
+
+What changes from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+* **Speed grades.** The functional constraints take the grade from
+  ``SPEED_GRADE`` (1125 or 1250), and each sign-off configuration sets
+  it in its own modes. The layout is built for the 1.25 GHz grade,
+  whose every budget is the tighter one. ``make signoff`` runs the
+  project's timing checks at both grades and both whole sign-offs.
+* **Ramps.** Each ramp's slope register now sits behind the ramp's
+  step gate with the phase register, holding through a multiplexer
+  outside the loop, so that the loop launches and captures on one clock
+  branch. On r09 the slope register's load gate made the loop launch
+  42.5 ps after it captured. Four clock gates fewer (267).
+* **Views by grade.** Timing models and constraints for each grade
+  (``views/pnc_ss.lib``, ``pnc_ff.lib``, ``pnc.sdc`` and
+  ``pnc_1250_ss.lib``, ``pnc_1250_ff.lib``, ``pnc_1250.sdc``), each
+  corner written in a session of its own. The abstract and pin table
+  are unchanged. The two grades' models differ only in their names,
+  since a model's arcs do not depend on the period.
+* **Read register assertion.** The ring controller asserts that each
+  read register loads exactly in the cycle after an unflushed read of
+  its own macro (design review, section SRAM clock gate, finding 2). A
+  planted late capture fails every bench run with it, and eight of the
+  eleven without it. Synthesis ignores it.
+* **ECO stage.** The change proof decides every compare point on its
+  own, new registers are counted against the spare flops before the
+  proof, and a refusal names every cell type that the spares cannot
+  give (``runs/r10_eco_drill.rst``).
+* **Reports.** ``make report-ir-map`` gives the static drop's worst
+  points with their distance to the rail's via stack, and ``make
+  report-power-parts`` splits the cells by threshold flavour.
+
+Figures, 1.2 against 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+r09 is sign-off's whole run of release 1.2, r11 the runs on the tree of
+``f749281``; the own-check and report figures are from the same
+layouts.
+
+=====================================  ====================  ====================  ====================
+figure                                 r09 (1.2), 1.125 GHz  r11, 1.125 GHz        r11, 1.25 GHz
+=====================================  ====================  ====================  ====================
+power, sign-off workload at TT         37.97 mW              38.08 mW              39.50 mW
+of which SRAMs' assumed 3 mW each      24.00 mW              24.00 mW              24.00 mW
+setup slack at SS, 5% OCV, 27 ps       +33.2 ps              +60.6 ps              +29.7 ps
+hold slack at SS / FF, 8 ps            +30.0 / +7.6 ps       +25.6 / +7.4 ps       +25.6 / +7.4 ps
+demapper link, worst setup slack       52.1 ps               61.3 ps               30.4 ps
+ramp accumulators, worst setup slack   68.1 ps               196.8 ps              107.9 ps
+static drop, worst rail                1.06%                 0.85%                 0.94%
+SLVT share                             4.1%                  8.6%                  8.6%
+clock skew / insertion, ``clk`` at SS  12.0 / 264 ps         22.4 / 280 ps         22.4 / 280 ps
+utilization, floorplan / final         53.7 / 54.7%          54.0 / 55.0%          54.0 / 55.0%
+cells, synthesis / routed              48,982 / 54,245       51,064 / 56,322       51,064 / 56,322
+standard-cell area                     9,954 um2             10,138 um2            10,138 um2
+hold buffers                           802                   705                   705
+clock gates                            271                   267                   267
+latency / drain of 3,072 samples       60 / 3,072 cycles     60 / 3,072 cycles     60 / 3,072 cycles
+=====================================  ====================  ====================  ====================
+
+Known weaknesses of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.2, 1.1 and 1.0 below stand, with these changes and additions:
+
+* The late capture of a read register is now caught by an assertion in
+  every bench run.
+* The static drop's rise in 1.2 is traced to a clock driver at a rail
+  end, 4 to 5 um from the first VSS via stack, which carries most of the
+  worst drop on r09 and r11 (``runs/r11_speed_grade.rst``).
+* One SRAM clock leads by 77.2 ps at FF after routing, 2.2 ps over the
+  window of 40 to 75 ps, though its tap was chosen at 72.8 ps. The read
+  register hold that the window's top stands for keeps 42.1 ps.
+* The least hold slack, 7.4 ps at FF, is on the ``axi_clk`` to ``clk``
+  crossing, so ``clk`` may reach its pin at most 7 ps after ``axi_clk``
+  (1.2's integration notes gave 15 ps, from the project's own timing
+  session).
+* ``clk`` skew among the registers rose from 12.0 to 22.4 ps at SS,
+  inside the 30 ps limit, and was not traced.
+* Sign-off's DRC ran its default draw of 128 of the 638 windows on r11.
+
 Release 1.2
 -----------
+
+Release 1.2 stays buildable from commit ``ce725db``.
 
 Release 1.2 ships 1.1's function on the same outline, pins and spare
 cells, with the power and cells that the function did not need taken
@@ -88,10 +191,8 @@ Those of 1.1 and 1.0 below stand, with these changes and additions:
 * With the SRAM clock gated, a read register that captured one cycle
   late would still take the right word unless another access of the
   same macro followed at once (design review, section SRAM clock gate).
-  The testbench was held for this release. Since then the ring
-  controller asserts that each read register loads in the cycle after
-  a read of its own macro, which every bench run checks. The
-  synthesized netlist is unchanged by it.
+  The testbench is held for this release, so the assertion that would
+  catch it waits for the next functional change.
 * The ramps' worst setup slack fell from 164.2 to 68.1 ps, since the
   ramp loop launches from a register whose gated clock arrives 42 ps
   after its capturing register's, and the static drop rose from 0.95%
