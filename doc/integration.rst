@@ -310,9 +310,8 @@ No SRAM layout in the kit; the GDS holds empty    The SoC must merge the memory 
 cells, and DRC and LVS took the SRAMs as pins.    its own DRC and LVS over the SRAMs.
 SRAM timing and power rest on a typical view      Figures near the SRAMs are estimates; input
 with derates.                                     hold at FF keeps more than 10.8 ps beyond 8 ps.
-Sign-off's DRC checks sampled windows: on r11     Windows never drawn (mostly over the SRAMs and
-each grade's run drew the default 128 of the      in empty corners) were not checked.
-die's 638; ten draws on r09 covered 336.
+Sign-off's DRC checks sampled windows: four      Windows never drawn (mostly over the SRAMs and
+draws on r11 covered 270 of the die's 638.        in empty corners) were not checked.
 Sign-off's RTL check rests 476 of 48,301 compare  Those registers are compared on random cycles
 points on 20,000 random cycles.                   only; the placed netlist is proved equal to
                                                   the RTL by the equivalence check.

@@ -100,7 +100,8 @@ Those of 1.2, 1.1 and 1.0 below stand, with these changes and additions:
   session).
 * ``clk`` skew among the registers rose from 12.0 to 22.4 ps at SS,
   inside the 30 ps limit, and was not traced.
-* Sign-off's DRC ran its default draw of 128 of the 638 windows on r11.
+* Sign-off's DRC checks sampled windows: four draws on r11 covered 270
+  of the 638 and found nothing (``runs/r11_drc_windows.rst``).
 
 Release 1.2
 -----------

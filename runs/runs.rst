@@ -187,7 +187,7 @@ Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r08_eco_drill.rst``, ``r09_power_recovery.rst``, ``r10_eco_drill.rst``,
 ``r11_speed_grade.rst`` (with r09 at 800 ps and trial a), ``r12_eco_drill.rst``,
 with ``register_gating.rst`` and ``scan_reorder.rst`` (the two trials),
-``r06_drc_windows.rst``, ``r07_drc_windows.rst`` and
-``r09_drc_windows.rst`` (DRC draws),
+``r06_drc_windows.rst``, ``r07_drc_windows.rst``,
+``r09_drc_windows.rst`` and ``r11_drc_windows.rst`` (DRC draws),
 ``mutants.rst`` (mutant draws),
 ``exit_criteria.rst`` and ``release.rst``.

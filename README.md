@@ -206,8 +206,10 @@ link to a cache folder.
 - The kit has no layout for `fakeram7_256x256`. The GDS holds empty
   SRAM cells, and DRC and LVS take them as their LEF pins.
 - Sign-off's DRC checks 128 of the die's 638 windows a run. On the r11
-  layout (release 1.3) each grade's run drew the default 128 and found
-  nothing. Ten draws on the r09 layout (release 1.2) covered 336; 302
+  layout (release 1.3) the default draw and three more covered 270 and
+  found nothing; 368 windows were never drawn
+  (`runs/r11_drc_windows.rst`). Ten draws on the r09 layout (release
+  1.2) covered 336; 302
   windows, most of them over the SRAMs and in the empty north-east and
   south-east corners, were never drawn (`runs/r09_drc_windows.rst`).
   On r07 ten draws covered 337 (`runs/r07_drc_windows.rst`) and on r06
