@@ -24,63 +24,64 @@ and ``make report-unit-paths`` with ``SPEED_GRADE=1250``):
 
 The 1.125 GHz figures of the same run with the rewritten constraints
 equal r09's sign-off (+33.2 ps setup, +7.6 ps hold). By endpoint group
-(the project's own extraction, which reads 4.8 ps better than sign-off
-on the worst path):
+(the project's own extraction with via resistance, section Extraction
+below, which gives the same worst path and the same 399 misses as
+sign-off):
 
 ==========================  =========  ======  ========  ===============================================
 endpoints in                endpoints  miss    worst     worst path
 ==========================  =========  ======  ========  ===============================================
-``u_combiner``              1,779      211     -50.9     lane 0 tag into the combiner weights
-``u_angle``                 3,397      58      -42.4     reciprocal into a partial product
-``g_sub[0..3].u_rotator``   6,236      79      -48.0     CORDIC iteration to iteration
-``g_sub[0..3].u_ramp``      392        5       -20.8     the ramp loop, ramp 2
-``u_gold``                  224        5       -40.0     reference product
-``u_input``                 1,951      4       -23.3     allocation check
-``u_divider_*``             384        7       -12.5     divider remainder
-``u_phase_table``           7,019      2       -18.3     ramp load
-every other group           12,060     0       +3.3      inside correlator 2
+``u_combiner``              1,779      222     -55.7     lane 0 tag into the combiner weights
+``u_angle``                 3,397      64      -45.8     reciprocal into a partial product
+``g_sub[0..3].u_rotator``   6,236      90      -50.4     CORDIC iteration to iteration
+``g_sub[0..3].u_ramp``      392        5       -21.5     the ramp loop, ramp 2
+``u_gold``                  224        5       -44.3     reference product
+``u_input``                 1,951      4       -26.8     allocation check
+``u_divider_*``             384        7       -12.8     divider remainder
+``u_phase_table``           7,019      2       -23.7     ramp load
+every other group           12,060     0       +2.8      inside correlator 2
 ==========================  =========  ======  ========  ===============================================
 
-Slack histogram, 25 ps bins: 3 endpoints from -75 to -50 ps, 117 from
--50 to -25, 251 from -25 to 0, 327 from 0 to 25, 483 from 25 to 50 and
+Slack histogram, 25 ps bins: 10 endpoints from -75 to -50 ps, 140 from
+-50 to -25, 249 from -25 to 0, 349 from 0 to 25, 496 from 25 to 50 and
 the rest above. ``make check-exit-slack SPEED_GRADE=1250`` on r09 gave
-ramps 0 to 3 at -2.2, -3.3, -20.8 and +4.8 ps, ``dm_ready`` in +21.2 ps
-and ``dm_*`` out +85.6 ps, as the arithmetic on r09's figures expected
-(-21, +21 and +86).
+ramps 0 to 3 at -2.8, -4.3, -21.5 and +2.5 ps, ``dm_ready`` in +19.7 ps
+and ``dm_*`` out +84.4 ps, near what the arithmetic on r09's figures
+expected (-21, +21 and +86).
 
 The ramp loop of ramp 2 at SS, cell by cell (``-fields {input_pins
 slew cap}``):
 
 ::
 
-   279.3 ^ g_sub[2].u_ramp.slope[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)   behind u_load_gate
-    97.5  376.8 v slope[0]/QN (SDFHx1_ASAP7_75t_R)
-    35.1  411.9 ^ NOR2x1_ASAP7_75t_R
-    42.3  454.2 v FAx1_ASAP7_75t_R /CON
-    53.6  507.8 ^ FAx1_ASAP7_75t_R /CON
-    57.9  565.7 v FAx1_ASAP7_75t_R /CON
-    61.9  627.7 v OA33x2_ASAP7_75t_L
-    37.1  664.8 ^ OAI22x1_ASAP7_75t_R
-    46.3  711.0 v FAx1_ASAP7_75t_R /CON
-    72.4  783.5 v OA331x1_ASAP7_75t_R
-    37.0  820.5 ^ FAx1_ASAP7_75t_R /CON
-    20.6  841.1 v INVx1_ASAP7_75t_L
-    45.7  886.9 ^ FAx1_ASAP7_75t_R /CON
-    45.9  932.8 v FAx1_ASAP7_75t_R /CON
-    54.7  987.5 v XOR2x2_ASAP7_75t_R
-    18.6 1006.1 ^ OAI22x1_ASAP7_75t_R -> theta[23]/D
-   236.8 capture clock of theta[23], behind u_step_gate; 18.7 ps of reconvergence credit
-   -20.8 slack
+   285.7 ^ g_sub[2].u_ramp.slope[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)   behind u_load_gate
+    97.6  383.3 v slope[0]/QN (SDFHx1_ASAP7_75t_R)
+    35.1  418.5 ^ NOR2x1_ASAP7_75t_R
+    42.3  460.9 v FAx1_ASAP7_75t_R /CON
+    53.6  514.5 ^ FAx1_ASAP7_75t_R /CON
+    57.9  572.5 v FAx1_ASAP7_75t_R /CON
+    61.7  634.4 v OA33x2_ASAP7_75t_L
+    36.2  672.0 ^ OAI22x1_ASAP7_75t_R
+    46.1  718.5 v FAx1_ASAP7_75t_R /CON
+    72.4  790.9 v OA331x1_ASAP7_75t_R
+    36.9  828.1 ^ FAx1_ASAP7_75t_R /CON
+    20.5  848.6 v INVx1_ASAP7_75t_L
+    45.7  894.3 ^ FAx1_ASAP7_75t_R /CON
+    45.9  940.3 v FAx1_ASAP7_75t_R /CON
+    54.7  995.1 v XOR2x2_ASAP7_75t_R
+    18.6 1013.8 ^ OAI22x1_ASAP7_75t_R -> theta[23]/D
+   243.3 capture clock of theta[23], behind u_step_gate; 19.1 ps of reconvergence credit
+   -21.5 slack
 
-The data delay is 726.8 ps, of which 97.5 ps is the flop's clock to
-output and 1.6 ps is wire (the loop's cells stand together). Fifteen
+The data delay is 728.1 ps, of which 97.6 ps is the flop's clock to
+output and 3.0 ps is wire (the loop's cells stand together). Fifteen
 cells follow the flop, all of drive 1 or 2 and twelve of them RVT, with
-the carry through eight full adders. The launch clock arrives 42.5 ps
-after the capture clock, 23.8 ps of it left after the reconvergence
+the carry through eight full adders. The launch clock arrives 42.4 ps
+after the capture clock, 23.3 ps of it left after the reconvergence
 credit, because the slope register sits behind the ramp's load gate and
 the phase register behind its step gate, on two subtrees that the tree
 builder does not balance against each other. With a balanced clock the
-r09 loop would leave about +3 ps at 800 ps.
+r09 loop would leave about +2 ps at 800 ps.
 
 Causes and fixes
 ----------------
@@ -90,20 +91,20 @@ Causes and fixes
   missed. A trial that rebuilt the unchanged RTL for the 1250 grade
   (trial a) passed sign-off's timing at 800 ps with +15.4 ps of setup and
   +7.3 ps of hold. Synthesis gave 52,030 cells against 48,982, and the
-  ramp loop's data delay fell from 726.8 to 612.9 ps.
+  ramp loop's data delay fell from 728.1 to 612.9 ps.
 * **Ramp loop.** In trial a the loop still launched 37 ps after it
   captured. The slope register now takes the step gate as well and
   holds through its own multiplexer outside the loop
   (``rtl/pnc_ramp.sv``), so that launch and capture share one gate and
   one subtree. On r11 the clocks of the loop's two registers differ by
-  4 ps after the reconvergence credit, and the loop keeps +107.9 ps at
-  800 ps (ramp 0, 621.9 ps of data delay) and +196.8 ps at 1.125 GHz.
+  4.2 ps after the reconvergence credit, and the loop keeps +106.1 ps at
+  800 ps (ramp 0, 623.2 ps of data delay) and +195.0 ps at 1.125 GHz.
 * **Between units.** Rebuilt for 800 ps, every edge that the unit
   report measures meets with margin: the lane-to-combiner edges keep
-  +39.0 to +46.0 ps and the ring-to-lane edges +114.3 ps or more
+  +33.7 to +42.5 ps and the ring-to-lane edges +111.2 ps or more
   (table below). No pipeline register was needed, so the latency stays
   60 cycles and no pipeline's depth changed.
-* **Demapper link.** ``dm_ready`` keeps +30.4 ps at 800 ps inside its
+* **Demapper link.** ``dm_ready`` keeps +29.0 ps at 800 ps inside its
   280 ps and is the block's worst setup path at both grades. It needs
   no register and no skid stage, so the ready and stall paths are
   unchanged.
@@ -123,12 +124,12 @@ Unit paths on r11 at 800 ps (``make report-unit-paths``,
 =================================  ===========  ===========
 edge                               r09, 800 ps  r11, 800 ps
 =================================  ===========  ===========
-ring read to lane, worst of four   -1.3         +114.3
-lane to combiner, worst of four    -50.9        +39.0
-correlators to angle unit          +20.7        +103.7
-angle unit to phase table          +242.3       +283.7
-phase table to ramps               +255.0       +137.8
-input registers to correlators     +18.3        +92.3
+ring read to lane, worst of four   -3.5         +111.2
+lane to combiner, worst of four    -55.7        +33.7
+correlators to angle unit          +10.6        +95.9
+angle unit to phase table          +234.7       +278.7
+phase table to ramps               +249.4       +129.8
+input registers to correlators     +15.8        +90.4
 =================================  ===========  ===========
 
 Sign-off
@@ -142,22 +143,33 @@ configurations, 46 minutes in all:
 
    SIGNOFF PASS pnc: 30 passed; not applicable: frozen, antenna, levels, record
    SIGNOFF PASS pnc_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
-   CHECK exit_slack 1125 MHz: worst 61.3 ps (ramp0_in 196.8, ..., dm_ready_in 61.3, dm_out 110.8) vs not negative: PASS
-   CHECK exit_slack 1250 MHz: worst 30.4 ps (ramp0_in 107.9, ..., dm_ready_in 30.4, dm_out 79.9) vs not negative: PASS
-   CHECK timing_models 1250 MHz: worst difference -0.6 ps (axi_outputs ss setup) vs model slack within 5 ps of flat at SS and FF: PASS
 
 The 1250 configuration's two planted faults are marked for the release
-bars and ran only in the release run. Every other own check passed as
-well (utilization, SLVT share, scan, four-state reset, unread registers,
-abstract, spares at 32.9 um, clock trees and timing models at both
-grades).
+bars and ran only in the release run. Sign-off's figures do not depend
+on the project's extraction, which was mended after this run (section
+Extraction below), so they stand; the project's timing checks were run
+again on the mended extraction, in the checks of the 1.3 release run
+(``runs/release.rst``):
+
+::
+
+   CHECK clock_trees 1250 MHz: clk ss skew 22.6 insertion 289.1 ps (15245 registers), clk ff skew 17.4 insertion 188.0 ps, ...: PASS
+   CHECK exit_slack 1125 MHz: worst 59.9 ps (ramp0_in 195.0, ..., dm_ready_in 59.9, dm_out 108.8) vs not negative: PASS
+   CHECK exit_slack 1250 MHz: worst 29.0 ps (ramp0_in 106.1, ..., dm_ready_in 29.0, dm_out 77.9) vs not negative: PASS
+   CHECK timing_models 1250 MHz: worst difference -0.5 ps (axi_outputs ss setup) vs model slack within 5 ps of flat at SS and FF: PASS
+
+Every other own check passed as well (utilization, SLVT share, scan,
+four-state reset, unread registers, abstract, spares at 32.9 um, and
+clock trees and timing models at both grades).
 
 Figures
 -------
 
 r09 at 1.125 GHz is release 1.2's sign-off, r09 at 800 ps the timing
 and power runs above on the same layout, and r11 the run above. Slack
-is sign-off's, in ps; own checks and reports are on the same layouts.
+is sign-off's, in ps. The ramp, demapper and clock tree figures are the
+project's checks on the mended extraction, for r09 too, so they differ
+by up to 7 ps from those that release 1.2 published.
 
 ===============================  ====================  ====================  ====================  ====================
 figure                           r09, 1.125 GHz        r09, 800 ps           r11, 1.125 GHz        r11, 1.25 GHz
@@ -167,8 +179,8 @@ setup at SS                      +33.2, lane tag to    -55.7, lane tag to    +60
 hold at FF / SS                  +7.6 / +30.0, inside  +7.6 / +30.0          +7.4 / +25.6,         +7.4 / +25.6
                                  the angle unit                              ``axi_clk`` to
                                                                              ``clk`` crossing
-ramp loop, worst of four         +68.1                 -20.8                 +196.8                +107.9
-``dm_ready`` in / ``dm_*`` out   +52.1 / +116.5        +21.2 / +85.6         +61.3 / +110.8        +30.4 / +79.9
+ramp loop, worst of four         +67.4                 -21.5                 +195.0                +106.1
+``dm_ready`` in / ``dm_*`` out   +50.6 / +115.3        +19.7 / +84.4         +59.9 / +108.8        +29.0 / +77.9
 cells routed                     54,245                54,245                56,322                56,322
 cells at synthesis               48,982                48,982                51,064                51,064
 hold buffers (SRAM, scan,        802 (0, 209, 592, 1)  802                   705 (0, 172, 531, 2)  705
@@ -176,8 +188,8 @@ data, other)
 clock gates                      271                   271                   267                   267
 standard-cell area               9,954 um2             9,954 um2             10,138 um2            10,138 um2
 utilization, routed              54.7%                 54.7%                 55.0%                 55.0%
-``clk`` skew / insertion, SS     12.0 / 264.3          12.0 / 264.3          22.4 / 280.3          22.4 / 280.3
-``clk`` skew / insertion, FF     13.6 / 171.0          13.6 / 171.0          14.8 / 177.3          14.8 / 177.3
+``clk`` skew / insertion, SS     12.5 / 271.2          12.5 / 271.2          22.6 / 289.1          22.6 / 289.1
+``clk`` skew / insertion, FF     16.0 / 179.7          16.0 / 179.7          17.4 / 188.0          17.4 / 188.0
 SLVT share                       4.1%                  4.1%                  8.6%                  8.6%
 static drop                      1.06% (7.40 mV)       not run               0.85% (5.96 mV)       0.94% (6.55 mV)
 power on the workload (mW)       37.97                 39.39                 38.08                 39.50
@@ -196,8 +208,9 @@ at 1.125 GHz, most of it in the clock tree's SLVT buffers. As RVT the
 same cells would leak under 0.001 mW. Leakage at SS is about seven
 times that at TT.
 
-The clock skew among ``clk`` registers rose from 12.0 to 22.4 ps at SS,
-inside the 30 ps limit. It was not traced.
+The clock skew among ``clk`` registers rose from 12.5 to 22.6 ps at SS,
+inside the 30 ps limit, and the latest insertion from 271.2 to
+289.1 ps, 10.9 ps under its 300 ps limit. Neither was traced.
 
 Static drop
 -----------
@@ -225,6 +238,30 @@ stack, not the grid or the total power. Neither a stack nearer the
 channel's edge nor a keep-out for tree buffers there was tried, since
 the drop stays under half the 2% limit.
 
+Extraction without via resistance
+---------------------------------
+
+Sign-off read the least hold slack at FF on the ``axi_clk`` to ``clk``
+crossing as +7.4 ps, where the project's own timing session read
+14.1 ps on the same path. The same session on sign-off's parasitics
+read 7.4 ps, so the difference was in the project's extraction
+(``checks/extract.tcl``), which the views and the own timing checks
+read: the technology LEF gives the cuts no resistance, and the
+extraction took every via as a short. The capture clock arrived
+11.6 ps early at FF:
+
+::
+
+   own extraction          159.8 ^ u_regs.symnum_write$_DFF_P_/CLK    186.0 ^ u_input.symnum_previous$_DFF_P_/CLK   14.1 slack
+   sign-off's parasitics   165.0 ^ u_regs.symnum_write$_DFF_P_/CLK    197.6 ^ u_input.symnum_previous$_DFF_P_/CLK    7.4 slack
+
+The extraction now sets each cut's resistance from the kit's
+``setRC.tcl`` before it runs, and the same path reads 7.4 ps. The views
+of both grades were written again from it, and the record was made
+again (below). The layout did not change. Releases 1.0 to 1.2 wrote
+their views and own timing figures from the extraction without via
+resistance.
+
 Metal-only ECO drill on r11
 ---------------------------
 
@@ -250,11 +287,8 @@ Unchecked and open
 * One SRAM clock leads by 77.2 ps at FF after routing, 2.2 ps over the
   window, though its tap was chosen at 72.8 ps. The read register hold
   that bounds the window keeps 42.1 ps.
-* Sign-off's hold at FF on the ``axi_clk`` to ``clk`` crossing is
-  +7.4 ps, where the project's own timing session reads 14.1 ps on the
-  same path (``make report-unit-paths``). The difference was not
-  traced, and the integration notes give the smaller figure.
-* The clock skew rise from 12.0 to 22.4 ps was not traced.
+* The clock skew rise from 12.5 to 22.6 ps and the insertion's rise
+  from 271.2 to 289.1 ps at SS were not traced.
 * The ECO stage's early flop count does not refuse the too-large change
   at 60 um, since 16 of the spare flops could sit near one point, and
   the cut's name table expects a clock gate's compare point as
