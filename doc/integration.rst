@@ -56,8 +56,11 @@ driving cells, from the same extraction that sign-off reads, with a
 gate's inputs timed one by one as sign-off times them. An own check
 (``make check-timing-models``) times a wrapper through each model with
 the locked port budgets and compares every port group's worst setup
-and hold slack with flat timing at the same corner, at each grade. On
-r11 the largest difference was 0.6 ps at both grades, against a
+and hold slack with flat timing at the same corner, at each grade. The
+extraction gives each via the kit's resistance, as sign-off's timing
+does; the views of releases 1.0 to 1.2 were written from one without it,
+which put clock arrivals at FF up to 12 ps early. On r11 the largest
+difference was 0.5 ps at both grades, against a
 tolerance of 5 ps, which stays under the 8 ps hold uncertainty. The
 two grades' models differ only in their names, because a model's arcs
 do not depend on the period; the SDC views differ in the periods and
@@ -81,22 +84,20 @@ Clocks
   FF as 7.4 ps beyond the 8 ps uncertainty, the least hold slack of the
   block, so ``clk`` may reach its pin at most 7 ps after ``axi_clk``.
   The project's own report (``make report-unit-paths``, at 800 ps)
-  reads at least 116 ps of setup at SS on either crossing, and hold at
-  FF of 43.3 ps from ``clk`` to ``axi_clk``. It reads the other
-  direction 6.7 ps above sign-off (14.1 ps), which was not traced, so
-  we take 35 ps as the most that ``axi_clk`` may reach its pin after
-  ``clk``.
+  reads the same 7.4 ps there, at least 118 ps of setup at SS on either
+  crossing, and hold at FF of 47.1 ps from ``clk`` to ``axi_clk``, so
+  ``axi_clk`` may reach its pin at most 47 ps after ``clk``.
 * Insertion from the clock pins to the registers, the same at both
   grades:
 
   ===========  ===========  ===========
   clock        SS           FF
   ===========  ===========  ===========
-  ``clk``      280 ps       177 ps
-  ``axi_clk``  261 ps       171 ps
+  ``clk``      289 ps       188 ps
+  ``axi_clk``  265 ps       176 ps
   ===========  ===========  ===========
 
-  Skew among the block's registers is 22 ps for ``clk`` and 2 ps for
+  Skew among the block's registers is 23 ps for ``clk`` and 3 ps for
   ``axi_clk`` at SS. The Liberty models carry the insertion in their
   port arcs.
 
@@ -138,9 +139,9 @@ across the die and its first stage is unregistered, so the route to
 it, that stage's logic and its setup must fit in the 578 ps (520 ps)
 on ``dm_*``, and its ``dm_ready`` must leave its register, cross the
 route and arrive within that budget as well. On r11 ``dm_ready`` keeps
-61.3 ps (30.4 ps at 1.25 GHz) of setup at SS inside the block, the
+59.9 ps (29.0 ps at 1.25 GHz) of setup at SS inside the block, the
 block's worst setup path at both grades, and the ``dm_*`` outputs
-110.8 ps (79.9 ps). ``dm_ready`` may
+108.8 ps (77.9 ps) (``make check-exit-slack``). ``dm_ready`` may
 stay low for any time. The block stops reading its ring when its
 22-entry FIFO is full, and input goes on into the ring until the ring
 overflows, which the block flags.
