@@ -10,7 +10,7 @@ specification's 1.125 GHz and a faster 1.25 GHz grade. It is built
 from the layout of run r11, which sign-off passed at both grades in
 whole runs (``make signoff-record`` on the tree of commit ``f749281``,
 ``runs/r11_speed_grade.rst``). The release run, ``make release`` on a
-clean checkout of commit ``6ef59e2``, rebuilt the same layout and gave
+clean checkout of commit ``b33d2b1``, rebuilt the same layout and gave
 ``SIGNOFF PASS`` at both grades with sign-off's release bars
 (``runs/release.rst``, section Release 1.3).
 
@@ -50,6 +50,10 @@ What changes from 1.2
   own, new registers are counted against the spare flops before the
   proof, and a refusal names every cell type that the spares cannot
   give (``runs/r10_eco_drill.rst``).
+* **Extraction.** The project's extraction, which the views and the own
+  timing checks read, now gives each via the kit's resistance. Without
+  it a clock arrival at FF read 11.6 ps early against sign-off on r11,
+  and the views of 1.0 to 1.2 were written that way.
 * **Reports.** ``make report-ir-map`` gives the static drop's worst
   points with their distance to the rail's via stack, and ``make
   report-power-parts`` splits the cells by threshold flavour.
@@ -58,8 +62,9 @@ Figures, 1.2 against 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 r09 is sign-off's whole run of release 1.2, r11 the runs on the tree of
-``f749281``; the own-check and report figures are from the same
-layouts.
+``f749281``. The ramp, demapper and clock tree figures are the own
+checks on the mended extraction, for both layouts, so r09's differ by
+up to 7 ps from those published with 1.2.
 
 =====================================  ====================  ====================  ====================
 figure                                 r09 (1.2), 1.125 GHz  r11, 1.125 GHz        r11, 1.25 GHz
@@ -68,11 +73,11 @@ power, sign-off workload at TT         37.97 mW              38.08 mW           
 of which SRAMs' assumed 3 mW each      24.00 mW              24.00 mW              24.00 mW
 setup slack at SS, 5% OCV, 27 ps       +33.2 ps              +60.6 ps              +29.7 ps
 hold slack at SS / FF, 8 ps            +30.0 / +7.6 ps       +25.6 / +7.4 ps       +25.6 / +7.4 ps
-demapper link, worst setup slack       52.1 ps               61.3 ps               30.4 ps
-ramp accumulators, worst setup slack   68.1 ps               196.8 ps              107.9 ps
+demapper link, worst setup slack       50.6 ps               59.9 ps               29.0 ps
+ramp accumulators, worst setup slack   67.4 ps               195.0 ps              106.1 ps
 static drop, worst rail                1.06%                 0.85%                 0.94%
 SLVT share                             4.1%                  8.6%                  8.6%
-clock skew / insertion, ``clk`` at SS  12.0 / 264 ps         22.4 / 280 ps         22.4 / 280 ps
+clock skew / insertion, ``clk`` at SS  12.5 / 271 ps         22.6 / 289 ps         22.6 / 289 ps
 utilization, floorplan / final         53.7 / 54.7%          54.0 / 55.0%          54.0 / 55.0%
 cells, synthesis / routed              48,982 / 54,245       51,064 / 56,322       51,064 / 56,322
 standard-cell area                     9,954 um2             10,138 um2            10,138 um2
@@ -96,10 +101,11 @@ Those of 1.2, 1.1 and 1.0 below stand, with these changes and additions:
   register hold that the window's top stands for keeps 42.1 ps.
 * The least hold slack, 7.4 ps at FF, is on the ``axi_clk`` to ``clk``
   crossing, so ``clk`` may reach its pin at most 7 ps after ``axi_clk``
-  (1.2's integration notes gave 15 ps, from the project's own timing
-  session).
-* ``clk`` skew among the registers rose from 12.0 to 22.4 ps at SS,
-  inside the 30 ps limit, and was not traced.
+  (1.2's integration notes gave 15 ps, from the extraction without via
+  resistance).
+* ``clk`` skew among the registers rose from 12.5 to 22.6 ps at SS,
+  inside the 30 ps limit, and the latest insertion from 271 to 289 ps,
+  11 ps under its limit. Neither was traced.
 * Sign-off's DRC checks sampled windows: four draws on r11 covered 270
   of the 638 and found nothing (``runs/r11_drc_windows.rst``).
 

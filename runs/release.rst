@@ -7,21 +7,28 @@ Release 1.3
 What was run
 ~~~~~~~~~~~~
 
-``make release`` on a clean clone of commit ``6ef59e2``, with ``build/``
+``make release`` on a clean clone of commit ``b33d2b1``, with ``build/``
 an empty folder and ``HOME`` an empty folder, on a 15-core machine with
-47 GiB, on 2026-12-24 from 03:58 to 05:06 UTC: 68.0 minutes of wall
-time, while the ECO drill's sign-off and a CI run shared the machine.
-It ran both configurations with the release bars, one after the other.
-The flow's stages, synthesis to the views, took 4.6 minutes by their own
-logs; the own checks at both grades ran to about 04:24, the 1.125 GHz
-sign-off to 04:45 and the 1.25 GHz one to 05:06.
+47 GiB, on 2026-12-24 from 05:40 to 06:41 UTC: 61.4 minutes of wall
+time. It ran both configurations with the release bars, one after the
+other. The flow's stages, synthesis to the views, took 4.6 minutes by
+their own logs; the own checks at both grades ran to about 06:01, the
+1.125 GHz sign-off to 06:22 and the 1.25 GHz one to 06:41.
 
 The record that the release bars compare against is the r11 one in
 ``runs/signoff.csv`` (``pnc`` and ``pnc_1250`` rows, written by ``make
 signoff-record`` on the tree of ``f749281``). Between ``f749281`` and
-``6ef59e2`` the RTL, constraints and layout stages did not change. The
-commits added the views, the record, a power report's flavour table and
-the ECO stage's proof, flop count and refusal.
+``b33d2b1`` the RTL, constraints and layout stages did not change. The
+commits added a power report's flavour table, the ECO stage's proof,
+flop count and refusal, the via resistances in the project's own
+extraction and the views written again from it. Sign-off's figures do
+not read that extraction.
+
+An earlier release run of both grades, on a clean clone of ``6ef59e2``
+before the extraction was mended, also gave ``SIGNOFF PASS`` at both
+grades (31 passed each) in 68.0 minutes, with the ECO drill's sign-off
+and a CI run sharing the machine. Its views are the ones that
+``b33d2b1`` replaced, so the run above is the release run.
 
 Verdict
 ~~~~~~~
@@ -32,8 +39,8 @@ Verdict
    SIGNOFF PASS pnc_1250: 31 passed; not applicable: frozen, antenna, levels
 
 ``make release`` exited with 0. The clean checkout built the r11
-layout: ``rebuilt`` found the five views of each grade equal to the
-ones just built, and ``record`` found all 19 recorded figures of each
+layout: ``rebuilt`` found the five views of each grade, as ``b33d2b1``
+commits them, equal to the ones just built, and ``record`` found all 19 recorded figures of each
 grade within their bounds, setup 0.060557 and 0.029657 ns, hold
 0.007377 ns, and 38.076 and 39.5 mW as recorded. The final DEF is byte
 for byte the one of the r11 run, and the layout picture equal pixel for

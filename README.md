@@ -42,17 +42,19 @@ pnc_1250: 29 passed`, with every own check passing at both grades:
 |---|---|---|---|
 | setup at SS | +60.6 ps | +29.7 ps | +33.2 ps |
 | hold at FF, SS | +7.4, +25.6 ps | +7.4, +25.6 ps | +7.6, +30.0 ps |
-| ramp loop, worst | +196.8 ps | +107.9 ps | +68.1 ps |
-| `dm_ready` in, `dm_*` out | +61.3, +110.8 ps | +30.4, +79.9 ps | +52.1, +116.5 ps |
+| ramp loop, worst | +195.0 ps | +106.1 ps | +67.4 ps |
+| `dm_ready` in, `dm_*` out | +59.9, +108.8 ps | +29.0, +77.9 ps | +50.6, +115.3 ps |
 | power on the workload (goal) | 38.08 mW (<= 42) | 39.50 mW (<= 44) | 37.97 mW |
 | cells routed (goal <= 58,500) | 56,322 | 56,322 | 54,245 |
 | hold buffers (goal <= 1,500) | 705 | 705 | 802 |
 | static IR drop | 0.85% | 0.94% | 1.06% |
 
+The ramp and demapper figures are the project's own checks, on an
+extraction that since 1.3 gives the vias their resistance, for r09 too.
 `power_mw` counts the specification's 3 mW for each SRAM (24 mW in all)
 on top of the SRAMs' Liberty power. The release run, `make release` on
-a clean checkout of `6ef59e2` with `build/` and `HOME` empty, rebuilt
-the r11 layout in 68 minutes and gave `SIGNOFF PASS pnc: 31 passed` and
+a clean checkout of `b33d2b1` with `build/` and `HOME` empty, rebuilt
+the r11 layout in 61 minutes and gave `SIGNOFF PASS pnc: 31 passed` and
 `SIGNOFF PASS pnc_1250: 31 passed` with sign-off's release bars: the
 views of each grade equal, all 19 recorded figures of each grade within
 their bounds, all 26 planted faults caught (`runs/release.rst`, section
@@ -90,8 +92,8 @@ comes first.
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | >= 0 | +60.6 / +29.7 ps (`dm_ready` into the output registers) | sign-off `slack` |
 | hold at SS and FF, 8 ps | >= 0 | +25.6 ps at SS, +7.4 ps at FF (the `axi_clk` to `clk` crossing), both grades | sign-off `slack` |
-| ramp accumulators, worst setup slack at SS | >= 0 | 196.8 to 222.2 / 107.9 to 133.3 ps into and out of ramps 0 to 3 | `make check-exit-slack` |
-| demapper link, worst setup slack at SS | >= 0 | `dm_ready` in 61.3 / 30.4 ps, `dm_*` out 110.8 / 79.9 ps | `make check-exit-slack` |
+| ramp accumulators, worst setup slack at SS | >= 0 | 195.0 to 220.5 / 106.1 to 131.6 ps into and out of ramps 0 to 3 | `make check-exit-slack` |
+| demapper link, worst setup slack at SS | >= 0 | `dm_ready` in 59.9 / 29.0 ps, `dm_*` out 108.8 / 77.9 ps | `make check-exit-slack` |
 | first output after last input | <= 96 cycles | 60 cycles | testbench `FIGURE latency_cycles` |
 | drain of a 3,072-sample symbol | <= 10,045 cycles, and x 4 lanes <= 12,288 | 3,072 cycles, 12,288 | testbench `FIGURE drain_cycles` |
 | port budgets | as locked for each grade | met | sign-off `sdc`, `slack` |
@@ -102,13 +104,13 @@ comes first.
 | utilization at the floorplan | 54% | 54.0% (55.0% routed) | `make check-utilization` |
 | outline | 1.3:1, frozen core, die <= 61,600 um2 | 277.99 x 213.84 um core, 61,589 um2 die | `make check-utilization`, sign-off `goals` |
 | static IR drop, 3 mW an SRAM | <= 2% a rail | 0.85% (5.96 mV) / 0.94% (6.55 mV) | sign-off `ir` |
-| clock skew among registers | < 30 ps | 22.4 ps `clk`, 1.9 ps `axi_clk` (SS) | `make check-clock-trees` |
-| clock insertion | < 300 ps | 280 ps `clk`, 261 ps `axi_clk` (SS) | `make check-clock-trees` |
+| clock skew among registers | < 30 ps | 22.6 ps `clk`, 2.5 ps `axi_clk` (SS) | `make check-clock-trees` |
+| clock insertion | < 300 ps | 289 ps `clk`, 265 ps `axi_clk` (SS) | `make check-clock-trees` |
 | scan | 12 chains balanced to one flop | 12 chains of 1,285 to 1,286, all flushed | `make check-scan` |
 | control outputs after reset | never unknown | none, after both resets and after each alone, RTL and netlist | `make check-fourstate` |
 | registers that nothing reads | none | none of 15,354 | `make check-unread-registers` |
 | abstract against the layout | equal | equal, supply on M8 and M9 | `make check-abstract` |
-| timing models against flat timing | within 5 ps | within 0.6 ps at both grades | `make check-timing-models` |
+| timing models against flat timing | within 5 ps | within 0.5 ps at both grades | `make check-timing-models` |
 | spare cells | every register within 40 um of a cluster | 32.9 um; 520 spares in 40 clusters | `make check-spares` |
 | cells | about 52,000 | 51,064 at synthesis, 56,322 routed (520 spares) | synthesis, sign-off `size` |
 | DRC, LVS | as a stock block | pass | sign-off `drc`, `lvs` |
@@ -145,8 +147,7 @@ each grade, one after the other, and fails if any fails. Since release
 1.3 it runs two whole sign-offs: `make signoff-record` on the r11 layout
 took 46 minutes on a 15-core machine with 47 GiB, with the layout
 already built (`runs/r11_speed_grade.rst`), and the 1.3 release run
-68 minutes from a clean checkout, with other runs sharing the machine
-(`runs/release.rst`). With one
+61 minutes from a clean checkout (`runs/release.rst`). With one
 grade, a whole run from a clean checkout took between 27 and 53
 minutes of wall time: 30 for the 1.0 release run on a 15-core machine
 with 48 GiB (`runs/release.rst`), 40 for `make signoff` on a clean clone
@@ -229,9 +230,7 @@ link to a cache folder.
 - The scan flush is a zero-delay simulation, and shift timing rests on
   sign-off's `shift` mode.
 - The least hold margin at FF is 7.4 ps beyond the 8 ps uncertainty,
-  on the `axi_clk` to `clk` crossing (r11). The project's own timing
-  session reads 14.1 ps on that path, and the difference from
-  sign-off's extraction was not traced. SRAM input hold rests on a 30%
+  on the `axi_clk` to `clk` crossing (r11). SRAM input hold rests on a 30%
   derate of the typical hold requirement (`make report-hold`).
 - The flow chose every SRAM clock's tap inside the window of 40 to
   75 ps at FF that the specification derives (section Clock trees), but
@@ -239,8 +238,14 @@ link to a cache folder.
   77.2 ps at FF and 109.3 ps at SS, 2.2 ps over the window. The others
   lead by 44 to 68 ps at FF. The bound that the window's top stands
   for, read register hold at SS, keeps 42.1 ps (r11).
-- The clock skew among `clk` registers rose from 12.0 ps (r09) to
-  22.4 ps at SS (r11), inside the 30 ps limit. It was not traced.
+- The clock skew among `clk` registers rose from 12.5 ps (r09) to
+  22.6 ps at SS (r11), inside the 30 ps limit, and the latest insertion
+  from 271 to 289 ps, 11 ps under its 300 ps limit. Neither was traced.
+- Until release 1.3 the project's extraction, which the views and the
+  own timing checks read, gave the vias no resistance. The views of
+  releases 1.0 to 1.2 were written from it; on r11 it put a clock
+  arrival at FF 11.6 ps early against sign-off
+  (`runs/r11_speed_grade.rst`, section Extraction).
 - The static drop's worst point on r09 and r11 is a clock driver at
   the west end of the rows in the channel between subarray 1's SRAMs,
   4 to 5 um along the rail from the first VSS via stack, where most of
