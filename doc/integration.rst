@@ -310,8 +310,8 @@ weakness                                          effect on the SoC
 No SRAM layout in the kit; the GDS holds empty    The SoC must merge the memory layout and run
 cells, and DRC and LVS took the SRAMs as pins.    its own DRC and LVS over the SRAMs.
 SRAM timing and power rest on a typical view      Figures near the SRAMs are estimates; input
-with derates.                                     hold at FF keeps more than 10.8 ps beyond 8 ps.
-Sign-off's DRC checks sampled windows: four      Windows never drawn (mostly over the SRAMs and
+with derates.                                     hold at FF keeps more than 17.4 ps beyond 8 ps.
+Sign-off's DRC checks sampled windows: four       Windows never drawn (mostly over the SRAMs and
 draws on r11 covered 270 of the die's 638.        in empty corners) were not checked.
 Sign-off's RTL check rests 476 of 48,301 compare  Those registers are compared on random cycles
 points on 20,000 random cycles.                   only; the placed netlist is proved equal to
