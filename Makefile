@@ -2,7 +2,27 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-FLOW_DIR ?= build/flow
+
+# OUTLINES
+# The landscape outline of releases 1.0 to 1.3 and its portrait derivative of release 1.4 build side by side from
+# one checkout, each in its own folder, with the same netlist and constraints. The landscape layout carries both
+# speed grades, the portrait layout the specification's 1.125 GHz.
+OUTLINE ?= landscape
+export OUTLINE
+ifeq ($(OUTLINE),landscape)
+BUILD_DIR := build
+VIEW_PREFIX := pnc
+VIEW_GRADES := 1125 1250
+else ifeq ($(OUTLINE),portrait)
+BUILD_DIR := build/portrait
+VIEW_PREFIX := pnc_portrait
+VIEW_GRADES := 1125
+else
+$(error OUTLINE is landscape or portrait)
+endif
+FLOW_DIR ?= $(BUILD_DIR)/flow
+CONFIGS_landscape := signoff/pnc.toml signoff/pnc_1250.toml
+CONFIGS_portrait := signoff/pnc_portrait.toml
 LOG_DIR := $(FLOW_DIR)/logs
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FUNC_SDC := constraints/pnc_func.sdc
@@ -10,7 +30,11 @@ SHIFT_SDC := constraints/pnc_shift.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/rc.tcl tools/layout.tcl
 CORNERS_COMMON := flow/corners.tcl flow/modes.tcl flow/settings.tcl flow/rc.tcl flow/report.tcl tools/layout.tcl
 MODE_SDCS := FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
-HANDOFF_VIEWS := pnc.lef pnc_ss.lib pnc_ff.lib pnc.sdc pnc_1250_ss.lib pnc_1250_ff.lib pnc_1250.sdc pnc_pins.txt
+# The views of the 1125 MHz grade carry the outline's name alone, those of another grade the grade too.
+view_name = $(if $(filter 1125,$(1)),$(VIEW_PREFIX),$(VIEW_PREFIX)_$(1))
+VIEW_NAMES := $(foreach grade,$(VIEW_GRADES),$(call view_name,$(grade)))
+HANDOFF_VIEWS := $(VIEW_PREFIX).lef $(foreach name,$(VIEW_NAMES),$(name)_ss.lib $(name)_ff.lib $(name).sdc) \
+    $(VIEW_PREFIX)_pins.txt
 
 # SPEED GRADE
 # The layout is built for the faster grade, whose every budget is the tighter one, and signed off at both.
@@ -30,7 +54,8 @@ place: $(FLOW_DIR)/place/pnc.odb
 cts: $(FLOW_DIR)/cts/pnc.odb
 route: $(FLOW_DIR)/route/pnc.odb
 final: $(FLOW_DIR)/final/pnc.odb $(FLOW_DIR)/final/pnc.gds $(FLOW_DIR)/final/pnc.png $(FLOW_DIR)/final/scan_chains.txt
-views: $(addprefix $(FLOW_DIR)/views/pnc,.lef _ss.lib _ff.lib .v .spef .sdc _1250_ss.lib _1250_ff.lib _1250.sdc) \
+views: $(addprefix $(FLOW_DIR)/views/$(VIEW_PREFIX),.lef .v) $(FLOW_DIR)/views/pnc.spef \
+    $(foreach name,$(VIEW_NAMES),$(addprefix $(FLOW_DIR)/views/$(name),_ss.lib _ff.lib .sdc)) \
     $(addprefix $(FLOW_DIR)/views/handoff/,$(HANDOFF_VIEWS))
 picture: $(FLOW_DIR)/place/pnc.png
 
@@ -38,7 +63,7 @@ picture: $(FLOW_DIR)/place/pnc.png
 # A stage runs again when the content of its inputs or a tool's version changes, not on dates alone.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS) grade $(SPEED_GRADE)"; sha256sum $(1); } > $@.new
+	@{ echo "$(TOOL_VERSIONS) grade $(SPEED_GRADE) outline $(OUTLINE)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -64,6 +89,7 @@ $(FLOW_DIR)/synth/pnc.v: $(FLOW_DIR)/synth/inputs
 # FLOORPLAN
 $(FLOW_DIR)/floorplan/inputs: $(FLOW_DIR)/synth/pnc.v FORCE
 	$(call stamp,$(FLOW_DIR)/synth/pnc.v flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_order.txt \
+	    flow/pin_order_portrait.txt \
 	    flow/power.tcl $(FLOW_COMMON) $(FUNC_SDC))
 
 $(FLOW_DIR)/floorplan/pnc.odb: $(FLOW_DIR)/floorplan/inputs
@@ -133,24 +159,23 @@ VIEW_INPUTS := $(FLOW_DIR)/final/pnc.odb $(FLOW_DIR)/views/pnc_model.sdc $(FLOW_
 VIEW_SESSION = MODEL_SDC=$(FLOW_DIR)/views/pnc_model.sdc VIEW_SPEF=$(FLOW_DIR)/views/pnc.spef $(MODE_SDCS) $(LAYOUT) \
     flow/views.tcl
 
-# The views of the specification's 1125 MHz grade keep their names, and the 1250 MHz grade's carry the grade.
-$(FLOW_DIR)/views/pnc_ff.lib: $(VIEW_INPUTS)
-	$(call run,views_ff,SPEED_GRADE=1125 VIEW_NAME=pnc VIEW_CORNER=ff $(VIEW_SESSION))
+# Each grade's timing models and constraints in sessions of their own. The 1125 MHz grade's slow session also
+# writes the abstract and the netlist, which both grades share.
+define grade_views
+$$(FLOW_DIR)/views/$(2)_ff.lib: $$(VIEW_INPUTS)
+	$$(call run,views_$(1)_ff,SPEED_GRADE=$(1) VIEW_NAME=$(2) VIEW_CORNER=ff $$(VIEW_SESSION))
 
-$(addprefix $(FLOW_DIR)/views/pnc,.lef _ss.lib .v .sdc) &: $(VIEW_INPUTS)
-	$(call run,views_ss,SPEED_GRADE=1125 VIEW_NAME=pnc VIEW_CORNER=ss $(VIEW_SESSION))
-
-$(FLOW_DIR)/views/pnc_1250_ff.lib: $(VIEW_INPUTS)
-	$(call run,views_1250_ff,SPEED_GRADE=1250 VIEW_NAME=pnc_1250 VIEW_CORNER=ff $(VIEW_SESSION))
-
-$(addprefix $(FLOW_DIR)/views/pnc_1250,_ss.lib .sdc) &: $(VIEW_INPUTS)
-	$(call run,views_1250_ss,SPEED_GRADE=1250 VIEW_NAME=pnc_1250 VIEW_CORNER=ss $(VIEW_SESSION))
+$$(addprefix $$(FLOW_DIR)/views/$(2),_ss.lib .sdc $(3)) &: $$(VIEW_INPUTS)
+	$$(call run,views_$(1)_ss,SPEED_GRADE=$(1) VIEW_NAME=$(2) VIEW_CORNER=ss $(4) $$(VIEW_SESSION))
+endef
+$(foreach grade,$(VIEW_GRADES),$(eval $(call grade_views,$(grade),$(call view_name,$(grade)),\
+    $(if $(filter 1125,$(grade)),.lef .v),$(if $(filter 1125,$(grade)),VIEW_ABSTRACT=$(VIEW_PREFIX)))))
 
 # COMMITTED VIEWS
 # views/ keeps the abstract, the timing models, the constraints and the pin table of the signed-off layout. They
 # are made again here with the writer's header line replaced, and sign-off compares the two ([[rebuilt]]).
 # The netlist and the parasitics stay build products only.
-$(FLOW_DIR)/views/handoff/pnc_pins.txt: $(FLOW_DIR)/final/pnc.odb flow/pin_table.py
+$(FLOW_DIR)/views/handoff/$(VIEW_PREFIX)_pins.txt: $(FLOW_DIR)/final/pnc.odb flow/pin_table.py
 	@mkdir -p $(@D)
 	python3 flow/pin_table.py $(FLOW_DIR)/final/pnc.def > $@
 
@@ -211,10 +236,18 @@ SIGNOFF_JOBS ?= 12
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# The placed layout is judged early at both speed grades.
+# The placed layout is judged early by each of its outline's configurations.
 signoff-early: $(FLOW_DIR)/place/pnc.odb
-	signoff run signoff/pnc.toml --early $(FLOW_DIR)/place/pnc.def --out build/signoff/early
-	signoff run signoff/pnc_1250.toml --early $(FLOW_DIR)/place/pnc.def --out build/signoff/early_1250
+	@for config in $(CONFIGS_$(OUTLINE)); do \
+	    echo "signoff run $$config --early $(FLOW_DIR)/place/pnc.def"; \
+	    signoff run $$config --early $(FLOW_DIR)/place/pnc.def --out build/signoff/early_$$(basename $$config .toml) \
+	        || exit 1; \
+	done
+
+# The portrait outline's flow and early check, in its own folder.
+.PHONY: ci-flow-portrait signoff-early-portrait
+ci-flow-portrait signoff-early-portrait:
+	$(MAKE) --no-print-directory $(@:-portrait=) OUTLINE=portrait
 
 # MODEL SELF-TEST
 # The reference model against the physics it stands for: known phase ramps on synthetic samples are removed.
@@ -228,7 +261,8 @@ model-selftest:
 	@grep -q '^SELFTEST PASS' build/selftest/run.log
 
 # Every step runs, even after one has failed, and the last line counts them.
-CI_STEPS := model-selftest signoff-function ci-flow check-unread-registers signoff-early
+CI_STEPS := model-selftest signoff-function ci-flow check-unread-registers signoff-early ci-flow-portrait \
+    signoff-early-portrait
 
 ci:
 	@passed=0; failed=0; \
@@ -241,21 +275,27 @@ ci:
 	[ $$failed -eq 0 ]
 
 # WHOLE SIGN-OFF
-# make signoff builds every stage that sign-off reads, runs the project's own checks (whose extraction the
-# checks' faults read) and then the whole sign-off of each speed grade, one after the other, and fails if any
-# fails. A whole run of one grade took about 30 minutes on this block and needs much of the memory, so the grades
-# do not run side by side. Each run keeps its log beside its report, and only the verdict and the lines above it
-# are printed. make signoff-record also writes runs/signoff.csv, and make release applies the release bars, on the
-# layout whose figures were recorded.
-SIGNOFF_CONFIGS := signoff/pnc.toml signoff/pnc_1250.toml
+# make signoff builds every stage that sign-off reads in both outlines, runs the project's own checks on each
+# (whose extraction the checks' faults read) and then the whole sign-off of each configuration, one after the
+# other, and fails if any fails. A whole run took about 20 minutes on this block and needs much of the memory, so
+# the configurations do not run side by side. Each run keeps its log beside its report, and only the verdict and
+# the lines above it are printed. OUTLINES=portrait limits it to one outline. make signoff-record also writes
+# runs/signoff.csv, and make release applies the release bars, on the layouts whose figures were recorded.
+OUTLINES ?= landscape portrait
+SIGNOFF_CONFIGS := $(foreach outline,$(OUTLINES),$(CONFIGS_$(outline)))
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff-record release
 
-signoff: final views
+signoff:
 	@mkdir -p $(SIGNOFF_DIR)
-	@status=0; $(MAKE) --no-print-directory -k checks || status=1; \
+	@for outline in $(OUTLINES); do \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline final views || exit 1; \
+	done
+	@status=0; for outline in $(OUTLINES); do \
+	        $(MAKE) --no-print-directory -k OUTLINE=$$outline checks || status=1; \
+	    done; \
 	    for config in $(SIGNOFF_CONFIGS); do \
 	        out=$(SIGNOFF_DIR)/$$(basename $$config .toml); \
 	        echo "signoff run $$config $(SIGNOFF_ARGS) --out $$out"; \

@@ -1,11 +1,11 @@
 # PROJECT CHECKS
 # The checks read the newest layout in CHECKS_LAYOUT and never build it, so they run after the final stage.
-CHECKS_DIR ?= build/checks
-CHECKS_LAYOUT ?= build/flow/final
-CHECKS_FLOORPLAN ?= build/flow/floorplan/pnc.def
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+CHECKS_LAYOUT ?= $(FLOW_DIR)/final
+CHECKS_FLOORPLAN ?= $(FLOW_DIR)/floorplan/pnc.def
 CHECKS_THREADS ?= 4
 CHECKS_SDC ?= constraints/pnc_func.sdc
-CHECKS_NETLIST ?= build/flow/synth/pnc.v
+CHECKS_NETLIST ?= $(FLOW_DIR)/synth/pnc.v
 
 .PHONY: checks check-utilization check-slvt check-clock-trees check-exit-slack check-scan check-fourstate \
     check-unread-registers check-abstract check-timing-models check-spares
@@ -14,10 +14,9 @@ checks: check-utilization check-slvt check-scan check-fourstate check-unread-reg
     check-grades
 
 # SPEED GRADES
-# The timing checks run once for each grade, with logs that carry the grade. The 1125 MHz grade's views keep their
-# names, and the 1250 MHz grade's carry the grade.
-CHECKS_GRADES := 1125 1250
-GRADE_VIEWS = $(if $(filter 1125,$(SPEED_GRADE)),pnc,pnc_$(SPEED_GRADE))
+# The timing checks run once for each grade of the outline, with logs that carry the grade.
+CHECKS_GRADES := $(VIEW_GRADES)
+GRADE_VIEWS = $(call view_name,$(SPEED_GRADE))
 
 .PHONY: check-grades
 check-grades:
@@ -123,7 +122,7 @@ CHECKS_VIEWS ?= views
 CHECKS_SPEF ?= $(CHECKS_DIR)/pnc.spef
 
 check-abstract:
-	$(call check_run,abstract,python3 checks/abstract.py $(CHECKS_LAYOUT)/pnc.def $(CHECKS_VIEWS)/pnc.lef)
+	$(call check_run,abstract,python3 checks/abstract.py $(CHECKS_LAYOUT)/pnc.def $(CHECKS_VIEWS)/$(VIEW_PREFIX).lef)
 
 check-timing-models:
 	$(call check_run,timing_models_$(SPEED_GRADE),python3 checks/timing_models.py $(CHECKS_LAYOUT)/pnc.def \

@@ -826,3 +826,139 @@ between the two ends of a link, hold repair would otherwise pad it. On
 the 1.1 layout, stitched before the tree, 8,111 of the 15,429 links
 changed leaf and 1,329 of them carried hold buffers. ``scan_en`` has
 its own buffer tree, and every clock gate's test enable is tied to it.
+
+Portrait floorplan
+------------------
+
+Release 1.4 adds a second outline of the same netlist for an SoC
+column slot, with the equalizer and IDFT below the block and the
+demapper above it. The RTL, function, constraints, SRAMs, layers,
+spare cells, scan and every target of this specification stay as
+written, at 1.125 GHz. Only the outline, the edges of the ports and
+the placement of the SRAMs change. The flow builds it with
+``OUTLINE=portrait`` in ``build/portrait``, from the same scripts.
+
+Outline and edges
+~~~~~~~~~~~~~~~~~
+
+The core keeps the frozen core area at 1:1.3, long side vertical, in
+whole sites and rows: 3,960 sites by 1,029 rows, 213.84 by 277.83 um
+(59,411 um2, 0.06% under the landscape core). The die adds 2.16 um on
+each side, 218.16 by 282.15 um or 61,554 um2 against the 61,600 um2
+goal. The cells and SRAMs of r11's floorplan take 54.0% of it.
+
+=========  ==========================================  =====  ==================
+edge       ports, from the west or south end           layer  share of the edge
+=========  ==========================================  =====  ==================
+south      ``sa_*`` of subarrays 0 and 1, then          M5     0.04 to 0.96
+           ``sa_valid``, ``sa_start``, then 2 and 3
+north      ``dm_q``, ``dm_start``, ``dm_ready``,        M5     0.36 to 0.64
+           ``dm_valid``, ``dm_i``
+west       ``s_axi_*``                                  M4     0.72 to 0.98
+east       ``scan_in``                                  M4     0.02 to 0.09
+east       ``clk``, ``axi_clk``, ``rst_n``,             M4     0.39 to 0.41
+           ``axi_rst_n``, ``scan_en``
+east       ``scan_out``                                 M4     0.74 to 0.96
+=========  ==========================================  =====  ==================
+
+The supply pins are on the M8 and M9 mesh, as in the landscape
+outline, so the top can join either layer.
+
+What r11 says about the edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan starts from the worst setup slack between units on the r11
+layout at 1.125 GHz (``make report-unit-paths`` with
+``SPEED_GRADE=1125``):
+
+=================================  =============  ==================================
+edge                               slack at SS    r11 distance, about
+=================================  =============  ==================================
+``dm_ready`` to output registers   59.9 ps        pins over the output stage
+lane to combiner                   122.6 to       lanes beside the combiner
+                                   131.4 ps
+phase table to ramps               218.7 ps       both in the central band
+SRAM read register to lane         200.1 to       160 um (ring 0) to 90 um (ring 1)
+                                   289.3 ps
+input registers to correlators     179.3 ps       west strip
+correlators to angle unit          184.8 ps       west strip to central band
+angle unit to phase table          367.6 ps       central band
+``axi_clk`` to ``clk`` crossing    7.4 ps hold    set by tree balance, not distance
+                                   at FF
+=================================  =============  ==================================
+
+Three rules follow. The output stage stays under the demapper pins,
+and the combiner and the four lanes stay next to it, because these
+edges have the least slack. The rings may stand farther from the
+lanes than in r11, since ring 0 kept 200 ps across about 160 um. The
+phase table, the largest register group (7,019 endpoints), stays
+between the angle unit and the ramps.
+
+SRAMs
+~~~~~
+
+The SRAMs keep their orientation. Their pins are on M4, which runs
+horizontally, along one long side, so a macro turned by 90 degrees
+would put them on an edge that M4 cannot leave. Each ring's pair still
+faces across a 14 um channel, the even SRAM mirrored (MY) and the odd
+one in R0:
+
+* Subarrays 0 and 1 form a column flush with the west core edge, 2 and
+  3 one flush with the east core edge. Each column is 80.5 um wide.
+* The even subarray of each column (0, 2) is in the south tier, 25.92
+  um above the south core edge. The odd one (1, 3) stands 86.4 um
+  higher, so the keep-outs of the tiers are 0.24 um apart and the
+  channels of a column line up. Both offsets are multiples of 2.16 um,
+  which keeps rows and the SRAMs' M4 pins on grid.
+* Each channel is a strip of rows 11.8 um wide and 172.6 um long,
+  between the halos of 1.08 um.
+
+Units from south to north
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The south strip (y from 2.2 to 27.0 um, the full width) takes the
+  input registers below their ``sa_*`` pins, the correlators and the
+  Gold generator.
+* Each channel takes its ring's assembly register, read registers and
+  sample select, as in the landscape outline.
+* The central band between the columns (x from 83.7 to 134.4 um, y from
+  27.0 to 199.6 um, 8,740 um2) takes the angle unit, the dividers, the
+  ring control and the phase table, with the ramps at its north end.
+* The north region (y from 199.6 to 280.0 um, the full width, 17,200
+  um2) takes the four lanes, the combiner, the output stage under the
+  ``dm_*`` pins and the register block in the north-west at the AXI
+  pins.
+
+As in the landscape outline there are no fences. The pins and SRAMs
+lead the placer to these regions, and the floorplan is judged at
+placement against them, beside r11. The landscape's east region for
+lanes, combiner and output was 18,750 um2, and its central band
+7,600 um2.
+
+Clock trees
+~~~~~~~~~~~
+
+Both trees start at the east edge, level with the junction of the east
+column's tiers, about 113 um from the south edge. From there the
+farthest register corner is 383 um away along the axes, against 426 um
+from r11's north pins. The root wire climbs to M6 in the 3.2 um between
+the die edge and the SRAM's keep-out and runs over the east column on
+the trunk layers. The SRAM taps, the lead window of 40 to 75 ps at
+FF, the balance of the crossing registers and the targets of under
+30 ps of skew and 300 ps of insertion are those of the landscape
+outline.
+
+Power grid, spares and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the landscape's, laid from the core's corner: M1 and M2
+rails, M5 and M6 straps at 5.4 um, the M8 and M9 mesh at 21.6 um, and
+M5 straps over each SRAM. A channel's rows are fed from both ends of
+each 11.8 um rail segment by the M5 straps above it, as in r11, whose
+worst point was a rail end in a channel. The 40 spare clusters are
+placed by the same rule after global placement, so they follow the
+registers into the south strip, the channels, the central band and the
+north region. The scan chains are stitched in horizontal bands from
+north to south, heads at the west and tails at the east. The scan
+inputs and outputs are on the east edge, so each head is reached by a
+wire of up to about 220 um in shift mode, where the period is 10 ns.

@@ -9,7 +9,7 @@ read_sdc $::env(SDC_FILE)
 
 # OUTLINE
 # The core is fixed in CORE_AREA. Without it, the core holds the cells, scan flops included, and the SRAMs at
-# CORE_UTILIZATION, in a 1.3:1 rectangle with the long side horizontal. Its height is a multiple of 2.16 um,
+# CORE_UTILIZATION, in a rectangle of CORE_ASPECT_RATIO, width to height. Its height is a multiple of 2.16 um,
 # which puts both the rows (0.27 um) and the pins (M4 tracks, 0.048 um) of an SRAM flush with the north edge
 # on grid.
 set block [ord::get_db_block]
@@ -55,15 +55,20 @@ source $platform/openRoad/make_tracks.tcl
 source [file dirname [info script]]/rc.tcl
 
 # SRAMS
-# Each ring's two SRAMs face each other across a 14 um channel, the left one mirrored (MY) so that both pin
-# edges open onto it. The channel holds the ring's assembly, read registers and sample select. Subarrays 0 and 1
-# form a row flush with the north core edge, 2 and 3 one flush with the south edge, from 25 um east of the west
-# core edge, which leaves the west strip to the input registers and correlators. Two rings stand back to back,
-# their keep-outs touching. The subarray comes from the instance name (g_sub[s]), the side from u_sram_even or _odd.
+# Each ring's two SRAMs face each other across a 14 um channel, the even one mirrored (MY) so that both pin edges
+# open onto it. The channel holds the ring's assembly, read registers and sample select. Two rings stand back to
+# back, their keep-outs touching. The subarray comes from the instance name (g_sub[s]), the side from u_sram_even
+# or _odd.
+# Landscape: subarrays 0 and 1 form a row flush with the north core edge, 2 and 3 one flush with the south edge,
+# from MACRO_WEST_STRIP east of the west core edge, which leaves the west strip to the input registers.
+# Portrait: subarrays 0 and 1 form a column flush with the west core edge, 2 and 3 one flush with the east edge,
+# the even subarray of each in the south tier, MACRO_SOUTH_STRIP above the south core edge, and the odd one
+# MACRO_TIER_STEP above it. The band between the columns holds the angle unit, phase table and ring control.
 set sram_master_db [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {[$sram_master_db getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master_db getHeight] / double($dbu)}]
 set pair_step [expr {2 * $sram_width + $MACRO_CHANNEL + 2 * $MACRO_PLACE_HALO}]
+set pair_width [expr {2 * $sram_width + $MACRO_CHANNEL}]
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -71,8 +76,13 @@ foreach inst [$block getInsts] {
     if {![regexp {g_sub\\?\[(\d+)\\?\].*u_sram_(even|odd)} $name -> subarray side]} {
         error "SRAM $name has no subarray and side in its name"
     }
-    set column [expr {$subarray % 2}]
-    set pair_x [expr {$core_llx + $MACRO_WEST_STRIP + $column * $pair_step}]
+    if {$MACRO_ARRANGEMENT eq "rows"} {
+        set pair_x [expr {$core_llx + $MACRO_WEST_STRIP + ($subarray % 2) * $pair_step}]
+        set y [expr {$subarray < 2 ? $core_ury - $sram_height : $core_lly}]
+    } else {
+        set pair_x [expr {$subarray < 2 ? $core_llx : $core_urx - $pair_width}]
+        set y [expr {$core_lly + $MACRO_SOUTH_STRIP + ($subarray % 2) * $MACRO_TIER_STEP}]
+    }
     if {$side eq "even"} {
         set x $pair_x
         set orientation MY
@@ -81,7 +91,6 @@ foreach inst [$block getInsts] {
         set orientation R0
     }
     set x [expr {round($x / $site_width) * $site_width}]
-    set y [expr {$subarray < 2 ? $core_ury - $sram_height : $core_lly}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     lappend srams $inst

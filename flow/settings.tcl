@@ -1,18 +1,41 @@
 # FLOORPLAN
 set PLACE_SITE asap7sc7p5t
-# The outline frozen at the RTL freeze (run r04): 54% utilization at 1.3:1 gave a core of 277.99 by 213.84 um.
-# The floorplan stops if the cells and SRAMs take more than the planned utilization, plus a point, of it.
-set CORE_AREA {2.160 2.160 280.152 216.000}
+# OUTLINE names the floorplan: landscape, the outline frozen at the RTL freeze, or portrait, its derivative for a
+# column slot with the same core area turned upright. The floorplan stops if the cells and SRAMs take more than the
+# planned utilization, plus a point, of the core.
+set OUTLINE [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "landscape"}]
 set CORE_UTILIZATION 54
 set CORE_UTILIZATION_TOLERANCE 1.0
-set CORE_ASPECT_RATIO 1.3
 set CORE_MARGIN 2.16
 set MACRO_PLACE_HALO 1.08
 set MACRO_CHANNEL 14.0
-set MACRO_WEST_STRIP 25.0
+switch $OUTLINE {
+    landscape {
+        # Run r04 fixed 54% utilization at 1.3:1 as a core of 277.99 by 213.84 um. The SRAMs stand in two rows
+        # along the north and south edges, from the west strip eastwards.
+        set CORE_AREA {2.160 2.160 280.152 216.000}
+        set CORE_ASPECT_RATIO 1.3
+        set MACRO_ARRANGEMENT rows
+        set MACRO_WEST_STRIP 25.0
+        set PIN_ORDER_FILE [file dirname [info script]]/pin_order.txt
+    }
+    portrait {
+        # The same core area at 1:1.3, in 3,960 sites by 1,029 rows: 213.84 by 277.83 um. The SRAMs stand in two
+        # columns along the west and east edges, above the south strip. Both tiers start on a multiple of 2.16 um
+        # from the core's south edge, which keeps rows and the SRAMs' M4 pins on grid.
+        set CORE_AREA {2.160 2.160 216.000 279.990}
+        set CORE_ASPECT_RATIO [expr {1 / 1.3}]
+        set MACRO_ARRANGEMENT columns
+        set MACRO_SOUTH_STRIP 25.92
+        set MACRO_TIER_STEP 86.40
+        set PIN_ORDER_FILE [file dirname [info script]]/pin_order_portrait.txt
+    }
+    default {
+        error "OUTLINE is landscape or portrait, not $OUTLINE"
+    }
+}
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAP_DISTANCE 25
-set PIN_ORDER_FILE [file dirname [info script]]/pin_order.txt
 
 # PLACEMENT
 set PLACE_DENSITY 0.60

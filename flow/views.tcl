@@ -19,11 +19,11 @@ set view $::env(VIEW_NAME)_$::env(VIEW_CORNER)
 write_timing_model -corner $::env(VIEW_CORNER) -library_name $view -cell_name pnc $results/views/$view.lib
 
 # ABSTRACT, NETLIST AND CONSTRAINTS
-# The abstract and the netlist are the same at both grades and are written once.
+# The abstract and the netlist are the same at both grades and are written once, in the session that names them.
 if {$::env(VIEW_CORNER) eq "ss"} {
-    if {$::env(VIEW_NAME) eq "pnc"} {
-        write_abstract_lef -bloat_occupied_layers $results/views/pnc.lef
-        write_verilog -remove_cells [concat $TAP_CELL_NAME $FILL_CELLS] $results/views/pnc.v
+    if {[info exists ::env(VIEW_ABSTRACT)]} {
+        write_abstract_lef -bloat_occupied_layers $results/views/$::env(VIEW_ABSTRACT).lef
+        write_verilog -remove_cells [concat $TAP_CELL_NAME $FILL_CELLS] $results/views/$::env(VIEW_ABSTRACT).v
     }
     read_sdc $::env(FUNC_SDC)
     write_sdc -map_hpins $results/views/$::env(VIEW_NAME).sdc
