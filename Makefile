@@ -121,6 +121,14 @@ $(FLOW_DIR)/route/pnc.odb: $(FLOW_DIR)/route/inputs
 	$(call run,route,$(MODE_SDCS) $(LAYOUT) flow/route.tcl)
 	@sed -n 2,10p $(FLOW_DIR)/route/report.txt
 
+# GLOBAL ROUTE ALONE
+# The routing stage stopped after global routing and its repair, which is where a floorplan is judged.
+.PHONY: global-route
+global-route: $(FLOW_DIR)/cts/pnc.odb
+	$(call run,global_route,GLOBAL_ROUTE_ONLY=1 $(MODE_SDCS) $(LAYOUT) flow/route.tcl)
+	@grep -E 'wirelength|Total wire' $(LOG_DIR)/global_route.log | tail -n 2
+	@sed -n 2,10p $(FLOW_DIR)/groute/report.txt
+
 # FILL AND SIGN-OFF VIEWS
 $(FLOW_DIR)/final/inputs: $(FLOW_DIR)/route/pnc.odb FORCE
 	$(call stamp,$(FLOW_DIR)/route/pnc.odb flow/final.tcl $(CORNERS_COMMON) $(FUNC_SDC) $(SHIFT_SDC))

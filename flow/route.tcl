@@ -36,6 +36,15 @@ detailed_placement
 check_placement -verbose
 set overflow [route_globally $results/route/congestion.rpt]
 estimate_parasitics -global_routing
+
+# A floorplan is judged on its global routes, with repair done, before any detailed routing.
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
+    set stage groute
+    file mkdir $results/$stage
+    file copy -force $results/route/congestion.rpt $results/$stage/congestion.rpt
+    source [file dirname [info script]]/report.tcl
+    exit
+}
 write_guides $results/route/pnc.guide
 
 # DETAILED ROUTE
