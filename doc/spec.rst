@@ -856,8 +856,8 @@ north      ``dm_q``, ``dm_start``, ``dm_ready``,        M5     0.36 to 0.64
            ``dm_valid``, ``dm_i``
 west       ``s_axi_*``                                  M4     0.72 to 0.98
 east       ``scan_in``                                  M4     0.02 to 0.09
-east       ``clk``, ``axi_clk``, ``rst_n``,             M4     0.39 to 0.41
-           ``axi_rst_n``, ``scan_en``
+east       ``clk``, ``rst_n``, ``scan_en``             M4     0.3975 to 0.4025
+east       ``axi_clk``, ``axi_rst_n``                   M4     0.715 to 0.725
 east       ``scan_out``                                 M4     0.74 to 0.96
 =========  ==========================================  =====  ==================
 
@@ -897,14 +897,19 @@ between the angle unit and the ramps.
 SRAMs
 ~~~~~
 
-The SRAMs keep their orientation. Their pins are on M4, which runs
+The SRAMs are not turned. Their pins are on M4, which runs
 horizontally, along one long side, so a macro turned by 90 degrees
 would put them on an edge that M4 cannot leave. Each ring's pair still
-faces across a 14 um channel, the even SRAM mirrored (MY) and the odd
-one in R0:
+faces across a 14 um channel. Along the pin edge the read data pins
+take the lowest 37 um of the macro, the write data the next 37 um, and
+address, enables and clock the top. The portrait SRAMs are therefore
+flipped north to south as well, the even SRAM in R180 and the odd one
+in MX, so that the read data face the lanes in the north and the write
+data the input stage in the south:
 
 * Subarrays 0 and 1 form a column flush with the west core edge, 2 and
-  3 one flush with the east core edge. Each column is 80.5 um wide.
+  3 one flush with the east core edge. Each column is 80.5 um wide, and
+  the east column's origin is snapped to the site grid inwards.
 * The even subarray of each column (0, 2) is in the south tier, 25.92
   um above the south core edge. The odd one (1, 3) stands 86.4 um
   higher, so the keep-outs of the tiers are 0.24 um apart and the
@@ -927,7 +932,11 @@ Units from south to north
 * The north region (y from 199.6 to 280.0 um, the full width, 17,200
   um2) takes the four lanes, the combiner, the output stage under the
   ``dm_*`` pins and the register block in the north-west at the AXI
-  pins.
+  pins. Lanes 0 and 1 are expected west of the combiner, above the west
+  channel's mouth, and lanes 2 and 3 east of it. The worst read path is
+  then ring 0's or ring 2's, from read data pins 75 to 112 um above the
+  south edge to the north region, about 150 to 200 um against ring 0's
+  160 um in r11.
 
 As in the landscape outline there are no fences. The pins and SRAMs
 lead the placer to these regions, and the floorplan is judged at
@@ -938,12 +947,12 @@ lanes, combiner and output was 18,750 um2, and its central band
 Clock trees
 ~~~~~~~~~~~
 
-Both trees start at the east edge, level with the junction of the east
-column's tiers, about 113 um from the south edge. From there the
-farthest register corner is 383 um away along the axes, against 426 um
-from r11's north pins. The root wire climbs to M6 in the 3.2 um between
-the die edge and the SRAM's keep-out and runs over the east column on
-the trunk layers. The SRAM taps, the lead window of 40 to 75 ps at
+Both trees start at the east edge, in the 2.4 um gap between the
+east column's tiers, about 113 um from the south edge, where the pins
+leave on M4. From there the farthest register corner is 383 um away
+along the axes, against 426 um from r11's north pins. The root wires
+run over the east column on the trunk layers, and the first rows that
+can take a root buffer are in the east channel, 37 um from the pins. The SRAM taps, the lead window of 40 to 75 ps at
 FF, the balance of the crossing registers and the targets of under
 30 ps of skew and 300 ps of insertion are those of the landscape
 outline.
@@ -953,9 +962,12 @@ Power grid, spares and scan
 
 The grid is the landscape's, laid from the core's corner: M1 and M2
 rails, M5 and M6 straps at 5.4 um, the M8 and M9 mesh at 21.6 um, and
-M5 straps over each SRAM. A channel's rows are fed from both ends of
-each 11.8 um rail segment by the M5 straps above it, as in r11, whose
-worst point was a rail end in a channel. The 40 spare clusters are
+M5 straps over each SRAM. r11's worst point was a rail end in a
+channel, 4.7 um from the nearest strap of its net. The two portrait
+columns' channels lie 3.7 um apart in the strap pitch, so one offset
+cannot serve both equally: with the landscape's M5 offset of 1.35 um a
+rail end in the east channel is 5.35 um from its strap. An offset of
+2.124 um gives at most 4.57 um in both channels, and is used. The 40 spare clusters are
 placed by the same rule after global placement, so they follow the
 registers into the south strip, the channels, the central band and the
 north region. The scan chains are stitched in horizontal bands from

@@ -90,7 +90,14 @@ foreach inst [$block getInsts] {
         set x [expr {$pair_x + $sram_width + $MACRO_CHANNEL}]
         set orientation R0
     }
-    set x [expr {round($x / $site_width) * $site_width}]
+    # In the portrait outline the SRAMs are also flipped north to south, so that the read data pins face the lanes
+    # in the north and the write data pins the input stage in the south. The east column snaps inwards.
+    if {$MACRO_ARRANGEMENT eq "rows"} {
+        set x [expr {round($x / $site_width) * $site_width}]
+    } else {
+        set orientation [dict get {MY R180 R0 MX} $orientation]
+        set x [expr {($subarray < 2 ? ceil($x / $site_width) : floor($x / $site_width)) * $site_width}]
+    }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     lappend srams $inst

@@ -41,7 +41,9 @@ estimate_parasitics -global_routing
 if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
     set stage groute
     file mkdir $results/$stage
-    file copy -force $results/route/congestion.rpt $results/$stage/congestion.rpt
+    if {[file exists $results/route/congestion.rpt]} {
+        file copy -force $results/route/congestion.rpt $results/$stage/congestion.rpt
+    }
     source [file dirname [info script]]/report.tcl
     exit
 }

@@ -17,6 +17,7 @@ switch $OUTLINE {
         set CORE_ASPECT_RATIO 1.3
         set MACRO_ARRANGEMENT rows
         set MACRO_WEST_STRIP 25.0
+        set POWER_M5_OFFSET 1.35
         set PIN_ORDER_FILE [file dirname [info script]]/pin_order.txt
     }
     portrait {
@@ -28,6 +29,9 @@ switch $OUTLINE {
         set MACRO_ARRANGEMENT columns
         set MACRO_SOUTH_STRIP 25.92
         set MACRO_TIER_STEP 86.40
+        # Each channel's rail segments end at most 4.57 um from an M5 strap of their net, against 5.35 um with the
+        # landscape offset, since the two columns' channels lie 3.7 um apart in the strap pitch.
+        set POWER_M5_OFFSET 2.124
         set PIN_ORDER_FILE [file dirname [info script]]/pin_order_portrait.txt
     }
     default {
