@@ -226,9 +226,12 @@ check-placed: $(FLOW_DIR)/place/pnc.odb
 check-placed-spares: $(FLOW_DIR)/place/pnc.odb
 	$(MAKE) --no-print-directory check-spares CHECKS_LAYOUT=$(FLOW_DIR)/place
 
-check-floorplan: $(FLOW_DIR)/place/pnc.odb
-	$(call run,check_floorplan,PLACED_DEF=$(FLOW_DIR)/place/pnc.def openroad -no_init -exit scripts/check_floorplan.tcl)
-	@grep -E '^(FAIL|NOTE)|checks failed' $(LOG_DIR)/check_floorplan.log
+# The outline that OUTLINE names, on its own placed layout, which is built first. A DEF given as PLACED_DEF is
+# judged as it stands.
+PLACED_DEF ?= $(FLOW_DIR)/place/pnc.def
+
+check-floorplan: $(if $(filter file,$(origin PLACED_DEF)),$(FLOW_DIR)/place/pnc.odb)
+	$(call check_run,floorplan,PLACED_DEF=$(PLACED_DEF) openroad -no_init -exit scripts/check_floorplan.tcl)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
