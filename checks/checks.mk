@@ -37,7 +37,7 @@ endef
 
 # AREA AND CELLS
 check-utilization:
-	$(call check_run,utilization,python3 checks/utilization.py $(CHECKS_FLOORPLAN) $(CHECKS_LAYOUT)/pnc.def)
+	$(call check_run,utilization,python3 checks/utilization.py $(OUTLINE) $(CHECKS_FLOORPLAN) $(CHECKS_LAYOUT)/pnc.def)
 
 check-slvt:
 	$(call check_run,slvt_share,python3 checks/slvt_share.py $(CHECKS_LAYOUT)/pnc.v)

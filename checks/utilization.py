@@ -4,11 +4,16 @@ import sys
 
 UTILIZATION_TARGET = 54.0
 UTILIZATION_TOLERANCE = 1.0
-ASPECT_TARGET = 1.3
 ASPECT_TOLERANCE = 0.01
-# The outline frozen at the RTL freeze, core width and height in um.
-FROZEN_CORE = (277.99, 213.84)
 FROZEN_TOLERANCE = 0.01
+
+# OUTLINES
+# Core width and height in um, and width over height. The landscape core is the one frozen at the RTL freeze, and
+# the portrait core holds the same area upright in whole sites and rows.
+OUTLINES = {
+    "landscape": {"core": (277.99, 213.84), "aspect": 1.3},
+    "portrait": {"core": (213.84, 277.83), "aspect": 1 / 1.3},
+}
 
 
 def read_lef_masters(paths):
@@ -115,7 +120,12 @@ def measure(path, masters, sites, placed):
 
 
 def main():
-    floorplan_def, final_def = sys.argv[1:3]
+    outline, floorplan_def, final_def = sys.argv[1:4]
+    if outline not in OUTLINES:
+        sys.exit(f"outline {outline} is not one of {', '.join(OUTLINES)}")
+    frozen_core = OUTLINES[outline]["core"]
+    aspect_target = OUTLINES[outline]["aspect"]
+    upright = aspect_target < 1
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")
     lefs = [f"{platform}/lef/asap7_tech_1x_201209.lef", f"{platform}/lef/fakeram7_256x256.lef"]
     lefs += sorted(glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
@@ -131,16 +141,18 @@ def main():
         print(f"{stage}: core {figures['width']:.2f} x {figures['height']:.2f} um, "
               f"utilization {figures['utilization']:.1f}%, cells over the area free of SRAMs {figures['free_share']:.1f}%")
 
-    # Both layouts keep the frozen outline.
-    frozen = all(abs(figures["width"] - FROZEN_CORE[0]) <= FROZEN_TOLERANCE
-                 and abs(figures["height"] - FROZEN_CORE[1]) <= FROZEN_TOLERANCE for figures in (floorplan, final))
+    # Both layouts keep the outline's core.
+    frozen = all(abs(figures["width"] - frozen_core[0]) <= FROZEN_TOLERANCE
+                 and abs(figures["height"] - frozen_core[1]) <= FROZEN_TOLERANCE for figures in (floorplan, final))
     aspect = floorplan["width"] / floorplan["height"]
+    long_side = (floorplan["height"] > floorplan["width"]) if upright else (floorplan["width"] > floorplan["height"])
     passed = (frozen and abs(floorplan["utilization"] - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
-              and abs(aspect - ASPECT_TARGET) <= ASPECT_TOLERANCE and floorplan["width"] > floorplan["height"])
-    print(f"CHECK utilization: floorplan {floorplan['utilization']:.1f}% (final {final['utilization']:.1f}%), "
+              and abs(aspect - aspect_target) <= ASPECT_TOLERANCE and long_side)
+    print(f"CHECK utilization {outline}: floorplan {floorplan['utilization']:.1f}% (final {final['utilization']:.1f}%), "
           f"outline {floorplan['width']:.2f} x {floorplan['height']:.2f} um, aspect {aspect:.3f} "
-          f"vs {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f}%, aspect {ASPECT_TARGET} +- {ASPECT_TOLERANCE}, "
-          f"width over height, frozen core {FROZEN_CORE[0]:.2f} x {FROZEN_CORE[1]:.2f} um "
+          f"vs {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f}%, aspect {aspect_target:.3g} +- {ASPECT_TOLERANCE}, "
+          f"{'height over width' if upright else 'width over height'}, "
+          f"frozen core {frozen_core[0]:.2f} x {frozen_core[1]:.2f} um "
           f"{'kept' if frozen else 'NOT KEPT'}: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
