@@ -81,13 +81,14 @@ if {abs($utilization - $CORE_UTILIZATION) > 3} {
 verdict [format "utilization %.1f%% against %d +- 3%%" $utilization $CORE_UTILIZATION] $faults
 
 # SRAMS
-# The even SRAM of each ring is mirrored (MY) and the odd one is not, so that both pin edges face a channel of
-# MACRO_CHANNEL um. Each SRAM's place follows from its subarray and the arrangement.
-# Rows: subarrays 0 and 1 flush with the north core edge, 2 and 3 with the south edge, the pairs from
-# MACRO_WEST_STRIP east of the west core edge, their keep-outs touching.
-# Columns: subarrays 0 and 1 flush with the west core edge, 2 and 3 with the east edge, the even subarray of each
-# MACRO_SOUTH_STRIP above the south core edge and the odd one MACRO_TIER_STEP higher.
-# The floorplan rounds each x to a site, so x is held to the nearest site and y exactly.
+# Both pin edges of a ring face a channel of MACRO_CHANNEL um. Each SRAM's place follows from its subarray and
+# the arrangement.
+# Rows: the even SRAM in MY and the odd one in R0, subarrays 0 and 1 flush with the north core edge, 2 and 3 with
+# the south edge, the pairs from MACRO_WEST_STRIP east of the west core edge, their keep-outs touching.
+# Columns: flipped north to south as well, the even SRAM in R180 and the odd one in MX, subarrays 0 and 1 flush
+# with the west core edge, 2 and 3 with the east edge, the even subarray of each MACRO_SOUTH_STRIP above the south
+# core edge and the odd one MACRO_TIER_STEP higher.
+# The floorplan puts each x on a site, so x is held within a site and y exactly.
 set faults {}
 set srams {}
 foreach inst [$block getInsts] {
@@ -103,6 +104,7 @@ set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set pair_width [expr {2 * $sram_width + $MACRO_CHANNEL}]
 set pair_step [expr {$pair_width + 2 * $MACRO_PLACE_HALO}]
+set orientations [expr {$MACRO_ARRANGEMENT eq "rows" ? {even MY odd R0} : {even R180 odd MX}}]
 set count 0
 for {set subarray 0} {$subarray < 4} {incr subarray} {
     if {$MACRO_ARRANGEMENT eq "rows"} {
@@ -116,8 +118,8 @@ for {set subarray 0} {$subarray < 4} {incr subarray} {
         append place [expr {$subarray % 2 ? ", north tier" : ", south tier"}]
     }
     set wanted [dict create \
-        even [list $pair_x $y MY] \
-        odd [list [expr {$pair_x + $sram_width + $MACRO_CHANNEL}] $y R0]]
+        even [list $pair_x $y [dict get $orientations even]] \
+        odd [list [expr {$pair_x + $sram_width + $MACRO_CHANNEL}] $y [dict get $orientations odd]]]
     foreach side {even odd} {
         if {![dict exists $srams $subarray $side]} {
             lappend faults "subarray $subarray has no $side SRAM"
@@ -130,7 +132,7 @@ for {set subarray 0} {$subarray < 4} {incr subarray} {
         if {[$inst getOrient] ne $orientation} {
             lappend faults "subarray $subarray $side in [$inst getOrient], not $orientation"
         }
-        if {abs([$box xMin] - [dbu $x]) > $site_width / 2 || [$box yMin] != [dbu $y]} {
+        if {abs([$box xMin] - [dbu $x]) >= $site_width || [$box yMin] != [dbu $y]} {
             lappend faults "subarray $subarray $side at [microns [$box xMin]] [microns [$box yMin]],\
                 not [format {%.3f %.3f} $x $y] ($place)"
         }
@@ -144,7 +146,8 @@ for {set subarray 0} {$subarray < 4} {incr subarray} {
         }
     }
 }
-verdict "$count SRAMs in $MACRO_ARRANGEMENT, even MY and odd R0 across $MACRO_CHANNEL um channels" $faults
+verdict "$count SRAMs in $MACRO_ARRANGEMENT, even [dict get $orientations even] and odd [dict get $orientations odd]\
+    across $MACRO_CHANNEL um channels" $faults
 
 # KEEP-OUTS
 # A placement blockage covers each SRAM and its halo, and no cell stands in the halo.
