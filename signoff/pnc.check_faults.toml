@@ -74,3 +74,24 @@ command = "make check-spares"
 says = "faults: FAIL"
 release = true
 needs = ["build/flow/final/pnc.def"]
+
+# OUTLINE
+# The landscape checks on the portrait layout, which keeps the core area and utilization but not the outline,
+# the SRAM rows or the pin edges.
+[[fault]]
+name = "utilization_portrait_layout"
+build = "python3 tests/faults/check_other_outline.py landscape floorplan final"
+command = "make check-utilization"
+says = "frozen core 277.99 x 213.84 um NOT KEPT: FAIL"
+release = true
+needs = ["build/flow/floorplan/pnc.def", "build/flow/final/pnc.def", "build/portrait/flow/floorplan/pnc.def",
+         "build/portrait/flow/final/pnc.def"]
+
+# The DEF is named, so that make judges it without building the placement again.
+[[fault]]
+name = "floorplan_portrait_layout"
+build = "python3 tests/faults/check_other_outline.py landscape place"
+command = "make check-floorplan PLACED_DEF=build/flow/place/pnc.def"
+says = "not 27.160 132.000 (north row)"
+release = true
+needs = ["build/flow/place/pnc.def", "build/portrait/flow/place/pnc.def"]
