@@ -98,8 +98,8 @@ $(FLOW_DIR)/floorplan/pnc.odb: $(FLOW_DIR)/floorplan/inputs
 
 # PLACEMENT
 $(FLOW_DIR)/place/inputs: $(FLOW_DIR)/floorplan/pnc.odb FORCE
-	$(call stamp,$(FLOW_DIR)/floorplan/pnc.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report_place.tcl $(FLOW_COMMON) \
-	    $(FUNC_SDC))
+	$(call stamp,$(FLOW_DIR)/floorplan/pnc.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_bands.tcl \
+	    flow/report_place.tcl $(FLOW_COMMON) $(FUNC_SDC))
 
 $(FLOW_DIR)/place/pnc.odb: $(FLOW_DIR)/place/inputs
 	$(call run,place,SDC_FILE=$(FUNC_SDC) $(LAYOUT) flow/place.tcl)
@@ -107,7 +107,8 @@ $(FLOW_DIR)/place/pnc.odb: $(FLOW_DIR)/place/inputs
 
 # CLOCK TREE
 $(FLOW_DIR)/cts/inputs: $(FLOW_DIR)/place/pnc.odb FORCE
-	$(call stamp,$(FLOW_DIR)/place/pnc.odb flow/cts.tcl flow/scan_reorder.tcl $(CORNERS_COMMON) $(FUNC_SDC) $(SHIFT_SDC))
+	$(call stamp,$(FLOW_DIR)/place/pnc.odb flow/cts.tcl flow/scan_reorder.tcl flow/scan_bands.tcl \
+	    $(CORNERS_COMMON) $(FUNC_SDC) $(SHIFT_SDC))
 
 $(FLOW_DIR)/cts/pnc.odb: $(FLOW_DIR)/cts/inputs
 	$(call run,cts,$(MODE_SDCS) $(LAYOUT) flow/cts.tcl)

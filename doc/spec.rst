@@ -817,7 +817,12 @@ Scan
 Every flop is swapped for its scan twin after the floorplan. Twelve
 chains, balanced to one flop, are first stitched by location after the
 first global placement, with a lockup latch wherever a chain passes
-from one clock to the other. Once the clock tree stands, the chains are
+from one clock to the other. The chains lie in horizontal bands from
+north to south, chain 0 in the northern band. Each band is walked as a
+serpentine of an odd number of sub-rows, from its head at the west,
+near ``scan_in``, to its tail at the east, near ``scan_out``. The
+portrait outline turns the bands upright, as described in its own
+section. Once the clock tree stands, the chains are
 taken apart and stitched again by clock leaf, in the same bands and
 with the same ends: the flops of each leaf net follow one another, so
 that a link from a flop's output to the next scan input crosses between
@@ -970,7 +975,17 @@ rail end in the east channel is 5.35 um from its strap. An offset of
 2.124 um gives at most 4.57 um in both channels, and is used. The 40 spare clusters are
 placed by the same rule after global placement, so they follow the
 registers into the south strip, the channels, the central band and the
-north region. The scan chains are stitched in horizontal bands from
-north to south, heads at the west and tails at the east. The scan
-inputs and outputs are on the east edge, so each head is reached by a
-wire of up to about 220 um in shift mode, where the period is 10 ns.
+north region.
+
+Every scan port is on the east edge, so the scan chains lie in
+vertical bands from east to west, chain 0 in the eastern band. Each
+band is walked from its head at the south, near ``scan_in``, to its
+tail at the north, near ``scan_out``. The flow selects this with
+``SCAN_BANDS`` and runs the landscape walk on coordinates with x and y
+swapped, with sub-rows that run the height of the die. On the
+placement of ``make place OUTLINE=portrait``, the wires from port to
+first or last flop measured 42 to 185 um at the heads and 91 to 249 um
+at the tails, along the axes. Horizontal bands on the same floorplan
+needed up to 438 um at the heads, and the chains took 41,166 um of
+wire against 34,164 um in vertical bands (43,214 against 41,160 um
+once the chains are stitched again by clock leaf).

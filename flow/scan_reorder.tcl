@@ -3,6 +3,7 @@
 # leaf nets, and hold repair padded those links. Here the chains are taken apart and stitched again leaf by leaf.
 # This must run before the spare flops are marked dont-touch, since they are on the chains and odb refuses to
 # move a pin of a dont-touch instance.
+source [file dirname [info script]]/scan_bands.tcl
 
 # CLOCK OF EACH LEAF
 set leaf_clock {}
@@ -30,8 +31,8 @@ foreach inst [$block getInsts] {
         error "scan flop [$inst getName] is on $leaf, which no clock tree reaches"
     }
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [dict get $leaf_clock $leaf] $leaf]
+    lappend flops [list $inst {*}[band_point [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] [dict get $leaf_clock $leaf] $leaf]
     set driver [[$scan_input getNet] getFirstOutput]
     if {$driver ne "NULL"} {
         set length_before [expr {$length_before + [pin_distance $driver $scan_input] / $dbu}]
@@ -143,8 +144,9 @@ foreach flop $flops {
 set groups [lmap {leaf members} $by_leaf { leaf_group $leaf $members }]
 
 # BANDS
-# The leaves fill the chains from north to south by the y of their centres. A leaf that overfills a chain gives
-# its southern flops to the next one, so that the chains stay balanced to one flop.
+# Locations are read through band_point, as at placement, so north and west below stand for east and south in
+# vertical bands. The leaves fill the chains from north to south by the y of their centres. A leaf that overfills
+# a chain gives its southern flops to the next one, so that the chains stay balanced to one flop.
 set groups [lsort -real -decreasing -index 2 $groups]
 set bands {}
 set chain 0
@@ -235,7 +237,8 @@ proc leaf_walk {members from to} {
 proc port_point {block name} {
     set box [[$block findBTerm $name] getBBox]
     set dbu [$block getDefUnits]
-    return [list $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    return [list $name {*}[band_point [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
 }
 
 set chains {}
@@ -285,7 +288,8 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
             [$latch findITerm D] connect $net
             set net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
             [$latch findITerm Q] connect $net
-            $latch setLocation [expr {round(($x + $last_x) / 2 * $dbu)}] [expr {round(($y + $last_y) / 2 * $dbu)}]
+            lassign [band_point [expr {($x + $last_x) / 2}] [expr {($y + $last_y) / 2}]] latch_x latch_y
+            $latch setLocation [expr {round($latch_x * $dbu)}] [expr {round($latch_y * $dbu)}]
             $latch setPlacementStatus PLACED
             puts $order_file "$chain $position lockup [string map {\\ {}} [$latch getName]] $last_clock"
             incr position

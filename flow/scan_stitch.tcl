@@ -3,12 +3,15 @@
 # the first chain in the northern band. Each band is walked as a serpentine of an odd number of sub-rows, so
 # that a chain starts at the west, near the scan inputs, and ends at the east, near the scan outputs. Inside a
 # chain the flops of each clock stay together, and a lockup latch on the launching flop's clock joins two clocks.
+# With SCAN_BANDS vertical the same walk runs on swapped coordinates: bands from east to west, the first chain in
+# the eastern band, each walked from south to north.
+source [file dirname [info script]]/scan_bands.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 set lockup_master [$db findMaster $SCAN_LOCKUP_CELL]
 set die [$block getDieArea]
-set die_width [expr {[$die dx] / double($dbu)}]
+set die_span [expr {[lindex [band_point [$die dx] [$die dy]] 0] / double($dbu)}]
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -18,8 +21,8 @@ foreach inst [$block getInsts] {
     if {$clock eq ""} {
         error "scan flop [$inst getName] has a clock from no port"
     }
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $clock]
+    lappend flops [list $inst {*}[band_point [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] $clock]
 }
 set flop_count [llength $flops]
 set shortest [expr {$flop_count / $SCAN_CHAINS}]
@@ -27,7 +30,8 @@ set longer [expr {$flop_count % $SCAN_CHAINS}]
 
 # ORDER
 # A band of height H and n flops, cut into m sub-rows across the die width W, costs about H/3m of vertical and
-# mW/n of horizontal wire a flop. That is least at m = sqrt(n H / 3 W), taken to the nearest odd number.
+# mW/n of horizontal wire a flop. That is least at m = sqrt(n H / 3 W), taken to the nearest odd number. In
+# vertical bands W is the die height.
 set flops [lsort -real -decreasing -index 2 $flops]
 set chains {}
 set first 0
@@ -36,7 +40,7 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     set band [lrange $flops $first [expr {$first + $length - 1}]]
     incr first $length
     set height [expr {[lindex $band 0 2] - [lindex $band end 2]}]
-    set rows [expr {max(1, 2 * int(round((sqrt($length * $height / 3.0 / $die_width) - 1) / 2.0)) + 1)}]
+    set rows [expr {max(1, 2 * int(round((sqrt($length * $height / 3.0 / $die_span) - 1) / 2.0)) + 1)}]
 
     set walk {}
     for {set row 0} {$row < $rows} {incr row} {
@@ -60,6 +64,7 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
 # its own QN, and it now moves to the net of the element before it.
 proc place_near {inst x y} {
     set dbu [[ord::get_db_block] getDefUnits]
+    lassign [band_point $x $y] x y
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
 }

@@ -19,6 +19,7 @@ switch $OUTLINE {
         set MACRO_WEST_STRIP 25.0
         set POWER_M5_OFFSET 1.35
         set PIN_ORDER_FILE [file dirname [info script]]/pin_order.txt
+        set SCAN_BANDS horizontal
     }
     portrait {
         # The same core area at 1:1.3, in 3,960 sites by 1,029 rows: 213.84 by 277.83 um. The SRAMs stand in two
@@ -33,6 +34,8 @@ switch $OUTLINE {
         # landscape offset, since the two columns' channels lie 3.7 um apart in the strap pitch.
         set POWER_M5_OFFSET 2.124
         set PIN_ORDER_FILE [file dirname [info script]]/pin_order_portrait.txt
+        # Every scan port is on the east edge, so the chains run in vertical bands with their heads at the south.
+        set SCAN_BANDS vertical
     }
     default {
         error "OUTLINE is landscape or portrait, not $OUTLINE"
