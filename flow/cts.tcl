@@ -76,115 +76,137 @@ proc driver_arrival {net} {
 }
 
 # A lead under the target costs hold buffers at the SRAM inputs, and one over it costs nothing up to
-# SRAM_CLOCK_LEAD_MAX, where the read registers' hold would start to shrink. A lead inside that window is therefore
-# preferred to any outside it.
+# SRAM_CLOCK_LEAD_MAX, where the read registers' hold would start to shrink. A lead inside that window, less what
+# routing and extraction add, is therefore preferred to any outside it.
 proc lead_cost {lead} {
-    global SRAM_CLOCK_LEAD SRAM_CLOCK_TOLERANCE SRAM_CLOCK_LEAD_MAX
+    global SRAM_CLOCK_LEAD SRAM_CLOCK_TOLERANCE SRAM_CLOCK_LEAD_MAX SRAM_CLOCK_ROUTING_ALLOWANCE
     set cost [expr {abs($lead - $SRAM_CLOCK_LEAD)}]
-    if {$lead < $SRAM_CLOCK_LEAD - $SRAM_CLOCK_TOLERANCE || $lead > $SRAM_CLOCK_LEAD_MAX} {
+    set highest [expr {$SRAM_CLOCK_LEAD_MAX - $SRAM_CLOCK_ROUTING_ALLOWANCE}]
+    if {$lead < $SRAM_CLOCK_LEAD - $SRAM_CLOCK_TOLERANCE || $lead > $highest} {
         set cost [expr {$cost + 1000.0}]
     }
     return $cost
 }
 
+# Each try is legalized before it is timed. On r11 the taps were timed on top of their drivers, and legalizing them
+# afterwards moved the leads at FF by -4.5 to +1.5 ps.
 proc place_at_driver {buffer net} {
     $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
     $buffer setPlacementStatus PLACED
+    detailed_placement
 }
 
-dict for {name entry} $srams {
-    lassign $entry inst clock_net registers gate
-    set clock_pin [$gate findITerm CLK]
-    lassign [$clock_pin getAvgXY] found pin_x pin_y
-    set register_clocks [lmap register $registers { get_pins [$register getName]/CLK }]
-    set wanted [expr {[mean_arrival $register_clocks ff] - $SRAM_CLOCK_LEAD}]
+proc sram_lead {name register_clocks} {
+    return [expr {[mean_arrival $register_clocks ff] - [clock_arrival [get_pins $name/clk] ff]}]
+}
 
-    # Nets driven within SRAM_CLOCK_REACH of the pin are taken, and nearer ones are preferred. The buffer stands
-    # beside the net's driver, so that the long wire to the SRAM hangs on the buffer and not on the tree, whose
-    # registers it would slow. With the buffer at the SRAM pin, two taps on nets that fed whole branches added
-    # 16 ps of skew on the first layout with spares.
-    set candidates {}
-    # Another SRAM's clock net is no candidate, since a tap there would move that SRAM's arrival after it was set.
-    foreach net [lrange [tree_nets [$block findNet $clock_net]] 1 end] {
-        if {[string match *_clock_buffer [[[$net getFirstOutput] getInst] getName]]} continue
-        lassign [[[$net getFirstOutput] getInst] getLocation] x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$distance <= $SRAM_CLOCK_REACH} {
-            lappend candidates [list $net [driver_arrival $net] $distance]
-        }
-    }
-    if {![llength $candidates]} {
-        error "no net of the $clock_net tree is driven within $SRAM_CLOCK_REACH um of $name"
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $SRAM_CLOCK_BUFFER] "${name}_clock_buffer"]
-    set sram_net [odb::dbNet_create $block "${name}_clock"]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm Y] connect $sram_net
-    $clock_pin connect $sram_net
-    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-    $buffer setPlacementStatus PLACED
+# Every tap loads a net of the tree above other SRAMs' read registers, which moved the lead of the first SRAM on r11
+# by 4.2 ps after it was set. The taps are therefore chosen twice, the second time with all the others in place.
+foreach pass {1 2} {
+    dict for {name entry} $srams {
+        lassign $entry inst clock_net registers gate
+        set clock_pin [$gate findITerm CLK]
+        lassign [$clock_pin getAvgXY] found pin_x pin_y
+        set register_clocks [lmap register $registers { get_pins [$register getName]/CLK }]
+        set wanted [expr {[mean_arrival $register_clocks ff] - $SRAM_CLOCK_LEAD}]
 
-    # Each try takes the untried net whose arrival, with what the buffer and its wires add, comes nearest the
-    # wanted arrival, each micron of distance counting SRAM_CLOCK_WIRE_COST ps against it. What the buffer and
-    # wires add is first guessed and then measured.
-    set added [expr {$SRAM_CLOCK_LEAD / 3.0}]
-    set best {}
-    set tried {}
-    set input [$buffer findITerm A]
-    for {set try 0} {$try < 16 && [llength $candidates]} {incr try} {
-        set ranked [lsort -real -index 3 [lmap candidate $candidates {
-            lassign $candidate net arrival distance
-            list $net $arrival $distance [expr {abs($arrival + $added - $wanted) + $SRAM_CLOCK_WIRE_COST * $distance}]
-        }]]
-        lassign [lindex $ranked 0] source source_arrival
-        set candidates [lmap candidate [lrange $ranked 1 end] { lrange $candidate 0 2 }]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect $source
-        place_at_driver $buffer $source
-        estimate_parasitics -placement
-        set arrival [clock_arrival [get_pins $name/clk] ff]
-        set lead [expr {$wanted + $SRAM_CLOCK_LEAD - $arrival}]
-        puts [format "SRAM clock try: %s from %s (%.1f ps at FF, %.0f um), %.1f ps ahead" $name [$source getName] $source_arrival [lindex [lindex $ranked 0] 2] $lead]
-        if {![llength $best] || [lead_cost $lead] < [lead_cost [lindex $best 1]]} {
-            set best [list $source $lead $SRAM_CLOCK_BUFFER]
-        }
-        lappend tried [list $source $lead]
-        if {abs($lead - $SRAM_CLOCK_LEAD) <= $SRAM_CLOCK_TOLERANCE} break
-        set added [expr {$arrival - $source_arrival}]
-    }
-
-    # The tree's levels lie 35 to 40 ps apart at FF, so a lead can fall between two nets. The net that gives the
-    # smallest lead above the target is then tried with weaker buffers, which take longer to drive the wire.
-    set above [lsort -real -index 1 [lmap entry $tried {
-        if {[lindex $entry 1] - $SRAM_CLOCK_LEAD > $SRAM_CLOCK_TOLERANCE} { set entry } else { continue }
-    }]]
-    if {[lead_cost [lindex $best 1]] > $SRAM_CLOCK_TOLERANCE && [llength $above]} {
-        set source [lindex $above 0 0]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect $source
-        place_at_driver $buffer $source
-        foreach master $SRAM_CLOCK_WEAKER_BUFFERS {
-            $buffer swapMaster [[ord::get_db] findMaster $master]
-            estimate_parasitics -placement
-            set lead [expr {$wanted + $SRAM_CLOCK_LEAD - [clock_arrival [get_pins $name/clk] ff]}]
-            puts [format "SRAM clock try: %s from %s through %s, %.1f ps ahead" $name [$source getName] $master $lead]
-            if {[lead_cost $lead] < [lead_cost [lindex $best 1]]} {
-                set best [list $source $lead $master]
+        # Nets driven within SRAM_CLOCK_REACH of the pin are taken, and nearer ones are preferred. The buffer stands
+        # beside the net's driver, so that the long wire to the SRAM hangs on the buffer and not on the tree, whose
+        # registers it would slow. With the buffer at the SRAM pin, two taps on nets that fed whole branches added
+        # 16 ps of skew on the first layout with spares.
+        set candidates {}
+        # Another SRAM's clock net is no candidate, since a tap there would move that SRAM's arrival after it was set.
+        foreach net [lrange [tree_nets [$block findNet $clock_net]] 1 end] {
+            if {[string match *_clock_buffer [[[$net getFirstOutput] getInst] getName]]} continue
+            lassign [[[$net getFirstOutput] getInst] getLocation] x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$distance <= $SRAM_CLOCK_REACH} {
+                lappend candidates [list $net [driver_arrival $net] $distance]
             }
         }
+        if {![llength $candidates]} {
+            error "no net of the $clock_net tree is driven within $SRAM_CLOCK_REACH um of $name"
+        }
+        set buffer [$block findInst "${name}_clock_buffer"]
+        if {$buffer eq "NULL"} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $SRAM_CLOCK_BUFFER] "${name}_clock_buffer"]
+            set sram_net [odb::dbNet_create $block "${name}_clock"]
+            $sram_net setSigType CLOCK
+            [$buffer findITerm Y] connect $sram_net
+            $clock_pin connect $sram_net
+        } else {
+            $buffer swapMaster [[ord::get_db] findMaster $SRAM_CLOCK_BUFFER]
+        }
+        $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+        $buffer setPlacementStatus PLACED
+
+        # Each try takes the untried net whose arrival, with what the buffer and its wires add, comes nearest the
+        # wanted arrival, each micron of distance counting SRAM_CLOCK_WIRE_COST ps against it. What the buffer and
+        # wires add is first guessed and then measured.
+        set added [expr {$SRAM_CLOCK_LEAD / 3.0}]
+        set best {}
+        set tried {}
+        set input [$buffer findITerm A]
+        for {set try 0} {$try < 16 && [llength $candidates]} {incr try} {
+            set ranked [lsort -real -index 3 [lmap candidate $candidates {
+                lassign $candidate net arrival distance
+                list $net $arrival $distance \
+                    [expr {abs($arrival + $added - $wanted) + $SRAM_CLOCK_WIRE_COST * $distance}]
+            }]]
+            lassign [lindex $ranked 0] source source_arrival
+            set candidates [lmap candidate [lrange $ranked 1 end] { lrange $candidate 0 2 }]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect $source
+            place_at_driver $buffer $source
+            estimate_parasitics -placement
+            set arrival [clock_arrival [get_pins $name/clk] ff]
+            set lead [sram_lead $name $register_clocks]
+            puts [format "SRAM clock try %d: %s from %s (%.1f ps at FF, %.0f um), %.1f ps ahead" $pass $name \
+                [$source getName] $source_arrival [lindex [lindex $ranked 0] 2] $lead]
+            if {![llength $best] || [lead_cost $lead] < [lead_cost [lindex $best 1]]} {
+                set best [list $source $lead $SRAM_CLOCK_BUFFER]
+            }
+            lappend tried [list $source $lead]
+            if {abs($lead - $SRAM_CLOCK_LEAD) <= $SRAM_CLOCK_TOLERANCE} break
+            set added [expr {$arrival - $source_arrival}]
+        }
+
+        # The tree's levels lie 35 to 40 ps apart at FF, so a lead can fall between two nets. The net that gives the
+        # smallest lead above the target is then tried with weaker buffers, which take longer to drive the wire.
+        set above [lsort -real -index 1 [lmap entry $tried {
+            if {[lindex $entry 1] - $SRAM_CLOCK_LEAD > $SRAM_CLOCK_TOLERANCE} { set entry } else { continue }
+        }]]
+        if {[lead_cost [lindex $best 1]] > $SRAM_CLOCK_TOLERANCE && [llength $above]} {
+            set source [lindex $above 0 0]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect $source
+            place_at_driver $buffer $source
+            foreach master $SRAM_CLOCK_WEAKER_BUFFERS {
+                $buffer swapMaster [[ord::get_db] findMaster $master]
+                place_at_driver $buffer $source
+                estimate_parasitics -placement
+                set lead [sram_lead $name $register_clocks]
+                puts [format "SRAM clock try %d: %s from %s through %s, %.1f ps ahead" $pass $name \
+                    [$source getName] $master $lead]
+                if {[lead_cost $lead] < [lead_cost [lindex $best 1]]} {
+                    set best [list $source $lead $master]
+                }
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+        $input disconnect
+        $input connect [lindex $best 0]
+        place_at_driver $buffer [lindex $best 0]
+        estimate_parasitics -placement
+        set lead_ss [expr {[mean_arrival $register_clocks] - [clock_arrival [get_pins $name/clk]]}]
+        puts [format "SRAM clock %d: %s from %s through %s, %.1f ps ahead of %d read registers at FF, %.1f ps at SS" \
+            $pass $name [[lindex $best 0] getName] [lindex $best 2] [sram_lead $name $register_clocks] \
+            [llength $registers] $lead_ss]
     }
-    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 2]]
-    $input disconnect
-    $input connect [lindex $best 0]
-    place_at_driver $buffer [lindex $best 0]
-    estimate_parasitics -placement
-    set lead_ss [expr {[mean_arrival $register_clocks] - [clock_arrival [get_pins $name/clk]]}]
-    puts [format "SRAM clock: %s from %s through %s, %.1f ps ahead of %d read registers at FF, %.1f ps at SS" \
-        $name [[lindex $best 0] getName] [lindex $best 2] [lindex $best 1] [llength $registers] $lead_ss]
 }
 estimate_parasitics -placement
 

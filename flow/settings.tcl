@@ -93,10 +93,14 @@ set CLOCK_BALANCE_TOLERANCE 5
 set SRAM_CLOCK_LEAD 50
 set SRAM_CLOCK_TOLERANCE 5
 set SRAM_CLOCK_LEAD_MAX 75
+# Routing and extraction moved the leads of r11 by -2.4 to +3.0 ps at FF from the clock stage's estimates, so a
+# tap is chosen no closer than this to the window's top.
+set SRAM_CLOCK_ROUTING_ALLOWANCE 8
 set SRAM_CLOCK_REACH 200
 set SRAM_CLOCK_WIRE_COST 0.05
 set SRAM_CLOCK_BUFFER BUFx12f_ASAP7_75t_SL
-set SRAM_CLOCK_WEAKER_BUFFERS {BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
+set SRAM_CLOCK_WEAKER_BUFFERS {BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_L
+    BUFx4_ASAP7_75t_R}
 
 # DESIGN REPAIR
 # A tenth of each slew limit is kept in hand for what routing and extraction add to the estimates.
