@@ -750,11 +750,15 @@ path into an SRAM keeps 254 ps of setup slack at SS and the worst read
 path 532 ps, and read register hold at SS keeps 42.1 ps behind the
 largest lead (77 ps at FF, 109 ps at SS).
 
-The flow aims at 50 ps within 5 ps and takes a lead up to 67 ps before
-one under 45 ps, because a lead under the window costs hold buffers and
+The flow aims at 55 ps within 5 ps and takes a lead up to 67 ps before
+one under 50 ps, because a lead under the window costs hold buffers and
 one over it costs nothing up to the read registers' bound. The 8 ps
 kept below the window's top cover routing and extraction, which moved
 the leads of r11 by -2.4 to +3.0 ps from the clock stage's estimates.
+With the taps legalized and chosen twice, the leads still moved by -5.7
+to +6.1 ps from their choice to the final layout, so an aim of 50 ps
+left one SRAM at 41.4 ps, and the aim sits at the middle of the 48 to
+67 ps that such a move keeps inside the window.
 Where the tree's levels are too far apart for the aim, a weaker or
 slower buffer on the tap takes up the rest. Each tap is legalized before
 it is timed, and the taps are chosen a second time once all of them are

@@ -61,6 +61,73 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SKEW TRIM
+# The tree builder balances gated and free branches coarsely. On the portrait outline the free leaves of the dividers
+# came 6 to 8 ps ahead of the bulk and some gated branches of the angle unit 10 ps behind it, for 26.5 ps of skew
+# at SS against the builder's 15 ps. A leaf whose registers fall outside CLOCK_TRIM_WINDOW of the mean, at SS or
+# FF, gets the buffer size and threshold flavour that brings them closest inside it, within the sink slew limit.
+proc leaf_arrivals {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        lappend arrivals [clock_arrival $pin ss] [clock_arrival $pin ff]
+    }
+    return $arrivals
+}
+
+proc trim_cost {arrivals means window} {
+    set cost 0.0
+    foreach {ss ff} $arrivals {
+        foreach arrival [list $ss $ff] mean $means {
+            set cost [expr {$cost + max(0.0, $mean - $window - $arrival, $arrival - $mean - $window)}]
+        }
+    }
+    return $cost
+}
+
+set leaves {}
+set sums {0.0 0.0}
+set count 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory] || [string match ICG* [get_property $cell ref_name]]} continue
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {![string match BUF* [get_property $driver ref_name]]} continue
+    set arrival [list [clock_arrival $pin ss] [clock_arrival $pin ff]]
+    dict lappend leaves [get_full_name $driver] [list $pin {*}$arrival]
+    lset sums 0 [expr {[lindex $sums 0] + [lindex $arrival 0]}]
+    lset sums 1 [expr {[lindex $sums 1] + [lindex $arrival 1]}]
+    incr count
+}
+set means [list [expr {[lindex $sums 0] / $count}] [expr {[lindex $sums 1] / $count}]]
+set trimmed 0
+dict for {name sinks} $leaves {
+    set arrivals [concat {*}[lmap sink $sinks { lrange $sink 1 2 }]]
+    set cost [trim_cost $arrivals $means $CLOCK_TRIM_WINDOW]
+    if {$cost == 0} continue
+    set cell [get_cells $name]
+    set original [get_property $cell ref_name]
+    set pins [lmap sink $sinks { lindex $sink 0 }]
+    set best $original
+    foreach candidate $CLOCK_TRIM_BUFFERS {
+        replace_cell $cell $candidate
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+        if {$slew > $CTS_MAX_SINK_SLEW} continue
+        set trial [trim_cost [leaf_arrivals $pins] $means $CLOCK_TRIM_WINDOW]
+        if {$trial < $cost - 0.1} {
+            set cost $trial
+            set best $candidate
+        }
+    }
+    replace_cell $cell $best
+    if {$best ne $original} {
+        incr trimmed
+    }
+}
+puts [format "skew trim: %d of %d leaves resized, mean arrival %.1f ps at SS and %.1f ps at FF" $trimmed \
+    [dict size $leaves] {*}$means]
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM's clock gate gets a buffer of its own, fed from a net of its old clock's tree that makes the SRAM's
 # clock pin arrive SRAM_CLOCK_LEAD ahead of its read registers at FF. Only nets reached through buffers alone

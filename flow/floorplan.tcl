@@ -92,10 +92,13 @@ foreach inst [$block getInsts] {
     }
     # In the portrait outline the SRAMs are also flipped north to south, so that the read data pins face the lanes
     # in the north and the write data pins the input stage in the south. The east column snaps inwards.
+    # Flipped, the M4 pins fall half a track pitch off the tracks, which the router cannot reach (DRT-0073), so
+    # the flipped SRAMs stand MACRO_FLIP_OFFSET higher.
     if {$MACRO_ARRANGEMENT eq "rows"} {
         set x [expr {round($x / $site_width) * $site_width}]
     } else {
         set orientation [dict get {MY R180 R0 MX} $orientation]
+        set y [expr {$y + $MACRO_FLIP_OFFSET}]
         set x [expr {($subarray < 2 ? ceil($x / $site_width) : floor($x / $site_width)) * $site_width}]
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact

@@ -30,6 +30,7 @@ switch $OUTLINE {
         set MACRO_ARRANGEMENT columns
         set MACRO_SOUTH_STRIP 25.92
         set MACRO_TIER_STEP 86.40
+        set MACRO_FLIP_OFFSET 0.024
         # Each channel's rail segments end at most 4.57 um from an M5 strap of their net, against 5.35 um with the
         # landscape offset, since the two columns' channels lie 3.7 um apart in the strap pitch.
         set POWER_M5_OFFSET 2.124
@@ -87,10 +88,18 @@ set CTS_MAX_SLEW 60
 # at the registers took it to 267 ps, with 10 ps of skew in the tree.
 set CTS_MAX_SINK_SLEW 45
 set CTS_BUFFER_DISTANCE 150
+# Leaves outside 8 ps of the mean arrival are resized among these, which differ by 1 to 10 ps at a leaf.
+set CLOCK_TRIM_WINDOW 8
+set CLOCK_TRIM_BUFFERS {}
+foreach flavour {SL L R} {
+    foreach size {3 4 6f 8 12f 16f 24} {
+        lappend CLOCK_TRIM_BUFFERS BUFx${size}_ASAP7_75t_$flavour
+    }
+}
 set CLOCK_BALANCE_BUFFER BUFx4_ASAP7_75t_SL
 set CLOCK_BALANCE_TOLERANCE 5
-# Each SRAM clock leads its read registers by 50 ps at FF, derived in the specification, section Clock trees.
-set SRAM_CLOCK_LEAD 50
+# Each SRAM clock leads its read registers by 55 ps at FF, derived in the specification, section Clock trees.
+set SRAM_CLOCK_LEAD 55
 set SRAM_CLOCK_TOLERANCE 5
 set SRAM_CLOCK_LEAD_MAX 75
 # Routing and extraction moved the leads of r11 by -2.4 to +3.0 ps at FF from the clock stage's estimates, so a

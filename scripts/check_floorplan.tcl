@@ -113,7 +113,7 @@ for {set subarray 0} {$subarray < 4} {incr subarray} {
         set place [expr {$subarray < 2 ? "north row" : "south row"}]
     } else {
         set pair_x [expr {$subarray < 2 ? $core_llx : $core_urx - $pair_width}]
-        set y [expr {$core_lly + $MACRO_SOUTH_STRIP + ($subarray % 2) * $MACRO_TIER_STEP}]
+        set y [expr {$core_lly + $MACRO_SOUTH_STRIP + ($subarray % 2) * $MACRO_TIER_STEP + $MACRO_FLIP_OFFSET}]
         set place [expr {$subarray < 2 ? "west column" : "east column"}]
         append place [expr {$subarray % 2 ? ", north tier" : ", south tier"}]
     }
