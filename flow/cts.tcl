@@ -61,6 +61,73 @@ foreach inst [$block getInsts] {
     }
 }
 
+# TRUNK SIZING
+# The tree builder sizes its upper levels by their own load, and on one portrait placement it drove the whole core
+# clock through two BUFx4 in a row from the east pins, for 320 ps of latency against 280 ps on the placement
+# before. Every buffer that carries nine tenths of its clock's registers or more, which is the root's chain down
+# to the first split, takes the size among CLOCK_TRUNK_BUFFERS that gives its registers the earliest mean arrival
+# at SS. The whole clock moves with it, so skew is unchanged.
+proc tree_sinks {net} {
+    global tree_children
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+            if {$output eq "" || [$output getNet] eq "NULL"} continue
+            set below [tree_sinks [$output getNet]]
+            if {[string match BUF* $master]} {
+                dict set tree_children [$inst getName] $below
+            }
+            lappend sinks {*}$below
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+            lappend sinks "[$inst getName]/CLK"
+        }
+    }
+    return $sinks
+}
+
+set trunk_resized 0
+foreach port {clk axi_clk} {
+    set tree_children {}
+    set registers [llength [tree_sinks [[$block findBTerm $port] getNet]]]
+    set trunk {}
+    dict for {name sinks} $tree_children {
+        if {[llength $sinks] >= 0.9 * $registers} {
+            lappend trunk [list $name [llength $sinks] $sinks]
+        }
+    }
+    foreach entry [lsort -integer -decreasing -index 1 $trunk] {
+        lassign $entry name count sinks
+        set names {}
+        for {set index 0} {$index < $count} {incr index [expr {max(1, $count / 200)}]} {
+            lappend names [lindex $sinks $index]
+        }
+        set sample [get_pins $names]
+        set cell [get_cells $name]
+        set best [get_property $cell ref_name]
+        set best_mean [mean_arrival $sample]
+        set original $best
+        foreach candidate $CLOCK_TRUNK_BUFFERS {
+            replace_cell $cell $candidate
+            set mean [mean_arrival $sample]
+            if {$mean < $best_mean - 0.1} {
+                set best $candidate
+                set best_mean $mean
+            }
+        }
+        replace_cell $cell $best
+        if {$best ne $original} {
+            incr trunk_resized
+        }
+    }
+}
+puts "trunk sizing: $trunk_resized buffers resized"
+detailed_placement
+estimate_parasitics -placement
+
 # SKEW TRIM
 # The tree builder balances gated and free branches coarsely. On the portrait outline the free leaves of the dividers
 # came 6 to 8 ps ahead of the bulk and some gated branches of the angle unit 10 ps behind it, for 26.5 ps of skew

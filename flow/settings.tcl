@@ -88,6 +88,7 @@ set CTS_MAX_SLEW 60
 # at the registers took it to 267 ps, with 10 ps of skew in the tree.
 set CTS_MAX_SINK_SLEW 45
 set CTS_BUFFER_DISTANCE 150
+set CLOCK_TRUNK_BUFFERS {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 # Leaves outside 8 ps of the mean arrival are resized among these, which differ by 1 to 10 ps at a leaf.
 set CLOCK_TRIM_WINDOW 8
 set CLOCK_TRIM_BUFFERS {}
