@@ -244,3 +244,112 @@ arrives from the fourth edge of the reset, inside the 4-cycle minimum;
 ``axi_rst_n`` alone, which touches no SRAM; both together; and the first
 access after each reset. The reader put the saving at 23.3 mW on the
 eight macros at the workload's 3.75% access duty.
+
+Portrait floorplan
+------------------
+
+The plan of the portrait outline (Specification, Portrait floorplan)
+was reviewed before its first layout by a reader who had only the
+specification and the plan. The reader worked the six cases that the
+plan must carry: the longest SRAM-to-lane path, the demapper link and
+the stall through the credit count, the clock from the east pins, the
+worst point of the grid, scan and the spare distance. Three findings
+were to be fixed before the layout, and we fixed them first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - The plan said each channel rail is fed from both ends. With the
+       landscape's M5 strap offset, the two columns' channels lie 3.7 um
+       apart in the 5.4 um pitch, and a rail end in the east channel is
+       5.35 um from a strap of its net, against 4.7 um at r11's worst
+       point.
+     - must fix
+     - The portrait's M5 offset is 2.124 um, which leaves at most
+       4.57 um in both channels, the best that one offset gives. Straps
+       at each channel's row ends were not added.
+     - Sign-off ``ir`` on r14; the worst point is in the run record.
+   * - 2
+     - The core clock pins at 0.39 to 0.41 of the east edge faced the
+       SRAMs' M4-blocked backs outside the 2.4 um gap between the
+       tiers, and the plan gave that gap as 3.2 um.
+     - must fix
+     - The group is narrowed to 0.3975 to 0.4025, inside the gap, and
+       the text corrected. The root buffers were left to the tree
+       builder, since the first rows are in the east channel.
+     - ``make check-floorplan OUTLINE=portrait`` (pin shares); the
+       router's pin access on r14.
+   * - 3
+     - With horizontal bands and all scan ports on the east, the
+       northern heads are 460 to 480 um from ``scan_in``, about 5.5 mm
+       of port wiring in all, much of it over SRAMs.
+     - must fix
+     - Vertical bands in the portrait, heads at the south next to
+       ``scan_in`` and tails at the north next to ``scan_out``: head
+       wires 44 to 186 um and 41,160 um of chain wire at the clock
+       stage, against 67 to 335 um and 43,214 um in horizontal bands.
+     - ``make check-scan OUTLINE=portrait`` (12 chains flushed).
+   * - 4
+     - Ring 0's or ring 2's read registers to their lanes: about 185
+       to 245 um, 92 to 168 ps of slack on r11's gradient; nothing
+       keeps lane 0 west of the combiner.
+     - judge at placement
+     - The SRAMs are flipped north to south (R180 and MX), so the read
+       data pins face the lanes. Lanes were judged in the placement
+       picture and the unit-edge report.
+     - ``make report-unit-paths`` on r14 (run record).
+   * - 5
+     - Clock insertion from the east: 260 to 289 ps estimated, and the
+       register clock's tree, reaching the north-west register block,
+       sets the crossing balance.
+     - judge at the clock stage
+     - On the first placement the register clock reached the block at
+       285 ps and held the core clock's crossing registers back, for
+       313 ps of insertion. ``axi_clk`` and ``axi_rst_n`` now enter at
+       0.715 to 0.725 of the east edge, above the column. The root's
+       chain is sized by the flow, and leaves outside 8 ps of the mean
+       are resized.
+     - ``make check-clock-trees OUTLINE=portrait`` on r14.
+   * - 6
+     - Spare clusters: the south strip needs about 4 of 40, which the
+       k-means may not give it.
+     - judge at placement
+     - None before the layout.
+     - ``make check-spares OUTLINE=portrait`` on r14.
+   * - 7
+     - Congestion at the west channel's north mouth beside the register
+       block and the AXI pins.
+     - judge at global route
+     - None needed: global route of the first portrait placement had
+       no overflow, and 465,181 um of wire against r11's 476,562 um.
+     - ``make global-route OUTLINE=portrait``.
+   * - 8
+     - The east column's origin is 2,469.26 sites from the core's edge,
+       and rounding outwards would push an SRAM past the core.
+     - note
+     - The east column is snapped inwards.
+     - ``make check-floorplan OUTLINE=portrait``.
+   * - 9
+     - The portrait departs from the landscape outline of the
+       specification.
+     - note
+     - It has its own sign-off configuration, limits and build folder,
+       and the floorplan and utilization checks take the outline.
+     - Sign-off faults in which each outline's checks fail on the other
+       outline's layout.
+
+The cases that held, with the reader's figures: the demapper pins over
+the output stage keep r11's geometry; the stall reaches the ring
+control in one registered hop of up to about 250 um, with 350 ps or
+more to spare; the ramps at the band's north end lie between the phase
+table and the lanes; correlators and input registers are no farther
+apart than in r11; the register block to the input stage's crossing
+registers keeps about 250 ps; the regions hold their units at 40 to
+46% in the central band; and the pin pitches are 0.7 to 1.7 um.
