@@ -12,8 +12,50 @@ at two speed grades from one layout: the specification's 1.125 GHz
 
 ![Routed layout](runs/pnc_layout.png)
 
-The picture is the r11 layout of release 1.3, as `make final` drew it
+The picture is the landscape layout r13, as `make final` drew it
 (`build/flow/final/pnc.png`).
+
+## Release 1.4, in progress
+
+Release 1.4 adds a portrait derivative for an SoC column slot beside
+the landscape outline: the same RTL, netlist, constraints, SRAMs,
+layers, spare cells and targets, with subarray inputs on the south,
+the demapper link on the north, AXI4-Lite on the west and clocks,
+resets and scan on the east (Specification, Portrait floorplan). It
+builds with `OUTLINE=portrait` in `build/portrait`, and its sign-off
+configuration is `signoff/pnc_portrait.toml` at 1.125 GHz, with its
+own views (`views/pnc_portrait.lef`, `pnc_portrait_ss.lib`,
+`pnc_portrait_ff.lib`, `pnc_portrait.sdc`, `pnc_portrait_pins.txt`).
+`make signoff` now judges `pnc`, `pnc_1250` and `pnc_portrait`.
+
+![Portrait layout](runs/pnc_portrait_layout.png)
+
+The shared clock stage changed: SRAM taps are legalized and chosen
+twice with an aim of 55 ps, the root's chain is sized, and leaves far
+from the mean arrival are resized. The landscape layout was therefore
+built again as r13 and signed off at both grades. On the tree of
+commit `0e7b032`, `make signoff-record` gave `SIGNOFF PASS pnc: 30
+passed`, `SIGNOFF PASS pnc_1250: 29 passed` (r13) and `SIGNOFF PASS
+pnc_portrait: 29 passed` (r14), with every own check passing on both
+layouts:
+
+| figure, 1.125 GHz | r13 landscape | r14 portrait |
+|---|---|---|
+| setup at SS | +45.2 ps (+14.3 ps at 1.25 GHz) | +50.9 ps |
+| hold at FF, SS | +7.7, +24.9 ps | +6.9, +24.7 ps |
+| power on the workload | 38.09 mW (39.52 mW at 1.25 GHz) | 37.70 mW |
+| cells routed, hold buffers | 56,276, 714 | 56,217, 788 |
+| `clk` skew, insertion at SS | 18.0, 287.0 ps | 17.8, 284.4 ps |
+| SRAM leads at FF (40 to 75 ps) | 43.2 to 60.6 ps | 42.2 to 59.4 ps |
+| static IR drop | 0.81% | 1.02% |
+| die | 282.31 x 218.16 um | 218.16 x 282.15 um, 61,554 um2 |
+
+The records are `runs/r13_clock_tree.rst` and `runs/r14_portrait.rst`.
+Not yet done: the release run of 1.4 from a clean checkout, and the
+release notes and integration notes for the portrait. r13 has 15 ps
+less setup than r11 on the `dm_ready` path, untraced. Until the 1.4
+release run, release 1.3 (layout r11) is the released block, buildable
+from commit `436d443`.
 
 ## Release 1.3
 
@@ -132,7 +174,8 @@ model's self-test; sign-off's `lock`, `design`, `bench`, `coverage` and
 constraint, macro, supply, floorplan and scan checks; equivalence of the
 placed netlist with the RTL; the unread-register check of the
 synthesized netlist; and sign-off's early check on the placed DEF at
-both grades.
+both grades. It then places the portrait outline and runs the same
+flow checks and sign-off's early check of `pnc_portrait` on it.
 
 ## Repeating the sign-off
 
