@@ -186,6 +186,7 @@ Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r05_reset_fix.rst``, ``r06_closure.rst``, ``r07_spares.rst``,
 ``r08_eco_drill.rst``, ``r09_power_recovery.rst``, ``r10_eco_drill.rst``,
 ``r11_speed_grade.rst`` (with r09 at 800 ps and trial a), ``r12_eco_drill.rst``,
+``r13_clock_tree.rst`` (landscape, release 1.4), ``r14_portrait.rst`` (portrait, release 1.4),
 with ``register_gating.rst`` and ``scan_reorder.rst`` (the two trials),
 ``r06_drc_windows.rst``, ``r07_drc_windows.rst``,
 ``r09_drc_windows.rst`` and ``r11_drc_windows.rst`` (DRC draws),
