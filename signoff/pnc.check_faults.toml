@@ -21,7 +21,7 @@ needs = ["build/flow/final/pnc.v"]
 name = "clock_leaf_via_resistance"
 build = "python3 tests/faults/check_clock_leaf_resistance.py"
 command = "make check-clock-trees SPEED_GRADE=1125"
-says = "insertion under 300 ps: FAIL"
+says = "insertion under 300 ps, SRAM lead 40 to 75 ps: FAIL"
 release = true
 needs = ["build/flow/final/pnc.def", "build/checks/pnc.spef"]
 
