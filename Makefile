@@ -324,16 +324,16 @@ release:
 include checks/checks.mk
 
 # METAL-ONLY ECO
-# make eco ECO_PATCH=FILE applies the patch to a copy of the tree in build/eco/NAME, synthesizes it, proves the
-# new netlist against the released one (with any new registers added to it, so that registers pair by name) to
-# find the points whose logic changed, maps that logic onto the nearest
-# free spares, and routes only the touched nets on a copy of the released database. The stage stops, and writes
-# no layout, where a needed cell type has no free spare within ECO_REACH um, or where the proof leaves a point
-# undecided. New registers are counted against the spare flops before the proof, so that a change with more of
-# them than any place of the layout can take is refused at once.
+# make eco ECO_PATCH=FILE applies the patch to a copy of the tree in build/eco/NAME, or build/portrait/eco/NAME for
+# the portrait outline, synthesizes it, proves the new netlist against the released one (with any new registers
+# added to it, so that registers pair by name) to find the points whose logic changed, maps that logic onto the
+# nearest free spares, and routes only the touched nets on a copy of the released database. The stage stops, and
+# writes no layout, where a needed cell type has no free spare within ECO_REACH um, or where the proof leaves a
+# point undecided. New registers are counted against the spare flops before the proof, so that a change with more
+# of them than any place of the layout can take is refused at once.
 ECO_PATCH ?= tests/cases/eco_drill.patch
 ECO_NAME ?= $(basename $(notdir $(ECO_PATCH)))
-ECO_DIR = build/eco/$(ECO_NAME)
+ECO_DIR = $(BUILD_DIR)/eco/$(ECO_NAME)
 ECO_START ?= $(FLOW_DIR)
 ECO_REACH ?= 60
 ECO_TREE := design.json rtl model tb doc
@@ -372,13 +372,20 @@ eco: $(ECO_START)/final/pnc.odb $(ECO_START)/synth/pnc.v
 	$(call run,eco_gds,GDS_ALLOW_EMPTY='^fakeram7_256x256$$' python3 flow/gds.py $(ECO_DIR)/final/pnc.def \
 	    $(ECO_DIR)/final/pnc.gds)
 
-# The fix is judged with the locked limits, its own [frozen] table and its targets. make eco-signoff-record
-# writes its figures into runs/signoff.csv under the name pnc-eco, beside the released layout's.
+# The fix is judged with its outline's locked limits, its own [frozen] table and its targets. make
+# eco-signoff-record writes its figures into runs/signoff.csv under the name pnc-eco (pnc_portrait-eco), beside the
+# released layout's.
+ECO_CONFIG_landscape := signoff/pnc_eco.toml
+ECO_CONFIG_portrait := signoff/pnc_portrait_eco.toml
+ECO_SIGNOFF_OUT_landscape = build/signoff/eco_$(ECO_NAME)
+ECO_SIGNOFF_OUT_portrait = build/signoff/portrait_eco_$(ECO_NAME)
+ECO_SIGNOFF_OUT = $(ECO_SIGNOFF_OUT_$(OUTLINE))
+
 .PHONY: eco-signoff-record
 eco-signoff-record:
 	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS=--record
 
 eco-signoff:
 	@mkdir -p build/signoff
-	signoff run signoff/pnc_eco.toml -D eco=$(ECO_DIR) $(SIGNOFF_ARGS) --out build/signoff/eco_$(ECO_NAME) \
-	    > build/signoff/eco_$(ECO_NAME).log 2>&1; status=$$?; tail -n 40 build/signoff/eco_$(ECO_NAME).log; exit $$status
+	signoff run $(ECO_CONFIG_$(OUTLINE)) -D eco=$(ECO_DIR) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
+	    > $(ECO_SIGNOFF_OUT).log 2>&1; status=$$?; tail -n 40 $(ECO_SIGNOFF_OUT).log; exit $$status
