@@ -74,21 +74,58 @@ of the central band, 3.2 um along the rail from its stack, with 1.61 mV
 beside the stack. r11's worst was a rail end in a channel, 4.7 um
 from its stack (``make report-ir-map``).
 
+``dm_ready`` on r13
+-------------------
+
+r13 keeps 13.9 ps less setup than r11 on ``dm_ready`` (46.0 against
+59.9 ps at 1.125 GHz, 15.1 against 29.0 ps at 1.25 GHz). We traced it
+on both layouts with ``make check-exit-slack`` in clean clones of
+``b33d2b1`` (r11) and ``c04bc1d`` (r13), each reading a copy of its
+final layout, and timing sessions on the same extraction that listed
+all 41 registers that ``dm_ready`` reaches (``dm_valid``, ``dm_start``,
+``dm_i``, ``dm_q``, the FIFO read pointer and ``popped``, all in the
+output stage). It has no path to the ramps, rotation pipelines or ring
+reads, which see the stall one cycle later through the issue credits.
+
+The clock side costs every endpoint 0.9 to 1.2 ps. Trunk sizing made
+the capture clocks 3.0 ps earlier, and the port budget's reference,
+the register at the mean arrival, 2.0 ps earlier. The 41 registers'
+three leaf buffers were not resized by the skew trim. The data side
+costs 0 to 22.6 ps, 11.8 ps on average, and holds the loss:
+
+================================  ======================  ======================
+``dm_ready`` to ``popped``, SS    r11                     r13
+================================  ======================  ======================
+input buffer                      BUFx3_SL, 16.4 ps       BUFx2_L, 21.3 ps
+driver of D                       BUFx6f_SL, 21.0 ps      BUFx2_R, 54.8 ps
+flop, setup                       SDFHx3, 32.3 ps         SDFHx1, 44.2 ps
+slack                             +69.8 ps                +46.0 ps
+================================  ======================  ======================
+
+On both builds the link's input cone was among the worst paths at
+800 ps when the routing stage's repair began. On r11 the repair's
+pass that sizes all cells together was kept: it changed 5,505 cells,
+moved the cone to SLVT and left 33 of the 41 registers at SDFHx2 or
+x3. On r13 the repair began with 10 endpoints at 4.9 ps, took that
+pass back, buffered instead (116 cells changed), and stopped at its
+15 ps margin. r11's extra 14 ps was therefore an overshoot of one
+repair pass, not a margin that the clock stage's change removed. A
+repair target of the link's own (a tighter input budget for the
+flow's repairs only, or a size floor on the 41 registers and the
+input buffer) would be the fix at the cause. It was not tried for 1.4,
+because both layouts meet the link's budget at every grade with the
+locked margins.
+
 What fell and what was not done
 -------------------------------
 
-* r13 lost 15 ps of setup against r11 on the ``dm_ready`` path into
-  the output registers (59.9 to 46.0 ps at 1.125 GHz, 29.0 to 15.1 ps at
-  1.25 GHz). Its cause was not traced. The clock stage changed for
-  both outlines, and the port budgets count from the registers' mean
-  arrival, which moved.
 * SRAM leads of 42 to 44 ps remain on both layouts where the tree
   has no net between 50 and 67 ps.
 * DRC: on r14 the default draw and seeds 2 to 6 (``signoff run
   signoff/pnc_portrait.toml --only drc --seed N``) covered 296 of the
   638 windows with no violation, against 270 for r11's four draws. The
   342 windows never drawn lie mostly over the SRAM columns and in the
-  empty north-east and north-west corners. On r13 only the default draw
-  ran (128 windows).
+  empty north-east and north-west corners. On r13 four draws covered
+  270 windows with no violation (``runs/r13_drc_windows.rst``).
 * The channel straps of the review's first finding were not added.
 * The release run of 1.4 has not been made.
