@@ -180,6 +180,36 @@ without the SRAMs. Each run has its record below the table.
      - 0 judged
      - 56,322
      - 10,138
+   * - r13
+     - release 1.4, landscape: SRAM taps legalized and chosen twice, root chain sized, leaves trimmed
+     - GDS, whole sign-off of both grades with record
+     - +14.3 at 800 ps, +45.2 at 888.9 ps
+     - 0
+     - +7.7
+     - 0
+     - 0 judged
+     - 56,276
+     - 10,131
+   * - r14
+     - release 1.4, portrait derivative of r13's netlist for a column slot
+     - GDS, whole sign-off at 1.125 GHz with record
+     - +50.9 at 888.9 ps
+     - 0
+     - +6.9
+     - 0
+     - 0 judged
+     - 56,217
+     - 10,114
+   * - r15
+     - ECO drill on the portrait layout r14 (not released): 6 spares, 15 nets rerouted
+     - GDS, the drill's own whole sign-off at 1.125 GHz with record
+     - +52.1 at 888.9 ps
+     - 0
+     - +6.2
+     - 0
+     - 0 judged
+     - 56,217
+     - 10,114
 
 Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r03_mutant_bench.rst``, ``r04_rtl_freeze.rst``,
@@ -187,8 +217,9 @@ Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r08_eco_drill.rst``, ``r09_power_recovery.rst``, ``r10_eco_drill.rst``,
 ``r11_speed_grade.rst`` (with r09 at 800 ps and trial a), ``r12_eco_drill.rst``,
 ``r13_clock_tree.rst`` (landscape, release 1.4), ``r14_portrait.rst`` (portrait, release 1.4),
+``r15_portrait_eco_drill.rst``,
 with ``register_gating.rst`` and ``scan_reorder.rst`` (the two trials),
 ``r06_drc_windows.rst``, ``r07_drc_windows.rst``,
-``r09_drc_windows.rst`` and ``r11_drc_windows.rst`` (DRC draws),
+``r09_drc_windows.rst``, ``r11_drc_windows.rst`` and ``r13_drc_windows.rst`` (DRC draws),
 ``mutants.rst`` (mutant draws),
 ``exit_criteria.rst`` and ``release.rst``.

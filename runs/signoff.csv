@@ -67,3 +67,20 @@ pnc_portrait,setup_slack_ns,0.050926
 pnc_portrait,synth_cells,51064
 pnc_portrait,timed_endpoints,66416
 pnc_portrait,wire_length_um,341420
+pnc_portrait-eco,bench_cycles,30753
+pnc_portrait-eco,bench_drain_cycles,3072
+pnc_portrait-eco,bench_lanes,4
+pnc_portrait-eco,bench_latency_cycles,60
+pnc_portrait-eco,cell_area_um2,10114
+pnc_portrait-eco,core_area_um2,59411.2
+pnc_portrait-eco,die_area_um2,61553.8
+pnc_portrait-eco,drain_cycles_times_lanes,12288
+pnc_portrait-eco,excepted_endpoints,0
+pnc_portrait-eco,exceptions,2
+pnc_portrait-eco,hold_slack_ns,0.006217
+pnc_portrait-eco,period_ns,0.8889
+pnc_portrait-eco,power_mw,37.7039
+pnc_portrait-eco,setup_slack_ns,0.052143
+pnc_portrait-eco,synth_cells,52126
+pnc_portrait-eco,timed_endpoints,66416
+pnc_portrait-eco,wire_length_um,341851
