@@ -15,6 +15,6 @@ needs = ["build/flow/floorplan/pnc.def", "build/flow/final/pnc.def", "build/port
 name = "floorplan_landscape_layout"
 build = "python3 tests/faults/check_other_outline.py portrait place"
 command = "make check-floorplan OUTLINE=portrait PLACED_DEF=build/portrait/flow/place/pnc.def"
-says = "not 2.160 28.080 (west column, south tier)"
+says = "subarray 0 even in MY, not R180"
 release = true
 needs = ["build/flow/place/pnc.def", "build/portrait/flow/place/pnc.def"]
