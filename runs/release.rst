@@ -1,6 +1,93 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+What was run
+~~~~~~~~~~~~
+
+``make release`` on a clean clone of commit ``edb5be7``, with ``build/``
+an empty folder and ``HOME`` an empty folder, on a 15-core machine with
+47 GiB, on 2026-12-24 from 17:59 to 19:25 UTC: 85.1 minutes of wall time.
+It built both outlines and ran the three configurations with the
+release bars, one after the other. TIMELINE
+
+The record that the release bars compare against is the one in
+``runs/signoff.csv`` written by ``make signoff-record`` on the tree of
+``0e7b032``: the ``pnc`` and ``pnc_1250`` rows for the landscape
+layout r13 and the ``pnc_portrait`` rows for the portrait layout r14.
+Between ``0e7b032`` and ``edb5be7`` the RTL, constraints and layout
+stages did not change. The commits added run records and
+documentation, the ECO stage's outline (``make eco`` and ``make
+eco-signoff``, which the release does not run), and the two fault
+texts below.
+
+Two earlier release runs failed on a planted fault's expected text,
+not on the design:
+
+* On a clean clone of ``c04bc1d`` the ``pnc`` run gave ``SIGNOFF FAIL
+  pnc (not signed off): 29 passed; failed: faults``. The fault
+  ``clock_leaf_via_resistance`` was caught (the clock-tree check read
+  75.9 ps of skew and 344.9 ps of insertion at SS and failed), but the
+  check's verdict line has ended with the SRAM lead window since 1.4,
+  and the fault still expected it to end at the insertion limit. The
+  clone also stood where sign-off's lock check found no locked limits
+  to compare, so it reported ``lock`` as not applicable. The run was
+  stopped after ``pnc``, and ``35fb4a9`` changed the text.
+* On a clean clone of ``35fb4a9`` beside the locked limits, ``pnc``
+  and ``pnc_1250`` gave ``SIGNOFF PASS`` (31 passed each), and
+  ``pnc_portrait`` gave ``SIGNOFF FAIL (not signed off): 30 passed;
+  failed: faults`` in 90.4 minutes. The fault
+  ``floorplan_landscape_layout`` was caught (16 SRAM faults and 306 port
+  faults, FAIL), but it expected the west column's south SRAM at
+  2.160 28.080 um, its place before the flipped SRAMs were raised by
+  0.024 um to put their pins on the M4 tracks, and the check now prints
+  28.104. ``edb5be7`` makes the fault expect the SRAM's orientation
+  fault instead, which was seen in the check's output on a copy of the
+  two placed DEFs before the run.
+
+Sign-off plants the release-only faults in a release run alone, and
+these two had not run since the checks' output changed.
+
+Verdict
+~~~~~~~
+
+::
+
+   SIGNOFF PASS pnc: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS pnc_1250: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS pnc_portrait: 31 passed; not applicable: frozen, antenna, levels
+
+``make release`` exited with 0. The clean checkout built the r13 and
+r14 layouts: both final DEFs are byte for byte those of the record run,
+and both layout pictures equal pixel for pixel to
+``runs/pnc_layout.png`` and ``runs/pnc_portrait_layout.png``.
+``rebuilt`` found the five views of each configuration, as the commit
+holds them, equal to the ones just built, and ``record`` found all 19
+recorded figures of each within their bounds: setup 0.045214,
+0.014314 and 0.050926 ns, hold 0.007682, 0.007682 and 0.006942 ns, and
+38.092, 39.518 and 37.704 mW as recorded. All 30 planted faults were
+caught (26 for ``pnc``, two for each other configuration). Every own
+check passed on both layouts.
+
+Excerpts of the report
+~~~~~~~~~~~~~~~~~~~~~~
+
+From ``build/signoff/release/pnc.log``, ``pnc_1250.log`` and
+``pnc_portrait.log``, times left out::
+
+   pnc                              pnc_1250                         pnc_portrait
+   PASS  lock     3 of 3            PASS  lock     3 of 3            PASS  lock     3 of 3
+   PASS  rebuilt  5 of 5            PASS  rebuilt  5 of 5            PASS  rebuilt  5 of 5
+   PASS  slack    36 of 36          PASS  slack    36 of 36          PASS  slack    36 of 36
+   PASS  power    4 of 4            PASS  power    4 of 4            PASS  power    4 of 4
+   PASS  ir       2 of 2            PASS  ir       2 of 2            PASS  ir       2 of 2
+   PASS  drc      3 of 3            PASS  drc      3 of 3            PASS  drc      3 of 3
+   PASS  goals    6 of 6            PASS  goals    6 of 6            PASS  goals    6 of 6
+   PASS  faults   26 of 26          PASS  faults   2 of 2            PASS  faults   2 of 2
+   PASS  record   19 of 19          PASS  record   19 of 19          PASS  record   19 of 19
+
 Release 1.3
 -----------
 
