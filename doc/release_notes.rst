@@ -1,8 +1,148 @@
 Release notes, pnc
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 ships 1.3's function in two outlines: the specification's
+landscape outline, at 1.125 and 1.25 GHz, and a portrait derivative for
+an SoC column slot, at 1.125 GHz (Specification, section Portrait
+floorplan). Both layouts come from the same RTL, netlist, constraints,
+SRAMs, layers, spare cells and targets. The landscape layout is r13 and
+the portrait one r14. Sign-off passed all three configurations in
+whole runs (``make signoff-record`` on the tree of commit ``0e7b032``,
+``runs/r13_clock_tree.rst`` and ``runs/r14_portrait.rst``).
+The release run, ``make release`` on a clean checkout of commit
+``edb5be7``, rebuilt both layouts and gave ``SIGNOFF PASS`` for all
+three configurations with sign-off's release bars in 85 minutes
+(``runs/release.rst``, section Release 1.4).
+
+==========  =========  ==================================  ===========  ============================  ======
+outline     grade      configuration                       ``clk``      die                           layout
+==========  =========  ==================================  ===========  ============================  ======
+landscape   1.125 GHz  ``signoff/pnc.toml``                888.9 ps     282.312 x 218.160 um          r13
+landscape   1.25 GHz   ``signoff/pnc_1250.toml``           800 ps       282.312 x 218.160 um          r13
+portrait    1.125 GHz  ``signoff/pnc_portrait.toml``       888.9 ps     218.160 x 282.150 um          r14
+==========  =========  ==================================  ===========  ============================  ======
+
+What changes from 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+* **Portrait outline.** ``OUTLINE=portrait`` builds the derivative in
+  ``build/portrait/`` from the same scripts, beside the landscape
+  layout in ``build/flow/``. Its core is the frozen core turned to
+  213.84 by 277.83 um (3,960 sites by 1,029 rows), 54.1% utilized. The
+  SRAMs stand in two columns on the west and east edges, flipped
+  north to south so that their read data face the lanes in the central
+  band. Subarray inputs enter on the south, the demapper link leaves on
+  the north, AXI4-Lite is on the west, and the clocks, resets and scan
+  are on the east. The plan was derived from r11's unit-edge report and
+  reviewed before the first layout (design review, section Portrait
+  floorplan), and the floorplan was judged at placement and global
+  route before routing.
+* **SRAM clock lead.** On r11 one SRAM led its read registers by
+  77.9 ps at FF, outside the window of 40 to 75 ps, although its tap
+  had been chosen at 72.8 ps. The read registers' mean arrival moved
+  after the choice, mostly when the tap buffers were legalized. Each
+  tap try is now legalized before it is timed and the taps are chosen
+  twice, aiming at 55 ps. The clock-tree check judges every SRAM's lead
+  on the final layout and fails on r11. The leads are 43.2 to 60.6 ps
+  on r13 and 42.2 to 59.4 ps on r14.
+* **Clock tree.** The clock stage sizes the root's buffer chain down to
+  the first split for the earliest arrival and resizes each leaf whose
+  registers arrive more than 8 ps from the mean at SS or FF. ``clk``
+  skew at SS fell from 22.6 ps (r11) to 18.0 ps (r13), and 17.8 ps on
+  r14 (``runs/r13_clock_tree.rst``, which also traces r11's rise
+  against r09).
+* **Landscape layout again.** The clock stage is shared, so the
+  landscape layout was built again as r13 from the same netlist and
+  signed off at both grades. Its views were written again, and its
+  abstract and pin table did not change.
+* **Views of the portrait.** ``views/pnc_portrait.lef``,
+  ``pnc_portrait_ss.lib``, ``pnc_portrait_ff.lib``,
+  ``pnc_portrait.sdc`` and ``pnc_portrait_pins.txt``, held by
+  ``[[rebuilt]]`` in ``signoff/pnc_portrait.toml``.
+* **Checks by outline.** The floorplan and utilization checks take the
+  outline. New planted faults run each outline's checks on the other
+  outline's layout, and both fail there.
+* **Metal-only ECO for both outlines.** ``make eco`` and ``make
+  eco-signoff`` take ``OUTLINE=portrait``, work in
+  ``build/portrait/eco/NAME/`` and judge the fix with
+  ``signoff/pnc_portrait_eco.toml``, which freezes the portrait layout
+  (``runs/r15_portrait_eco_drill.rst``).
+* **Release faults.** The planted fault of the clock-tree check expects
+  the verdict line that the check prints since it judges the SRAM
+  leads. The first 1.4 release run caught the fault but failed on the
+  old text.
+* **Flow targets.** ``make signoff`` builds both outlines and judges
+  all three configurations (``OUTLINES=portrait`` limits it to one
+  outline), and ``make global-route`` stops the router after global
+  routing. CI places both outlines and runs sign-off's early check on
+  each.
+
+Figures, 1.3 against 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All at 1.125 GHz. Sign-off figures come from the whole runs on the
+trees of ``f749281`` (r11) and ``0e7b032`` (r13, r14), the others from
+the project's own checks and reports on the same layouts with
+``SPEED_GRADE=1125``.
+
+=====================================  ====================  ====================  ====================
+figure                                 r11 (1.3, landscape)  r13 (1.4, landscape)  r14 (1.4, portrait)
+=====================================  ====================  ====================  ====================
+power, sign-off workload at TT         38.08 mW              38.09 mW              37.70 mW
+setup slack at SS, 5% OCV, 27 ps       +60.6 ps              +45.2 ps              +50.9 ps
+hold slack at FF / SS, 8 ps            +7.4 / +25.6 ps       +7.7 / +24.9 ps       +6.9 / +24.7 ps
+demapper link, ``dm_ready`` in         59.9 ps               46.0 ps               49.6 ps
+demapper link, ``dm_*`` out            108.8 ps              130.7 ps              120.0 ps
+ramp accumulators, worst setup slack   195.0 ps              174.9 ps              198.9 ps
+static drop, worst rail                0.85%                 0.81%                 1.02%
+SLVT share                             8.6%                  7.3%                  7.2%
+``clk`` skew / insertion at SS         22.6 / 289 ps         18.0 / 287 ps         17.8 / 284 ps
+SRAM leads at FF                       43.9 to 77.9 ps       43.2 to 60.6 ps       42.2 to 59.4 ps
+wire, routed                           353,826 um            352,812 um            341,420 um
+cells, routed                          56,322                56,276                56,217
+standard-cell area                     10,138 um2            10,131 um2            10,114 um2
+hold buffers                           705                   714                   788
+utilization, final                     55.0%                 55.0%                 55.0%
+latency / drain of 3,072 samples       60 / 3,072 cycles     60 / 3,072 cycles     60 / 3,072 cycles
+=====================================  ====================  ====================  ====================
+
+At 1.25 GHz r13 keeps +14.3 ps of setup (r11 +29.7 ps), ``dm_ready``
+15.1 ps (29.0 ps), and 39.52 mW of power (39.50 mW).
+
+Known weaknesses of 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.3 and earlier below stand, with these changes and additions:
+
+* The SRAM lead outside its window and the untraced skew rise of 1.3
+  are fixed and traced. Leads of 42 to 44 ps remain on both layouts
+  where the tree has no net between 50 and 67 ps.
+* r13 keeps 13.9 ps less setup than r11 on ``dm_ready`` (46.0 against
+  59.9 ps, and 15.1 against 29.0 ps at 1.25 GHz). About 1 ps is the
+  clock stage's change, and the rest is the routing stage's repair,
+  which on r11 kept a pass that sized the link's input cone up past
+  its margin and on r13 stopped at the margin
+  (``runs/r14_portrait.rst``, section ``dm_ready`` on r13).
+* The least hold slack of r14 at FF, 6.9 ps beyond the 8 ps
+  uncertainty, is on a subarray input (``sa_q[13]`` into its port
+  register), timed with the locked input budget.
+* The portrait's static drop, 1.02% on VDD, is higher than the
+  landscape's 0.81%. Its worst point is a clock leaf buffer at the west
+  edge of the central band, 3.2 um along the rail from its via stack.
+  The M5 straps at the channel ends that the design review proposed
+  were not added.
+* Sign-off's DRC checks sampled windows: the default draw and five more
+  on r14 covered 296 of the 638 and found nothing
+  (``runs/r14_portrait.rst``), and four draws on r13 covered 270, as
+  on r11 (``runs/r13_drc_windows.rst``).
+
 Release 1.3
 -----------
+
+Release 1.3 stays buildable from commit ``436d443``.
 
 Release 1.3 ships 1.2's function on the same outline, pins, layers,
 SRAMs and spare cells, at two speed grades from one layout: the
