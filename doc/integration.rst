@@ -1,27 +1,37 @@
 Integration notes
 =================
 
-``pnc`` is a flat hard block of 282.312 by 218.160 um (die) for the
-uplink of the small-cell SoC, one copy per 400 MHz carrier. These notes
-give what the SoC must provide and what it receives. Ports and
-registers are specified in the Interface document and the function in
-the Specification. The block comes in two speed grades from one
-layout, each signed off with its own configuration:
+``pnc`` is a flat hard block for the uplink of the small-cell SoC, one
+copy per 400 MHz carrier. These notes give what the SoC must provide
+and what it receives. Ports and registers are specified in the
+Interface document and the function in the Specification. The block
+comes in two outlines built from one netlist, and each outline's
+layout is signed off with its own configurations:
 
-=========  =========================  ===========  ============  =========================================
-grade      configuration              ``clk``      ``axi_clk``   budgets outside the block
-=========  =========================  ===========  ============  =========================================
-1.125 GHz  ``signoff/pnc.toml``       888.9 ps     1,777.8 ps    ``sa_*`` and core ports 400 ps, demapper
-                                                                 link 578 ps, AXI4-Lite 800 ps
-1.25 GHz   ``signoff/pnc_1250.toml``  800 ps       1,600 ps      360 ps, 520 ps and 720 ps
-=========  =========================  ===========  ============  =========================================
+==========  =========  ===================================  ===========  ============  ======================  ======
+outline     grade      configuration                        ``clk``      ``axi_clk``   die                     layout
+==========  =========  ===================================  ===========  ============  ======================  ======
+landscape   1.125 GHz  ``signoff/pnc.toml``                 888.9 ps     1,777.8 ps    282.312 x 218.160 um    r13
+landscape   1.25 GHz   ``signoff/pnc_1250.toml``            800 ps       1,600 ps      282.312 x 218.160 um    r13
+portrait    1.125 GHz  ``signoff/pnc_portrait.toml``        888.9 ps     1,777.8 ps    218.160 x 282.150 um    r14
+==========  =========  ===================================  ===========  ============  ======================  ======
 
-Figures come from the signed-off layout r11 of release 1.3 (the whole
-sign-off runs of both grades on the tree of commit ``f749281`` and the
-project's own checks and reports on the same layout, recorded in
-``runs/r11_speed_grade.rst``). Where a figure depends on the grade, both
-are given. Release 1.2's figures, on the layout r09, are in
-``runs/r09_power_recovery.rst``, 1.1's, on r07, in
+The landscape outline is the Specification's, for a row slot. The
+portrait one is for a column slot with the equalizer and IDFT below the
+block and the demapper above it (Specification, section Portrait
+floorplan). Both carry the same ports, function, SRAMs, spare cells and
+scan chains. The budgets outside the block are those of the grade: the
+``sa_*`` and core ports 400 ps, the demapper link 578 ps and AXI4-Lite
+800 ps at 1.125 GHz, and 360, 520 and 720 ps at 1.25 GHz.
+
+Figures come from the layouts of release 1.4: r13 (landscape) and r14
+(portrait), from the whole sign-off runs of all three configurations
+on the tree of commit ``0e7b032`` and the project's own checks and
+reports on the same layouts, recorded in ``runs/r13_clock_tree.rst``
+and ``runs/r14_portrait.rst``. Where a figure depends on the grade,
+both are given for the landscape outline. Release 1.3's figures, on
+the landscape layout r11, are in ``runs/r11_speed_grade.rst``, 1.2's,
+on r09, in ``runs/r09_power_recovery.rst``, 1.1's, on r07, in
 ``runs/r07_spares.rst``, and 1.0's, on r06, in ``runs/r06_closure.rst``.
 
 What the SoC receives
@@ -29,44 +39,47 @@ What the SoC receives
 
 The block's views are committed in ``views/``, each made by ``make
 views`` from the final layout and held by sign-off to the one just
-built from the committed sources (``[[rebuilt]]`` in each grade's
-configuration). The netlist, the parasitics and the GDS are too
-large for the repository, or are netlists, and are built by ``make
-final views`` from a clean checkout into ``build/flow/``.
+built from the committed sources (``[[rebuilt]]`` in each
+configuration). The netlist, the parasitics and the GDS are too large
+for the repository, or are netlists, and are built by ``make final
+views`` from a clean checkout, into ``build/flow/`` for the landscape
+outline and, with ``OUTLINE=portrait``, into ``build/portrait/flow/``.
 
-================================  ==============================  =============================================
-view                              file                            made by
-================================  ==============================  =============================================
-LEF abstract                      ``views/pnc.lef``               ``flow/views.tcl``, at SS
-timing model, SS, 1.125 GHz       ``views/pnc_ss.lib``            ``flow/views.tcl``, a session of its own
-timing model, FF, 1.125 GHz       ``views/pnc_ff.lib``            ``flow/views.tcl``, a session of its own
-constraints, 1.125 GHz            ``views/pnc.sdc``               the functional SDC as timed on the layout
-timing model, SS, 1.25 GHz        ``views/pnc_1250_ss.lib``       ``flow/views.tcl``, a session of its own
-timing model, FF, 1.25 GHz        ``views/pnc_1250_ff.lib``       ``flow/views.tcl``, a session of its own
-constraints, 1.25 GHz             ``views/pnc_1250.sdc``          the functional SDC of that grade
-pin table                         ``views/pnc_pins.txt``          ``flow/pin_table.py`` from the final DEF
-pin order (as written)            ``flow/pin_order.txt``          read by the floorplan
-netlist                           ``build/flow/views/pnc.v``      ``make views``, fill and taps removed
-parasitics                        ``build/flow/views/pnc.spef``   ``make views``, OpenROAD's extraction
-layout                            ``build/flow/final/pnc.gds``    ``make final``
-================================  ==============================  =============================================
+================================  ======================================  =====================================
+view                              landscape                               portrait
+================================  ======================================  =====================================
+LEF abstract                      ``views/pnc.lef``                       ``views/pnc_portrait.lef``
+timing model, SS, 1.125 GHz       ``views/pnc_ss.lib``                    ``views/pnc_portrait_ss.lib``
+timing model, FF, 1.125 GHz       ``views/pnc_ff.lib``                    ``views/pnc_portrait_ff.lib``
+constraints, 1.125 GHz            ``views/pnc.sdc``                       ``views/pnc_portrait.sdc``
+timing model, SS, 1.25 GHz        ``views/pnc_1250_ss.lib``               none, not signed off at 1.25 GHz
+timing model, FF, 1.25 GHz        ``views/pnc_1250_ff.lib``               none
+constraints, 1.25 GHz             ``views/pnc_1250.sdc``                  none
+pin table                         ``views/pnc_pins.txt``                  ``views/pnc_portrait_pins.txt``
+pin order (as written)            ``flow/pin_order.txt``                  ``flow/pin_order_portrait.txt``
+netlist                           ``build/flow/views/pnc.v``              ``build/portrait/flow/views/pnc.v``
+parasitics                        ``build/flow/views/pnc.spef``           ``build/portrait/flow/views/pnc.spef``
+layout                            ``build/flow/final/pnc.gds``            ``build/portrait/flow/final/pnc.gds``
+================================  ======================================  =====================================
+
+Every view is made by ``flow/views.tcl``, each timing model in a
+session of its own, the pin table by ``flow/pin_table.py`` from the
+final DEF, and the netlist with fill and taps removed. Both outlines'
+cell is named ``pnc``, so one SoC netlist can take either.
 
 The timing models are written from the functional SDC without its
 driving cells, from the same extraction that sign-off reads, with a
 gate's inputs timed one by one as sign-off times them. An own check
 (``make check-timing-models``) times a wrapper through each model with
 the locked port budgets and compares every port group's worst setup
-and hold slack with flat timing at the same corner, at each grade. The
-extraction gives each via the kit's resistance, as sign-off's timing
-does; the views of releases 1.0 to 1.2 were written from one without it,
-which put clock arrivals at FF up to 12 ps early. On r11 the largest
-difference was 0.5 ps at both grades, against a
-tolerance of 5 ps, which stays under the 8 ps hold uncertainty. The
-two grades' models differ only in their names, because a model's arcs
-do not depend on the period; the SDC views differ in the periods and
-the port budgets. A second check (``make check-abstract``)
-holds the abstract to the final DEF: its size, and every pin's
-direction, edge, layer and position within 1 nm.
+and hold slack with flat timing at the same corner. The largest
+difference was 0.6 ps on r13 at both grades and 1.0 ps on r14, against
+a tolerance of 5 ps, which stays under the 8 ps hold uncertainty. The
+two landscape grades' models differ only in their names, because a
+model's arcs do not depend on the period, and the SDC views differ in
+the periods and the port budgets. A second check (``make
+check-abstract``) holds each abstract to its final DEF: its size, and
+every pin's direction, edge, layer and position within 1 nm.
 
 The GDS holds the eight SRAMs as empty cells, because the kit ships no
 layout for ``fakeram7_256x256``. The SoC's stream-out must merge the
@@ -80,26 +93,35 @@ Clocks
   The block times the crossing single-cycle in both directions and has
   no synchronizer.
 * Skew between the two clock pins adds directly to the crossing paths.
-  On r11 sign-off reads the ``axi_clk`` to ``clk`` crossing's hold at
-  FF as 7.4 ps beyond the 8 ps uncertainty, the least hold slack of the
-  block, so ``clk`` may reach its pin at most 7 ps after ``axi_clk``.
-  The project's own report (``make report-unit-paths``, at 800 ps)
-  reads the same 7.4 ps there, at least 118 ps of setup at SS on either
-  crossing, and hold at FF of 47.1 ps from ``clk`` to ``axi_clk``, so
-  ``axi_clk`` may reach its pin at most 47 ps after ``clk``.
+  The project's own report (``make report-unit-paths``) reads the
+  crossings' least hold slack at FF beyond the 8 ps uncertainty and
+  least setup slack at SS as follows, so the SoC must keep the two pins'
+  arrivals within these bounds:
+
+  =====================================  ===============  ===============
+  crossing                               r13 (landscape)  r14 (portrait)
+  =====================================  ===============  ===============
+  ``axi_clk`` to ``clk``, hold at FF     10.1 ps          16.4 ps
+  ``clk`` to ``axi_clk``, hold at FF     40.6 ps          29.5 ps
+  either, setup at SS                    at least 207 ps  at least 233 ps
+  =====================================  ===============  ===============
+
+  ``clk`` may therefore reach its pin at most 10 ps (landscape) or
+  16 ps (portrait) after ``axi_clk``, and ``axi_clk`` at most 40 ps or
+  29 ps after ``clk``.
 * Insertion from the clock pins to the registers, the same at both
-  grades:
+  grades (``make check-clock-trees``):
 
-  ===========  ===========  ===========
-  clock        SS           FF
-  ===========  ===========  ===========
-  ``clk``      289 ps       188 ps
-  ``axi_clk``  265 ps       176 ps
-  ===========  ===========  ===========
+  ===========  ==================  ==================
+  clock        r13, SS / FF        r14, SS / FF
+  ===========  ==================  ==================
+  ``clk``      287 / 192 ps        284 / 187 ps
+  ``axi_clk``  272 / 182 ps        277 / 185 ps
+  ===========  ==================  ==================
 
-  Skew among the block's registers is 23 ps for ``clk`` and 3 ps for
-  ``axi_clk`` at SS. The Liberty models carry the insertion in their
-  port arcs.
+  Skew among the block's registers at SS is 18.0 ps for ``clk`` and
+  2.6 ps for ``axi_clk`` on r13, and 17.8 and 4.0 ps on r14. The
+  Liberty models carry the insertion in their port arcs.
 
 Resets
 ------
@@ -131,20 +153,29 @@ Demapper link
 The link is valid/ready. The block keeps 311 ps of the period inside
 for ``dm_*`` and for ``dm_ready`` at 1.125 GHz (280 ps at 1.25 GHz),
 and leaves 578 ps outside in each direction (520 ps), counted from the
-mean clock arrival at its registers. Its
-output registers drive the ``dm_*`` pins through one buffer, and
-``dm_ready`` reaches the output registers and the FIFO read pointer
-through a buffer tree with no register in between. The demapper sits
-across the die and its first stage is unregistered, so the route to
-it, that stage's logic and its setup must fit in the 578 ps (520 ps)
-on ``dm_*``, and its ``dm_ready`` must leave its register, cross the
-route and arrive within that budget as well. On r11 ``dm_ready`` keeps
-59.9 ps (29.0 ps at 1.25 GHz) of setup at SS inside the block, the
-block's worst setup path at both grades, and the ``dm_*`` outputs
-108.8 ps (77.9 ps) (``make check-exit-slack``). ``dm_ready`` may
-stay low for any time. The block stops reading its ring when its
-22-entry FIFO is full, and input goes on into the ring until the ring
-overflows, which the block flags.
+mean clock arrival at its registers. Its output registers drive the
+``dm_*`` pins through one buffer, and ``dm_ready`` reaches the output
+registers and the FIFO read pointer through a buffer tree with no
+register in between. The demapper's first stage is unregistered, so
+the route to it, that stage's logic and its setup must fit in the
+578 ps (520 ps) on ``dm_*``, and its ``dm_ready`` must leave its
+register, cross the route and arrive within that budget as well. In
+the portrait outline the link's pins are on the north edge, facing the
+demapper above the slot, and the route across the SoC is short. The
+worst setup slack inside the block at SS (``make check-exit-slack``):
+
+=================  ========================  ==================
+path               r13 (landscape)           r14 (portrait)
+=================  ========================  ==================
+``dm_ready`` in    46.0 ps (15.1 at 1.25)    49.6 ps
+``dm_*`` out       130.7 ps (99.8 at 1.25)   120.0 ps
+=================  ========================  ==================
+
+``dm_ready`` is the block's worst setup path in every configuration
+(sign-off ``slack``: 45.2 ps, 14.3 ps and 50.9 ps). It may stay low
+for any time. The block stops reading its ring when its 22-entry FIFO
+is full, and input goes on into the ring until the ring overflows,
+which the block flags.
 
 Software sequence
 -----------------
@@ -166,28 +197,45 @@ Scan
 
 Twelve chains run from ``scan_in[c]`` to ``scan_out[c]``, with 1,286
 flops in chains 0 to 5 and 1,285 in chains 6 to 11, the 80 spare flops
-included, in an order that follows the clock tree's leaves. They shift
-at 100 MHz with ``scan_en`` = 1. Every flop passes the inverse of its
-scan input, because the kit's scan flop has only an inverted output,
-so chains 6 to 11, with an odd number of flops, invert the data that
-passes through them, and chains 0 to 5 do not. Chains 9, 10 and 11
-each pass between the two clocks once, through a lockup latch. In shift
-mode every SRAM chip enable is held low. Each chain was flushed with
-256 bits in a zero-delay simulation of the final netlist.
+included, in an order that follows the clock tree's leaves. The order
+differs between the outlines, which stitch their chains on their own
+layouts, and ``scan_chains.txt`` beside each final layout lists it.
+They shift at 100 MHz with ``scan_en`` = 1. Every flop passes the
+inverse of its scan input, because the kit's scan flop has only an
+inverted output, so chains 6 to 11, with an odd number of flops,
+invert the data that passes through them, and chains 0 to 5 do not.
+In both outlines chains 9, 10 and 11 each pass between the two clocks
+once, through a lockup latch. In shift mode every SRAM chip enable is
+held low. Each chain was flushed with 256 bits in a zero-delay
+simulation of each final netlist.
 
 Power
 -----
 
 * ``VDD`` and ``VSS`` are pins on both M8 and M9 straps, 1.6 um wide at
-  a 21.6 um pitch. M5 and M6 straps at 5.4 um feed the rails.
-* The static drop inside the block was 0.85% (5.96 mV) at 38.08 mW at
-  1.125 GHz and 0.94% (6.55 mV) at 39.50 mW at 1.25 GHz (TT, the
-  sign-off workload, 3 mW for each SRAM), with ideal supplies at the M9
-  pins, both on VSS. The SoC's own drop to those pins adds to it, so
-  the SoC may spend the rest of the 2% for each rail that the
-  specification allows, about 1.0% of each rail at the faster grade.
-  The worst point is a clock driver at a rail end 4.7 um from the first
-  VSS via stack, where most of the drop falls along that rail end.
+  a 21.6 um pitch, in both outlines. M5 and M6 straps at 5.4 um feed
+  the rails. The portrait grid's M5 straps are offset by 2.124 um from
+  the core's corner (1.35 um in the landscape outline), so that no rail
+  end in an SRAM channel is more than 4.57 um from a strap.
+* The static drop inside the block (TT, the sign-off workload, 3 mW for
+  each SRAM, ideal supplies at the M9 pins) is, on the worst rail:
+
+  ===========================  ====================  =====================
+  layout                       drop                  worst point
+  ===========================  ====================  =====================
+  r13 landscape, 1.125 GHz     0.81% (5.69 mV) VSS   clock leaf buffer
+                                                     at (144.9, 23.8) um
+  r13 landscape, 1.25 GHz      0.89% (6.23 mV) VSS   the same
+  r14 portrait, 1.125 GHz      1.02% (7.12 mV) VDD   clock leaf buffer
+                                                     at (84.7, 67.8) um
+  ===========================  ====================  =====================
+
+  The SoC's own drop to the M9 pins adds to it, so the SoC may spend
+  the rest of the 2% for each rail that the specification allows, about
+  1.0% of each rail for the portrait and 1.1% for the landscape outline
+  at the faster grade. The portrait's worst point is at the west edge
+  of the central band, 3.2 um along the rail from its via stack
+  (``make report-ir-map``).
 * Signals use M2 to M7, and the block's power mesh takes M8 and M9.
 
 Power on the workload
@@ -202,104 +250,137 @@ bus is nearly idle (write valid under 0.5%). Note that ``power_mw``
 counts the specification's assumed 3 mW for each SRAM, 24 mW in all,
 on top of the SRAMs' own Liberty power, because the kit's SRAM view is
 typical only. The SoC's budget should therefore take the SRAMs from the
-memory's real views where it has them. On r11 (``make
-report-power-parts``):
+memory's real views where it has them. On r13 and r14 (``make report-power-parts``):
 
-=====================  ==========  ===============  ===============
-part                   cells       1.125 GHz (mW)   1.25 GHz (mW)
-=====================  ==========  ===============  ===============
-SRAMs, Liberty         8           1.96             2.07
-SRAMs, assumed         8           24.00            24.00
-registers              15,429      5.45             6.05
-clock tree             1,979       3.69             4.09
-data logic             38,209      2.78             3.08
-hold buffers           705         0.19             0.21
-all                                38.08            39.50
-of which leakage                   1.13             1.13
-=====================  ==========  ===============  ===============
+=====================  ===============  ===============  ===============
+part                   r13, 1.125 GHz   r13, 1.25 GHz    r14, 1.125 GHz
+=====================  ===============  ===============  ===============
+SRAMs, Liberty         1.96 mW          2.07 mW          1.97 mW
+SRAMs, assumed         24.00 mW         24.00 mW         24.00 mW
+registers              5.47 mW          6.07 mW          5.40 mW
+clock tree             3.69 mW          4.09 mW          3.44 mW
+data logic             2.76 mW          3.06 mW          2.71 mW
+hold buffers           0.21 mW          0.23 mW          0.19 mW
+all                    38.09 mW         39.52 mW         37.70 mW
+of which leakage       1.13 mW          1.13 mW          1.12 mW
+=====================  ===============  ===============  ===============
 
 The SRAMs' Liberty power is 1.03 mW of leakage and the rest clock and
-access energy. The register, clock tree and logic figures include their
-share of the 1.13 mW of leakage, of which the 4,816 SLVT cells take
-0.08 mW. By clock:
-
-=====================  ===============  ===============
-clock                  1.125 GHz (mW)   1.25 GHz (mW)
-=====================  ===============  ===============
-``clk``                37.89            39.30, the SRAMs included
-``axi_clk``            0.17             0.19
-logic between them     0.01             0.01
-=====================  ===============  ===============
-
-The 520 spare cells are tied off and draw no dynamic power.
+access energy. The register, clock tree and logic figures include
+their share of the leakage, of which the SLVT cells (4,087 on r13,
+4,064 on r14) take 0.08 mW. ``clk`` takes all but 0.2 mW of the power
+in each case, and ``axi_clk`` 0.17 to 0.20 mW. The 520 spare cells are
+tied off and draw no dynamic power.
 
 Pins
 ----
 
-Subarray inputs are on the west edge, the demapper link on the east,
-AXI4-Lite and ``axi_rst_n`` on the south, and the clocks, ``rst_n`` and
-scan on the north, in the order of ``flow/pin_order.txt``. Vertical
-edges carry their pins on M4 and horizontal edges on M5.
-``views/pnc_pins.txt`` gives each pin's edge, layer and position in the
-final layout.
+Vertical edges carry their pins on M4 and horizontal edges on M5, in
+the order of each outline's pin order file. ``views/pnc_pins.txt`` and
+``views/pnc_portrait_pins.txt`` give each pin's edge, layer and
+position in the final layout. Positions are in um from the die's
+south-west corner:
+
+==========================  ==========================  ==========================
+ports                       landscape (r13)             portrait (r14)
+==========================  ==========================  ==========================
+``sa_*`` (130)              west, y 13.7 to 204.4       south, x 9.4 to 208.8
+``dm_*`` (35)               east, y 79.4 to 138.7       north, x 79.4 to 138.7
+``s_axi_*`` (112)           south, x 204.3 to 276.3     west, y 203.5 to 276.2
+``axi_rst_n``               south, x 203.6              east, y 203.9
+``axi_clk``                 north, x 215.2              east, y 202.4
+``clk``, ``rst_n``,         north, x 211.0, 219.5,      east, y 112.4, 112.9,
+``scan_en``                 223.7                       113.3
+``scan_in`` (12)            north, x 6.3 to 21.9        east, y 6.4 to 24.6
+``scan_out`` (12)           north, x 233.1 to 269.4     east, y 211.4 to 268.3
+==========================  ==========================  ==========================
+
+The portrait's core clock pins stand in the 2.4 um gap between the
+east SRAM column's two tiers, where M4 can leave the edge, and the
+register clock above that column, near the register block in the
+north-west corner of the core.
 
 SRAMs
 -----
 
 The SRAM has one typical timing view. Every timing figure that touches
 an SRAM is therefore an estimate: its arcs and its setup requirement
-carry a 10% derate, and its hold requirement 30%. On r11 the SRAM
-paths keep far larger margins than those derates cover, except input
-hold at FF, which the 30% derate is there for: the worst SRAM input
-keeps 17.4 ps beyond the 8 ps uncertainty at FF, and at 800 ps the
-write and address paths keep 254 ps of setup at SS and the read paths
-532 ps (the project's timing session on sign-off's extraction of r11). On
-r06 one input kept 4.7 ps of hold. Each SRAM's
-clock comes through a clock gate in its wrapper, open only in cycles
-with an access and always in shift. Power and IR drop take 3 mW for each
-SRAM. The GDS has no SRAM layout, so DRC and LVS took the SRAMs as
-their LEF pins.
+carry a 10% derate, and its hold requirement 30%. The worst SRAM input
+keeps 18.7 ps (r13) and 22.2 ps (r14) of hold beyond the 8 ps
+uncertainty at FF (the project's timing session on its own extraction,
+which gives each via its resistance). Each SRAM's clock comes through
+a clock gate in its wrapper, open only in cycles with an access and
+always in shift, and leads its read registers by 43.2 to 60.6 ps (r13)
+and 42.2 to 59.4 ps (r14) at FF, inside the window of 40 to 75 ps
+(Specification, section Clock trees). In the portrait outline the SRAMs
+are flipped north to south (R180 and MX), which the LEF abstract
+shows as their blockages. Power and IR drop take 3 mW for each SRAM.
+The GDS has no SRAM layout, so DRC and LVS took the SRAMs as their LEF
+pins.
 
 Metal-only fixes
 ----------------
 
-The layout carries 40 clusters of spare cells (Specification, section
-Spare cells), so that a late fix can be made in metal only, on the
-base masks already made. The SoC team asks for such a fix with the
-change in RTL terms, and we return it as a patch and a new layout:
+Both layouts carry the same 40 clusters of spare cells (Specification,
+section Spare cells), so that a late fix can be made in metal only, on
+the base masks already made. The SoC team asks for such a fix with the
+change in RTL terms and the outline it takes, and we return it as a
+patch and a new layout:
 
 1. The change is written as one patch against the released tree, RTL
    together with the reference model, the specification and the
    testbench, so that the bench judges the changed design. A real fix
-   goes into ``eco/``, and a drill into ``tests/cases/``.
-2. ``make eco ECO_PATCH=FILE`` applies it to a copy of the tree in
-   ``build/eco/NAME/``, synthesizes the copy, proves the new netlist
+   goes into ``eco/``, and a drill into ``tests/cases/``. One patch
+   serves both outlines, since they share the netlist.
+2. ``make eco ECO_PATCH=FILE`` applies it to a copy of the tree in the
+   outline's folder, synthesizes the copy, proves the new netlist
    against the released one to find the registers and outputs whose
    input logic changed, maps that logic onto the nearest free spares
-   within 60 um, and routes only the touched nets on the released
-   database. Every base-layer cell, fill included, and the pins and
-   outline stay. Right after synthesis the new registers are counted
-   against the free spare flops, and a change that needs more flops on
-   a clock than any place of the layout has free within reach stops
-   there. If a needed cell type has no free spare within reach of its
-   patch group, the stage stops with a message that names every type
+   within 60 um, and routes only the touched nets on the outline's
+   released database. Every base-layer cell, fill included, and the
+   pins and outline stay. Right after synthesis the new registers are
+   counted against the free spare flops, and a change that needs more
+   flops on a clock than any place of the layout has free within reach
+   stops there. If a needed cell type has no free spare within reach of
+   its patch group, the stage stops with a message that names every type
    short, with the counts needed and free, and writes no layout. It also
    stops, with no layout, where the proof leaves a point undecided
    (``runs/r10_eco_drill.rst``).
-3. ``make eco-signoff ECO_NAME=NAME`` judges the result with
-   ``signoff/pnc_eco.toml``: the same locked limits, a ``[frozen]``
-   table that holds the ports, base layers, pins, pin order and outline
-   of the released layout, equivalence of the new netlist with the
-   changed RTL's synthesis, and timing, DRC, LVS, IR drop and the bench
-   on the changed design. It times the 1.125 GHz grade only; a fix for
-   the 1.25 GHz grade must also be timed with that grade's constraints.
+3. ``make eco-signoff ECO_NAME=NAME`` judges the result with the
+   outline's ECO configuration: the outline's locked limits, a
+   ``[frozen]`` table that holds the ports, base layers, pins, pin order
+   and outline of its released layout, equivalence of the new netlist
+   with the changed RTL's synthesis, and timing, DRC, LVS, IR drop and
+   the bench on the changed design. It times the 1.125 GHz grade only;
+   a fix for the landscape layout's 1.25 GHz grade must also be timed
+   with that grade's constraints.
 
-The SoC receives the new GDS and netlist from ``build/eco/NAME/final/``
-and replaces only the metal and via masks. The pin table and abstract
-stay valid. The stage writes no new timing models: a fix whose ports'
-timing moves must have them made again from its layout. A spare flop that a fix takes
-into use stays on its scan chain, so the chain order in ``Scan`` above
-does not change.
+``OUTLINE=portrait`` on both commands selects the portrait layout
+(``make eco OUTLINE=portrait ECO_PATCH=FILE``, then ``make eco-signoff
+OUTLINE=portrait ECO_NAME=NAME``). The landscape outline is the
+default. Each outline's configuration freezes the final DEF of its own
+released layout and records its figures under its own name:
+
+==========  ===================================  ======================  ==============================
+outline     configuration                        record name             folder
+==========  ===================================  ======================  ==============================
+landscape   ``signoff/pnc_eco.toml``             ``pnc-eco``             ``build/eco/NAME/``
+portrait    ``signoff/pnc_portrait_eco.toml``    ``pnc_portrait-eco``    ``build/portrait/eco/NAME/``
+==========  ===================================  ======================  ==============================
+
+The drill patch was run on the landscape layout r11
+(``runs/r12_eco_drill.rst``) and on the portrait layout r14
+(``runs/r15_portrait_eco_drill.rst``). On r14 the stage took six spares
+within 30 um and rerouted 15 nets with no cell moved, and its sign-off
+gave ``SIGNOFF PASS pnc_portrait-eco: 29 passed`` with the record
+written.
+
+The SoC receives the new GDS and netlist from the folder's ``final/``
+and replaces only the metal and via masks. The outline's pin table and
+abstract stay valid. The stage writes no new timing models: a fix whose
+ports' timing moves must have them made again from its layout. A spare
+flop that a fix takes into use stays on its scan chain, so the chain
+order in ``Scan`` above does not change.
 
 Known weaknesses
 ----------------
@@ -310,12 +391,13 @@ weakness                                          effect on the SoC
 No SRAM layout in the kit; the GDS holds empty    The SoC must merge the memory layout and run
 cells, and DRC and LVS took the SRAMs as pins.    its own DRC and LVS over the SRAMs.
 SRAM timing and power rest on a typical view      Figures near the SRAMs are estimates; input
-with derates.                                     hold at FF keeps more than 17.4 ps beyond 8 ps.
+with derates.                                     hold at FF keeps more than 18 ps beyond 8 ps.
 Sign-off's DRC checks sampled windows: four       Windows never drawn (mostly over the SRAMs and
-draws on r11 covered 270 of the die's 638.        in empty corners) were not checked.
-Sign-off's RTL check rests 476 of 48,301 compare  Those registers are compared on random cycles
-points on 20,000 random cycles.                   only; the placed netlist is proved equal to
-                                                  the RTL by the equivalence check.
+draws covered 270 of 638 windows on r13.          in empty corners) were not checked.
+Six draws covered 296 on r14.
+Sign-off's RTL check rests 477 (r13) and 479      Those registers are compared on random cycles
+(r14) of about 48,300 compare points on 20,000    only; the placed netlist is proved equal to
+random cycles.                                    the RTL by the equivalence check.
 One control mutant (phase table entry enable)     None seen; a reset in one cycle is argued, not
 is proved equivalent only without a core reset    proved, never to change an entry that a drain
 in the cycle of a table load.                     reads.
@@ -325,9 +407,7 @@ clear's position was read from the design.        bench.
 The scan flush is a zero-delay simulation.        Shift timing rests on sign-off's shift mode.
 The flow repairs hold to 7 ps beyond the          The Liberty models carry no internal path. A
 uncertainty; sign-off read the worst hold at FF   top that times the block flat, with its own
-(the ``axi_clk`` to ``clk`` crossing) as 7.4 ps   extraction and derates, has 7.4 ps at FF in
-beyond it on r11.                                 hand before a path inside the block misses.
-One SRAM clock leads its read registers by        None at the block's corners: the read
-77.2 ps at FF on r11, 2.2 ps over the window      register hold that bounds the window keeps
-of the Specification (section Clock trees).       42.1 ps at SS.
+as 7.7 ps beyond it on r13 (a scan input) and     extraction and derates, has about 7 ps at FF
+6.9 ps on r14 (``sa_q[13]`` into its port         in hand before a path inside the block misses.
+register).
 ================================================  ==============================================
