@@ -389,3 +389,21 @@ eco-signoff:
 	@mkdir -p build/signoff
 	signoff run $(ECO_CONFIG_$(OUTLINE)) -D eco=$(ECO_DIR) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
 	    > $(ECO_SIGNOFF_OUT).log 2>&1; status=$$?; tail -n 40 $(ECO_SIGNOFF_OUT).log; exit $$status
+
+# CHANGE HELD AT ITS RESET VALUE
+# make eco-held proves the patched synthesis, with the new register ECO_HOLD taken out and its loads reading
+# ECO_HOLD_VALUE, equal to the released synthesis with every register paired by name: with the new bit at its
+# reset value the patched design is the released one, cycle for cycle. ECO_HOLD_VALUE=1 must fail.
+ECO_HOLD ?= u_regs.halt_on_overflow
+ECO_HOLD_VALUE ?= 0
+
+.PHONY: eco-held
+eco-held:
+	mkdir -p $(ECO_DIR)/held
+	python3 scripts/hold_register.py --netlist $(ECO_DIR)/synth/pnc.v --register $(ECO_HOLD) \
+	    --value $(ECO_HOLD_VALUE) --out $(ECO_DIR)/held/pnc.v
+	$(PROVE_CHANGE) $(ECO_START)/synth/pnc.v $(ECO_DIR)/held/pnc.v $(ECO_DIR)/held/proof
+	@python3 -c 'import json, sys; p = json.load(open(sys.argv[1])); \
+	    counts = (len(p["differ"]), len(p["open"]), p["unlisted"]); \
+	    print("eco-held: %d points differ, %d undecided, %d not listed" % counts); \
+	    sys.exit(1 if sum(counts) else 0)' $(ECO_DIR)/held/proof/points.json
