@@ -407,3 +407,12 @@ eco-held:
 	    counts = (len(p["differ"]), len(p["open"]), p["unlisted"]); \
 	    print("eco-held: %d points differ, %d undecided, %d not listed" % counts); \
 	    sys.exit(1 if sum(counts) else 0)' $(ECO_DIR)/held/proof/points.json
+
+# FIX PICTURE
+# The region of the fix, with its rerouted nets and the cells that it edits highlighted.
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final/pnc.def PICTURE=$(ECO_DIR)/final/region_full.png \
+	    ECO_REPORT=$(ECO_DIR)/final/eco.txt ECO_EDITS=$(ECO_DIR)/patch/edits.txt \
+	    openroad -gui -no_init flow/eco_picture.tcl
+	convert $(ECO_DIR)/final/region_full.png -resize 50% -colors 64 $(ECO_DIR)/final/region.png
