@@ -9,6 +9,10 @@ and reported faults that they could show. The table keeps each case,
 what we changed and what covers it. Test names are the testbench runs
 (``+test=NAME``) and the run records under ``runs/``.
 
+The overflow halt of release 1.5 was reviewed before its first metal
+fix, by a reader who had only the patched specification, the patched
+interface and the patch of RTL and documents.
+
 Release 1.3 had no review of its own. Its one RTL change puts each
 ramp's slope register behind the step gate that already clocks the
 phase register, with the same load condition, and it changes no
@@ -353,3 +357,127 @@ table and the lanes; correlators and input registers are no farther
 apart than in r11; the register block to the input stage's crossing
 registers keeps about 250 ps; the regions hold their units at 40 to
 46% in the central band; and the pin pitches are 0.7 to 1.7 um.
+
+Overflow halt
+-------------
+
+The change of release 1.5 adds ``HALT_ON_OVERFLOW`` (CTRL bit 1) and
+gates admission with it, and goes onto both released layouts in metal
+only (Specification, section Overflow halt). The reader worked the
+overflow against a start, the status clear and a CTRL write in each
+cycle around a start, each reset alone and both, the bit with
+``ENABLE`` low, commit, numbering and the flags, and the firmware's
+need. No fault put wrong logic into the design. Every finding was a
+fault of the documents, and all were fixed there before the bench was
+finished. The bench then found one more, listed last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - ``dm_ready`` low, symbol A of 3,072 samples held in the ring and
+       symbol B overflowing behind it. A still leaves after the
+       overflow, so the demapper receives samples between the overflow
+       and its handling, which the purpose as first written forbade.
+     - medium
+     - None in the design: the one older symbol holds the oldest unread
+       word at every overflow and runs on, as the bit acts at
+       admission only. The documents now say that the demapper
+       receives the rest of exactly that symbol and nothing that
+       started after the overflowing one.
+     - ``+test=halt``: the held symbol drains bit-exact and nothing
+       else leaves until the clear.
+   * - 2
+     - The bring-up of the Integration notes ends with CTRL = 0x1, and
+       every CTRL write rewrites bit 1. A separate later write of 0x3
+       leaves a window in which symbols are admitted after an overflow.
+     - medium
+     - The software sequence now ends the bring-up with one write of
+       0x3 and says that every later CTRL write must keep bit 1 set.
+       The Integration notes give 0x3.
+     - ``+test=halt``: after ``axi_rst_n``, a single write of 0x3 halts
+       every start from the stated offset, and with 0x1 then 0x3 the
+       starts between are admitted.
+   * - 3
+     - The Interface's ``axi_rst_n`` row said that starts are admitted
+       once ENABLE is set again, while one write of 0x3 after the reset
+       halts them.
+     - low
+     - Both documents now give the outcome by the write: admitted if
+       it sets ENABLE alone, halted if it sets both bits.
+     - ``+test=halt``, ``axi_rst_n`` cases.
+   * - 4
+     - The oldest unread word was not defined at the ports, so a bench
+       could not find the overflowing sample. It lies at sample 1,032,
+       1,040, 1,048 or 1,056 of B in the case of finding 1, depending
+       on when a word is freed. The clear against an overflow was
+       given in core cycles.
+     - medium
+     - The Specification now says that a word stays unread until its
+       eighth sample has issued, gives the case of finding 1 as an
+       example (sample 1,040 overflows), and gives the pipeline and
+       the clear against an overflow in port cycles.
+     - ``+test=halt``: the search finds sample 1,040, and the sweeps
+       of a start against the overflowing sample and of an overflow
+       against a clear.
+   * - 5
+     - An overflow by the last sample of a symbol was said to be
+       impossible, but a symbol that an early start ends can end on
+       the first sample of a word. The reader's example (M = 96,
+       sample 8 overflowing) can't occur, since behind one held
+       symbol the ring has room for 130 words.
+     - low
+     - The sentence is limited to a symbol with all ``M`` samples, and
+       the early-ended case is described.
+     - ``+test=halt``: B of the worked example cut after sample 1,040
+       and a start in the next valid cycle, halted with ``OVERFLOW``,
+       ``LENGTH`` and ``DROPPED``, nothing output.
+   * - 6
+     - The table and the Interface summary gave the halt condition
+       without the two core cycles before OVERFLOW can be read, and
+       named only the clear as its end. A halted start was said to
+       free its bank and ring words, which it never holds.
+     - low
+     - The table points to the section, and the section names every
+       end of the halt and says that a halted start never opens.
+     - ``+test=halt``: starts one, two and three valid cycles after the
+       overflowing sample.
+   * - 7
+     - CTRL bit 1 ignored writes in release 1.4. Software that writes
+       CTRL = 0xFFFFFFFF now sets the halt.
+     - low
+     - The Interface says so. The errors run's CTRL read-back, which
+       wrote ones to bit 1, now leaves it clear.
+     - ``+test=halt``, CTRL = 0xFFFFFFFF with an overflow;
+       ``+test=errors``.
+   * - 8
+     - ``rst_n`` clears an OVERFLOW that software has not read.
+     - low
+     - The Interface tells software to handle every ``rst_n`` as an
+       overflow.
+     - ``+test=halt``, ``rst_n`` case.
+   * - 9
+     - The bench's first run: a CTRL write acted on a start taken two
+       cycles before its handshake, and the Specification said three.
+       The three was derived by hand and was one cycle off.
+     - low
+     - The Specification now says two, which is the timing that
+       ``ENABLE`` had in release 1.4 and must keep.
+     - ``+test=halt``, the four CTRL sweeps.
+
+The cases that held, with the reader's reasoning: with the bit clear
+``admission_enable`` is ``enable`` and the read-back bit reads zero, so
+the design is release 1.4 (also proved by ``make eco-held``); a start
+one, two or three valid cycles after the overflowing sample is caught
+by the drop, the status event and the flag in turn; the offsets of the
+clear and of the Status clear section agree; the clear meeting an
+overflow leaves no gap in the halt; commit, numbering, ``REFUSED`` and
+``LENGTH`` are untouched, since only the admission term changed; both
+resets clear the two CTRL bits in one edge. The reader could not judge
+the timing of the new paths, which the fix's runs give.
