@@ -867,18 +867,17 @@ def layout_tap(layout, netlist, net):
 # CHANGED POINTS
 # The proof of the new netlist against the released one, with registers paired by name, names every point that
 # differs. A register behind a changed clock gate is named too although its own data logic is the same: such
-# points are dropped here, since rewiring the gate's enable mends them.
+# points are dropped here, since rewiring the gate's enable mends them. The proof names a clock gate's enable side
+# as INSTANCE:data, as it does a register's data input (runs/r16_eco_stage.rst).
 
 def proof_names(points, netlist):
     names = defaultdict(list)
     for point in points.values():
         if point.kind == "port":
             names[point.pin].append(point.name)
-        elif point.kind == "register":
+        elif point.kind in ("register", "clock gate"):
             names[f"{point.instance}:data"].append(point.name)
             names[f"{point.instance}:clock"].append(point.name)
-        elif point.kind == "clock gate":
-            names[f"{point.instance}:input"].append(point.name)
         else:
             names[f"{point.instance}.{point.pin}"].append(point.name)
             names[f"{point.instance}.{point.pin.split('[')[0]}"].append(point.name)
@@ -915,8 +914,9 @@ def find_changed_points(old, new, shapes, proof, log):
             raise EcoStop(f"the proof names {difference}, which is no compare point of the new netlist")
         proved.update(names[difference])
     proved -= set(added)
-    followers = sorted(proved - differing)
     changed = sorted(proved & differing)
+    changed_instances = {new_points[name].instance for name in changed}
+    followers = sorted(name for name in proved - differing if new_points[name].instance not in changed_instances)
     log(f"compare points: {len(proof)} differ by the proof, {len(changed)} of them in their own logic")
     for name in followers:
         log(f"same data logic, left as it is: {name}")
