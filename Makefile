@@ -326,11 +326,13 @@ include checks/checks.mk
 # METAL-ONLY ECO
 # make eco ECO_PATCH=FILE applies the patch to a copy of the tree in build/eco/NAME, or build/portrait/eco/NAME for
 # the portrait outline, synthesizes it, proves the new netlist against the released one (with any new registers
-# added to it, so that registers pair by name) to find the points whose logic changed, maps that logic onto the
-# nearest free spares, and routes only the touched nets on a copy of the released database. The stage stops, and
-# writes no layout, where a needed cell type has no free spare within ECO_REACH um, or where the proof leaves a
-# point undecided. New registers are counted against the spare flops before the proof, so that a change with more
-# of them than any place of the layout can take is refused at once.
+# added to it, so that registers pair by name) to find the points whose logic changed, moves the input pins of
+# existing cells where the change enters onto patch nets, maps the patch logic onto the nearest free spares, and
+# routes only the touched nets on a copy of the released database. Before the route, the layout netlist with the
+# edits applied is simulated against the new netlist at every compare point. The stage stops, and writes no
+# layout, where a needed cell type has no free spare within ECO_REACH um, where the proof leaves a point
+# undecided, or where that simulation finds a difference. New registers are counted against the spare flops
+# before the proof, so that a change with more of them than any place of the layout can take is refused at once.
 ECO_PATCH ?= tests/cases/eco_drill.patch
 ECO_NAME ?= $(basename $(notdir $(ECO_PATCH)))
 ECO_DIR = $(BUILD_DIR)/eco/$(ECO_NAME)
@@ -365,6 +367,10 @@ eco: $(ECO_START)/final/pnc.odb $(ECO_START)/synth/pnc.v
 	$(call run,eco_map,$(MAP_PATCH) $(ECO_DIR)/patch/patch.v $(ECO_DIR)/patch/mapped.v)
 	$(call run,eco_assign,python3 scripts/eco_patch.py assign --mapped $(ECO_DIR)/patch/mapped.v \
 	    --layout $(ECO_START)/final/pnc.def --reach $(ECO_REACH) --out $(ECO_DIR)/patch)
+	$(call run,eco_check,python3 scripts/eco_patch.py check --new $(ECO_DIR)/synth/pnc.v \
+	    --layout-netlist $(ECO_START)/final/pnc.v --edits $(ECO_DIR)/patch/edits.txt \
+	    --assignment $(ECO_DIR)/patch/assignment.json)
+	@cat $(ECO_DIR)/logs/eco_check.log
 	$(call run,eco_route,RESULTS_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START)/final/pnc.odb \
 	    ECO_EDITS=$(ECO_DIR)/patch/edits.txt $(MODE_SDCS) $(LAYOUT) flow/eco.tcl)
 	@grep -E '^(touched nets|untouched nets changed|layers used|detailed route violations|wiring faults) ' \

@@ -536,9 +536,9 @@ def shape_numbers(netlist, shapes, roots):
     return numbers
 
 
-def leaf_random(bits):
+def leaf_random(bits, salt=""):
     def value(key):
-        seed = hashlib.sha256(repr(key).encode()).digest()
+        seed = hashlib.sha256((salt + repr(key)).encode()).digest()
         return random.Random(seed).getrandbits(bits)
     return value
 
@@ -554,6 +554,8 @@ class Point:
 
     @property
     def name(self):
+        if self.kind == "rewire":
+            return f"net {self.pin}"
         return self.pin if self.kind == "port" else f"{self.instance}/{self.pin}"
 
 
@@ -986,14 +988,423 @@ def same_function(old, old_net, new, new_net, inverted, caches):
     return old_value == new_value ^ (mask if inverted else 0)
 
 
+# REWIRED PINS
+# A change that enters the design at one net reaches every register behind it, and a patch built for each of
+# those points from taps would take far more spares than a metal fix has. The walk goes down from each changed
+# point through the released and the new netlist side by side while both drivers compute the same function of
+# their pins, and follows each input pair whose functions differ. Where the drivers part, the released cell's pin
+# that reads the old net is moved onto a patch net with the new net's function, and every other cell stays. The
+# walk goes down through a net only where every compare point behind it is one that changes, and only through
+# cells that the layout netlist keeps with the same function and the same input nets; elsewhere it rewires the
+# pin above, and at the top the point itself, as before.
+
+class Walk:
+    def __init__(self, old, new, placed, changed, log):
+        self.old = old
+        self.new = new
+        self.placed = placed
+        self.mask = (1 << SIGNATURE_BITS) - 1
+        self.leaf_value = leaf_random(SIGNATURE_BITS)
+        self.old_values = {}
+        self.new_values = {}
+        self.placed_values = {}
+        self.caches = ({}, {})
+        self.allowed = {point.name for point in changed}
+        self.old_outputs = defaultdict(list)
+        for port in old.outputs:
+            self.old_outputs[old.resolve(port)].append(port)
+        self.old_readers = defaultdict(list)
+        for instance in old.instances.values():
+            for pin, net in instance.pins.items():
+                if instance.cell.direction(pin) == "input":
+                    self.old_readers[old.resolve(net)].append((instance, pin))
+        self.safe = {}
+        self.done = {}
+        self.kept = {}
+        self.corrections = {}
+        self.known = {}
+        self.log = log
+
+    def again(self):
+        # The second pass knows every released net that the first found changed, and its new net.
+        self.known = dict(self.corrections)
+        self.done = {}
+
+    def old_value(self, net):
+        return self.old.simulate([net], self.leaf_value, self.mask, self.old_values)[net]
+
+    def new_value(self, net):
+        return self.new.simulate([net], self.leaf_value, self.mask, self.new_values)[net]
+
+    def equal(self, old_net, new_net):
+        if self.old_value(old_net) != self.new_value(new_net):
+            return False
+        old_support = small_support(self.old, old_net, self.caches[0])
+        new_support = small_support(self.new, new_net, self.caches[1])
+        if old_support is None or new_support is None or len(old_support | new_support) > EXHAUSTIVE_LEAVES:
+            return True
+        return same_function(self.old, old_net, self.new, new_net, False, self.caches)
+
+    def only_changed_behind(self, net):
+        # Every compare point that the released net reaches must be one that changes.
+        if net in self.safe:
+            return self.safe[net]
+        seen = set()
+        stack = [net]
+        result = True
+        while stack and result:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if self.old_outputs.get(current):
+                result = all(port in self.allowed for port in self.old_outputs[current])
+            for instance, pin in self.old_readers.get(current, []):
+                cell = instance.cell
+                if cell.logic:
+                    stack += [self.old.resolve(instance.pins[output]) for output in cell.outputs
+                              if output in instance.pins]
+                elif pin.split("[")[0] in cell.clocks or f"{instance.name}/{pin}" not in self.allowed:
+                    result = False
+                    break
+            if len(seen) > 20000:
+                result = False
+        self.safe[net] = result
+        return result
+
+    def kept_in_layout(self, name):
+        # The layout netlist has the cell, with the same function, and every input pin on a net of the released
+        # function there, so that moving one pin changes only that input.
+        if name in self.kept:
+            return self.kept[name]
+        instance = self.old.instances[name]
+        placed_instance = self.placed.instances.get(name)
+        result = placed_instance is not None and placed_instance.cell.logic \
+            and all(pin in placed_instance.cell.functions and
+                    named_table(placed_instance.cell, pin) == named_table(instance.cell, pin)
+                    for pin in instance.cell.outputs)
+        if result:
+            for pin in instance.cell.inputs:
+                old_net = self.old.resolve(instance.pins[pin])
+                if pin not in placed_instance.pins:
+                    result = False
+                    break
+                placed_net = self.placed.resolve(placed_instance.pins[pin])
+                self.placed.simulate([placed_net], self.leaf_value, self.mask, self.placed_values)
+                if self.placed_values[placed_net] != self.old_value(old_net):
+                    result = False
+                    break
+        self.kept[name] = result
+        return result
+
+    def down(self, old_net, new_net, reader):
+        """Rewired pins that give the reader of OLD_NET the function of NEW_NET, or None where the reader's own pin
+        can't be moved in the layout."""
+        key = (old_net, new_net, reader)
+        if key in self.done:
+            return self.done[key]
+        self.corrections.setdefault(old_net, new_net)
+        result = self.through(old_net, new_net)
+        if result is None:
+            result = self.substituted(old_net, new_net)
+        if result is None:
+            instance, pin = reader
+            if instance is None or self.kept_in_layout(instance):
+                result = [(reader, new_net)]
+        self.done[key] = result
+        return result
+
+    def substituted(self, old_net, new_net):
+        # Where the drivers part, the released driver may still give the new function once its inputs that carry
+        # known changed nets take their new nets, and then only those input pins move.
+        driver = self.old.driver.get(old_net)
+        if not driver or driver[0] is None or not driver[0].cell.logic or len(driver[0].cell.outputs) != 1:
+            return None
+        instance, pin = driver
+        inputs = [self.old.resolve(instance.pins[input_pin]) for input_pin in instance.cell.inputs]
+        moved = [index for index, net in enumerate(inputs) if net in self.known and net != old_net]
+        if not moved or not self.only_changed_behind(old_net) or not self.kept_in_layout(instance.name):
+            return None
+        values = [self.new_value(self.known[net]) if index in moved else self.old_value(net)
+                  for index, net in enumerate(inputs)]
+        if instance.cell.functions[pin](self.mask, *values) != self.new_value(new_net):
+            return None
+        pins = []
+        for index in moved:
+            below = self.down(inputs[index], self.known[inputs[index]], (instance.name, instance.cell.inputs[index]))
+            if below is None:
+                return None
+            pins += below
+        return pins
+
+    def through(self, old_net, new_net):
+        old_driver = self.old.driver.get(old_net)
+        new_driver = self.new.driver.get(new_net)
+        if not old_driver or not new_driver or old_driver[0] is None or new_driver[0] is None:
+            return None
+        old_instance, old_pin = old_driver
+        new_instance, new_pin = new_driver
+        if not old_instance.cell.logic or not new_instance.cell.logic or len(old_instance.cell.outputs) != 1:
+            return None
+        if named_table(old_instance.cell, old_pin) != named_table(new_instance.cell, new_pin):
+            return None
+        if not self.only_changed_behind(old_net) or not self.kept_in_layout(old_instance.name):
+            return None
+        # Two cells of one type can compute unrelated things, so a cell of more than one input is followed only where
+        # some input pair is equal.
+        differing = []
+        for pin in old_instance.cell.inputs:
+            old_input = self.old.resolve(old_instance.pins[pin])
+            new_input = self.new.resolve(new_instance.pins[pin])
+            if not self.equal(old_input, new_input):
+                differing.append((pin, old_input, new_input))
+        if not differing or len(differing) == len(old_instance.cell.inputs) > 1:
+            return None
+        pins = []
+        for pin, old_input, new_input in differing:
+            below = self.down(old_input, new_input, (old_instance.name, pin))
+            if below is None:
+                return None
+            pins += below
+        return pins
+
+
+def points_behind(walk, net):
+    # The compare points that a released net reaches, or None where it reaches a clock or an unchanged point.
+    if not walk.only_changed_behind(net):
+        return None
+    seen = set()
+    found = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        found.update(walk.old_outputs.get(current, []))
+        for instance, pin in walk.old_readers.get(current, []):
+            if instance.cell.logic:
+                stack += [walk.old.resolve(instance.pins[output]) for output in instance.cell.outputs
+                          if output in instance.pins]
+            else:
+                found.add(f"{instance.name}/{pin}")
+    return found
+
+
+def substitutions(walk, changed, added, log):
+    """Released nets to replace, at every pin that reads them, by a new net or its complement.
+
+    The candidates are the changed nets that the walk met, and, for a change behind new registers, every released
+    net whose function equals a new net's with those registers' outputs held at 0 or at 1, which is how such a
+    change reads while the new registers sit at a value that keeps the released function. Each round takes the
+    candidate that puts the most changed points right and none wrong."""
+    old, new = walk.old, walk.new
+    mask = walk.mask
+    old_points = compare_points(old)
+    point_nets = {point.name: (old_points[point.name].net, point.net) for point in changed if point.kind != "port"}
+    for name, (_, new_net) in point_nets.items():
+        walk.new_value(new_net)
+    old_all = old.simulate(sorted(old.driver), walk.leaf_value, mask, walk.old_values)
+    by_value = defaultdict(list)
+    for net in sorted(old_all):
+        if old.leaf_key(net) is None:
+            by_value[old_all[net]].append(net)
+
+    # CANDIDATES
+    candidates = {(old_net, new_net, False) for old_net, new_net in walk.corrections.items()}
+    outputs = {("box", point.instance, pin) for point in added
+               for pin in new.instances[point.instance].cell.outputs}
+    roots = [new_net for _, new_net in point_nets.values()]
+    cone = new.cone_order(roots)
+    for held in (0, mask):
+        values = new.simulate(roots, lambda key: held if key in outputs else walk.leaf_value(key), mask, {})
+        for net in cone:
+            if net in walk.new_values and values[net] != walk.new_values[net]:
+                for old_net in by_value.get(values[net], [])[:4]:
+                    candidates.add((old_net, net, False))
+                for old_net in by_value.get(values[net] ^ mask, [])[:4]:
+                    candidates.add((old_net, net, True))
+
+    def readers_kept(old_net):
+        for instance, pin in walk.old_readers.get(old_net, []):
+            if instance.cell.logic:
+                if not walk.kept_in_layout(instance.name):
+                    return False
+            elif f"{instance.name}/{pin}" not in walk.allowed or instance.name not in walk.placed.instances:
+                return False
+        return bool(walk.old_readers.get(old_net))
+
+    usable = []
+    for old_net, new_net, inverted in sorted(candidates):
+        behind = points_behind(walk, old_net)
+        if behind and behind & set(point_nets) and readers_kept(old_net):
+            usable.append((old_net, new_net, inverted, behind & set(point_nets)))
+
+    # ROUNDS
+    overrides = {}
+    chosen = []
+
+    def wrong(names, trial):
+        values = old.simulate([point_nets[name][0] for name in names], walk.leaf_value, mask, dict(trial))
+        return {name for name in names if values[point_nets[name][0]] != walk.new_values[point_nets[name][1]]}
+
+    left = wrong(sorted(point_nets), overrides)
+    while left and usable:
+        best = None
+        for old_net, new_net, inverted, behind in usable:
+            if not behind & left:
+                continue
+            trial = dict(overrides)
+            trial[old_net] = walk.new_value(new_net) ^ (mask if inverted else 0)
+            after = wrong(sorted(behind), trial)
+            gain = len(behind & left) - len(after)
+            if after - left or gain <= 0:
+                continue
+            score = (gain, -len(walk.old_readers[old_net]), old_net)
+            if best is None or score > best[0]:
+                best = (score, old_net, new_net, inverted)
+        if best is None:
+            break
+        _, old_net, new_net, inverted = best
+        overrides[old_net] = walk.new_value(new_net) ^ (mask if inverted else 0)
+        chosen.append((old_net, new_net, inverted))
+        usable = [entry for entry in usable if entry[0] != old_net]
+        left = wrong(sorted(point_nets), overrides)
+        log(f"released net {old_net} replaced by {'the complement of ' if inverted else ''}new {new_net} at its "
+            f"{len(walk.old_readers[old_net])} pins; {len(point_nets) - len(left)} of {len(point_nets)} points right")
+    fixed = set(point_nets) - left
+    return chosen, fixed
+
+
+def rewired_pins(old, new, placed, changed, added, log):
+    walk = Walk(old, new, placed, changed, log)
+    for attempt in range(2):
+        found = {}
+        for point in changed:
+            if point.kind != "port":
+                old_net = old.resolve(old.instances[point.instance].pins[point.pin])
+                found[point.name] = walk.down(old_net, point.net, (None, point.name))
+        walk.again()
+
+    # WHOLE NETS
+    chosen, fixed = substitutions(walk, changed, added, log)
+    targets = defaultdict(list)
+    for old_net, new_net, inverted in chosen:
+        targets[(new.resolve(new_net), inverted)] += [(instance.name, pin) for instance, pin in walk.old_readers[old_net]]
+    moved = rewired_fanout(old, [pin for pins in targets.values() for pin in pins])
+    moved |= {old_net for old_net, _, _ in chosen}
+
+    # SINGLE PINS
+    # The walk's pins serve the points left, unless one lies behind a replaced net. A pin that two points would move
+    # onto different nets stays, and those points are patched at their own pin.
+    claims = defaultdict(set)
+    for name, pins in found.items():
+        if name in fixed:
+            continue
+        for reader, new_net in pins:
+            claims[reader].add(new.resolve(new_net))
+    clashing = {reader for reader, nets in claims.items() if len(nets) > 1}
+    at_point = []
+    for point in changed:
+        if point.name in fixed:
+            continue
+        pins = found.get(point.name)
+        if pins is None or any(reader[0] is None or reader in clashing or
+                               any(old.resolve(net) in moved for output, net in
+                                   old.instances[reader[0]].pins.items()
+                                   if old.instances[reader[0]].cell.direction(output) == "output")
+                               for reader, _ in pins):
+            at_point.append(point)
+            continue
+        for reader, new_net in pins:
+            targets[(new.resolve(new_net), False)].append(reader)
+    if clashing:
+        log(f"pins claimed for two different nets, left in place: {len(clashing)}")
+    for key in targets:
+        targets[key] = sorted(set(targets[key]))
+    pins = sum(len(found) for found in targets.values())
+    log(f"rewired pins: {pins} base-cell pins onto {len(targets)} patch nets; {len(at_point)} points patched "
+        f"at their own pin")
+    return targets, at_point
+
+
+def rewired_fanout(old, pins):
+    # Released nets behind a moved pin change function, so none of them can serve as a tap.
+    readers = defaultdict(list)
+    for instance in old.instances.values():
+        for pin, net in instance.pins.items():
+            if instance.cell.direction(pin) == "input":
+                readers[old.resolve(net)].append(instance)
+    found = set()
+    stack = []
+    for name, _ in pins:
+        instance = old.instances[name]
+        stack += [old.resolve(instance.pins[output]) for output in instance.cell.outputs if output in instance.pins]
+    while stack:
+        net = stack.pop()
+        if net in found:
+            continue
+        found.add(net)
+        for instance in readers.get(net, []):
+            if instance.cell.logic:
+                stack += [old.resolve(instance.pins[output]) for output in instance.cell.outputs
+                          if output in instance.pins]
+    return found
+
+
 # PATCH LOGIC
 
 class Patch:
     def __init__(self):
+        self.forms = {}
         self.cells = {}
         self.taps = {}
         self.states = {}
         self.identifiers = {}
+
+
+# RELEASED FORM
+# A new cell that reads a new register's output on one pin can often be written as the released net it replaces,
+# taken as a tap, joined with that pin alone or with that pin and one other input. The patch then keeps the
+# released logic in the layout and adds one or two gates after it, instead of building the whole cone again from
+# taps, which would also lengthen the path through it.
+
+FORMS = {
+    "or": lambda released, pin, other, mask: released | pin,
+    "and": lambda released, pin, other, mask: released & pin,
+    "or_and": lambda released, pin, other, mask: released | (pin & other),
+    "and_or": lambda released, pin, other, mask: released & (pin | other),
+}
+
+
+def released_form(new, net, instance, new_values, held, by_value, excluded, mask, tap_of):
+    cell = instance.cell
+    if not cell.logic or len(cell.outputs) != 1:
+        return None
+    inputs = [new.resolve(instance.pins[pin]) for pin in cell.inputs]
+    moving = sorted({net_in for net_in in inputs if any(new_values.get(net_in) != values.get(net_in)
+                                                          for values in held)})
+    if len(moving) != 1 or any(net not in values for values in held):
+        return None
+    pin_net = moving[0]
+    values = [new_values[net_in] for net_in in inputs]
+    for constant in [0, mask] + [values_held[pin_net] for values_held in held]:
+        cofactor = cell.functions[instance.cell.outputs[0]](mask, *[constant if net_in == pin_net else value
+                                                                   for net_in, value in zip(inputs, values)])
+        for old_net in [old_net for old_net in by_value.get(cofactor, []) if old_net not in excluded][:8]:
+            others = [None] + [net_in for net_in in inputs if net_in != pin_net]
+            for name, form in FORMS.items():
+                for pin_inverted in (False, True):
+                    pin_value = new_values[pin_net] ^ (mask if pin_inverted else 0)
+                    for other in (others if "_" in name else [None]):
+                        other_value = new_values[other] if other else 0
+                        if form(cofactor, pin_value, other_value, mask) != new_values[net]:
+                            continue
+                        tap = tap_of(old_net, net, name, pin_net, pin_inverted, other)
+                        if tap:
+                            return {"form": name, "tap": dict(tap, inverted=False), "pin_net": pin_net,
+                                    "pin_inverted": pin_inverted, "other_net": other}
+    return None
 
 
 def checked_tap(layout, placed, old, old_net, old_values, leaf_value, mask, placed_values, rejected):
@@ -1018,7 +1429,7 @@ def checked_tap(layout, placed, old, old_net, old_values, leaf_value, mask, plac
     return tap
 
 
-def cut_patch(old, new, shapes, layout, placed, changed, added, log):
+def cut_patch(old, new, shapes, layout, placed, changed, added, log, excluded=frozenset()):
     old_numbers = shape_numbers(old, shapes, sorted(old.driver))
     by_number = defaultdict(list)
     for net in sorted(old_numbers):
@@ -1058,6 +1469,25 @@ def cut_patch(old, new, shapes, layout, placed, changed, added, log):
     for net in sorted(old_values):
         by_value[old_values[net]].append(net)
     new_values = new.simulate(roots, leaf_value, mask, {})
+    state_keys = set()
+    for state in patch.states:
+        state_keys.add(new.leaf_key(state))
+    held = [new.simulate(roots, lambda key, value=value: value if key in state_keys else leaf_value(key), mask, {})
+            for value in (0, mask)]
+    # A form is taken only if it also holds on a second, larger set of draws.
+    confirm_mask = (1 << CHECK_BITS) - 1
+    confirm_leaf = leaf_random(CHECK_BITS, "confirm")
+    confirm_values = ({}, {})
+
+    def form_tap(old_net, net, name, pin_net, pin_inverted, other):
+        released = old.simulate([old_net], confirm_leaf, confirm_mask, confirm_values[0])[old_net]
+        values = new.simulate([net, pin_net] + ([other] if other else []), confirm_leaf, confirm_mask,
+                              confirm_values[1])
+        pin_value = values[pin_net] ^ (confirm_mask if pin_inverted else 0)
+        if FORMS[name](released, pin_value, values[other] if other else 0, confirm_mask) != values[net]:
+            return None
+        return checked_tap(layout, placed, old, old_net, old_values, leaf_value, mask, placed_values, rejected)
+
     stack = list(reversed(roots))
     visited = set()
     found = {}
@@ -1077,6 +1507,8 @@ def cut_patch(old, new, shapes, layout, placed, changed, added, log):
         if number not in found:
             found[number] = None
             for old_net in by_number.get(number, []):
+                if old_net in excluded:
+                    continue
                 tap = checked_tap(layout, placed, old, old_net, old_values, leaf_value, mask, placed_values,
                                   rejected)
                 if tap:
@@ -1086,7 +1518,7 @@ def cut_patch(old, new, shapes, layout, placed, changed, added, log):
         if tap is None and key is None and small_support(new, net, caches[1]) is not None:
             for inverted in (False, True):
                 value = new_values[net] ^ (mask if inverted else 0)
-                for old_net in by_value.get(value, [])[:8]:
+                for old_net in [net for net in by_value.get(value, []) if net not in excluded][:8]:
                     candidate = checked_tap(layout, placed, old, old_net, old_values, leaf_value, mask,
                                             placed_values, rejected)
                     if candidate and same_function(old, old_net, new, net, inverted, caches):
@@ -1101,6 +1533,12 @@ def cut_patch(old, new, shapes, layout, placed, changed, added, log):
         if key is not None:
             raise EcoStop(f"no net of the layout carries {key[0]} {' '.join(key[1:])}")
         instance, _ = new.driver[net]
+        form = released_form(new, net, instance, new_values, held, by_value, excluded, mask, form_tap)
+        if form:
+            patch.forms[net] = form
+            patch.taps[f"{net}:released"] = form["tap"]
+            stack += [form["pin_net"]] + ([form["other_net"]] if form["other_net"] else [])
+            continue
         patch.cells[instance.name] = instance
         for pin in instance.cell.inputs:
             stack.append(instance.pins[pin])
@@ -1124,6 +1562,9 @@ def write_patch(patch, registers, changed, new, folder):
         identifiers[net] = f"state_{index}"
         inputs.append(identifiers[net])
     wires = []
+    for net in sorted(patch.forms):
+        identifiers[net] = f"n{len(wires)}"
+        wires.append(net)
     for instance in sorted(patch.cells.values(), key=lambda instance: instance.name):
         for pin in instance.cell.outputs:
             net = new.resolve(instance.pins.get(pin, ""))
@@ -1143,7 +1584,8 @@ def write_patch(patch, registers, changed, new, folder):
     lines = []
     for index, point in enumerate(changed):
         outputs.append(f"point_{index}")
-        lines.append(f"  assign point_{index} = {operand(point.net)};")
+        value = operand(point.net)
+        lines.append(f"  assign point_{index} = {'~' if getattr(point, 'inverted', False) else ''}{value};")
     for index, register in enumerate(registers):
         outputs.append(f"next_{index}")
         data = operand(register["data"])
@@ -1152,6 +1594,13 @@ def write_patch(patch, registers, changed, new, folder):
             state = operand(next(net for net, name in patch.states.items() if name == register["name"]))
             data = f"(({enable}) ? {data} : ~{state})"
         lines.append(f"  assign next_{index} = {data};")
+    for net, form in sorted(patch.forms.items()):
+        released = identifiers[f"{net}:released"]
+        pin = ("~" if form["pin_inverted"] else "") + operand(form["pin_net"])
+        other = operand(form["other_net"]) if form["other_net"] else None
+        expression = {"or": f"{released} | {pin}", "and": f"{released} & {pin}",
+                      "or_and": f"{released} | ({pin} & {other})", "and_or": f"{released} & ({pin} | {other})"}
+        lines.append(f"  assign {identifiers[net]} = {expression[form['form']]};")
     for instance in sorted(patch.cells.values(), key=lambda instance: instance.name):
         cell = instance.cell
         names = {pin: operand(instance.pins[pin]) for pin in cell.inputs}
@@ -1210,17 +1659,31 @@ def command_cut(arguments):
     for name in removed:
         log_line(f"gone, left in place: {name}")
 
-    patch, registers = cut_patch(old, new, shapes, layout, placed, changed, added, log_line)
+    # REWIRED PINS
+    targets, at_point = rewired_pins(old, new, placed, changed, added, log_line)
+    rewires = []
+    for net, inverted in sorted(targets, key=lambda key: targets[key]):
+        rewire = Point("rewire", None, net, net)
+        rewire.pins = targets[(net, inverted)]
+        rewire.inverted = inverted
+        rewires.append(rewire)
+        for instance, pin in rewire.pins:
+            log_line(f"rewire {instance} {pin} onto the new {net}" + (", inverted" if inverted else ""))
+    excluded = rewired_fanout(old, [pin for rewire in rewires for pin in rewire.pins])
+    roots = rewires + at_point
+
+    patch, registers = cut_patch(old, new, shapes, layout, placed, roots, added, log_line, excluded)
     log_line(f"patch logic: {len(patch.cells)} cells ({cell_counts(instance.cell for instance in patch.cells.values())})")
     for net, tap in sorted(patch.taps.items(), key=lambda item: item[1]["net"]):
         owner, pin = tap["driver"]
         log_line(f"tap {tap['net']} at {owner or 'port'} {pin}" + (", inverted" if tap["inverted"] else ""))
-    identifiers = write_patch(patch, registers, changed, new, folder)
+    identifiers = write_patch(patch, registers, roots, new, folder)
 
     description = {
         "name": arguments.name,
         "points": [{"name": point.name, "kind": point.kind, "instance": point.instance, "pin": point.pin,
-                    "port": f"point_{index}"} for index, point in enumerate(changed)],
+                    "port": f"point_{index}", "pins": [list(pin) for pin in getattr(point, "pins", [])]}
+                   for index, point in enumerate(roots)],
         "registers": [{"name": register["name"], "clock": register["clock"], "gates": register["gates"],
                        "port": f"next_{index}",
                        "state": identifiers[next(net for net, name in patch.states.items()
@@ -1307,7 +1770,7 @@ class Groups:
 
 def command_assign(arguments):
     folder = Path(arguments.out)
-    for stale in ("edits.txt", "summary.txt"):
+    for stale in ("edits.txt", "summary.txt", "assignment.json"):
         (folder / stale).unlink(missing_ok=True)
     description = json.loads((folder / "patch.json").read_text())
     library = platform_liberty(arguments.platform)
@@ -1368,8 +1831,11 @@ def command_assign(arguments):
     port_drivers = {}
     port_nets = {}
     for port, point in sorted(points.items(), key=lambda item: item[1]["name"]):
+        if point["kind"] == "rewire":
+            point_pins[port] = [tuple(pin) for pin in point["pins"]]
+            continue
         if point["kind"] != "port":
-            point_pins[port] = (point["instance"], point["pin"])
+            point_pins[port] = [(point["instance"], point["pin"])]
             continue
         net = layout.pin_net.get((None, point["pin"]))
         driver = layout.driver(net) if net else None
@@ -1377,12 +1843,12 @@ def command_assign(arguments):
             raise EcoStop(f"output {point['pin']} has no driver in the layout")
         cell = layout.cell(driver[0])
         if cell.logic and len(cell.inputs) == 1 and cell.table(driver[1]) == 0b10:
-            point_pins[port] = (driver[0], cell.inputs[0])
+            point_pins[port] = [(driver[0], cell.inputs[0])]
             continue
         others = [pin for pin in layout.net_pins[net] if pin not in ((None, point["pin"]), driver)]
         if others:
             raise EcoStop(f"output {point['pin']} shares its net with {len(others)} other pins in the layout")
-        point_pins[port] = (None, point["pin"])
+        point_pins[port] = [(None, point["pin"])]
         origin = source(port)
         if origin[0] != "cell" or origin[1] in port_nets:
             name = f"port_buffer_{len(port_drivers)}"
@@ -1398,15 +1864,17 @@ def command_assign(arguments):
         return source(port)
 
     # GROUPS AND ANCHORS
+    # A new register's output ends a group, and so does the output of a cell that reads it, which the mapper may
+    # share between the register's own logic and far loads. The logic behind can then take spares near its own
+    # loads, far from the register, at the cost of one long wire.
     groups = Groups()
     pins = defaultdict(list)
+    boundary = {name for name, (kind, reads) in cells.items() if any(origin[0] == "state" for _, origin in reads)}
     for name, (kind, reads) in cells.items():
         groups.find(("cell", name))
         for pin, origin in reads:
-            if origin[0] == "cell":
+            if origin[0] == "cell" and origin[1] not in boundary:
                 groups.join(("cell", name), ("cell", origin[1]))
-            elif origin[0] == "state":
-                groups.join(("cell", name), ("register", states[origin[1]]["port"]))
             elif origin[0] == "tap":
                 pins[("cell", name)].append(tuple(taps[origin[1]]["driver"]))
     for port in list(points) + list(registers):
@@ -1415,12 +1883,10 @@ def command_assign(arguments):
         origin = output_source(port)
         if origin[0] == "cell":
             groups.join(element, ("cell", origin[1]))
-        elif origin[0] == "state":
-            groups.join(element, ("register", states[origin[1]]["port"]))
         elif origin[0] == "tap":
             pins[element].append(tuple(taps[origin[1]]["driver"]))
         if port in points:
-            pins[element].append(point_pins[port])
+            pins[element] += point_pins[port]
 
     members = defaultdict(list)
     for element in sorted(groups.parent):
@@ -1546,13 +2012,18 @@ def command_assign(arguments):
     for port in sorted(points, key=lambda port: points[port]["name"]):
         if port in port_drivers:
             continue
-        instance, pin = point_pins[port]
-        rewire(instance, pin, source(port), layout.pin_place(instance, pin))
+        for instance, pin in point_pins[port]:
+            rewire(instance, pin, source(port), layout.pin_place(instance, pin))
 
     # REPORT
     (folder / "edits.txt").write_text("\n".join(edits) + "\n")
     summary = ["Changed points"]
-    summary += [f"  {point['kind']:10} {point['name']}" for point in description["points"]]
+    summary += [f"  {point['kind']:10} {point['name']}" for point in description["points"]
+                if point["kind"] != "rewire"]
+    rewired = [(point, pin) for point in description["points"] if point["kind"] == "rewire" for pin in point["pins"]]
+    if rewired:
+        summary += [f"Pins rewired ({len(rewired)})"]
+        summary += [f"  {pin[0]} {pin[1]} onto {point['port']} (new {point['pin']})" for point, pin in rewired]
     summary += [f"  new        {register['name']} on {register['clock']}"
                 + (f" behind {', '.join(register['gates'])}" if register["gates"] else "")
                 for register in description["registers"]]
@@ -1578,6 +2049,8 @@ def command_assign(arguments):
         summary += ["Port nets taken over"] + [f"  {points[port]['pin']} from {driver[0]} {driver[1]}"
                                                for port, driver in sorted(port_drivers.items())]
     (folder / "summary.txt").write_text("\n".join(summary) + "\n")
+    flops = {registers[element[1]]["name"]: taken[element] for element in taken if element[0] == "register"}
+    (folder / "assignment.json").write_text(json.dumps({"registers": flops}, indent=1, sort_keys=True) + "\n")
     for line in summary:
         print(line)
     log_line(f"{len(edits)} edits, {len(created)} new nets, {len(taken)} spares, reach {arguments.reach:g} um; "
@@ -1669,6 +2142,86 @@ def command_flops(arguments):
                      f"{arguments.reach:g} um of one point, round ({centre[0]:.1f}, {centre[1]:.1f}) um")
 
 
+# CHECK OF THE EDITED LAYOUT NETLIST
+# Before any routing, the layout netlist with the edit list applied must compute every compare point of the new
+# netlist, changed or not, on the same draws. Registers, SRAMs and ports are leaves by name, a spare flop taken
+# for a new register stands for it, and scan_en is held at 0. The scan outputs are not compared, since the new
+# netlist has no chains.
+
+CHECK_BITS = 8192
+SCAN_OUTPUT = re.compile(r"^scan_out(\[\d+\])?$")
+
+
+def command_check(arguments):
+    library = platform_liberty(arguments.platform)
+    new = Netlist(arguments.new, library)
+    placed = Netlist(arguments.layout_netlist, library)
+    flops = json.loads(Path(arguments.assignment).read_text())["registers"]
+
+    # EDITS
+    edits = 0
+    for line in Path(arguments.edits).read_text().splitlines():
+        words = line.split("#")[0].split()
+        if not words or words[0] == "net":
+            continue
+        instance = placed.instances.get(unescape(words[1]))
+        if instance is None:
+            raise EcoStop(f"edit '{line}' names no instance of the layout netlist")
+        if words[0] == "disconnect":
+            instance.pins.pop(words[2], None)
+        elif words[0] == "connect":
+            instance.pins[words[2]] = unescape(words[3])
+        edits += 1
+    placed.driver = {}
+    placed.readers = defaultdict(list)
+    placed.connect()
+
+    # POINTS
+    spare_of = {spare: register for register, spare in flops.items()}
+    new_points = compare_points(new)
+    pairs = []
+    missing = []
+    for name, point in sorted(new_points.items()):
+        instance_name = flops.get(point.instance, point.instance)
+        if point.kind == "port" and SCAN_OUTPUT.match(point.pin):
+            continue
+        if point.kind == "port":
+            if point.pin not in placed.outputs:
+                missing.append(name)
+                continue
+            pairs.append((name, point.net, placed.resolve(point.pin)))
+            continue
+        instance = placed.instances.get(instance_name)
+        if instance is None or point.pin not in instance.pins:
+            missing.append(name)
+            continue
+        pairs.append((name, point.net, placed.resolve(instance.pins[point.pin])))
+    if missing:
+        raise EcoStop(f"{len(missing)} compare points of the new netlist have no pin in the layout netlist, "
+                      f"such as {missing[0]}")
+
+    # SIMULATION
+    mask = (1 << CHECK_BITS) - 1
+    draw = leaf_random(CHECK_BITS)
+
+    def new_leaf(key):
+        return 0 if key == ("port", "scan_en") else draw(key)
+
+    def placed_leaf(key):
+        if key[0] == "box" and key[1] in spare_of:
+            return draw(("box", spare_of[key[1]], key[2]))
+        return new_leaf(key)
+
+    new_values = new.simulate([new_net for _, new_net, _ in pairs], new_leaf, mask, {})
+    placed_values = placed.simulate([placed_net for _, _, placed_net in pairs], placed_leaf, mask, {})
+    wrong = [name for name, new_net, placed_net in pairs if new_values[new_net] != placed_values[placed_net]]
+    log_line(f"edited layout netlist ({edits} edits) against the new netlist on {CHECK_BITS} draws: "
+             f"{len(pairs) - len(wrong)} of {len(pairs)} compare points agree")
+    if wrong:
+        raise EcoStop(f"the edited layout differs from the new netlist at {len(wrong)} compare points: "
+                      + ", ".join(wrong[:5]) + (" and more" if len(wrong) > 5 else ""))
+
+
 def command_pair(arguments):
     library = platform_liberty(arguments.platform)
     old = Netlist(arguments.old, library)
@@ -1720,11 +2273,17 @@ def main():
     assign.add_argument("--layout", required=True)
     assign.add_argument("--reach", type=float, default=60.0, help="largest distance from anchor to spare, um")
     assign.add_argument("--out", required=True)
+    check = commands.add_parser("check", help="the edited layout netlist against the new netlist, before routing")
+    check.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    check.add_argument("--layout-netlist", required=True, help="Verilog of the released layout")
+    check.add_argument("--edits", required=True)
+    check.add_argument("--assignment", required=True, help="spare flops taken for new registers")
     arguments = parser.parse_args()
     if not arguments.platform:
         parser.error("PLATFORM_DIR is not set and --platform is not given")
     try:
-        handlers = {"flops": command_flops, "pair": command_pair, "cut": command_cut, "assign": command_assign}
+        handlers = {"flops": command_flops, "pair": command_pair, "cut": command_cut, "assign": command_assign,
+                    "check": command_check}
         handlers[arguments.command](arguments)
     except EcoStop as stop:
         print(f"eco: stop: {stop}", file=sys.stderr)
