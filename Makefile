@@ -331,8 +331,10 @@ include checks/checks.mk
 # routes only the touched nets on a copy of the released database. Before the route, the layout netlist with the
 # edits applied is simulated against the new netlist at every compare point. The stage stops, and writes no
 # layout, where a needed cell type has no free spare within ECO_REACH um, where the proof leaves a point
-# undecided, or where that simulation finds a difference. New registers are counted against the spare flops
-# before the proof, so that a change with more of them than any place of the layout can take is refused at once.
+# undecided, where that simulation finds a difference, or where the routed fix has a negative setup or hold
+# slack at SS or FF. Before the proof, a dry run cuts and maps the points that differ in simulation and counts
+# every spare type against the free spares, in the layout and round each group's anchor, so that a change
+# that the spares can't take is refused at once.
 ECO_PATCH ?= tests/cases/eco_drill.patch
 ECO_NAME ?= $(basename $(notdir $(ECO_PATCH)))
 ECO_DIR = $(BUILD_DIR)/eco/$(ECO_NAME)
@@ -345,7 +347,7 @@ ECO_TREE := design.json rtl model tb doc
 eco: LOG_DIR = $(ECO_DIR)/logs
 eco: $(ECO_START)/final/pnc.odb $(ECO_START)/synth/pnc.v
 	rm -rf $(ECO_DIR)
-	mkdir -p $(ECO_DIR)/src $(ECO_DIR)/patch $(ECO_DIR)/proof
+	mkdir -p $(ECO_DIR)/src $(ECO_DIR)/estimate $(ECO_DIR)/patch $(ECO_DIR)/proof
 	cp -r $(ECO_TREE) $(ECO_DIR)/src/
 	patch -s -p1 -d $(ECO_DIR)/src < $(ECO_PATCH)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1] + "/src/design.json")); \
@@ -356,14 +358,23 @@ eco: $(ECO_START)/final/pnc.odb $(ECO_START)/synth/pnc.v
 	$(call run,eco_synth,SYNTH_DIR=$(ECO_DIR)/synth SDC_FILE=$(FUNC_SDC) \
 	    DESIGN_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
 	    sed 's|rtl/|$(ECO_DIR)/src/rtl/|g')" $(SYNTHESIZE))
-	$(call run,eco_flops,python3 scripts/eco_patch.py flops --old $(ECO_START)/synth/pnc.v --new $(ECO_DIR)/synth/pnc.v \
-	    --layout $(ECO_START)/final/pnc.def --reach $(ECO_REACH))
+	$(call run,eco_estimate,python3 scripts/eco_patch.py cut --old $(ECO_START)/synth/pnc.v \
+	    --new $(ECO_DIR)/synth/pnc.v --layout $(ECO_START)/final/pnc.def --layout-netlist $(ECO_START)/final/pnc.v \
+	    --name $(ECO_NAME) --out $(ECO_DIR)/estimate)
+	$(call run,eco_estimate_map,$(MAP_PATCH) $(ECO_DIR)/estimate/patch.v $(ECO_DIR)/estimate/mapped.v)
+	$(call run,eco_estimate_count,python3 scripts/eco_patch.py assign --count-only \
+	    --mapped $(ECO_DIR)/estimate/mapped.v --layout $(ECO_START)/final/pnc.def --reach $(ECO_REACH) \
+	    --out $(ECO_DIR)/estimate)
+	@grep -E '^eco: (mapped patch|needs|group of|every)' $(ECO_DIR)/logs/eco_estimate_count.log
 	$(call run,eco_pair,python3 scripts/eco_patch.py pair --old $(ECO_START)/synth/pnc.v --new $(ECO_DIR)/synth/pnc.v \
 	    --out $(ECO_DIR)/proof/paired.v)
 	$(call run,eco_prove,$(PROVE_CHANGE) $(ECO_DIR)/proof/paired.v $(ECO_DIR)/synth/pnc.v $(ECO_DIR)/proof)
+	$(call run,eco_slack,RESULTS_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START)/final/pnc.odb \
+	    ECO_SLACK=$(ECO_DIR)/patch/slack.txt $(MODE_SDCS) $(LAYOUT) flow/eco_slack.tcl)
 	$(call run,eco_cut,python3 scripts/eco_patch.py cut --old $(ECO_START)/synth/pnc.v --new $(ECO_DIR)/synth/pnc.v \
 	    --proof $(ECO_DIR)/proof/points.json --layout $(ECO_START)/final/pnc.def \
-	    --layout-netlist $(ECO_START)/final/pnc.v --name $(ECO_NAME) --out $(ECO_DIR)/patch)
+	    --layout-netlist $(ECO_START)/final/pnc.v --slack $(ECO_DIR)/patch/slack.txt --name $(ECO_NAME) \
+	    --out $(ECO_DIR)/patch)
 	$(call run,eco_map,$(MAP_PATCH) $(ECO_DIR)/patch/patch.v $(ECO_DIR)/patch/mapped.v)
 	$(call run,eco_assign,python3 scripts/eco_patch.py assign --mapped $(ECO_DIR)/patch/mapped.v \
 	    --layout $(ECO_START)/final/pnc.def --reach $(ECO_REACH) --out $(ECO_DIR)/patch)
@@ -372,9 +383,10 @@ eco: $(ECO_START)/final/pnc.odb $(ECO_START)/synth/pnc.v
 	    --assignment $(ECO_DIR)/patch/assignment.json)
 	@cat $(ECO_DIR)/logs/eco_check.log
 	$(call run,eco_route,RESULTS_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START)/final/pnc.odb \
-	    ECO_EDITS=$(ECO_DIR)/patch/edits.txt $(MODE_SDCS) $(LAYOUT) flow/eco.tcl)
+	    ECO_EDITS=$(ECO_DIR)/patch/edits.txt ECO_PATHS=$(ECO_DIR)/patch/paths.txt $(MODE_SDCS) $(LAYOUT) flow/eco.tcl)
 	@grep -E '^(touched nets|untouched nets changed|layers used|detailed route violations|wiring faults) ' \
 	    $(ECO_DIR)/final/eco.txt
+	@sed -n '/^scene /,$$p' $(ECO_DIR)/final/eco.txt
 	$(call run,eco_gds,GDS_ALLOW_EMPTY='^fakeram7_256x256$$' python3 flow/gds.py $(ECO_DIR)/final/pnc.def \
 	    $(ECO_DIR)/final/pnc.gds)
 

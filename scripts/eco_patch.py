@@ -3,6 +3,7 @@ import argparse
 import functools
 import gzip
 import hashlib
+import heapq
 import json
 import os
 import random
@@ -16,6 +17,8 @@ SPARE_LOGIC = ("NAND2x1", "NOR2x1", "INVx1", "AOI21x1", "OAI21x1", "AO22x1", "XO
 SPARE_FLOP = "SDFHx1"
 SPARE_NAME = re.compile(r"^spare_(\d+)_")
 SIGNATURE_BITS = 2048
+CONFIRM_TRIES = 64
+CONFIRM_BITS = 32768
 EXHAUSTIVE_LEAVES = 20
 
 
@@ -536,10 +539,26 @@ def shape_numbers(netlist, shapes, roots):
     return numbers
 
 
-def leaf_random(bits, salt=""):
+def leaf_random(bits, salt="", biased=False):
+    # Biased draws split the bits into eight runs, and each leaf takes in each run, at random, uniform bits or
+    # bits that are mostly 0 or mostly 1 (one in eight), so that wide decodes such as a read address see their
+    # rare values too.
     def value(key):
         seed = hashlib.sha256((salt + repr(key)).encode()).digest()
-        return random.Random(seed).getrandbits(bits)
+        draw = random.Random(seed)
+        if not biased:
+            return draw.getrandbits(bits)
+        run = bits // 8
+        result = 0
+        for index in range(8):
+            mode = draw.randrange(3) if index else 0
+            word = draw.getrandbits(run)
+            if mode:
+                word &= draw.getrandbits(run) & draw.getrandbits(run)
+                if mode == 2:
+                    word ^= (1 << run) - 1
+            result |= word << (index * run)
+        return result
     return value
 
 
@@ -908,32 +927,42 @@ def find_changed_points(old, new, shapes, proof, log):
     log(f"compare points: {len(common)} in both netlists, {len(differing)} differ in structure, "
         f"{len(added)} new, {len(removed)} gone")
 
-    # PROOF
-    names = proof_names(new_points, new)
-    proved = set()
-    for difference in proof:
-        if difference not in names:
-            raise EcoStop(f"the proof names {difference}, which is no compare point of the new netlist")
-        proved.update(names[difference])
-    proved -= set(added)
-    changed = sorted(proved & differing)
-    changed_instances = {new_points[name].instance for name in changed}
-    followers = sorted(name for name in proved - differing if new_points[name].instance not in changed_instances)
-    log(f"compare points: {len(proof)} differ by the proof, {len(changed)} of them in their own logic")
-    for name in followers:
-        log(f"same data logic, left as it is: {name}")
-
-    # SIMULATION CROSS-CHECK
-    mask = (1 << SIGNATURE_BITS) - 1
-    leaf_value = leaf_random(SIGNATURE_BITS)
+    # SIMULATION
+    # Registers pair by name, and a new register is a free input. Without a proof, as in the early count, the
+    # points that differ here are taken as the changed points, which can only be fewer than the proof finds.
+    # The draws are biased, since a point that differs on rare inputs only and is missed here keeps the cut from
+    # moving any pin in front of it.
+    mask = (1 << CHECK_BITS) - 1
+    leaf_value = leaf_random(CHECK_BITS, "points", biased=True)
     candidates = sorted(differing)
     old_values = old.simulate([old_points[name].net for name in candidates], leaf_value, mask, {})
     new_values = new.simulate([new_points[name].net for name in candidates], leaf_value, mask, {})
     simulated = {name for name in candidates if old_values[old_points[name].net] != new_values[new_points[name].net]}
-    missed = sorted(simulated - proved)
-    if missed:
-        raise EcoStop(f"simulation finds {len(missed)} changed points that the proof does not name, such as {missed[0]}")
-    log(f"simulation on {SIGNATURE_BITS} draws: {len(simulated)} points differ, all named by the proof")
+
+    # PROOF
+    if proof is None:
+        proved = set(simulated)
+        log(f"simulation on {CHECK_BITS} draws: {len(simulated)} points differ, taken as the changed points")
+    else:
+        names = proof_names(new_points, new)
+        proved = set()
+        for difference in proof:
+            if difference not in names:
+                raise EcoStop(f"the proof names {difference}, which is no compare point of the new netlist")
+            proved.update(names[difference])
+    proved -= set(added)
+    changed = sorted(proved & differing)
+    changed_instances = {new_points[name].instance for name in changed}
+    followers = sorted(name for name in proved - differing if new_points[name].instance not in changed_instances)
+    if proof is not None:
+        log(f"compare points: {len(proof)} differ by the proof, {len(changed)} of them in their own logic")
+        missed = sorted(simulated - proved)
+        if missed:
+            raise EcoStop(f"simulation finds {len(missed)} changed points that the proof does not name, "
+                          f"such as {missed[0]}")
+        log(f"simulation on {CHECK_BITS} draws: {len(simulated)} points differ, all named by the proof")
+    for name in followers:
+        log(f"same data logic, left as it is: {name}")
 
     # CLOCKS
     moved = []
@@ -1191,17 +1220,88 @@ def points_behind(walk, net):
     return found
 
 
-def substitutions(walk, changed, added, log):
-    """Released nets to replace, at every pin that reads them, by a new net or its complement.
+def net_depths(netlist):
+    # Logic levels from the registers, SRAMs and ports, on the released netlist.
+    depths = {}
+    for net in netlist.cone_order(sorted(netlist.driver)):
+        if netlist.leaf_key(net) is not None:
+            depths[net] = 0
+            continue
+        instance, _ = netlist.driver[net]
+        depths[net] = 1 + max((depths.get(netlist.resolve(instance.pins.get(pin, "")), 0)
+                               for pin in instance.cell.inputs), default=0)
+    return depths
 
-    The candidates are the changed nets that the walk met, and, for a change behind new registers, every released
-    net whose function equals a new net's with those registers' outputs held at 0 or at 1, which is how such a
-    change reads while the new registers sit at a value that keeps the released function. Each round takes the
-    candidate that puts the most changed points right and none wrong."""
+
+def forward_values(old, depths, readers, base, pins, mask):
+    """Released nets whose values change where the given reader pins take the given values.
+
+    Only the fanout of those pins is evaluated again, in order of logic level, so a trial costs the size of
+    that fanout and not of the whole cone."""
+    changed = {}
+    queue = []
+    queued = set()
+
+    def push(instance):
+        for output in instance.cell.outputs:
+            net = old.resolve(instance.pins.get(output, ""))
+            if net in old.driver and net not in queued:
+                queued.add(net)
+                heapq.heappush(queue, (depths.get(net, 0), net))
+
+    for name, _ in pins:
+        instance = old.instances[name]
+        if instance.cell.logic:
+            push(instance)
+    while queue:
+        _, net = heapq.heappop(queue)
+        instance, output = old.driver[net]
+        arguments = []
+        for pin in instance.cell.inputs:
+            source = old.resolve(instance.pins.get(pin, ""))
+            value = pins.get((instance.name, pin))
+            arguments.append(value if value is not None else changed.get(source, base.get(source, 0)))
+        value = instance.cell.functions[output](mask, *arguments)
+        if value == base.get(net):
+            changed.pop(net, None)
+            continue
+        changed[net] = value
+        for reader, _ in readers.get(net, []):
+            if reader.cell.logic:
+                push(reader)
+    return changed
+
+
+def slack_table(path):
+    # Worst setup slack at SS of every output pin of the released layout, in ps, as the route stage's timer gives it.
+    slacks = {}
+    if not path:
+        return slacks
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 2:
+            try:
+                slacks[unescape(words[0])] = float(words[1])
+            except ValueError:
+                continue
+    return slacks
+
+
+def substitutions(walk, changed, added, layout, slacks, log):
+    """Released nets to replace, at the pins of their readers that lead only to changed points, by a patch net.
+
+    A patch net is either a net of the new netlist (or its complement) or the released net itself joined with a
+    new register's output and at most one other input of a gate that reads that register. The first kind comes
+    from the walk and from every released net whose function equals a new net's with the new registers held at
+    0 or at 1; the second is tried on every released net in the cone of the points left, which lets a change
+    enter where the RTL changed it instead of at a late net with many loads. Each round takes, among the
+    candidates that put the most changed points right and none wrong, the released net with the most setup slack
+    in the layout, then the least logic depth."""
     old, new = walk.old, walk.new
     mask = walk.mask
     old_points = compare_points(old)
     point_nets = {point.name: (old_points[point.name].net, point.net) for point in changed if point.kind != "port"}
+    point_pins = {name: (old_points[name].instance, old_points[name].pin) for name in point_nets}
     for name, (_, new_net) in point_nets.items():
         walk.new_value(new_net)
     old_all = old.simulate(sorted(old.driver), walk.leaf_value, mask, walk.old_values)
@@ -1209,9 +1309,12 @@ def substitutions(walk, changed, added, log):
     for net in sorted(old_all):
         if old.leaf_key(net) is None:
             by_value[old_all[net]].append(net)
+    depths = net_depths(old)
 
-    # CANDIDATES
-    candidates = {(old_net, new_net, False) for old_net, new_net in walk.corrections.items()}
+    # NEW NETS
+    pairs = defaultdict(set)
+    for old_net, new_net in walk.corrections.items():
+        pairs[old_net].add((new_net, False))
     outputs = {("box", point.instance, pin) for point in added
                for pin in new.instances[point.instance].cell.outputs}
     roots = [new_net for _, new_net in point_nets.values()]
@@ -1221,62 +1324,209 @@ def substitutions(walk, changed, added, log):
         for net in cone:
             if net in walk.new_values and values[net] != walk.new_values[net]:
                 for old_net in by_value.get(values[net], [])[:4]:
-                    candidates.add((old_net, net, False))
+                    pairs[old_net].add((net, False))
                 for old_net in by_value.get(values[net] ^ mask, [])[:4]:
-                    candidates.add((old_net, net, True))
+                    pairs[old_net].add((net, True))
 
-    def readers_kept(old_net):
-        for instance, pin in walk.old_readers.get(old_net, []):
-            if instance.cell.logic:
-                if not walk.kept_in_layout(instance.name):
-                    return False
-            elif f"{instance.name}/{pin}" not in walk.allowed or instance.name not in walk.placed.instances:
+    # FORMS ROUND THE NEW REGISTERS
+    # The pin is a new register's output or a net that a buffer or inverter makes of it; the other input is any
+    # other input of a gate that reads that pin.
+    state_nets = {new.resolve(new.instances[point.instance].pins[pin]) for point in added
+                  for pin in new.instances[point.instance].cell.outputs if pin in new.instances[point.instance].pins}
+    pin_nets = set(state_nets)
+    stack = list(state_nets)
+    while stack:
+        net = stack.pop()
+        for instance, _ in new.readers.get(net, []):
+            if instance.cell.logic and len(instance.cell.inputs) == 1 and len(instance.cell.outputs) == 1:
+                output = new.resolve(instance.pins.get(instance.cell.outputs[0], ""))
+                if output and output not in pin_nets:
+                    pin_nets.add(output)
+                    stack.append(output)
+    forms = set()
+    for pin_net in pin_nets:
+        for instance, _ in new.readers.get(pin_net, []):
+            if not instance.cell.logic:
+                continue
+            others = {new.resolve(instance.pins[pin]) for pin in instance.cell.inputs} - pin_nets
+            for pin_inverted in (False, True):
+                for name in ("or", "and"):
+                    forms.add((name, pin_net, pin_inverted, None))
+                for other in others:
+                    if other in ("1'b0", "1'b1"):
+                        continue
+                    for name in ("or_and", "and_or"):
+                        forms.add((name, pin_net, pin_inverted, other))
+    forms = sorted(forms, key=repr)
+    form_values = {}
+    for name, pin_net, pin_inverted, other in forms:
+        pin_value = walk.new_value(pin_net) ^ (mask if pin_inverted else 0)
+        form_values[(name, pin_net, pin_inverted, other)] = (pin_value, walk.new_value(other) if other else 0)
+
+    # READERS THAT MAY MOVE
+    def movable(instance, pin):
+        if instance.cell.logic:
+            if not walk.kept_in_layout(instance.name):
+                return None
+            behind = set()
+            for output in instance.cell.outputs:
+                if output not in instance.pins:
+                    continue
+                found = points_behind(walk, old.resolve(instance.pins[output]))
+                if found is None:
+                    return None
+                behind |= found
+            return behind
+        name = f"{instance.name}/{pin}"
+        if name in walk.allowed and instance.name in walk.placed.instances:
+            return {name}
+        return None
+
+    # CONFIRMATION
+    # A candidate can agree with the new netlist on the draws and still differ on a rare input, where it relies on
+    # the other inputs of the readers to hide the difference. The one taken must also agree on a second, larger
+    # set of draws, else the next is tried.
+    confirm_mask = (1 << CONFIRM_BITS) - 1
+    confirm_leaf = leaf_random(CONFIRM_BITS, "confirm", biased=True)
+    confirm_base = old.simulate([old_net for old_net, _ in point_nets.values()], confirm_leaf, confirm_mask, {})
+    confirm_new = {}
+    confirm_pins = {}
+
+    def confirm_net(net):
+        return new.simulate([net], confirm_leaf, confirm_mask, confirm_new)[net]
+
+    def confirm_value(spec, old_net):
+        if spec[0] == "net":
+            return confirm_net(spec[1]) ^ (confirm_mask if spec[2] else 0)
+        name, pin_net, pin_inverted, other = spec[1:5]
+        pin_value = confirm_net(pin_net) ^ (confirm_mask if pin_inverted else 0)
+        return FORMS[name](confirm_base[old_net], pin_value, confirm_net(other) if other else 0, confirm_mask)
+
+    def confirmed(pins, spec, old_net, expected_wrong):
+        value = confirm_value(spec, old_net)
+        trial = {**confirm_pins, **{pin: value for pin in pins}}
+        changed_nets = forward_values(old, depths, walk.old_readers, confirm_base, trial, confirm_mask)
+        for name in point_nets:
+            if name in expected_wrong:
+                continue
+            old_net_point, new_net = point_nets[name]
+            result = trial.get(point_pins[name])
+            if result is None:
+                result = changed_nets.get(old_net_point, confirm_base[old_net_point])
+            if result != confirm_net(new_net):
                 return False
-        return bool(walk.old_readers.get(old_net))
-
-    usable = []
-    for old_net, new_net, inverted in sorted(candidates):
-        behind = points_behind(walk, old_net)
-        if behind and behind & set(point_nets) and readers_kept(old_net):
-            usable.append((old_net, new_net, inverted, behind & set(point_nets)))
+        return True
 
     # ROUNDS
-    overrides = {}
+    base = dict(old_all)
     chosen = []
+    chosen_pins = {}
+    taps = set()
+    moved_fanout = set()
+    placed_values = {}
+    rejected = set()
 
-    def wrong(names, trial):
-        values = old.simulate([point_nets[name][0] for name in names], walk.leaf_value, mask, dict(trial))
-        return {name for name in names if values[point_nets[name][0]] != walk.new_values[point_nets[name][1]]}
+    def wrong_points(values, names):
+        result = set()
+        for name in names:
+            old_net, new_net = point_nets[name]
+            pin_value = values[1].get(point_pins[name])
+            value = pin_value if pin_value is not None else values[0].get(old_net, base.get(old_net))
+            if value != walk.new_values[new_net]:
+                result.add(name)
+        return result
 
-    left = wrong(sorted(point_nets), overrides)
-    while left and usable:
-        best = None
-        for old_net, new_net, inverted, behind in usable:
-            if not behind & left:
+    left = wrong_points(({}, chosen_pins), sorted(point_nets))
+    while left:
+        candidates = [net for net in old.cone_order([point_nets[name][0] for name in sorted(left)])
+                      if old.leaf_key(net) is None or old.leaf_key(net)[0] == "box"]
+        ranked = []
+        for old_net in candidates:
+            if old_net in moved_fanout:
                 continue
-            trial = dict(overrides)
-            trial[old_net] = walk.new_value(new_net) ^ (mask if inverted else 0)
-            after = wrong(sorted(behind), trial)
-            gain = len(behind & left) - len(after)
-            if after - left or gain <= 0:
+            pins = []
+            behind = set()
+            for instance, pin in walk.old_readers.get(old_net, []):
+                if (instance.name, pin) in chosen_pins:
+                    continue
+                found = movable(instance, pin)
+                if found and found <= set(point_nets):
+                    pins.append((instance.name, pin))
+                    behind |= found
+            if not pins or not behind & left:
                 continue
-            score = (gain, -len(walk.old_readers[old_net]), old_net)
-            if best is None or score > best[0]:
-                best = (score, old_net, new_net, inverted)
+            fanout = rewired_fanout(old, pins)
+            if fanout & taps:
+                continue
+            trials = []
+            for new_net, inverted in sorted(pairs.get(old_net, ()), key=repr):
+                trials.append((("net", new_net, inverted), walk.new_value(new_net) ^ (mask if inverted else 0)))
+            if forms:
+                tap = checked_tap(layout, walk.placed, old, old_net, old_all, walk.leaf_value, mask, placed_values,
+                                  rejected)
+                if tap and tap["driver"][0] is not None:
+                    released = old_all[old_net]
+                    for form in forms:
+                        pin_value, other_value = form_values[form]
+                        value = FORMS[form[0]](released, pin_value, other_value, mask)
+                        if value != released:
+                            trials.append((("form",) + form + (tap,), value))
+            if not trials:
+                continue
+            low = forward_values(old, depths, walk.old_readers, base,
+                                 {**chosen_pins, **{pin: 0 for pin in pins}}, mask)
+            high = forward_values(old, depths, walk.old_readers, base,
+                                  {**chosen_pins, **{pin: mask for pin in pins}}, mask)
+            names = sorted(behind)
+            point_low = {}
+            point_high = {}
+            for name in names:
+                old_net_point = point_nets[name][0]
+                point_low[name] = 0 if point_pins[name] in pins else low.get(old_net_point, base[old_net_point])
+                point_high[name] = mask if point_pins[name] in pins else high.get(old_net_point, base[old_net_point])
+            driver = old.driver.get(old_net)
+            slack = slacks.get(f"{driver[0].name}/{driver[1]}") if driver and driver[0] else None
+            for spec, value in trials:
+                after = set()
+                for name in names:
+                    result = (point_high[name] & value) | (point_low[name] & (value ^ mask))
+                    if result != walk.new_values[point_nets[name][1]]:
+                        after.add(name)
+                gain = len(behind & left) - len(after & left)
+                if after - left or gain <= 0:
+                    continue
+                score = (gain, slack if slack is not None else float("-inf"), -depths.get(old_net, 0), -len(pins),
+                         spec[0] == "net", old_net, repr(spec[:5]))
+                ranked.append((score, old_net, pins, spec, value, left - (behind - after)))
+        ranked.sort(key=lambda entry: entry[0], reverse=True)
+        best = next((entry for entry in ranked[:CONFIRM_TRIES] if confirmed(entry[2], entry[3], entry[1], entry[5])),
+                    None)
         if best is None:
             break
-        _, old_net, new_net, inverted = best
-        overrides[old_net] = walk.new_value(new_net) ^ (mask if inverted else 0)
-        chosen.append((old_net, new_net, inverted))
-        usable = [entry for entry in usable if entry[0] != old_net]
-        left = wrong(sorted(point_nets), overrides)
-        log(f"released net {old_net} replaced by {'the complement of ' if inverted else ''}new {new_net} at its "
-            f"{len(walk.old_readers[old_net])} pins; {len(point_nets) - len(left)} of {len(point_nets)} points right")
+        score, old_net, pins, spec, value, _ = best
+        for pin in pins:
+            chosen_pins[pin] = value
+        base.update(forward_values(old, depths, walk.old_readers, base, chosen_pins, mask))
+        moved_fanout |= rewired_fanout(old, pins)
+        if spec[0] == "form":
+            taps.add(old_net)
+        chosen.append((old_net, pins, spec))
+        confirm_pins.update({pin: confirm_value(spec, old_net) for pin in pins})
+        left = wrong_points(({}, chosen_pins), sorted(point_nets))
+        slack_text = f", {score[1]:.1f} ps setup slack" if score[1] != float("-inf") else ""
+        if spec[0] == "net":
+            made = f"{'the complement of ' if spec[2] else ''}new {spec[1]}"
+        else:
+            made = (f"itself {spec[1]} {'~' if spec[3] else ''}{spec[2]}"
+                    + (f" with {spec[4]}" if spec[4] else ""))
+        log(f"released net {old_net} (depth {depths.get(old_net, 0)}{slack_text}) replaced by {made} at "
+            f"{len(pins)} of its {len(walk.old_readers[old_net])} reader pins; "
+            f"{len(point_nets) - len(left)} of {len(point_nets)} points right")
     fixed = set(point_nets) - left
     return chosen, fixed
 
 
-def rewired_pins(old, new, placed, changed, added, log):
+def rewired_pins(old, new, placed, layout, slacks, changed, added, log):
     walk = Walk(old, new, placed, changed, log)
     for attempt in range(2):
         found = {}
@@ -1287,10 +1537,17 @@ def rewired_pins(old, new, placed, changed, added, log):
         walk.again()
 
     # WHOLE NETS
-    chosen, fixed = substitutions(walk, changed, added, log)
+    chosen, fixed = substitutions(walk, changed, added, layout, slacks, log)
     targets = defaultdict(list)
-    for old_net, new_net, inverted in chosen:
-        targets[(new.resolve(new_net), inverted)] += [(instance.name, pin) for instance, pin in walk.old_readers[old_net]]
+    forms = {}
+    for old_net, pins, spec in chosen:
+        if spec[0] == "net":
+            targets[(new.resolve(spec[1]), spec[2])] += pins
+            continue
+        name = f"form_{len(forms)}"
+        forms[name] = {"form": spec[1], "pin_net": spec[2], "pin_inverted": spec[3], "other_net": spec[4],
+                       "tap": dict(spec[5], inverted=False), "released": old_net}
+        targets[(name, False)] += pins
     moved = rewired_fanout(old, [pin for pins in targets.values() for pin in pins])
     moved |= {old_net for old_net, _, _ in chosen}
 
@@ -1325,7 +1582,7 @@ def rewired_pins(old, new, placed, changed, added, log):
     pins = sum(len(found) for found in targets.values())
     log(f"rewired pins: {pins} base-cell pins onto {len(targets)} patch nets; {len(at_point)} points patched "
         f"at their own pin")
-    return targets, at_point
+    return targets, at_point, forms
 
 
 def rewired_fanout(old, pins):
@@ -1391,6 +1648,8 @@ def released_form(new, net, instance, new_values, held, by_value, excluded, mask
     for constant in [0, mask] + [values_held[pin_net] for values_held in held]:
         cofactor = cell.functions[instance.cell.outputs[0]](mask, *[constant if net_in == pin_net else value
                                                                    for net_in, value in zip(inputs, values)])
+        if cofactor in (0, mask):
+            continue
         for old_net in [old_net for old_net in by_value.get(cofactor, []) if old_net not in excluded][:8]:
             others = [None] + [net_in for net_in in inputs if net_in != pin_net]
             for name, form in FORMS.items():
@@ -1429,7 +1688,8 @@ def checked_tap(layout, placed, old, old_net, old_values, leaf_value, mask, plac
     return tap
 
 
-def cut_patch(old, new, shapes, layout, placed, changed, added, log, excluded=frozenset()):
+def cut_patch(old, new, shapes, layout, placed, changed, added, log, excluded=frozenset(), forms=None):
+    forms = forms or {}
     old_numbers = shape_numbers(old, shapes, sorted(old.driver))
     by_number = defaultdict(list)
     for net in sorted(old_numbers):
@@ -1461,6 +1721,9 @@ def cut_patch(old, new, shapes, layout, placed, changed, added, log, excluded=fr
     roots = [point.net for point in changed]
     for register in registers:
         roots += [register["data"]] + register["enables"]
+    starts = roots
+    roots = [net for net in roots if net not in forms]
+    roots += [form[key] for form in forms.values() for key in ("pin_net", "other_net") if form[key]]
     new_numbers = shape_numbers(new, shapes, roots)
     mask = (1 << SIGNATURE_BITS) - 1
     leaf_value = leaf_random(SIGNATURE_BITS)
@@ -1488,7 +1751,7 @@ def cut_patch(old, new, shapes, layout, placed, changed, added, log, excluded=fr
             return None
         return checked_tap(layout, placed, old, old_net, old_values, leaf_value, mask, placed_values, rejected)
 
-    stack = list(reversed(roots))
+    stack = list(reversed(starts))
     visited = set()
     found = {}
     proved = 0
@@ -1500,6 +1763,12 @@ def cut_patch(old, new, shapes, layout, placed, changed, added, log, excluded=fr
         if net in visited:
             continue
         visited.add(net)
+        if net in forms:
+            form = forms[net]
+            patch.forms[net] = form
+            patch.taps[f"{net}:released"] = form["tap"]
+            stack += [form["pin_net"]] + ([form["other_net"]] if form["other_net"] else [])
+            continue
         key = new.leaf_key(net)
         if key and key[0] == "const" or net in patch.states:
             continue
@@ -1644,7 +1913,7 @@ def command_cut(arguments):
     placed = Netlist(arguments.layout_netlist, library)
     shapes = Shapes()
 
-    proof = read_proof(arguments.proof)
+    proof = read_proof(arguments.proof) if arguments.proof else None
     changed, added, removed = find_changed_points(old, new, shapes, proof, log_line)
     if not changed and not added:
         raise EcoStop("the change alters no register, clock gate, SRAM input or output")
@@ -1660,19 +1929,22 @@ def command_cut(arguments):
         log_line(f"gone, left in place: {name}")
 
     # REWIRED PINS
-    targets, at_point = rewired_pins(old, new, placed, changed, added, log_line)
+    slacks = slack_table(arguments.slack)
+    targets, at_point, forms = rewired_pins(old, new, placed, layout, slacks, changed, added, log_line)
     rewires = []
     for net, inverted in sorted(targets, key=lambda key: targets[key]):
         rewire = Point("rewire", None, net, net)
         rewire.pins = targets[(net, inverted)]
         rewire.inverted = inverted
         rewires.append(rewire)
+        label = f"released {forms[net]['released']} {forms[net]['form']} the new register" if net in forms \
+            else f"the new {net}"
         for instance, pin in rewire.pins:
-            log_line(f"rewire {instance} {pin} onto the new {net}" + (", inverted" if inverted else ""))
+            log_line(f"rewire {instance} {pin} onto {label}" + (", inverted" if inverted else ""))
     excluded = rewired_fanout(old, [pin for rewire in rewires for pin in rewire.pins])
     roots = rewires + at_point
 
-    patch, registers = cut_patch(old, new, shapes, layout, placed, roots, added, log_line, excluded)
+    patch, registers = cut_patch(old, new, shapes, layout, placed, roots, added, log_line, excluded, forms)
     log_line(f"patch logic: {len(patch.cells)} cells ({cell_counts(instance.cell for instance in patch.cells.values())})")
     for net, tap in sorted(patch.taps.items(), key=lambda item: item[1]["net"]):
         owner, pin = tap["driver"]
@@ -1770,7 +2042,7 @@ class Groups:
 
 def command_assign(arguments):
     folder = Path(arguments.out)
-    for stale in ("edits.txt", "summary.txt", "assignment.json"):
+    for stale in ("edits.txt", "summary.txt", "assignment.json", "paths.txt"):
         (folder / stale).unlink(missing_ok=True)
     description = json.loads((folder / "patch.json").read_text())
     library = platform_liberty(arguments.platform)
@@ -1895,14 +2167,44 @@ def command_assign(arguments):
     for root, elements in members.items():
         places = [layout.pin_place(*pin) for element in elements for pin in pins[element]]
         places = [place for place in places if place]
-        if not places:
-            raise EcoStop(f"patch group of {elements[0][1]} touches no pin of the layout")
-        anchors[root] = (sum(place[0] for place in places) / len(places), sum(place[1] for place in places) / len(places))
+        if places:
+            anchors[root] = (sum(place[0] for place in places) / len(places),
+                             sum(place[1] for place in places) / len(places))
+
+    # A group that reads only new registers and cells beyond a group boundary touches no pin of the layout. It
+    # is anchored midway between the groups that it reads and those that read it, which are placed first.
+    neighbours = defaultdict(set)
+    for name, (kind, reads) in cells.items():
+        for _, origin in reads:
+            if origin[0] == "cell":
+                other = groups.find(("cell", origin[1]))
+            elif origin[0] == "state":
+                other = groups.find(("register", states[origin[1]]["port"]))
+            else:
+                continue
+            own = groups.find(("cell", name))
+            if other != own:
+                neighbours[own].add(other)
+                neighbours[other].add(own)
+    while len(anchors) < len(members):
+        found = {}
+        for root in members:
+            if root in anchors:
+                continue
+            places = [anchors[other] for other in sorted(neighbours[root], key=str) if other in anchors]
+            if places:
+                found[root] = (sum(place[0] for place in places) / len(places),
+                               sum(place[1] for place in places) / len(places))
+        if not found:
+            root = next(root for root in members if root not in anchors)
+            raise EcoStop(f"patch group of {members[root][0][1]} touches no pin of the layout and no placed group")
+        anchors.update(found)
 
     def group_label(root, longest=None):
-        names = [points[port]["name"] for kind, port in members[root] if kind == "point"]
+        names = [points[port]["name"] if points[port]["kind"] != "rewire" else
+                 f"pins onto {points[port]['pin']}" for kind, port in members[root] if kind == "point"]
         names += [registers[port]["name"] for kind, port in members[root] if kind == "register"]
-        names = sorted(names) or [members[root][0][1]]
+        names = sorted(set(names)) or [members[root][0][1]]
         if longest and len(names) > longest:
             return f"{', '.join(names[:longest])} and {len(names) - longest} more points"
         return ", ".join(names)
@@ -1956,8 +2258,20 @@ def command_assign(arguments):
         if missing:
             short.append(f"within {arguments.reach:g} um of ({anchor[0]:.1f}, {anchor[1]:.1f}) um for "
                          f"{group_label(root, 2)}: " + ", ".join(missing))
+    if arguments.count_only:
+        for need in sorted(totals, key=str):
+            spare_kind, clock, label = need_label(need)
+            count = sum(1 for spare in free if spare.kind == spare_kind and spare.clock == clock)
+            log_line(f"needs {totals[need]} {label}, {count} free in the layout")
+        for root in order:
+            log_line(f"group of {group_label(root, 2)}: anchor ({anchors[root][0]:.1f}, {anchors[root][1]:.1f}) um, "
+                     + ", ".join(f"{len(wanted[root][need])} {need_label(need)[2]}"
+                                 for need in sorted(wanted[root], key=str)))
     if short:
         raise EcoStop("the change needs more spares than are free: " + "; ".join(short))
+    if arguments.count_only:
+        log_line(f"every spare type that the patch needs is free within {arguments.reach:g} um of its group")
+        return
     spare_by_name = {spare.name: spare for spare in free}
 
     # EDITS
@@ -1986,11 +2300,15 @@ def command_assign(arguments):
                                                  cluster))
         return layout.net_name(ties[nearest])
 
+    tap_pins = []
+
     def rewire(instance, pin, origin, place, own_tie=None):
         if origin[0] == "const" and own_tie is not None:
             if layout.pin_net.get((instance, pin)) != own_tie:
                 raise EcoStop(f"spare {instance} pin {pin} is not on its tie net")
             return
+        if origin[0] == "tap" and own_tie is not None:
+            tap_pins.append(f"tap {layout.net_name(taps[origin[1]]['net'])} {layout.instance_name(instance)} {pin}")
         spelled = layout.instance_name(instance)
         edits.append(f"disconnect {spelled} {pin}")
         edits.append(f"connect {spelled} {pin} {net_for(origin, place)}")
@@ -2051,95 +2369,12 @@ def command_assign(arguments):
     (folder / "summary.txt").write_text("\n".join(summary) + "\n")
     flops = {registers[element[1]]["name"]: taken[element] for element in taken if element[0] == "register"}
     (folder / "assignment.json").write_text(json.dumps({"registers": flops}, indent=1, sort_keys=True) + "\n")
+    paths = [f"register {name} {layout.instance_name(spare)}" for name, spare in sorted(flops.items())]
+    (folder / "paths.txt").write_text("\n".join(paths + sorted(set(tap_pins))) + "\n")
     for line in summary:
         print(line)
     log_line(f"{len(edits)} edits, {len(created)} new nets, {len(taken)} spares, reach {arguments.reach:g} um; "
              f"wrote {folder / 'edits.txt'}")
-
-
-# NEW REGISTERS AGAINST THE SPARE FLOPS
-# New registers are known from the two netlists alone, so what they ask of the spare flops is judged before the
-# proof. Registers whose data logic reads one another form one patch group, and the assignment places a group
-# within the reach of one anchor. Where the anchor will be is known only after the cut, so this check takes the
-# most free spare flops that any point of the layout has within reach: it refuses only a change that the
-# assignment must refuse wherever the anchor falls.
-
-def new_registers(old, new):
-    registers = {}
-    for name in sorted(set(new.instances) - set(old.instances)):
-        instance = new.instances[name]
-        cell = instance.cell
-        if cell.logic or not cell.sequential or cell.clock_gate or len(cell.clocks) != 1 or len(cell.outputs) != 1:
-            continue
-        _, root, _ = clock_path(new, instance.pins[sorted(cell.clocks)[0]])
-        if root[0] == "port":
-            registers[name] = root[1]
-    return registers
-
-
-def best_neighbourhood(places, reach):
-    # A diamond of radius REACH is a square of side 2 REACH in the coordinates x + y and x - y, and some best
-    # square has a point on its low edge in each of them.
-    turned = [(x + y, x - y) for x, y in places]
-    best = (0, None)
-    for low_u, _ in turned:
-        for _, low_v in turned:
-            count = sum(1 for u, v in turned if low_u <= u <= low_u + 2 * reach and low_v <= v <= low_v + 2 * reach)
-            if count > best[0]:
-                centre_u, centre_v = low_u + reach, low_v + reach
-                best = (count, ((centre_u + centre_v) / 2, (centre_u - centre_v) / 2))
-    return best
-
-
-def command_flops(arguments):
-    library = platform_liberty(arguments.platform)
-    views = platform_lef(arguments.platform)
-    old = Netlist(arguments.old, library)
-    new = Netlist(arguments.new, library)
-    layout = Layout(arguments.layout, library, views)
-    clocks = new_registers(old, new)
-    if not clocks:
-        log_line("the change adds no register, so it needs no spare flop")
-        return
-    free = [spare for spare in find_spares(layout)[0] if spare.kind == SPARE_FLOP]
-
-    # GROUPS
-    groups = Groups()
-    for name in clocks:
-        groups.find(name)
-        instance = new.instances[name]
-        data = [new.resolve(instance.pins[pin]) for pin in instance.cell.inputs
-                if pin not in instance.cell.clocks and pin in instance.pins]
-        for key in new.leaves(data):
-            if key[0] == "box" and key[1] in clocks:
-                groups.join(name, key[1])
-    members = defaultdict(list)
-    for name in sorted(clocks):
-        members[groups.find(name)].append(name)
-
-    # COUNTS
-    for clock in sorted(set(clocks.values())):
-        wanted = sorted(name for name in clocks if clocks[name] == clock)
-        places = [spare.place for spare in free if spare.clock == clock]
-        count = len({groups.find(name) for name in wanted})
-        log_line(f"new registers on {clock}: {len(wanted)} in {count} group{'s' if count > 1 else ''}; "
-                 f"free spare flops on {clock}: {len(places)}")
-        if len(wanted) > len(places):
-            raise EcoStop(f"the change needs {len(wanted)} flops on {clock}, and the layout has {len(places)} free "
-                          f"spare flops on {clock}")
-        most, centre = best_neighbourhood(places, arguments.reach)
-        for root in sorted(members):
-            group = [name for name in members[root] if clocks[name] == clock]
-            if not group:
-                continue
-            label = group[0] if len(group) == 1 else f"{group[0]} and {len(group) - 1} more"
-            if len(group) > most:
-                raise EcoStop(f"the change needs {len(group)} flops on {clock} within {arguments.reach:g} um of one "
-                              f"point, for its new registers {label}, and no point of the layout has more than "
-                              f"{most} free spare flops on {clock} within {arguments.reach:g} um")
-            plural = "s" if len(group) > 1 else ""
-            log_line(f"group of {label}: {len(group)} flop{plural} on {clock}; at most {most} free within "
-                     f"{arguments.reach:g} um of one point, round ({centre[0]:.1f}, {centre[1]:.1f}) um")
 
 
 # CHECK OF THE EDITED LAYOUT NETLIST
@@ -2202,7 +2437,7 @@ def command_check(arguments):
 
     # SIMULATION
     mask = (1 << CHECK_BITS) - 1
-    draw = leaf_random(CHECK_BITS)
+    draw = leaf_random(CHECK_BITS, biased=True)
 
     def new_leaf(key):
         return 0 if key == ("port", "scan_en") else draw(key)
@@ -2254,16 +2489,13 @@ def main():
     cut = commands.add_parser("cut", help="changed points and the patch logic")
     cut.add_argument("--old", required=True, help="synthesized netlist of the released layout")
     cut.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
-    cut.add_argument("--proof", required=True, help="differing and undecided points from the proof of the new netlist")
+    cut.add_argument("--proof", help="differing and undecided points from the proof of the new netlist; without it "
+                     "the points that differ in simulation are taken, for the early count")
     cut.add_argument("--layout", required=True, help="DEF of the released layout")
     cut.add_argument("--layout-netlist", required=True, help="Verilog of the released layout")
     cut.add_argument("--name", default="eco")
+    cut.add_argument("--slack", help="worst setup slack of every output pin of the released layout")
     cut.add_argument("--out", required=True)
-    flops = commands.add_parser("flops", help="new registers against the free spare flops, before the proof")
-    flops.add_argument("--old", required=True, help="synthesized netlist of the released layout")
-    flops.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
-    flops.add_argument("--layout", required=True, help="DEF of the released layout")
-    flops.add_argument("--reach", type=float, default=60.0, help="largest distance from anchor to spare, um")
     pair = commands.add_parser("pair", help="released netlist with the new registers added, for the proof")
     pair.add_argument("--old", required=True)
     pair.add_argument("--new", required=True)
@@ -2273,6 +2505,7 @@ def main():
     assign.add_argument("--layout", required=True)
     assign.add_argument("--reach", type=float, default=60.0, help="largest distance from anchor to spare, um")
     assign.add_argument("--out", required=True)
+    assign.add_argument("--count-only", action="store_true", help="judge the spare counts and write no edits")
     check = commands.add_parser("check", help="the edited layout netlist against the new netlist, before routing")
     check.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     check.add_argument("--layout-netlist", required=True, help="Verilog of the released layout")
@@ -2282,8 +2515,7 @@ def main():
     if not arguments.platform:
         parser.error("PLATFORM_DIR is not set and --platform is not given")
     try:
-        handlers = {"flops": command_flops, "pair": command_pair, "cut": command_cut, "assign": command_assign,
-                    "check": command_check}
+        handlers = {"pair": command_pair, "cut": command_cut, "assign": command_assign, "check": command_check}
         handlers[arguments.command](arguments)
     except EcoStop as stop:
         print(f"eco: stop: {stop}", file=sys.stderr)
