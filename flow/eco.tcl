@@ -240,14 +240,61 @@ foreach name $touched {
 if {[llength $touched_sta] != [llength $touched]} {
     error "the timer finds [llength $touched_sta] of the [llength $touched] touched nets"
 }
-set through {}
-foreach {scene delay} {ss max ss min ff min} {
-    set path [lindex [find_timing_paths -through $touched_sta -path_delay $delay -scene $scene -sort_by_slack] 0]
+proc path_line {label scene delay args} {
+    set path [lindex [find_timing_paths {*}$args -path_delay $delay -scene $scene -sort_by_slack] 0]
     if {$path eq ""} {
-        lappend through [format "%-8s %-5s no timed path" $scene $delay]
-    } else {
-        lappend through [format "%-8s %-5s %10.1f  %s" $scene $delay [get_property $path slack] \
-            [get_full_name [get_property $path endpoint]]]
+        return [list [format "%-22s %-3s %-4s no timed path" $label $scene $delay] {}]
+    }
+    set slack [get_property $path slack]
+    set line [format "%-22s %-3s %-4s %8.1f  %s -> %s" $label $scene $delay $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    return [list $line $slack]
+}
+
+set through {}
+set failures {}
+foreach {scene delay} {ss max ss min ff max ff min} {
+    lassign [path_line touched $scene $delay -through $touched_sta] line slack
+    lappend through $line
+    if {$slack ne "" && $slack < 0} {
+        lappend failures "a $delay path at $scene through the touched nets has [format %.1f $slack] ps"
+    }
+}
+
+# PATHS OF THE FIX
+# Each new register's data logic and the paths that it starts, and every path that enters the patch at a tap,
+# at SS for setup and at FF for hold.
+set fix_paths {}
+if {[info exists ::env(ECO_PATHS)] && [file exists $::env(ECO_PATHS)]} {
+    set stream [open $::env(ECO_PATHS)]
+    while {[gets $stream line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            register {
+                lassign $words kind name spare
+                foreach {scene delay} {ss max ff min} {
+                    lappend fix_paths [lindex [path_line "$spare D" $scene $delay -to [get_pins $spare/D]] 0]
+                    lappend fix_paths [lindex [path_line "$spare QN" $scene $delay -from [get_pins $spare/CLK]] 0]
+                }
+            }
+            tap {
+                lassign $words kind net spare pin
+                foreach {scene delay} {ss max ff min} {
+                    lappend fix_paths [lindex [path_line "$spare $pin" $scene $delay -through [get_pins $spare/$pin]] 0]
+                }
+            }
+        }
+    }
+    close $stream
+}
+
+# TIMING GATE
+foreach scene {ss ff} {
+    foreach delay {max min} {
+        set worst [worst_slack -$delay -scene $scene]
+        if {$worst < 0} {
+            lappend failures "$delay WNS at $scene is [format %.1f $worst] ps"
+        }
     }
 }
 
@@ -268,7 +315,17 @@ puts $stream "after"
 puts $stream [join $slack_after \n]
 puts $stream "\nworst slack through the touched nets (ps)"
 puts $stream [join $through \n]
+puts $stream "\npaths of the fix (ps)"
+puts $stream [join $fix_paths \n]
+puts $stream "\ntiming gate [expr {[llength $failures] ? "failed" : "passed"}]"
+foreach failure $failures {
+    puts $stream "  $failure"
+}
 close $stream
+if {[llength $failures]} {
+    puts [join [concat $slack_after $through $fix_paths] \n]
+    error "the ECO misses timing at the flow's constraints: [join $failures {; }]; no layout written, see $results/final/eco.txt"
+}
 
 # VIEWS
 write_db $results/final/pnc.odb
