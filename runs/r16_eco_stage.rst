@@ -182,11 +182,211 @@ too-large drill stops at        assignment, spares    assignment, group
                                 short                 without a pin
 ==============================  ====================  ====================
 
+Where the change enters
+----------------------
+
+The second pass used the whole halt branch as the patch (RTL, documents,
+model and bench), whose RTL part is the one above. No flow stage ran
+again, and every stage stamp of both outlines matched its inputs before
+and after the runs.
+
+::
+
+   make eco ECO_PATCH=halt.patch LAYOUT_THREADS=4 SYNTH_THREADS=4
+   make eco OUTLINE=portrait ECO_PATCH=halt.patch LAYOUT_THREADS=4 SYNTH_THREADS=4
+   make eco ECO_PATCH=tests/cases/eco_too_large.patch LAYOUT_THREADS=4 SYNTH_THREADS=4
+   make eco ECO_PATCH=tests/cases/eco_gate_drill.patch LAYOUT_THREADS=4 SYNTH_THREADS=4
+   make eco ECO_PATCH=tests/cases/eco_drill.patch LAYOUT_THREADS=4 SYNTH_THREADS=4
+
+The RTL ANDs the new term into ``enable`` where ``admit`` reads it, and
+every input of the term comes from registers. The cut replaced a late net
+instead because it could only replace a released net at all of its
+readers, and the released ``enable`` also feeds the ``CTRL[0]``
+read-back, which does not change. The new netlist has no net for the new
+``admission_enable`` either, since synthesis folded it into the AO221
+that drives the new ``!admit``. We changed the search as follows:
+
+* A released net can now be replaced at a subset of its readers, those
+  whose cones reach changed points only. The other readers keep the
+  released net.
+* Besides the nets of the new netlist, a replacement can be the released
+  net itself ORed or ANDed with a new register's output, alone or ANDed
+  or ORed with another input of a gate that reads that register. For the
+  halt this gives ``!enable | (halt & overflow_seen)`` with
+  ``overflow_seen`` taken from the new AO221.
+* Each round takes the candidates that put the most points right and
+  none wrong, and among them the released net with the most setup slack
+  at SS in the released layout, then the least logic depth. A new step
+  before the cut writes the slack of every output pin of the released
+  layout (61,858 pins in about a second once the timer is loaded).
+* A candidate must also agree on a second set of 32,768 biased draws. The
+  first run of the new search moved ``_085252_ D`` onto
+  ``!number_valid | (halt & _049269_)``, which agreed on the 2,048 draws
+  and differed on 8 of 8,192 fresh ones. Its read-back form then passed
+  the confirmation on uniform draws and failed ``eco_check`` on 2 draws
+  (``u_regs.read_bits[1]$_DFF_P_/D``), because the read address decode is
+  a rare value of uniform bits. Both the confirmation and ``eco_check``
+  now use draws whose leaves are, in each of eight runs, uniform or
+  mostly 0 or mostly 1.
+
+The group boundary at new registers, added in the first pass, also left
+the inverter of the halt register's output in a group of its own with no
+layout pin, which stopped the landscape run with ``patch group of _11_
+touches no pin of the layout``. Such a group is now anchored midway
+between the groups that it reads and those that read it. This also
+mends the too-large drill's stop below.
+
+Both outlines now take 2 moved pins and 13 logic spares:
+
+==============  =====================================  =====================================
+outline         landscape r13                          portrait r14
+==============  =====================================  =====================================
+admission pin   ``_085252_ D`` (OR5 at 198.6, 88.3 um)  ``_085252_ E`` (OR5 at 84.7, 129.9 um)
+released net    ``_015220_`` (number_valid QN,         ``_015218_`` (enable QN,
+                296.2 ps slack)                        255.2 ps slack)
+read-back pin   ``_058097_ C`` (OR3 at 236.7, 63.7 um)  ``_058097_ C`` (OR3 at 71.2, 234.1 um)
+read-back net   ``_019169_``, 911.5 ps slack           ``_019169_``, 930.7 ps slack
+new register    ``spare_30_flop_1``, 21.2 um           ``spare_09_flop_1``, 16.5 um
+logic spares    1 AO22x1, 3 AOI21x1, 5 INVx1,          the same types
+                3 NAND2x1, 1 OAI21x1
+==============  =====================================  =====================================
+
+On the landscape layout ``number_valid``'s output had 19.5 ps more slack
+than ``enable``'s (276.7 ps, from a probe of the released layout), so
+the search took it. Both are terms of the same AND, and ``eco_check``
+agreed at 18,084 of 18,084 compare points on both outlines. On the
+portrait layout the search took ``enable`` itself.
+
+Spares taken (cluster, distance from the group's anchor):
+
+==========  ===============================  ===============================
+group       landscape                        portrait
+==========  ===============================  ===============================
+halt        flop 30 (21.2), AO22 30 (25.8),  flop 09 (16.5), AO22 09 (13.0),
+register    NAND2 30 (23.4, 24.3),           NAND2 09 (14.2, 14.2),
+            NAND2 25 (35.8), INV 30 (24.2,   NAND2 07 (25.4), INV 09 (13.5,
+            25.0), INV 25 (35.3)             13.8), INV 07 (26.7)
+halt        INV 25 (8.8)                     INV 13 (9.4)
+inverter
+admission   AOI21 26 (8.4), OAI21 26 (8.1),  AOI21 18 (19.1), OAI21 18 (18.8),
+            AOI21 32 (26.7)                  AOI21 03 (38.0)
+read-back   AOI21 31 (19.7), INV 32 (9.4)    AOI21 07 (9.6), INV 07 (9.9)
+==========  ===============================  ===============================
+
+Route and timing
+----------------
+
+After the route the stage now judges timing at the flow's 800 ps
+constraints. It stops, and writes no layout, when the setup or hold WNS
+at SS or FF is negative or when a path through the touched nets is.
+It also reports the fix's own paths: the new register's data logic and
+the paths that it starts, and every path that enters the patch at a tap,
+at SS for setup and at FF for hold.
+
+::
+
+   landscape                              portrait
+   touched nets 31, rerouted 31           touched nets 32, rerouted 32
+   untouched nets changed 0               untouched nets changed 0
+   layers used M2 27.4 M3 91.0 M4 181.2   layers used M2 24.3 M3 69.1 M4 216.3
+     M5 261.7 M6 205.9 M7 234.1             M5 181.5 M6 502.0 M7 397.1
+   detailed route violations 0            detailed route violations 0
+   wiring faults 0                        wiring faults 0
+
+=========================  ===================  ===================
+WNS (ps)                   landscape            portrait
+=========================  ===================  ===================
+setup SS before / after    15.8 / 15.8          16.7 / -3.2
+hold SS before / after     25.2 / 25.2          24.9 / 24.9
+setup FF before / after    126.8 / 126.8        120.8 / 120.2
+hold FF before / after     7.9 / 7.9            8.0 / 7.9
+timing gate                passed, GDS written  failed, no layout
+=========================  ===================  ===================
+
+Paths of the fix on the landscape layout:
+
+::
+
+   spare_30_flop_1 D      ss  max     666.3  u_regs.axi_rst$_DFF_P_/QN -> spare_30_flop_1/D
+   spare_30_flop_1 D      ff  min      53.4  u_regs.write_data[1]$_DFF_P_/QN -> spare_30_flop_1/D
+   spare_30_flop_1 QN     ss  max      53.2  spare_30_flop_1/QN -> u_input.write_index[1]$_DFFE_PP_/D
+   spare_30_flop_1 QN     ff  min      57.4  spare_30_flop_1/QN -> u_regs.write_strobe[1]$_DFF_P_/SI
+   spare_26_aoi21_0 B     ss  max     227.6  u_input.number_valid$_DFFE_PP_/QN -> u_input.write_index[1]$_DFFE_PP_/D
+   spare_26_aoi21_0 A2    ss  max     220.6  u_status.status[0]$_DFF_P_/QN -> u_input.write_index[1]$_DFFE_PP_/D
+   spare_32_aoi21_0 A2    ss  max     168.6  u_ring_ctrl.overflow$_DFF_P_/QN -> u_input.write_index[1]$_DFFE_PP_/D
+   spare_32_aoi21_0 B     ss  max     167.8  u_input.event_overflow$_DFF_P_/QN -> u_input.write_index[1]$_DFFE_PP_/D
+   spare_32_aoi21_0 A1    ss  max     125.6  u_input.state[1]$_DFFE_PP_/QN -> u_input.write_index[1]$_DFFE_PP_/D
+   spare_26_aoi21_0 B     ff  min     100.4  u_input.number_valid$_DFFE_PP_/QN -> u_input.symbol_length[5]$_DFFE_PP_/D
+   spare_32_aoi21_0 B     ff  min     147.3  u_input.event_overflow$_DFF_P_/QN -> u_input.symbol_length[3]$_DFFE_PP_/D
+
+The worst new path runs from the halt register in the register block
+(235.4, 4.6 um) to the admission gates near the OR5, about 120 um away,
+and on into the input stage with 53.2 ps to spare. On the portrait layout
+the same path, about 135 um, misses:
+
+::
+
+   spare_09_flop_1 QN     ss  max      -3.2  spare_09_flop_1/QN -> u_input.write_last$_DFFE_PP_/D
+   spare_03_aoi21_0 A1    ss  max      32.1  u_input.state[1]$_DFFE_PP_/QN -> u_input.write_index[6]$_DFFE_PP_/D
+   spare_18_aoi21_0 B     ss  max     179.0  u_regs.enable$_DFFE_PP_/QN -> u_input.write_last$_DFFE_PP_/D
+   timing gate failed
+     a max path at ss through the touched nets has -3.2 ps
+     max WNS at ss is -3.2 ps
+   Error: the ECO misses timing at the flow's constraints: ...; no layout written
+
+This run is also the gate seen to fail. The halt register's output is
+driven by the spare flop's own output over the whole distance. A free
+BUFx2 near the admission gates would split that wire, and this is not
+done yet.
+
+Spare count before the proof
+----------------------------
+
+The early count of new flops is replaced by a dry run right after
+synthesis. It takes the points that differ in a simulation of both
+netlists with registers paired (8,192 biased draws, where 2,048 uniform
+ones had missed one of the 46 points and made the dry run's search
+replace late nets), cuts and maps them as the stage does, and counts
+every spare type, flops by clock, against the free spares in the layout
+and within ``ECO_REACH`` of each group's anchor. The too-large drill is
+now refused there, before the proof:
+
+::
+
+   eco: mapped patch: 98 spare cells (11 AO22x1, 14 AOI21x1, 24 INVx1, 27 NAND2x1, 18 NOR2x1, 4 OAI21x1)
+   eco: needs 16 SDFHx1 on clk, 77 free in the layout
+   eco: stop: the change needs more spares than are free: within 60 um of (207.9, 87.3) um for
+        u_status.drop_count[0]$_DFFE_PP_, u_status.drop_count[10]$_DFFE_PP_ and 14 more points:
+        16 SDFHx1 on clk for 13 free, 10 AO22x1 for 6 free, 14 AOI21x1 for 8 free, 9 INVx1 for 2 free,
+        20 NAND2x1 for 10 free, 11 NOR2x1 for 10 free
+
+The halt change passes the same count on both outlines, with the 13
+logic spares and one ``axi_clk`` flop that the stage then takes. The portrait run of
+the too-large drill was not made.
+
+==============================  ====================  ====================
+figure                          first pass            second pass
+==============================  ====================  ====================
+halt, landscape, moved pins     15                    2
+halt, landscape, patch          17 cells and 1 flop   13 cells and 1 flop
+halt, landscape, setup WNS SS   -87.4 ps              15.8 ps (unchanged)
+halt, landscape, stage ends at  GDS written           GDS written
+halt, portrait, stage ends at   cut, no tap net       timing gate, -3.2 ps
+too-large drill stops at        assignment, group     count before the
+                                without a pin         proof, 6 types short
+==============================  ====================  ====================
+
 Unchecked
 ---------
 
-* No sign-off ran on either result. The landscape fix misses setup in
-  the stage's own timing.
-* The portrait run stopped in the cut.
-* The too-large drill stops on a group without a pin.
-* ``eco_check`` is a simulation on 8,192 draws, not a proof.
+* No sign-off ran on either result.
+* The portrait fix misses setup by 3.2 ps in the stage's own timing. No
+  buffer is inserted on a new register's long output wire yet.
+* The portrait run of the too-large drill was not made.
+* ``eco_check`` and the cut's confirmation are simulations on biased
+  draws, not a proof. The first form that the new search took shows how
+  a rare input can hide a difference.
+* The gate drill passed the stage again on the second pass's code
+  (timing gate passed, worst setup through the touched nets +656.2 ps at
+  SS). The drill was started but had not finished when this record was
+  written.
