@@ -3,6 +3,7 @@ import argparse
 import functools
 import gzip
 import hashlib
+import heapq
 import json
 import os
 import random
@@ -16,6 +17,8 @@ SPARE_LOGIC = ("NAND2x1", "NOR2x1", "INVx1", "AOI21x1", "OAI21x1", "AO22x1", "XO
 SPARE_FLOP = "SDFHx1"
 SPARE_NAME = re.compile(r"^spare_(\d+)_")
 SIGNATURE_BITS = 2048
+CONFIRM_TRIES = 64
+CONFIRM_BITS = 32768
 EXHAUSTIVE_LEAVES = 20
 
 
@@ -536,10 +539,26 @@ def shape_numbers(netlist, shapes, roots):
     return numbers
 
 
-def leaf_random(bits):
+def leaf_random(bits, salt="", biased=False):
+    # Biased draws split the bits into eight runs, and each leaf takes in each run, at random, uniform bits or
+    # bits that are mostly 0 or mostly 1 (one in eight), so that wide decodes such as a read address see their
+    # rare values too.
     def value(key):
-        seed = hashlib.sha256(repr(key).encode()).digest()
-        return random.Random(seed).getrandbits(bits)
+        seed = hashlib.sha256((salt + repr(key)).encode()).digest()
+        draw = random.Random(seed)
+        if not biased:
+            return draw.getrandbits(bits)
+        run = bits // 8
+        result = 0
+        for index in range(8):
+            mode = draw.randrange(3) if index else 0
+            word = draw.getrandbits(run)
+            if mode:
+                word &= draw.getrandbits(run) & draw.getrandbits(run)
+                if mode == 2:
+                    word ^= (1 << run) - 1
+            result |= word << (index * run)
+        return result
     return value
 
 
@@ -554,6 +573,8 @@ class Point:
 
     @property
     def name(self):
+        if self.kind == "rewire":
+            return f"net {self.pin}"
         return self.pin if self.kind == "port" else f"{self.instance}/{self.pin}"
 
 
@@ -867,18 +888,17 @@ def layout_tap(layout, netlist, net):
 # CHANGED POINTS
 # The proof of the new netlist against the released one, with registers paired by name, names every point that
 # differs. A register behind a changed clock gate is named too although its own data logic is the same: such
-# points are dropped here, since rewiring the gate's enable mends them.
+# points are dropped here, since rewiring the gate's enable mends them. The proof names a clock gate's enable side
+# as INSTANCE:data, as it does a register's data input (runs/r16_eco_stage.rst).
 
 def proof_names(points, netlist):
     names = defaultdict(list)
     for point in points.values():
         if point.kind == "port":
             names[point.pin].append(point.name)
-        elif point.kind == "register":
+        elif point.kind in ("register", "clock gate"):
             names[f"{point.instance}:data"].append(point.name)
             names[f"{point.instance}:clock"].append(point.name)
-        elif point.kind == "clock gate":
-            names[f"{point.instance}:input"].append(point.name)
         else:
             names[f"{point.instance}.{point.pin}"].append(point.name)
             names[f"{point.instance}.{point.pin.split('[')[0]}"].append(point.name)
@@ -907,31 +927,42 @@ def find_changed_points(old, new, shapes, proof, log):
     log(f"compare points: {len(common)} in both netlists, {len(differing)} differ in structure, "
         f"{len(added)} new, {len(removed)} gone")
 
-    # PROOF
-    names = proof_names(new_points, new)
-    proved = set()
-    for difference in proof:
-        if difference not in names:
-            raise EcoStop(f"the proof names {difference}, which is no compare point of the new netlist")
-        proved.update(names[difference])
-    proved -= set(added)
-    followers = sorted(proved - differing)
-    changed = sorted(proved & differing)
-    log(f"compare points: {len(proof)} differ by the proof, {len(changed)} of them in their own logic")
-    for name in followers:
-        log(f"same data logic, left as it is: {name}")
-
-    # SIMULATION CROSS-CHECK
-    mask = (1 << SIGNATURE_BITS) - 1
-    leaf_value = leaf_random(SIGNATURE_BITS)
+    # SIMULATION
+    # Registers pair by name, and a new register is a free input. Without a proof, as in the early count, the
+    # points that differ here are taken as the changed points, which can only be fewer than the proof finds.
+    # The draws are biased, since a point that differs on rare inputs only and is missed here keeps the cut from
+    # moving any pin in front of it.
+    mask = (1 << CHECK_BITS) - 1
+    leaf_value = leaf_random(CHECK_BITS, "points", biased=True)
     candidates = sorted(differing)
     old_values = old.simulate([old_points[name].net for name in candidates], leaf_value, mask, {})
     new_values = new.simulate([new_points[name].net for name in candidates], leaf_value, mask, {})
     simulated = {name for name in candidates if old_values[old_points[name].net] != new_values[new_points[name].net]}
-    missed = sorted(simulated - proved)
-    if missed:
-        raise EcoStop(f"simulation finds {len(missed)} changed points that the proof does not name, such as {missed[0]}")
-    log(f"simulation on {SIGNATURE_BITS} draws: {len(simulated)} points differ, all named by the proof")
+
+    # PROOF
+    if proof is None:
+        proved = set(simulated)
+        log(f"simulation on {CHECK_BITS} draws: {len(simulated)} points differ, taken as the changed points")
+    else:
+        names = proof_names(new_points, new)
+        proved = set()
+        for difference in proof:
+            if difference not in names:
+                raise EcoStop(f"the proof names {difference}, which is no compare point of the new netlist")
+            proved.update(names[difference])
+    proved -= set(added)
+    changed = sorted(proved & differing)
+    changed_instances = {new_points[name].instance for name in changed}
+    followers = sorted(name for name in proved - differing if new_points[name].instance not in changed_instances)
+    if proof is not None:
+        log(f"compare points: {len(proof)} differ by the proof, {len(changed)} of them in their own logic")
+        missed = sorted(simulated - proved)
+        if missed:
+            raise EcoStop(f"simulation finds {len(missed)} changed points that the proof does not name, "
+                          f"such as {missed[0]}")
+        log(f"simulation on {CHECK_BITS} draws: {len(simulated)} points differ, all named by the proof")
+    for name in followers:
+        log(f"same data logic, left as it is: {name}")
 
     # CLOCKS
     moved = []
@@ -986,14 +1017,653 @@ def same_function(old, old_net, new, new_net, inverted, caches):
     return old_value == new_value ^ (mask if inverted else 0)
 
 
+# REWIRED PINS
+# A change that enters the design at one net reaches every register behind it, and a patch built for each of
+# those points from taps would take far more spares than a metal fix has. The walk goes down from each changed
+# point through the released and the new netlist side by side while both drivers compute the same function of
+# their pins, and follows each input pair whose functions differ. Where the drivers part, the released cell's pin
+# that reads the old net is moved onto a patch net with the new net's function, and every other cell stays. The
+# walk goes down through a net only where every compare point behind it is one that changes, and only through
+# cells that the layout netlist keeps with the same function and the same input nets; elsewhere it rewires the
+# pin above, and at the top the point itself, as before.
+
+class Walk:
+    def __init__(self, old, new, placed, changed, log):
+        self.old = old
+        self.new = new
+        self.placed = placed
+        self.mask = (1 << SIGNATURE_BITS) - 1
+        self.leaf_value = leaf_random(SIGNATURE_BITS)
+        self.old_values = {}
+        self.new_values = {}
+        self.placed_values = {}
+        self.caches = ({}, {})
+        self.allowed = {point.name for point in changed}
+        self.old_outputs = defaultdict(list)
+        for port in old.outputs:
+            self.old_outputs[old.resolve(port)].append(port)
+        self.old_readers = defaultdict(list)
+        for instance in old.instances.values():
+            for pin, net in instance.pins.items():
+                if instance.cell.direction(pin) == "input":
+                    self.old_readers[old.resolve(net)].append((instance, pin))
+        self.safe = {}
+        self.done = {}
+        self.kept = {}
+        self.corrections = {}
+        self.known = {}
+        self.log = log
+
+    def again(self):
+        # The second pass knows every released net that the first found changed, and its new net.
+        self.known = dict(self.corrections)
+        self.done = {}
+
+    def old_value(self, net):
+        return self.old.simulate([net], self.leaf_value, self.mask, self.old_values)[net]
+
+    def new_value(self, net):
+        return self.new.simulate([net], self.leaf_value, self.mask, self.new_values)[net]
+
+    def equal(self, old_net, new_net):
+        if self.old_value(old_net) != self.new_value(new_net):
+            return False
+        old_support = small_support(self.old, old_net, self.caches[0])
+        new_support = small_support(self.new, new_net, self.caches[1])
+        if old_support is None or new_support is None or len(old_support | new_support) > EXHAUSTIVE_LEAVES:
+            return True
+        return same_function(self.old, old_net, self.new, new_net, False, self.caches)
+
+    def only_changed_behind(self, net):
+        # Every compare point that the released net reaches must be one that changes.
+        if net in self.safe:
+            return self.safe[net]
+        seen = set()
+        stack = [net]
+        result = True
+        while stack and result:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if self.old_outputs.get(current):
+                result = all(port in self.allowed for port in self.old_outputs[current])
+            for instance, pin in self.old_readers.get(current, []):
+                cell = instance.cell
+                if cell.logic:
+                    stack += [self.old.resolve(instance.pins[output]) for output in cell.outputs
+                              if output in instance.pins]
+                elif pin.split("[")[0] in cell.clocks or f"{instance.name}/{pin}" not in self.allowed:
+                    result = False
+                    break
+            if len(seen) > 20000:
+                result = False
+        self.safe[net] = result
+        return result
+
+    def kept_in_layout(self, name):
+        # The layout netlist has the cell, with the same function, and every input pin on a net of the released
+        # function there, so that moving one pin changes only that input.
+        if name in self.kept:
+            return self.kept[name]
+        instance = self.old.instances[name]
+        placed_instance = self.placed.instances.get(name)
+        result = placed_instance is not None and placed_instance.cell.logic \
+            and all(pin in placed_instance.cell.functions and
+                    named_table(placed_instance.cell, pin) == named_table(instance.cell, pin)
+                    for pin in instance.cell.outputs)
+        if result:
+            for pin in instance.cell.inputs:
+                old_net = self.old.resolve(instance.pins[pin])
+                if pin not in placed_instance.pins:
+                    result = False
+                    break
+                placed_net = self.placed.resolve(placed_instance.pins[pin])
+                self.placed.simulate([placed_net], self.leaf_value, self.mask, self.placed_values)
+                if self.placed_values[placed_net] != self.old_value(old_net):
+                    result = False
+                    break
+        self.kept[name] = result
+        return result
+
+    def down(self, old_net, new_net, reader):
+        """Rewired pins that give the reader of OLD_NET the function of NEW_NET, or None where the reader's own pin
+        can't be moved in the layout."""
+        key = (old_net, new_net, reader)
+        if key in self.done:
+            return self.done[key]
+        self.corrections.setdefault(old_net, new_net)
+        result = self.through(old_net, new_net)
+        if result is None:
+            result = self.substituted(old_net, new_net)
+        if result is None:
+            instance, pin = reader
+            if instance is None or self.kept_in_layout(instance):
+                result = [(reader, new_net)]
+        self.done[key] = result
+        return result
+
+    def substituted(self, old_net, new_net):
+        # Where the drivers part, the released driver may still give the new function once its inputs that carry
+        # known changed nets take their new nets, and then only those input pins move.
+        driver = self.old.driver.get(old_net)
+        if not driver or driver[0] is None or not driver[0].cell.logic or len(driver[0].cell.outputs) != 1:
+            return None
+        instance, pin = driver
+        inputs = [self.old.resolve(instance.pins[input_pin]) for input_pin in instance.cell.inputs]
+        moved = [index for index, net in enumerate(inputs) if net in self.known and net != old_net]
+        if not moved or not self.only_changed_behind(old_net) or not self.kept_in_layout(instance.name):
+            return None
+        values = [self.new_value(self.known[net]) if index in moved else self.old_value(net)
+                  for index, net in enumerate(inputs)]
+        if instance.cell.functions[pin](self.mask, *values) != self.new_value(new_net):
+            return None
+        pins = []
+        for index in moved:
+            below = self.down(inputs[index], self.known[inputs[index]], (instance.name, instance.cell.inputs[index]))
+            if below is None:
+                return None
+            pins += below
+        return pins
+
+    def through(self, old_net, new_net):
+        old_driver = self.old.driver.get(old_net)
+        new_driver = self.new.driver.get(new_net)
+        if not old_driver or not new_driver or old_driver[0] is None or new_driver[0] is None:
+            return None
+        old_instance, old_pin = old_driver
+        new_instance, new_pin = new_driver
+        if not old_instance.cell.logic or not new_instance.cell.logic or len(old_instance.cell.outputs) != 1:
+            return None
+        if named_table(old_instance.cell, old_pin) != named_table(new_instance.cell, new_pin):
+            return None
+        if not self.only_changed_behind(old_net) or not self.kept_in_layout(old_instance.name):
+            return None
+        # Two cells of one type can compute unrelated things, so a cell of more than one input is followed only where
+        # some input pair is equal.
+        differing = []
+        for pin in old_instance.cell.inputs:
+            old_input = self.old.resolve(old_instance.pins[pin])
+            new_input = self.new.resolve(new_instance.pins[pin])
+            if not self.equal(old_input, new_input):
+                differing.append((pin, old_input, new_input))
+        if not differing or len(differing) == len(old_instance.cell.inputs) > 1:
+            return None
+        pins = []
+        for pin, old_input, new_input in differing:
+            below = self.down(old_input, new_input, (old_instance.name, pin))
+            if below is None:
+                return None
+            pins += below
+        return pins
+
+
+def points_behind(walk, net):
+    # The compare points that a released net reaches, or None where it reaches a clock or an unchanged point.
+    if not walk.only_changed_behind(net):
+        return None
+    seen = set()
+    found = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        found.update(walk.old_outputs.get(current, []))
+        for instance, pin in walk.old_readers.get(current, []):
+            if instance.cell.logic:
+                stack += [walk.old.resolve(instance.pins[output]) for output in instance.cell.outputs
+                          if output in instance.pins]
+            else:
+                found.add(f"{instance.name}/{pin}")
+    return found
+
+
+def net_depths(netlist):
+    # Logic levels from the registers, SRAMs and ports, on the released netlist.
+    depths = {}
+    for net in netlist.cone_order(sorted(netlist.driver)):
+        if netlist.leaf_key(net) is not None:
+            depths[net] = 0
+            continue
+        instance, _ = netlist.driver[net]
+        depths[net] = 1 + max((depths.get(netlist.resolve(instance.pins.get(pin, "")), 0)
+                               for pin in instance.cell.inputs), default=0)
+    return depths
+
+
+def forward_values(old, depths, readers, base, pins, mask):
+    """Released nets whose values change where the given reader pins take the given values.
+
+    Only the fanout of those pins is evaluated again, in order of logic level, so a trial costs the size of
+    that fanout and not of the whole cone."""
+    changed = {}
+    queue = []
+    queued = set()
+
+    def push(instance):
+        for output in instance.cell.outputs:
+            net = old.resolve(instance.pins.get(output, ""))
+            if net in old.driver and net not in queued:
+                queued.add(net)
+                heapq.heappush(queue, (depths.get(net, 0), net))
+
+    for name, _ in pins:
+        instance = old.instances[name]
+        if instance.cell.logic:
+            push(instance)
+    while queue:
+        _, net = heapq.heappop(queue)
+        instance, output = old.driver[net]
+        arguments = []
+        for pin in instance.cell.inputs:
+            source = old.resolve(instance.pins.get(pin, ""))
+            value = pins.get((instance.name, pin))
+            arguments.append(value if value is not None else changed.get(source, base.get(source, 0)))
+        value = instance.cell.functions[output](mask, *arguments)
+        if value == base.get(net):
+            changed.pop(net, None)
+            continue
+        changed[net] = value
+        for reader, _ in readers.get(net, []):
+            if reader.cell.logic:
+                push(reader)
+    return changed
+
+
+def slack_table(path):
+    # Worst setup slack at SS of every output pin of the released layout, in ps, as the route stage's timer gives it.
+    slacks = {}
+    if not path:
+        return slacks
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 2:
+            try:
+                slacks[unescape(words[0])] = float(words[1])
+            except ValueError:
+                continue
+    return slacks
+
+
+def substitutions(walk, changed, added, layout, slacks, log):
+    """Released nets to replace, at the pins of their readers that lead only to changed points, by a patch net.
+
+    A patch net is either a net of the new netlist (or its complement) or the released net itself joined with a
+    new register's output and at most one other input of a gate that reads that register. The first kind comes
+    from the walk and from every released net whose function equals a new net's with the new registers held at
+    0 or at 1; the second is tried on every released net in the cone of the points left, which lets a change
+    enter where the RTL changed it instead of at a late net with many loads. Each round takes, among the
+    candidates that put the most changed points right and none wrong, the released net with the most setup slack
+    in the layout, then the least logic depth."""
+    old, new = walk.old, walk.new
+    mask = walk.mask
+    old_points = compare_points(old)
+    point_nets = {point.name: (old_points[point.name].net, point.net) for point in changed if point.kind != "port"}
+    point_pins = {name: (old_points[name].instance, old_points[name].pin) for name in point_nets}
+    for name, (_, new_net) in point_nets.items():
+        walk.new_value(new_net)
+    old_all = old.simulate(sorted(old.driver), walk.leaf_value, mask, walk.old_values)
+    by_value = defaultdict(list)
+    for net in sorted(old_all):
+        if old.leaf_key(net) is None:
+            by_value[old_all[net]].append(net)
+    depths = net_depths(old)
+
+    # NEW NETS
+    pairs = defaultdict(set)
+    for old_net, new_net in walk.corrections.items():
+        pairs[old_net].add((new_net, False))
+    outputs = {("box", point.instance, pin) for point in added
+               for pin in new.instances[point.instance].cell.outputs}
+    roots = [new_net for _, new_net in point_nets.values()]
+    cone = new.cone_order(roots)
+    for held in (0, mask):
+        values = new.simulate(roots, lambda key: held if key in outputs else walk.leaf_value(key), mask, {})
+        for net in cone:
+            if net in walk.new_values and values[net] != walk.new_values[net]:
+                for old_net in by_value.get(values[net], [])[:4]:
+                    pairs[old_net].add((net, False))
+                for old_net in by_value.get(values[net] ^ mask, [])[:4]:
+                    pairs[old_net].add((net, True))
+
+    # FORMS ROUND THE NEW REGISTERS
+    # The pin is a new register's output or a net that a buffer or inverter makes of it; the other input is any
+    # other input of a gate that reads that pin.
+    state_nets = {new.resolve(new.instances[point.instance].pins[pin]) for point in added
+                  for pin in new.instances[point.instance].cell.outputs if pin in new.instances[point.instance].pins}
+    pin_nets = set(state_nets)
+    stack = list(state_nets)
+    while stack:
+        net = stack.pop()
+        for instance, _ in new.readers.get(net, []):
+            if instance.cell.logic and len(instance.cell.inputs) == 1 and len(instance.cell.outputs) == 1:
+                output = new.resolve(instance.pins.get(instance.cell.outputs[0], ""))
+                if output and output not in pin_nets:
+                    pin_nets.add(output)
+                    stack.append(output)
+    forms = set()
+    for pin_net in pin_nets:
+        for instance, _ in new.readers.get(pin_net, []):
+            if not instance.cell.logic:
+                continue
+            others = {new.resolve(instance.pins[pin]) for pin in instance.cell.inputs} - pin_nets
+            for pin_inverted in (False, True):
+                for name in ("or", "and"):
+                    forms.add((name, pin_net, pin_inverted, None))
+                for other in others:
+                    if other in ("1'b0", "1'b1"):
+                        continue
+                    for name in ("or_and", "and_or"):
+                        forms.add((name, pin_net, pin_inverted, other))
+    forms = sorted(forms, key=repr)
+    form_values = {}
+    for name, pin_net, pin_inverted, other in forms:
+        pin_value = walk.new_value(pin_net) ^ (mask if pin_inverted else 0)
+        form_values[(name, pin_net, pin_inverted, other)] = (pin_value, walk.new_value(other) if other else 0)
+
+    # READERS THAT MAY MOVE
+    def movable(instance, pin):
+        if instance.cell.logic:
+            if not walk.kept_in_layout(instance.name):
+                return None
+            behind = set()
+            for output in instance.cell.outputs:
+                if output not in instance.pins:
+                    continue
+                found = points_behind(walk, old.resolve(instance.pins[output]))
+                if found is None:
+                    return None
+                behind |= found
+            return behind
+        name = f"{instance.name}/{pin}"
+        if name in walk.allowed and instance.name in walk.placed.instances:
+            return {name}
+        return None
+
+    # CONFIRMATION
+    # A candidate can agree with the new netlist on the draws and still differ on a rare input, where it relies on
+    # the other inputs of the readers to hide the difference. The one taken must also agree on a second, larger
+    # set of draws, else the next is tried.
+    confirm_mask = (1 << CONFIRM_BITS) - 1
+    confirm_leaf = leaf_random(CONFIRM_BITS, "confirm", biased=True)
+    confirm_base = old.simulate([old_net for old_net, _ in point_nets.values()], confirm_leaf, confirm_mask, {})
+    confirm_new = {}
+    confirm_pins = {}
+
+    def confirm_net(net):
+        return new.simulate([net], confirm_leaf, confirm_mask, confirm_new)[net]
+
+    def confirm_value(spec, old_net):
+        if spec[0] == "net":
+            return confirm_net(spec[1]) ^ (confirm_mask if spec[2] else 0)
+        name, pin_net, pin_inverted, other = spec[1:5]
+        pin_value = confirm_net(pin_net) ^ (confirm_mask if pin_inverted else 0)
+        return FORMS[name](confirm_base[old_net], pin_value, confirm_net(other) if other else 0, confirm_mask)
+
+    def confirmed(pins, spec, old_net, expected_wrong):
+        value = confirm_value(spec, old_net)
+        trial = {**confirm_pins, **{pin: value for pin in pins}}
+        changed_nets = forward_values(old, depths, walk.old_readers, confirm_base, trial, confirm_mask)
+        for name in point_nets:
+            if name in expected_wrong:
+                continue
+            old_net_point, new_net = point_nets[name]
+            result = trial.get(point_pins[name])
+            if result is None:
+                result = changed_nets.get(old_net_point, confirm_base[old_net_point])
+            if result != confirm_net(new_net):
+                return False
+        return True
+
+    # ROUNDS
+    base = dict(old_all)
+    chosen = []
+    chosen_pins = {}
+    taps = set()
+    moved_fanout = set()
+    placed_values = {}
+    rejected = set()
+
+    def wrong_points(values, names):
+        result = set()
+        for name in names:
+            old_net, new_net = point_nets[name]
+            pin_value = values[1].get(point_pins[name])
+            value = pin_value if pin_value is not None else values[0].get(old_net, base.get(old_net))
+            if value != walk.new_values[new_net]:
+                result.add(name)
+        return result
+
+    left = wrong_points(({}, chosen_pins), sorted(point_nets))
+    while left:
+        candidates = [net for net in old.cone_order([point_nets[name][0] for name in sorted(left)])
+                      if old.leaf_key(net) is None or old.leaf_key(net)[0] == "box"]
+        ranked = []
+        for old_net in candidates:
+            if old_net in moved_fanout:
+                continue
+            pins = []
+            behind = set()
+            for instance, pin in walk.old_readers.get(old_net, []):
+                if (instance.name, pin) in chosen_pins:
+                    continue
+                found = movable(instance, pin)
+                if found and found <= set(point_nets):
+                    pins.append((instance.name, pin))
+                    behind |= found
+            if not pins or not behind & left:
+                continue
+            fanout = rewired_fanout(old, pins)
+            if fanout & taps:
+                continue
+            trials = []
+            for new_net, inverted in sorted(pairs.get(old_net, ()), key=repr):
+                trials.append((("net", new_net, inverted), walk.new_value(new_net) ^ (mask if inverted else 0)))
+            if forms:
+                tap = checked_tap(layout, walk.placed, old, old_net, old_all, walk.leaf_value, mask, placed_values,
+                                  rejected)
+                if tap and tap["driver"][0] is not None:
+                    released = old_all[old_net]
+                    for form in forms:
+                        pin_value, other_value = form_values[form]
+                        value = FORMS[form[0]](released, pin_value, other_value, mask)
+                        if value != released:
+                            trials.append((("form",) + form + (tap,), value))
+            if not trials:
+                continue
+            low = forward_values(old, depths, walk.old_readers, base,
+                                 {**chosen_pins, **{pin: 0 for pin in pins}}, mask)
+            high = forward_values(old, depths, walk.old_readers, base,
+                                  {**chosen_pins, **{pin: mask for pin in pins}}, mask)
+            names = sorted(behind)
+            point_low = {}
+            point_high = {}
+            for name in names:
+                old_net_point = point_nets[name][0]
+                point_low[name] = 0 if point_pins[name] in pins else low.get(old_net_point, base[old_net_point])
+                point_high[name] = mask if point_pins[name] in pins else high.get(old_net_point, base[old_net_point])
+            driver = old.driver.get(old_net)
+            slack = slacks.get(f"{driver[0].name}/{driver[1]}") if driver and driver[0] else None
+            for spec, value in trials:
+                after = set()
+                for name in names:
+                    result = (point_high[name] & value) | (point_low[name] & (value ^ mask))
+                    if result != walk.new_values[point_nets[name][1]]:
+                        after.add(name)
+                gain = len(behind & left) - len(after & left)
+                if after - left or gain <= 0:
+                    continue
+                score = (gain, slack if slack is not None else float("-inf"), -depths.get(old_net, 0), -len(pins),
+                         spec[0] == "net", old_net, repr(spec[:5]))
+                ranked.append((score, old_net, pins, spec, value, left - (behind - after)))
+        ranked.sort(key=lambda entry: entry[0], reverse=True)
+        best = next((entry for entry in ranked[:CONFIRM_TRIES] if confirmed(entry[2], entry[3], entry[1], entry[5])),
+                    None)
+        if best is None:
+            break
+        score, old_net, pins, spec, value, _ = best
+        for pin in pins:
+            chosen_pins[pin] = value
+        base.update(forward_values(old, depths, walk.old_readers, base, chosen_pins, mask))
+        moved_fanout |= rewired_fanout(old, pins)
+        if spec[0] == "form":
+            taps.add(old_net)
+        chosen.append((old_net, pins, spec))
+        confirm_pins.update({pin: confirm_value(spec, old_net) for pin in pins})
+        left = wrong_points(({}, chosen_pins), sorted(point_nets))
+        slack_text = f", {score[1]:.1f} ps setup slack" if score[1] != float("-inf") else ""
+        if spec[0] == "net":
+            made = f"{'the complement of ' if spec[2] else ''}new {spec[1]}"
+        else:
+            made = (f"itself {spec[1]} {'~' if spec[3] else ''}{spec[2]}"
+                    + (f" with {spec[4]}" if spec[4] else ""))
+        log(f"released net {old_net} (depth {depths.get(old_net, 0)}{slack_text}) replaced by {made} at "
+            f"{len(pins)} of its {len(walk.old_readers[old_net])} reader pins; "
+            f"{len(point_nets) - len(left)} of {len(point_nets)} points right")
+    fixed = set(point_nets) - left
+    return chosen, fixed
+
+
+def rewired_pins(old, new, placed, layout, slacks, changed, added, log):
+    walk = Walk(old, new, placed, changed, log)
+    for attempt in range(2):
+        found = {}
+        for point in changed:
+            if point.kind != "port":
+                old_net = old.resolve(old.instances[point.instance].pins[point.pin])
+                found[point.name] = walk.down(old_net, point.net, (None, point.name))
+        walk.again()
+
+    # WHOLE NETS
+    chosen, fixed = substitutions(walk, changed, added, layout, slacks, log)
+    targets = defaultdict(list)
+    forms = {}
+    for old_net, pins, spec in chosen:
+        if spec[0] == "net":
+            targets[(new.resolve(spec[1]), spec[2])] += pins
+            continue
+        name = f"form_{len(forms)}"
+        forms[name] = {"form": spec[1], "pin_net": spec[2], "pin_inverted": spec[3], "other_net": spec[4],
+                       "tap": dict(spec[5], inverted=False), "released": old_net}
+        targets[(name, False)] += pins
+    moved = rewired_fanout(old, [pin for pins in targets.values() for pin in pins])
+    moved |= {old_net for old_net, _, _ in chosen}
+
+    # SINGLE PINS
+    # The walk's pins serve the points left, unless one lies behind a replaced net. A pin that two points would move
+    # onto different nets stays, and those points are patched at their own pin.
+    claims = defaultdict(set)
+    for name, pins in found.items():
+        if name in fixed:
+            continue
+        for reader, new_net in pins:
+            claims[reader].add(new.resolve(new_net))
+    clashing = {reader for reader, nets in claims.items() if len(nets) > 1}
+    at_point = []
+    for point in changed:
+        if point.name in fixed:
+            continue
+        pins = found.get(point.name)
+        if pins is None or any(reader[0] is None or reader in clashing or
+                               any(old.resolve(net) in moved for output, net in
+                                   old.instances[reader[0]].pins.items()
+                                   if old.instances[reader[0]].cell.direction(output) == "output")
+                               for reader, _ in pins):
+            at_point.append(point)
+            continue
+        for reader, new_net in pins:
+            targets[(new.resolve(new_net), False)].append(reader)
+    if clashing:
+        log(f"pins claimed for two different nets, left in place: {len(clashing)}")
+    for key in targets:
+        targets[key] = sorted(set(targets[key]))
+    pins = sum(len(found) for found in targets.values())
+    log(f"rewired pins: {pins} base-cell pins onto {len(targets)} patch nets; {len(at_point)} points patched "
+        f"at their own pin")
+    return targets, at_point, forms
+
+
+def rewired_fanout(old, pins):
+    # Released nets behind a moved pin change function, so none of them can serve as a tap.
+    readers = defaultdict(list)
+    for instance in old.instances.values():
+        for pin, net in instance.pins.items():
+            if instance.cell.direction(pin) == "input":
+                readers[old.resolve(net)].append(instance)
+    found = set()
+    stack = []
+    for name, _ in pins:
+        instance = old.instances[name]
+        stack += [old.resolve(instance.pins[output]) for output in instance.cell.outputs if output in instance.pins]
+    while stack:
+        net = stack.pop()
+        if net in found:
+            continue
+        found.add(net)
+        for instance in readers.get(net, []):
+            if instance.cell.logic:
+                stack += [old.resolve(instance.pins[output]) for output in instance.cell.outputs
+                          if output in instance.pins]
+    return found
+
+
 # PATCH LOGIC
 
 class Patch:
     def __init__(self):
+        self.forms = {}
         self.cells = {}
         self.taps = {}
         self.states = {}
         self.identifiers = {}
+
+
+# RELEASED FORM
+# A new cell that reads a new register's output on one pin can often be written as the released net it replaces,
+# taken as a tap, joined with that pin alone or with that pin and one other input. The patch then keeps the
+# released logic in the layout and adds one or two gates after it, instead of building the whole cone again from
+# taps, which would also lengthen the path through it.
+
+FORMS = {
+    "or": lambda released, pin, other, mask: released | pin,
+    "and": lambda released, pin, other, mask: released & pin,
+    "or_and": lambda released, pin, other, mask: released | (pin & other),
+    "and_or": lambda released, pin, other, mask: released & (pin | other),
+}
+
+
+def released_form(new, net, instance, new_values, held, by_value, excluded, mask, tap_of):
+    cell = instance.cell
+    if not cell.logic or len(cell.outputs) != 1:
+        return None
+    inputs = [new.resolve(instance.pins[pin]) for pin in cell.inputs]
+    moving = sorted({net_in for net_in in inputs if any(new_values.get(net_in) != values.get(net_in)
+                                                          for values in held)})
+    if len(moving) != 1 or any(net not in values for values in held):
+        return None
+    pin_net = moving[0]
+    values = [new_values[net_in] for net_in in inputs]
+    for constant in [0, mask] + [values_held[pin_net] for values_held in held]:
+        cofactor = cell.functions[instance.cell.outputs[0]](mask, *[constant if net_in == pin_net else value
+                                                                   for net_in, value in zip(inputs, values)])
+        if cofactor in (0, mask):
+            continue
+        for old_net in [old_net for old_net in by_value.get(cofactor, []) if old_net not in excluded][:8]:
+            others = [None] + [net_in for net_in in inputs if net_in != pin_net]
+            for name, form in FORMS.items():
+                for pin_inverted in (False, True):
+                    pin_value = new_values[pin_net] ^ (mask if pin_inverted else 0)
+                    for other in (others if "_" in name else [None]):
+                        other_value = new_values[other] if other else 0
+                        if form(cofactor, pin_value, other_value, mask) != new_values[net]:
+                            continue
+                        tap = tap_of(old_net, net, name, pin_net, pin_inverted, other)
+                        if tap:
+                            return {"form": name, "tap": dict(tap, inverted=False), "pin_net": pin_net,
+                                    "pin_inverted": pin_inverted, "other_net": other}
+    return None
 
 
 def checked_tap(layout, placed, old, old_net, old_values, leaf_value, mask, placed_values, rejected):
@@ -1018,7 +1688,8 @@ def checked_tap(layout, placed, old, old_net, old_values, leaf_value, mask, plac
     return tap
 
 
-def cut_patch(old, new, shapes, layout, placed, changed, added, log):
+def cut_patch(old, new, shapes, layout, placed, changed, added, log, excluded=frozenset(), forms=None):
+    forms = forms or {}
     old_numbers = shape_numbers(old, shapes, sorted(old.driver))
     by_number = defaultdict(list)
     for net in sorted(old_numbers):
@@ -1050,6 +1721,9 @@ def cut_patch(old, new, shapes, layout, placed, changed, added, log):
     roots = [point.net for point in changed]
     for register in registers:
         roots += [register["data"]] + register["enables"]
+    starts = roots
+    roots = [net for net in roots if net not in forms]
+    roots += [form[key] for form in forms.values() for key in ("pin_net", "other_net") if form[key]]
     new_numbers = shape_numbers(new, shapes, roots)
     mask = (1 << SIGNATURE_BITS) - 1
     leaf_value = leaf_random(SIGNATURE_BITS)
@@ -1058,7 +1732,26 @@ def cut_patch(old, new, shapes, layout, placed, changed, added, log):
     for net in sorted(old_values):
         by_value[old_values[net]].append(net)
     new_values = new.simulate(roots, leaf_value, mask, {})
-    stack = list(reversed(roots))
+    state_keys = set()
+    for state in patch.states:
+        state_keys.add(new.leaf_key(state))
+    held = [new.simulate(roots, lambda key, value=value: value if key in state_keys else leaf_value(key), mask, {})
+            for value in (0, mask)]
+    # A form is taken only if it also holds on a second, larger set of draws.
+    confirm_mask = (1 << CHECK_BITS) - 1
+    confirm_leaf = leaf_random(CHECK_BITS, "confirm")
+    confirm_values = ({}, {})
+
+    def form_tap(old_net, net, name, pin_net, pin_inverted, other):
+        released = old.simulate([old_net], confirm_leaf, confirm_mask, confirm_values[0])[old_net]
+        values = new.simulate([net, pin_net] + ([other] if other else []), confirm_leaf, confirm_mask,
+                              confirm_values[1])
+        pin_value = values[pin_net] ^ (confirm_mask if pin_inverted else 0)
+        if FORMS[name](released, pin_value, values[other] if other else 0, confirm_mask) != values[net]:
+            return None
+        return checked_tap(layout, placed, old, old_net, old_values, leaf_value, mask, placed_values, rejected)
+
+    stack = list(reversed(starts))
     visited = set()
     found = {}
     proved = 0
@@ -1070,6 +1763,12 @@ def cut_patch(old, new, shapes, layout, placed, changed, added, log):
         if net in visited:
             continue
         visited.add(net)
+        if net in forms:
+            form = forms[net]
+            patch.forms[net] = form
+            patch.taps[f"{net}:released"] = form["tap"]
+            stack += [form["pin_net"]] + ([form["other_net"]] if form["other_net"] else [])
+            continue
         key = new.leaf_key(net)
         if key and key[0] == "const" or net in patch.states:
             continue
@@ -1077,6 +1776,8 @@ def cut_patch(old, new, shapes, layout, placed, changed, added, log):
         if number not in found:
             found[number] = None
             for old_net in by_number.get(number, []):
+                if old_net in excluded:
+                    continue
                 tap = checked_tap(layout, placed, old, old_net, old_values, leaf_value, mask, placed_values,
                                   rejected)
                 if tap:
@@ -1086,7 +1787,7 @@ def cut_patch(old, new, shapes, layout, placed, changed, added, log):
         if tap is None and key is None and small_support(new, net, caches[1]) is not None:
             for inverted in (False, True):
                 value = new_values[net] ^ (mask if inverted else 0)
-                for old_net in by_value.get(value, [])[:8]:
+                for old_net in [net for net in by_value.get(value, []) if net not in excluded][:8]:
                     candidate = checked_tap(layout, placed, old, old_net, old_values, leaf_value, mask,
                                             placed_values, rejected)
                     if candidate and same_function(old, old_net, new, net, inverted, caches):
@@ -1101,6 +1802,12 @@ def cut_patch(old, new, shapes, layout, placed, changed, added, log):
         if key is not None:
             raise EcoStop(f"no net of the layout carries {key[0]} {' '.join(key[1:])}")
         instance, _ = new.driver[net]
+        form = released_form(new, net, instance, new_values, held, by_value, excluded, mask, form_tap)
+        if form:
+            patch.forms[net] = form
+            patch.taps[f"{net}:released"] = form["tap"]
+            stack += [form["pin_net"]] + ([form["other_net"]] if form["other_net"] else [])
+            continue
         patch.cells[instance.name] = instance
         for pin in instance.cell.inputs:
             stack.append(instance.pins[pin])
@@ -1124,6 +1831,9 @@ def write_patch(patch, registers, changed, new, folder):
         identifiers[net] = f"state_{index}"
         inputs.append(identifiers[net])
     wires = []
+    for net in sorted(patch.forms):
+        identifiers[net] = f"n{len(wires)}"
+        wires.append(net)
     for instance in sorted(patch.cells.values(), key=lambda instance: instance.name):
         for pin in instance.cell.outputs:
             net = new.resolve(instance.pins.get(pin, ""))
@@ -1143,7 +1853,8 @@ def write_patch(patch, registers, changed, new, folder):
     lines = []
     for index, point in enumerate(changed):
         outputs.append(f"point_{index}")
-        lines.append(f"  assign point_{index} = {operand(point.net)};")
+        value = operand(point.net)
+        lines.append(f"  assign point_{index} = {'~' if getattr(point, 'inverted', False) else ''}{value};")
     for index, register in enumerate(registers):
         outputs.append(f"next_{index}")
         data = operand(register["data"])
@@ -1152,6 +1863,13 @@ def write_patch(patch, registers, changed, new, folder):
             state = operand(next(net for net, name in patch.states.items() if name == register["name"]))
             data = f"(({enable}) ? {data} : ~{state})"
         lines.append(f"  assign next_{index} = {data};")
+    for net, form in sorted(patch.forms.items()):
+        released = identifiers[f"{net}:released"]
+        pin = ("~" if form["pin_inverted"] else "") + operand(form["pin_net"])
+        other = operand(form["other_net"]) if form["other_net"] else None
+        expression = {"or": f"{released} | {pin}", "and": f"{released} & {pin}",
+                      "or_and": f"{released} | ({pin} & {other})", "and_or": f"{released} & ({pin} | {other})"}
+        lines.append(f"  assign {identifiers[net]} = {expression[form['form']]};")
     for instance in sorted(patch.cells.values(), key=lambda instance: instance.name):
         cell = instance.cell
         names = {pin: operand(instance.pins[pin]) for pin in cell.inputs}
@@ -1195,7 +1913,7 @@ def command_cut(arguments):
     placed = Netlist(arguments.layout_netlist, library)
     shapes = Shapes()
 
-    proof = read_proof(arguments.proof)
+    proof = read_proof(arguments.proof) if arguments.proof else None
     changed, added, removed = find_changed_points(old, new, shapes, proof, log_line)
     if not changed and not added:
         raise EcoStop("the change alters no register, clock gate, SRAM input or output")
@@ -1210,17 +1928,34 @@ def command_cut(arguments):
     for name in removed:
         log_line(f"gone, left in place: {name}")
 
-    patch, registers = cut_patch(old, new, shapes, layout, placed, changed, added, log_line)
+    # REWIRED PINS
+    slacks = slack_table(arguments.slack)
+    targets, at_point, forms = rewired_pins(old, new, placed, layout, slacks, changed, added, log_line)
+    rewires = []
+    for net, inverted in sorted(targets, key=lambda key: targets[key]):
+        rewire = Point("rewire", None, net, net)
+        rewire.pins = targets[(net, inverted)]
+        rewire.inverted = inverted
+        rewires.append(rewire)
+        label = f"released {forms[net]['released']} {forms[net]['form']} the new register" if net in forms \
+            else f"the new {net}"
+        for instance, pin in rewire.pins:
+            log_line(f"rewire {instance} {pin} onto {label}" + (", inverted" if inverted else ""))
+    excluded = rewired_fanout(old, [pin for rewire in rewires for pin in rewire.pins])
+    roots = rewires + at_point
+
+    patch, registers = cut_patch(old, new, shapes, layout, placed, roots, added, log_line, excluded, forms)
     log_line(f"patch logic: {len(patch.cells)} cells ({cell_counts(instance.cell for instance in patch.cells.values())})")
     for net, tap in sorted(patch.taps.items(), key=lambda item: item[1]["net"]):
         owner, pin = tap["driver"]
         log_line(f"tap {tap['net']} at {owner or 'port'} {pin}" + (", inverted" if tap["inverted"] else ""))
-    identifiers = write_patch(patch, registers, changed, new, folder)
+    identifiers = write_patch(patch, registers, roots, new, folder)
 
     description = {
         "name": arguments.name,
         "points": [{"name": point.name, "kind": point.kind, "instance": point.instance, "pin": point.pin,
-                    "port": f"point_{index}"} for index, point in enumerate(changed)],
+                    "port": f"point_{index}", "pins": [list(pin) for pin in getattr(point, "pins", [])]}
+                   for index, point in enumerate(roots)],
         "registers": [{"name": register["name"], "clock": register["clock"], "gates": register["gates"],
                        "port": f"next_{index}",
                        "state": identifiers[next(net for net, name in patch.states.items()
@@ -1307,7 +2042,7 @@ class Groups:
 
 def command_assign(arguments):
     folder = Path(arguments.out)
-    for stale in ("edits.txt", "summary.txt"):
+    for stale in ("edits.txt", "summary.txt", "assignment.json", "paths.txt"):
         (folder / stale).unlink(missing_ok=True)
     description = json.loads((folder / "patch.json").read_text())
     library = platform_liberty(arguments.platform)
@@ -1368,8 +2103,11 @@ def command_assign(arguments):
     port_drivers = {}
     port_nets = {}
     for port, point in sorted(points.items(), key=lambda item: item[1]["name"]):
+        if point["kind"] == "rewire":
+            point_pins[port] = [tuple(pin) for pin in point["pins"]]
+            continue
         if point["kind"] != "port":
-            point_pins[port] = (point["instance"], point["pin"])
+            point_pins[port] = [(point["instance"], point["pin"])]
             continue
         net = layout.pin_net.get((None, point["pin"]))
         driver = layout.driver(net) if net else None
@@ -1377,12 +2115,12 @@ def command_assign(arguments):
             raise EcoStop(f"output {point['pin']} has no driver in the layout")
         cell = layout.cell(driver[0])
         if cell.logic and len(cell.inputs) == 1 and cell.table(driver[1]) == 0b10:
-            point_pins[port] = (driver[0], cell.inputs[0])
+            point_pins[port] = [(driver[0], cell.inputs[0])]
             continue
         others = [pin for pin in layout.net_pins[net] if pin not in ((None, point["pin"]), driver)]
         if others:
             raise EcoStop(f"output {point['pin']} shares its net with {len(others)} other pins in the layout")
-        point_pins[port] = (None, point["pin"])
+        point_pins[port] = [(None, point["pin"])]
         origin = source(port)
         if origin[0] != "cell" or origin[1] in port_nets:
             name = f"port_buffer_{len(port_drivers)}"
@@ -1398,15 +2136,17 @@ def command_assign(arguments):
         return source(port)
 
     # GROUPS AND ANCHORS
+    # A new register's output ends a group, and so does the output of a cell that reads it, which the mapper may
+    # share between the register's own logic and far loads. The logic behind can then take spares near its own
+    # loads, far from the register, at the cost of one long wire.
     groups = Groups()
     pins = defaultdict(list)
+    boundary = {name for name, (kind, reads) in cells.items() if any(origin[0] == "state" for _, origin in reads)}
     for name, (kind, reads) in cells.items():
         groups.find(("cell", name))
         for pin, origin in reads:
-            if origin[0] == "cell":
+            if origin[0] == "cell" and origin[1] not in boundary:
                 groups.join(("cell", name), ("cell", origin[1]))
-            elif origin[0] == "state":
-                groups.join(("cell", name), ("register", states[origin[1]]["port"]))
             elif origin[0] == "tap":
                 pins[("cell", name)].append(tuple(taps[origin[1]]["driver"]))
     for port in list(points) + list(registers):
@@ -1415,12 +2155,10 @@ def command_assign(arguments):
         origin = output_source(port)
         if origin[0] == "cell":
             groups.join(element, ("cell", origin[1]))
-        elif origin[0] == "state":
-            groups.join(element, ("register", states[origin[1]]["port"]))
         elif origin[0] == "tap":
             pins[element].append(tuple(taps[origin[1]]["driver"]))
         if port in points:
-            pins[element].append(point_pins[port])
+            pins[element] += point_pins[port]
 
     members = defaultdict(list)
     for element in sorted(groups.parent):
@@ -1429,14 +2167,44 @@ def command_assign(arguments):
     for root, elements in members.items():
         places = [layout.pin_place(*pin) for element in elements for pin in pins[element]]
         places = [place for place in places if place]
-        if not places:
-            raise EcoStop(f"patch group of {elements[0][1]} touches no pin of the layout")
-        anchors[root] = (sum(place[0] for place in places) / len(places), sum(place[1] for place in places) / len(places))
+        if places:
+            anchors[root] = (sum(place[0] for place in places) / len(places),
+                             sum(place[1] for place in places) / len(places))
+
+    # A group that reads only new registers and cells beyond a group boundary touches no pin of the layout. It
+    # is anchored midway between the groups that it reads and those that read it, which are placed first.
+    neighbours = defaultdict(set)
+    for name, (kind, reads) in cells.items():
+        for _, origin in reads:
+            if origin[0] == "cell":
+                other = groups.find(("cell", origin[1]))
+            elif origin[0] == "state":
+                other = groups.find(("register", states[origin[1]]["port"]))
+            else:
+                continue
+            own = groups.find(("cell", name))
+            if other != own:
+                neighbours[own].add(other)
+                neighbours[other].add(own)
+    while len(anchors) < len(members):
+        found = {}
+        for root in members:
+            if root in anchors:
+                continue
+            places = [anchors[other] for other in sorted(neighbours[root], key=str) if other in anchors]
+            if places:
+                found[root] = (sum(place[0] for place in places) / len(places),
+                               sum(place[1] for place in places) / len(places))
+        if not found:
+            root = next(root for root in members if root not in anchors)
+            raise EcoStop(f"patch group of {members[root][0][1]} touches no pin of the layout and no placed group")
+        anchors.update(found)
 
     def group_label(root, longest=None):
-        names = [points[port]["name"] for kind, port in members[root] if kind == "point"]
+        names = [points[port]["name"] if points[port]["kind"] != "rewire" else
+                 f"pins onto {points[port]['pin']}" for kind, port in members[root] if kind == "point"]
         names += [registers[port]["name"] for kind, port in members[root] if kind == "register"]
-        names = sorted(names) or [members[root][0][1]]
+        names = sorted(set(names)) or [members[root][0][1]]
         if longest and len(names) > longest:
             return f"{', '.join(names[:longest])} and {len(names) - longest} more points"
         return ", ".join(names)
@@ -1490,8 +2258,20 @@ def command_assign(arguments):
         if missing:
             short.append(f"within {arguments.reach:g} um of ({anchor[0]:.1f}, {anchor[1]:.1f}) um for "
                          f"{group_label(root, 2)}: " + ", ".join(missing))
+    if arguments.count_only:
+        for need in sorted(totals, key=str):
+            spare_kind, clock, label = need_label(need)
+            count = sum(1 for spare in free if spare.kind == spare_kind and spare.clock == clock)
+            log_line(f"needs {totals[need]} {label}, {count} free in the layout")
+        for root in order:
+            log_line(f"group of {group_label(root, 2)}: anchor ({anchors[root][0]:.1f}, {anchors[root][1]:.1f}) um, "
+                     + ", ".join(f"{len(wanted[root][need])} {need_label(need)[2]}"
+                                 for need in sorted(wanted[root], key=str)))
     if short:
         raise EcoStop("the change needs more spares than are free: " + "; ".join(short))
+    if arguments.count_only:
+        log_line(f"every spare type that the patch needs is free within {arguments.reach:g} um of its group")
+        return
     spare_by_name = {spare.name: spare for spare in free}
 
     # EDITS
@@ -1520,11 +2300,15 @@ def command_assign(arguments):
                                                  cluster))
         return layout.net_name(ties[nearest])
 
+    tap_pins = []
+
     def rewire(instance, pin, origin, place, own_tie=None):
         if origin[0] == "const" and own_tie is not None:
             if layout.pin_net.get((instance, pin)) != own_tie:
                 raise EcoStop(f"spare {instance} pin {pin} is not on its tie net")
             return
+        if origin[0] == "tap" and own_tie is not None:
+            tap_pins.append(f"tap {layout.net_name(taps[origin[1]]['net'])} {layout.instance_name(instance)} {pin}")
         spelled = layout.instance_name(instance)
         edits.append(f"disconnect {spelled} {pin}")
         edits.append(f"connect {spelled} {pin} {net_for(origin, place)}")
@@ -1546,13 +2330,18 @@ def command_assign(arguments):
     for port in sorted(points, key=lambda port: points[port]["name"]):
         if port in port_drivers:
             continue
-        instance, pin = point_pins[port]
-        rewire(instance, pin, source(port), layout.pin_place(instance, pin))
+        for instance, pin in point_pins[port]:
+            rewire(instance, pin, source(port), layout.pin_place(instance, pin))
 
     # REPORT
     (folder / "edits.txt").write_text("\n".join(edits) + "\n")
     summary = ["Changed points"]
-    summary += [f"  {point['kind']:10} {point['name']}" for point in description["points"]]
+    summary += [f"  {point['kind']:10} {point['name']}" for point in description["points"]
+                if point["kind"] != "rewire"]
+    rewired = [(point, pin) for point in description["points"] if point["kind"] == "rewire" for pin in point["pins"]]
+    if rewired:
+        summary += [f"Pins rewired ({len(rewired)})"]
+        summary += [f"  {pin[0]} {pin[1]} onto {point['port']} (new {point['pin']})" for point, pin in rewired]
     summary += [f"  new        {register['name']} on {register['clock']}"
                 + (f" behind {', '.join(register['gates'])}" if register["gates"] else "")
                 for register in description["registers"]]
@@ -1578,95 +2367,94 @@ def command_assign(arguments):
         summary += ["Port nets taken over"] + [f"  {points[port]['pin']} from {driver[0]} {driver[1]}"
                                                for port, driver in sorted(port_drivers.items())]
     (folder / "summary.txt").write_text("\n".join(summary) + "\n")
+    flops = {registers[element[1]]["name"]: taken[element] for element in taken if element[0] == "register"}
+    (folder / "assignment.json").write_text(json.dumps({"registers": flops}, indent=1, sort_keys=True) + "\n")
+    paths = [f"register {name} {layout.instance_name(spare)}" for name, spare in sorted(flops.items())]
+    (folder / "paths.txt").write_text("\n".join(paths + sorted(set(tap_pins))) + "\n")
     for line in summary:
         print(line)
     log_line(f"{len(edits)} edits, {len(created)} new nets, {len(taken)} spares, reach {arguments.reach:g} um; "
              f"wrote {folder / 'edits.txt'}")
 
 
-# NEW REGISTERS AGAINST THE SPARE FLOPS
-# New registers are known from the two netlists alone, so what they ask of the spare flops is judged before the
-# proof. Registers whose data logic reads one another form one patch group, and the assignment places a group
-# within the reach of one anchor. Where the anchor will be is known only after the cut, so this check takes the
-# most free spare flops that any point of the layout has within reach: it refuses only a change that the
-# assignment must refuse wherever the anchor falls.
+# CHECK OF THE EDITED LAYOUT NETLIST
+# Before any routing, the layout netlist with the edit list applied must compute every compare point of the new
+# netlist, changed or not, on the same draws. Registers, SRAMs and ports are leaves by name, a spare flop taken
+# for a new register stands for it, and scan_en is held at 0. The scan outputs are not compared, since the new
+# netlist has no chains.
 
-def new_registers(old, new):
-    registers = {}
-    for name in sorted(set(new.instances) - set(old.instances)):
-        instance = new.instances[name]
-        cell = instance.cell
-        if cell.logic or not cell.sequential or cell.clock_gate or len(cell.clocks) != 1 or len(cell.outputs) != 1:
-            continue
-        _, root, _ = clock_path(new, instance.pins[sorted(cell.clocks)[0]])
-        if root[0] == "port":
-            registers[name] = root[1]
-    return registers
+CHECK_BITS = 8192
+SCAN_OUTPUT = re.compile(r"^scan_out(\[\d+\])?$")
 
 
-def best_neighbourhood(places, reach):
-    # A diamond of radius REACH is a square of side 2 REACH in the coordinates x + y and x - y, and some best
-    # square has a point on its low edge in each of them.
-    turned = [(x + y, x - y) for x, y in places]
-    best = (0, None)
-    for low_u, _ in turned:
-        for _, low_v in turned:
-            count = sum(1 for u, v in turned if low_u <= u <= low_u + 2 * reach and low_v <= v <= low_v + 2 * reach)
-            if count > best[0]:
-                centre_u, centre_v = low_u + reach, low_v + reach
-                best = (count, ((centre_u + centre_v) / 2, (centre_u - centre_v) / 2))
-    return best
-
-
-def command_flops(arguments):
+def command_check(arguments):
     library = platform_liberty(arguments.platform)
-    views = platform_lef(arguments.platform)
-    old = Netlist(arguments.old, library)
     new = Netlist(arguments.new, library)
-    layout = Layout(arguments.layout, library, views)
-    clocks = new_registers(old, new)
-    if not clocks:
-        log_line("the change adds no register, so it needs no spare flop")
-        return
-    free = [spare for spare in find_spares(layout)[0] if spare.kind == SPARE_FLOP]
+    placed = Netlist(arguments.layout_netlist, library)
+    flops = json.loads(Path(arguments.assignment).read_text())["registers"]
 
-    # GROUPS
-    groups = Groups()
-    for name in clocks:
-        groups.find(name)
-        instance = new.instances[name]
-        data = [new.resolve(instance.pins[pin]) for pin in instance.cell.inputs
-                if pin not in instance.cell.clocks and pin in instance.pins]
-        for key in new.leaves(data):
-            if key[0] == "box" and key[1] in clocks:
-                groups.join(name, key[1])
-    members = defaultdict(list)
-    for name in sorted(clocks):
-        members[groups.find(name)].append(name)
+    # EDITS
+    edits = 0
+    for line in Path(arguments.edits).read_text().splitlines():
+        words = line.split("#")[0].split()
+        if not words or words[0] == "net":
+            continue
+        instance = placed.instances.get(unescape(words[1]))
+        if instance is None:
+            raise EcoStop(f"edit '{line}' names no instance of the layout netlist")
+        if words[0] == "disconnect":
+            instance.pins.pop(words[2], None)
+        elif words[0] == "connect":
+            instance.pins[words[2]] = unescape(words[3])
+        edits += 1
+    placed.driver = {}
+    placed.readers = defaultdict(list)
+    placed.connect()
 
-    # COUNTS
-    for clock in sorted(set(clocks.values())):
-        wanted = sorted(name for name in clocks if clocks[name] == clock)
-        places = [spare.place for spare in free if spare.clock == clock]
-        count = len({groups.find(name) for name in wanted})
-        log_line(f"new registers on {clock}: {len(wanted)} in {count} group{'s' if count > 1 else ''}; "
-                 f"free spare flops on {clock}: {len(places)}")
-        if len(wanted) > len(places):
-            raise EcoStop(f"the change needs {len(wanted)} flops on {clock}, and the layout has {len(places)} free "
-                          f"spare flops on {clock}")
-        most, centre = best_neighbourhood(places, arguments.reach)
-        for root in sorted(members):
-            group = [name for name in members[root] if clocks[name] == clock]
-            if not group:
+    # POINTS
+    spare_of = {spare: register for register, spare in flops.items()}
+    new_points = compare_points(new)
+    pairs = []
+    missing = []
+    for name, point in sorted(new_points.items()):
+        instance_name = flops.get(point.instance, point.instance)
+        if point.kind == "port" and SCAN_OUTPUT.match(point.pin):
+            continue
+        if point.kind == "port":
+            if point.pin not in placed.outputs:
+                missing.append(name)
                 continue
-            label = group[0] if len(group) == 1 else f"{group[0]} and {len(group) - 1} more"
-            if len(group) > most:
-                raise EcoStop(f"the change needs {len(group)} flops on {clock} within {arguments.reach:g} um of one "
-                              f"point, for its new registers {label}, and no point of the layout has more than "
-                              f"{most} free spare flops on {clock} within {arguments.reach:g} um")
-            plural = "s" if len(group) > 1 else ""
-            log_line(f"group of {label}: {len(group)} flop{plural} on {clock}; at most {most} free within "
-                     f"{arguments.reach:g} um of one point, round ({centre[0]:.1f}, {centre[1]:.1f}) um")
+            pairs.append((name, point.net, placed.resolve(point.pin)))
+            continue
+        instance = placed.instances.get(instance_name)
+        if instance is None or point.pin not in instance.pins:
+            missing.append(name)
+            continue
+        pairs.append((name, point.net, placed.resolve(instance.pins[point.pin])))
+    if missing:
+        raise EcoStop(f"{len(missing)} compare points of the new netlist have no pin in the layout netlist, "
+                      f"such as {missing[0]}")
+
+    # SIMULATION
+    mask = (1 << CHECK_BITS) - 1
+    draw = leaf_random(CHECK_BITS, biased=True)
+
+    def new_leaf(key):
+        return 0 if key == ("port", "scan_en") else draw(key)
+
+    def placed_leaf(key):
+        if key[0] == "box" and key[1] in spare_of:
+            return draw(("box", spare_of[key[1]], key[2]))
+        return new_leaf(key)
+
+    new_values = new.simulate([new_net for _, new_net, _ in pairs], new_leaf, mask, {})
+    placed_values = placed.simulate([placed_net for _, _, placed_net in pairs], placed_leaf, mask, {})
+    wrong = [name for name, new_net, placed_net in pairs if new_values[new_net] != placed_values[placed_net]]
+    log_line(f"edited layout netlist ({edits} edits) against the new netlist on {CHECK_BITS} draws: "
+             f"{len(pairs) - len(wrong)} of {len(pairs)} compare points agree")
+    if wrong:
+        raise EcoStop(f"the edited layout differs from the new netlist at {len(wrong)} compare points: "
+                      + ", ".join(wrong[:5]) + (" and more" if len(wrong) > 5 else ""))
 
 
 def command_pair(arguments):
@@ -1701,16 +2489,13 @@ def main():
     cut = commands.add_parser("cut", help="changed points and the patch logic")
     cut.add_argument("--old", required=True, help="synthesized netlist of the released layout")
     cut.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
-    cut.add_argument("--proof", required=True, help="differing and undecided points from the proof of the new netlist")
+    cut.add_argument("--proof", help="differing and undecided points from the proof of the new netlist; without it "
+                     "the points that differ in simulation are taken, for the early count")
     cut.add_argument("--layout", required=True, help="DEF of the released layout")
     cut.add_argument("--layout-netlist", required=True, help="Verilog of the released layout")
     cut.add_argument("--name", default="eco")
+    cut.add_argument("--slack", help="worst setup slack of every output pin of the released layout")
     cut.add_argument("--out", required=True)
-    flops = commands.add_parser("flops", help="new registers against the free spare flops, before the proof")
-    flops.add_argument("--old", required=True, help="synthesized netlist of the released layout")
-    flops.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
-    flops.add_argument("--layout", required=True, help="DEF of the released layout")
-    flops.add_argument("--reach", type=float, default=60.0, help="largest distance from anchor to spare, um")
     pair = commands.add_parser("pair", help="released netlist with the new registers added, for the proof")
     pair.add_argument("--old", required=True)
     pair.add_argument("--new", required=True)
@@ -1720,11 +2505,17 @@ def main():
     assign.add_argument("--layout", required=True)
     assign.add_argument("--reach", type=float, default=60.0, help="largest distance from anchor to spare, um")
     assign.add_argument("--out", required=True)
+    assign.add_argument("--count-only", action="store_true", help="judge the spare counts and write no edits")
+    check = commands.add_parser("check", help="the edited layout netlist against the new netlist, before routing")
+    check.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    check.add_argument("--layout-netlist", required=True, help="Verilog of the released layout")
+    check.add_argument("--edits", required=True)
+    check.add_argument("--assignment", required=True, help="spare flops taken for new registers")
     arguments = parser.parse_args()
     if not arguments.platform:
         parser.error("PLATFORM_DIR is not set and --platform is not given")
     try:
-        handlers = {"flops": command_flops, "pair": command_pair, "cut": command_cut, "assign": command_assign}
+        handlers = {"pair": command_pair, "cut": command_cut, "assign": command_assign, "check": command_check}
         handlers[arguments.command](arguments)
     except EcoStop as stop:
         print(f"eco: stop: {stop}", file=sys.stderr)
