@@ -342,6 +342,12 @@ ECO_START ?= $(FLOW_DIR)
 ECO_REACH ?= 60
 ECO_TREE := design.json rtl model tb doc
 
+# The fix is timed at the fastest grade that its outline is signed off at: the landscape layout at 1.25 GHz, the
+# portrait one, built with the 1.25 GHz constraints but signed off at 1.125 GHz only, at 1.125 GHz.
+ECO_GRADE_landscape := 1250
+ECO_GRADE_portrait := 1125
+ECO_GRADE = $(ECO_GRADE_$(OUTLINE))
+
 .PHONY: eco eco-signoff
 
 eco: LOG_DIR = $(ECO_DIR)/logs
@@ -369,7 +375,7 @@ eco: $(ECO_START)/final/pnc.odb $(ECO_START)/synth/pnc.v
 	$(call run,eco_pair,python3 scripts/eco_patch.py pair --old $(ECO_START)/synth/pnc.v --new $(ECO_DIR)/synth/pnc.v \
 	    --out $(ECO_DIR)/proof/paired.v)
 	$(call run,eco_prove,$(PROVE_CHANGE) $(ECO_DIR)/proof/paired.v $(ECO_DIR)/synth/pnc.v $(ECO_DIR)/proof)
-	$(call run,eco_slack,RESULTS_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START)/final/pnc.odb \
+	$(call run,eco_slack,SPEED_GRADE=$(ECO_GRADE) RESULTS_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START)/final/pnc.odb \
 	    ECO_SLACK=$(ECO_DIR)/patch/slack.txt $(MODE_SDCS) $(LAYOUT) flow/eco_slack.tcl)
 	$(call run,eco_cut,python3 scripts/eco_patch.py cut --old $(ECO_START)/synth/pnc.v --new $(ECO_DIR)/synth/pnc.v \
 	    --proof $(ECO_DIR)/proof/points.json --layout $(ECO_START)/final/pnc.def \
@@ -382,7 +388,7 @@ eco: $(ECO_START)/final/pnc.odb $(ECO_START)/synth/pnc.v
 	    --layout-netlist $(ECO_START)/final/pnc.v --edits $(ECO_DIR)/patch/edits.txt \
 	    --assignment $(ECO_DIR)/patch/assignment.json)
 	@cat $(ECO_DIR)/logs/eco_check.log
-	$(call run,eco_route,RESULTS_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START)/final/pnc.odb \
+	$(call run,eco_route,SPEED_GRADE=$(ECO_GRADE) RESULTS_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START)/final/pnc.odb \
 	    ECO_EDITS=$(ECO_DIR)/patch/edits.txt ECO_PATHS=$(ECO_DIR)/patch/paths.txt $(MODE_SDCS) $(LAYOUT) flow/eco.tcl)
 	@grep -E '^(touched nets|untouched nets changed|layers used|detailed route violations|wiring faults) ' \
 	    $(ECO_DIR)/final/eco.txt
