@@ -161,7 +161,7 @@ $(FLOW_DIR)/views/pnc_model.sdc: $(FUNC_SDC)
 # checks read, and the timing models are written from it too.
 $(FLOW_DIR)/views/pnc.spef: $(FLOW_DIR)/final/pnc.odb checks/extract.tcl
 	@mkdir -p $(@D)
-	$(call run,views_spef,CHECK_DEF=$(FLOW_DIR)/final/pnc.def CHECK_SPEF=$@ openroad -no_init -exit checks/extract.tcl)
+	$(call run,views_spef,CHECK_DEF=$(FLOW_DIR)/final/pnc.def CHECK_SPEF=$@ openroad -no_init -threads $(CHECKS_THREADS) -exit checks/extract.tcl)
 
 VIEW_INPUTS := $(FLOW_DIR)/final/pnc.odb $(FLOW_DIR)/views/pnc_model.sdc $(FLOW_DIR)/views/pnc.spef flow/views.tcl \
     $(CORNERS_COMMON)
@@ -372,20 +372,28 @@ eco: $(ECO_START)/final/pnc.odb $(ECO_START)/synth/pnc.v
 	$(call run,eco_gds,GDS_ALLOW_EMPTY='^fakeram7_256x256$$' python3 flow/gds.py $(ECO_DIR)/final/pnc.def \
 	    $(ECO_DIR)/final/pnc.gds)
 
-# The fix is judged with its outline's locked limits, its own [frozen] table and its targets. make
-# eco-signoff-record writes its figures into runs/signoff.csv under the name pnc-eco (pnc_portrait-eco), beside the
-# released layout's.
-ECO_CONFIG_landscape := signoff/pnc_eco.toml
-ECO_CONFIG_portrait := signoff/pnc_portrait_eco.toml
-ECO_SIGNOFF_OUT_landscape = build/signoff/eco_$(ECO_NAME)
-ECO_SIGNOFF_OUT_portrait = build/signoff/portrait_eco_$(ECO_NAME)
-ECO_SIGNOFF_OUT = $(ECO_SIGNOFF_OUT_$(OUTLINE))
+# The fix is judged with its outline's locked limits, its own [frozen] table and its targets, the landscape layout at
+# both grades. make eco-signoff-record writes its figures into runs/signoff.csv under the configuration's name
+# (pnc-eco, pnc_1250-eco, pnc_portrait-eco), beside the released layout's. Each run's log opens with the limits file
+# that its configuration includes, and the configurations run one after the other.
+ECO_CONFIGS_landscape := signoff/pnc_eco.toml signoff/pnc_1250_eco.toml
+ECO_CONFIGS_portrait := signoff/pnc_portrait_eco.toml
+ECO_SIGNOFF_DIR ?= build/signoff
+eco_signoff_out = $(ECO_SIGNOFF_DIR)/$(patsubst pnc_%,%,$(basename $(notdir $(1))))_$(ECO_NAME)
+config_limits = python3 -c 'import sys, tomllib; \
+    print(" ".join(f for f in tomllib.load(open(sys.argv[1], "rb"))["include"] if f.endswith(".limits.toml")))'
 
 .PHONY: eco-signoff-record
 eco-signoff-record:
 	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS=--record
 
 eco-signoff:
-	@mkdir -p build/signoff
-	signoff run $(ECO_CONFIG_$(OUTLINE)) -D eco=$(ECO_DIR) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
-	    > $(ECO_SIGNOFF_OUT).log 2>&1; status=$$?; tail -n 40 $(ECO_SIGNOFF_OUT).log; exit $$status
+	@mkdir -p $(ECO_SIGNOFF_DIR)
+	@status=0; for config in $(ECO_CONFIGS_$(OUTLINE)); do \
+	    out=$(ECO_SIGNOFF_DIR)/$$(basename $$config .toml | sed 's/^pnc_//')_$(ECO_NAME); \
+	    echo "signoff run $$config -D eco=$(ECO_DIR) $(SIGNOFF_ARGS) --out $$out"; \
+	    echo "limits: $$($(config_limits) $$config)" > $$out.log; \
+	    signoff run $$config -D eco=$(ECO_DIR) $(SIGNOFF_ARGS) --out $$out >> $$out.log 2>&1 || status=1; \
+	    tail -n 40 $$out.log; \
+	done; exit $$status
+
