@@ -397,3 +397,67 @@ eco-signoff:
 	    tail -n 40 $$out.log; \
 	done; exit $$status
 
+# ECO VIEWS
+# The hand-off views of the fix, written from its final database as make views writes them from the released one,
+# each corner of each grade in a session of its own, into $(ECO_DIR)/views/handoff. The timing models and constraints
+# carry the outline's name with _eco, and views/eco keeps the committed copies. The abstract and the pin table are
+# held word for word to the released ones, so they take the released views' header.
+ECO_VIEW_PREFIX := $(VIEW_PREFIX)_eco
+eco_view_name = $(if $(filter 1125,$(1)),$(ECO_VIEW_PREFIX),$(ECO_VIEW_PREFIX)_$(1))
+ECO_VIEW_NAMES := $(foreach grade,$(VIEW_GRADES),$(call eco_view_name,$(grade)))
+ECO_TIMING_VIEWS := $(foreach name,$(ECO_VIEW_NAMES),$(name)_ss.lib $(name)_ff.lib $(name).sdc)
+ECO_HANDOFF_VIEWS := $(VIEW_PREFIX).lef $(VIEW_PREFIX).v pnc.spef $(ECO_TIMING_VIEWS) $(VIEW_PREFIX)_pins.txt
+ECO_VIEW_DIR = $(ECO_DIR)/views
+
+.PHONY: eco-views update-eco-views
+eco-views: LOG_DIR = $(ECO_DIR)/logs
+eco-views: $(addprefix $(ECO_VIEW_DIR)/handoff/,$(ECO_HANDOFF_VIEWS))
+
+$(ECO_VIEW_DIR)/pnc_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(ECO_VIEW_DIR)/pnc.spef: $(ECO_DIR)/final/pnc.odb checks/extract.tcl
+	@mkdir -p $(@D)
+	$(call run,eco_views_spef,CHECK_DEF=$(ECO_DIR)/final/pnc.def CHECK_SPEF=$@ openroad -no_init -threads $(CHECKS_THREADS) -exit checks/extract.tcl)
+
+ECO_VIEW_INPUTS = $(ECO_DIR)/final/pnc.odb $(ECO_VIEW_DIR)/pnc_model.sdc $(ECO_VIEW_DIR)/pnc.spef flow/views.tcl \
+    $(CORNERS_COMMON)
+ECO_VIEW_SESSION = RESULTS_DIR=$(ECO_DIR) MODEL_SDC=$(ECO_VIEW_DIR)/pnc_model.sdc VIEW_SPEF=$(ECO_VIEW_DIR)/pnc.spef \
+    $(MODE_SDCS) $(LAYOUT) flow/views.tcl
+
+define eco_grade_views
+$$(ECO_VIEW_DIR)/$(2)_ff.lib: $$(ECO_VIEW_INPUTS)
+	$$(call run,eco_views_$(1)_ff,SPEED_GRADE=$(1) VIEW_NAME=$(2) VIEW_CORNER=ff $$(ECO_VIEW_SESSION))
+
+$$(addprefix $$(ECO_VIEW_DIR)/$(2),_ss.lib .sdc) $(3) &: $$(ECO_VIEW_INPUTS)
+	$$(call run,eco_views_$(1)_ss,SPEED_GRADE=$(1) VIEW_NAME=$(2) VIEW_CORNER=ss $(4) $$(ECO_VIEW_SESSION))
+endef
+$(foreach grade,$(VIEW_GRADES),$(eval $(call eco_grade_views,$(grade),$(call eco_view_name,$(grade)),\
+    $(if $(filter 1125,$(grade)),$(addprefix $(ECO_VIEW_DIR)/$(VIEW_PREFIX),.lef .v)),\
+    $(if $(filter 1125,$(grade)),VIEW_ABSTRACT=$(VIEW_PREFIX)))))
+
+$(ECO_VIEW_DIR)/handoff/$(VIEW_PREFIX)_pins.txt: $(ECO_DIR)/final/pnc.odb flow/pin_table.py
+	@mkdir -p $(@D)
+	python3 flow/pin_table.py $(ECO_DIR)/final/pnc.def > $@
+
+$(ECO_VIEW_DIR)/handoff/$(VIEW_PREFIX).lef: $(ECO_VIEW_DIR)/$(VIEW_PREFIX).lef
+	@mkdir -p $(@D)
+	sed 's|^# generated-by: .*$$|# Made by make views from the final layout.|' $< > $@
+
+$(ECO_VIEW_DIR)/handoff/%.lib: $(ECO_VIEW_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed 's|^/\* generated-by: .*\*/$$|/* Made by make eco-views from the final layout of the fix. */|' $< > $@
+
+$(ECO_VIEW_DIR)/handoff/%.sdc: $(ECO_VIEW_DIR)/%.sdc
+	@mkdir -p $(@D)
+	sed 's|^# generated-by: .*$$|# Made by make eco-views from the final layout of the fix.|' $< > $@
+
+$(ECO_VIEW_DIR)/handoff/%: $(ECO_VIEW_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The committed copies are renewed by hand once the fix is signed off.
+update-eco-views: eco-views
+	@mkdir -p views/eco
+	cp $(addprefix $(ECO_VIEW_DIR)/handoff/,$(ECO_TIMING_VIEWS)) views/eco/

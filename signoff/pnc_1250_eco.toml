@@ -50,3 +50,25 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# HAND-OFF VIEWS
+# This grade's timing models and constraints of the fix, and the released abstract and pin table, which a fix in
+# metal only leaves as they are.
+[[rebuilt]]
+committed = "views/pnc.lef"
+built = "$eco/views/handoff/pnc.lef"
+
+[[rebuilt]]
+committed = "views/eco/pnc_eco_1250_ss.lib"
+built = "$eco/views/handoff/pnc_eco_1250_ss.lib"
+
+[[rebuilt]]
+committed = "views/eco/pnc_eco_1250_ff.lib"
+built = "$eco/views/handoff/pnc_eco_1250_ff.lib"
+
+[[rebuilt]]
+committed = "views/eco/pnc_eco_1250.sdc"
+built = "$eco/views/handoff/pnc_eco_1250.sdc"
+
+[[rebuilt]]
+committed = "views/pnc_pins.txt"
+built = "$eco/views/handoff/pnc_pins.txt"

@@ -44,3 +44,26 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# HAND-OFF VIEWS
+# The fix's own timing models and constraints, and the released abstract and pin table, which a fix in metal
+# only leaves as they are.
+[[rebuilt]]
+committed = "views/pnc.lef"
+built = "$eco/views/handoff/pnc.lef"
+
+[[rebuilt]]
+committed = "views/eco/pnc_eco_ss.lib"
+built = "$eco/views/handoff/pnc_eco_ss.lib"
+
+[[rebuilt]]
+committed = "views/eco/pnc_eco_ff.lib"
+built = "$eco/views/handoff/pnc_eco_ff.lib"
+
+[[rebuilt]]
+committed = "views/eco/pnc_eco.sdc"
+built = "$eco/views/handoff/pnc_eco.sdc"
+
+[[rebuilt]]
+committed = "views/pnc_pins.txt"
+built = "$eco/views/handoff/pnc_pins.txt"

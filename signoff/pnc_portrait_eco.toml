@@ -44,3 +44,26 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# HAND-OFF VIEWS
+# The fix's own timing models and constraints, and the released portrait abstract and pin table, which a fix in
+# metal only leaves as they are.
+[[rebuilt]]
+committed = "views/pnc_portrait.lef"
+built = "$eco/views/handoff/pnc_portrait.lef"
+
+[[rebuilt]]
+committed = "views/eco/pnc_portrait_eco_ss.lib"
+built = "$eco/views/handoff/pnc_portrait_eco_ss.lib"
+
+[[rebuilt]]
+committed = "views/eco/pnc_portrait_eco_ff.lib"
+built = "$eco/views/handoff/pnc_portrait_eco_ff.lib"
+
+[[rebuilt]]
+committed = "views/eco/pnc_portrait_eco.sdc"
+built = "$eco/views/handoff/pnc_portrait_eco.sdc"
+
+[[rebuilt]]
+committed = "views/pnc_portrait_pins.txt"
+built = "$eco/views/handoff/pnc_portrait_pins.txt"
