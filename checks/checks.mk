@@ -6,6 +6,7 @@ CHECKS_FLOORPLAN ?= $(FLOW_DIR)/floorplan/pnc.def
 CHECKS_THREADS ?= 4
 CHECKS_SDC ?= constraints/pnc_func.sdc
 CHECKS_NETLIST ?= $(FLOW_DIR)/synth/pnc.v
+CHECKS_CHAINS ?= $(CHECKS_LAYOUT)/scan_chains.txt
 
 .PHONY: checks check-utilization check-slvt check-clock-trees check-exit-slack check-scan check-fourstate \
     check-unread-registers check-abstract check-timing-models check-spares
@@ -16,7 +17,8 @@ checks: check-utilization check-slvt check-scan check-fourstate check-unread-reg
 # SPEED GRADES
 # The timing checks run once for each grade of the outline, with logs that carry the grade.
 CHECKS_GRADES := $(VIEW_GRADES)
-GRADE_VIEWS = $(call view_name,$(SPEED_GRADE))
+CHECKS_VIEW_PREFIX ?= $(VIEW_PREFIX)
+GRADE_VIEWS = $(if $(filter 1125,$(SPEED_GRADE)),$(CHECKS_VIEW_PREFIX),$(CHECKS_VIEW_PREFIX)_$(SPEED_GRADE))
 
 .PHONY: check-grades
 check-grades:
@@ -43,9 +45,12 @@ check-slvt:
 	$(call check_run,slvt_share,python3 checks/slvt_share.py $(CHECKS_LAYOUT)/pnc.v)
 
 # SPARE CELLS
-# The cluster mix, ties and open outputs, and the distance from every register to its nearest cluster.
+# The cluster mix, ties and open outputs, and the distance from every register to its nearest cluster. On the
+# layout of a fix, CHECKS_SPARE_EDITS names its edit list, and each spare that it takes is held to the edits.
+CHECKS_SPARE_EDITS ?=
+
 check-spares:
-	$(call check_run,spares,python3 checks/spares.py $(CHECKS_LAYOUT)/pnc.def)
+	$(call check_run,spares,python3 checks/spares.py $(CHECKS_LAYOUT)/pnc.def $(CHECKS_SPARE_EDITS))
 
 # TIMING
 # Parasitics are extracted once from the final layout and shared by both timing checks.
@@ -75,7 +80,7 @@ $(CHECKS_DIR)/scan_cells.v: $(SCAN_LIBERTY)
 # The chains are traced in the netlist and compared with the order that the flow wrote.
 $(CHECKS_DIR)/scan_chains.svh: $(CHECKS_LAYOUT)/pnc.v checks/scan_chains.py
 	@mkdir -p $(@D)
-	python3 checks/scan_chains.py $< $(CHECKS_LAYOUT)/scan_chains.txt $@ > $(CHECKS_DIR)/scan_chains.log 2>&1 \
+	python3 checks/scan_chains.py $< $(CHECKS_CHAINS) $@ > $(CHECKS_DIR)/scan_chains.log 2>&1 \
 	    || { tail -n 3 $(CHECKS_DIR)/scan_chains.log; exit 1; }
 
 $(CHECKS_DIR)/scan_flush/Vscan_flush_tb: $(CHECKS_DIR)/scan_chains.svh $(CHECKS_DIR)/scan_cells.v \
@@ -120,13 +125,31 @@ check-unread-registers:
 # that check-exit-slack extracted, which this target reads but does not make.
 CHECKS_VIEWS ?= views
 CHECKS_SPEF ?= $(CHECKS_DIR)/pnc.spef
+CHECKS_ABSTRACT ?= $(CHECKS_VIEWS)/$(VIEW_PREFIX).lef
 
 check-abstract:
-	$(call check_run,abstract,python3 checks/abstract.py $(CHECKS_LAYOUT)/pnc.def $(CHECKS_VIEWS)/$(VIEW_PREFIX).lef)
+	$(call check_run,abstract,python3 checks/abstract.py $(CHECKS_LAYOUT)/pnc.def $(CHECKS_ABSTRACT))
 
 check-timing-models:
 	$(call check_run,timing_models_$(SPEED_GRADE),python3 checks/timing_models.py $(CHECKS_LAYOUT)/pnc.def \
 	    $(CHECKS_SPEF) $(CHECKS_SDC) $(CHECKS_VIEWS) $(CHECKS_DIR)/grade_$(SPEED_GRADE) $(CHECKS_THREADS) $(GRADE_VIEWS))
+
+# LAYOUT OF A FIX
+# make eco-checks runs every check above on the layout that make eco left in $(ECO_DIR), into $(ECO_DIR)/checks: the
+# fix's RTL and synthesized netlist, its final DEF and netlist with their own extraction, and its committed timing
+# models in views/eco. The abstract is the released one, and the chains are traced against the order that the
+# released layout wrote, since a fix in metal only must keep both. The spares that the fix takes are held to its
+# edit list, and every other spare must still be tied.
+ECO_DESIGN_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(ECO_DIR)/design.json 2>/dev/null)
+
+.PHONY: eco-checks
+eco-checks:
+	$(if $(wildcard $(ECO_DIR)/final/pnc.def),,$(error $(ECO_DIR) holds no layout of a fix: run make eco first))
+	$(MAKE) --no-print-directory -k checks CHECKS_DIR=$(ECO_DIR)/checks CHECKS_LAYOUT=$(ECO_DIR)/final \
+	    CHECKS_NETLIST=$(ECO_DIR)/synth/pnc.v CHECKS_CHAINS=$(ECO_START)/final/scan_chains.txt \
+	    CHECKS_SPARE_EDITS=$(ECO_DIR)/patch/edits.txt CHECKS_VIEWS=views/eco CHECKS_VIEW_PREFIX=$(ECO_VIEW_PREFIX) \
+	    CHECKS_ABSTRACT=views/$(VIEW_PREFIX).lef DESIGN_FILES="$(ECO_DESIGN_FILES)"
 
 # REPORTS
 # Not checks: the run records quote them. The worst hold paths at each corner in both modes, by class, the

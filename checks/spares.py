@@ -98,8 +98,23 @@ def read_def(path):
     return components, connections
 
 
+def read_edits(path):
+    """The net on every pin that a metal-only fix connects, as its edit list leaves it."""
+    wired = {}
+    with open(path) as edits:
+        for line in edits:
+            words = line.split()
+            if len(words) == 4 and words[0] == "connect":
+                wired[(words[1], words[2])] = words[3]
+            elif len(words) == 3 and words[0] == "disconnect":
+                wired.pop((words[1], words[2]), None)
+    return wired
+
+
 def main():
     layout = sys.argv[1]
+    wired = read_edits(sys.argv[2]) if len(sys.argv) > 2 else {}
+    taken = {instance for instance, pin in wired if instance.startswith("spare_")}
     mix, cluster_target = read_settings(SETTINGS)
     components, connections = read_def(layout)
     faults = []
@@ -127,8 +142,15 @@ def main():
             by_type[master][cluster] += 1
 
             # Ties and open outputs
+            # A spare that a fix has taken must be wired exactly as its edits give, on every pin.
             tie_net = f"spare_{cluster}_tie_lo"
-            if kind == "tie":
+            if name in taken:
+                pins = {pin: net for (instance, pin), net in connections.items() if instance == name}
+                given = {pin: net for (instance, pin), net in wired.items() if instance == name}
+                for pin in sorted(pins.keys() | given.keys()):
+                    if pins.get(pin) != given.get(pin, tie_net):
+                        faults.append(f"{name} {pin} is on {pins.get(pin)}, the fix gives {given.get(pin, tie_net)}")
+            elif kind == "tie":
                 if connections.get((name, "L")) != tie_net:
                     faults.append(f"{name} does not drive {tie_net}")
             elif kind == "flop":
@@ -186,12 +208,14 @@ def main():
     worst = max(farthest.values())
     if worst[0] > REACH_LIMIT:
         faults.append(f"{worst[1]} is {worst[0]:.1f} um from the nearest cluster")
+    faults += [f"{name} is taken by the fix but not placed" for name in sorted(taken - components.keys())]
     for fault in faults[:20]:
         print(f"FAULT {fault}")
 
     spares = sum(sum(by_type[master].values()) for master in by_type if master != mix["tie"][0])
+    used = f", {len(taken)} of them taken by the fix" if wired else ""
     verdict = "FAIL" if faults else "PASS"
-    print(f"CHECK spares: {spares} spare cells in {len(clusters)} clusters, every register within {worst[0]:.1f} um "
+    print(f"CHECK spares: {spares} spare cells in {len(clusters)} clusters{used}, every register within {worst[0]:.1f} um "
           f"of one ({worst[1]}), vs {REACH_LIMIT:.0f} um, {len(faults)} faults: {verdict}")
     return 1 if faults else 0
 
