@@ -395,7 +395,25 @@ eco-signoff:
 	    echo "limits: $$($(config_limits) $$config)" > $$out.log; \
 	    signoff run $$config -D eco=$(ECO_DIR) $(SIGNOFF_ARGS) --out $$out >> $$out.log 2>&1 || status=1; \
 	    tail -n 40 $$out.log; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory eco-drc-windows || status=1; exit $$status
+
+# DRC OVER THE FIX
+# Sign-off's DRC runs the deck on a draw of the die's windows that favours those with more wire, so a fix's wiring
+# may fall outside it. The windows that the rerouted nets cross are listed from the fix's DEF, and held to the draws
+# of the fix's sign-off runs. While some stay undrawn, a run of drc alone draws again with the next of
+# ECO_DRC_SEEDS, into its own folder. A draw counts only where its drc passed on the fix's GDS, and the list with the
+# drawing runs is kept beside the runs' logs (NAME_drc_windows.txt). A failed draw ends the search, and the target
+# fails.
+ECO_DRC_SEEDS ?= 1 2 3 4 5 6
+ECO_DRC_JOBS ?= 4
+ECO_DRC_CONFIG = $(firstword $(ECO_CONFIGS_$(OUTLINE)))
+ECO_DRC_OUT = $(call eco_signoff_out,$(ECO_DRC_CONFIG))
+
+.PHONY: eco-drc-windows
+eco-drc-windows:
+	scripts/eco_drc_draws.sh $(ECO_DRC_CONFIG) $(ECO_DIR) $(ECO_DRC_OUT) $(ECO_DRC_JOBS) "$(ECO_DRC_SEEDS)" \
+	    $(wildcard $(foreach config,$(ECO_CONFIGS_$(OUTLINE)),$(call eco_signoff_out,$(config))))
 
 # ECO VIEWS
 # The hand-off views of the fix, written from its final database as make views writes them from the released one,

@@ -1,6 +1,9 @@
 import glob
+import hashlib
+import json
 import math
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -52,7 +55,170 @@ def window_centre(path):
     return die, column_box.center().x, row_box.center().y
 
 
+def drawn_windows(folder, columns, rows):
+    drawn = set()
+    for path in sorted(glob.glob(os.path.join(folder, "drc", "window*.gds"))):
+        die, x, y = window_centre(path)
+        drawn.add((int(x / (die.width() / columns)), int(y / (die.height() / rows))))
+    return drawn
+
+
+def rerouted_nets(path):
+    """The nets that the fix rerouted, as its route report lists them."""
+    nets = []
+    listing = False
+    with open(path) as report:
+        for line in report:
+            if line.startswith("touched nets rerouted "):
+                listing = True
+            elif listing and line.startswith("  "):
+                nets.append(line.split()[0])
+            elif listing:
+                break
+    return nets
+
+
+def net_boxes(path, names):
+    """Every wire segment, via and patch of the named nets, as boxes in um, and the die."""
+    wanted = set(names)
+    boxes = {name: [] for name in names}
+    units = die = None
+    section = net = None
+    with open(path) as layout:
+        for line in layout:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = int(words[3])
+            elif words[0] == "DIEAREA":
+                die = [int(value) for value in re.findall(r"-?\d+", line)]
+            elif words[0] == "NETS":
+                section = "NETS"
+            elif words[:2] == ["END", "NETS"]:
+                break
+            elif section and words[0] == "-":
+                net = words[1] if words[1] in wanted else None
+            elif section and net and words[0] in ("+", "NEW"):
+                text = line.replace("(", " ( ").replace(")", " ) ")
+                last = None
+                for group, rect in re.findall(r"\(([^()]*)\)(\s*RECT\s*\([^()]*\))?", text):
+                    values = group.split()
+                    if len(values) < 2:
+                        continue
+                    x = last[0] if values[0] == "*" else int(values[0])
+                    y = last[1] if values[1] == "*" else int(values[1])
+                    if rect:
+                        left, bottom, right, top = (int(value) for value in re.findall(r"-?\d+", rect))
+                        boxes[net].append((x + left, y + bottom, x + right, y + top))
+                    elif last is None:
+                        boxes[net].append((x, y, x, y))
+                    else:
+                        boxes[net].append((min(x, last[0]), min(y, last[1]), max(x, last[0]), max(y, last[1])))
+                    last = (x, y)
+    if units is None or die is None:
+        sys.exit(f"{path}: no units or die area")
+    scale = 1.0 / units
+    return {name: [tuple(value * scale for value in box) for box in found] for name, found in boxes.items()}, \
+        [value * scale for value in die]
+
+
+def die_window_count(folder):
+    with open(os.path.join(folder, "report.json")) as report:
+        notes = json.load(report)["checks"].get("drc", {}).get("notes", [])
+    for note in notes:
+        match = re.search(r"of the die's (\d+) windows", note)
+        if match:
+            return int(match.group(1))
+    return None
+
+
+def check_nets(layout_def, route_report, gds, folders):
+    # A draw counts only where sign-off's drc passed on this very GDS.
+    with open(gds, "rb") as stream:
+        digest = hashlib.sha256(stream.read()).hexdigest()
+    faults = []
+    usable = []
+    total = None
+    for folder in folders:
+        path = os.path.join(folder, "report.json")
+        if not os.path.exists(path):
+            faults.append(f"{folder} has no report")
+            continue
+        with open(path) as report:
+            run = json.load(report)
+        status = run["checks"].get("drc", {}).get("status")
+        if status != "pass":
+            faults.append(f"{folder}: drc is {status or 'not run'}")
+        elif digest not in run.get("inputs", {}).values():
+            faults.append(f"{folder} judged another GDS than {gds}")
+        else:
+            usable.append(folder)
+            total = total or die_window_count(folder)
+    if total is None:
+        print(f"CHECK eco_drc_windows: no passing draw on {gds} gives the die's windows: FAIL")
+        for fault in faults:
+            print(f"FAULT {fault}")
+        return 2
+
+    nets, boxes, die, (columns, rows), crossed = crossed_windows(layout_def, route_report, total)
+    step_x, step_y = (die[2] - die[0]) / columns, (die[3] - die[1]) / rows
+    unwired = [net for net in nets if not boxes[net]]
+
+    drawn = {folder: drawn_windows(folder, columns, rows) for folder in usable}
+    print(f"{len(nets)} rerouted nets, {len(unwired)} without wire ({' '.join(unwired) or 'none'}), "
+          f"crossing {len(crossed)} of the die's {total} windows ({columns} columns by {rows} rows of "
+          f"{step_x:.3f} by {step_y:.3f} um)")
+    for folder in usable:
+        print(f"{folder}: {len(drawn[folder])} windows drawn, {len(drawn[folder] & crossed.keys())} of them crossed")
+    print(f"{'column':>6} {'row':>4} {'window (um)':>28}  drawn by / nets")
+    missed = []
+    for column, row in sorted(crossed):
+        by = [folder for folder in usable if (column, row) in drawn[folder]]
+        if not by:
+            missed.append((column, row))
+        box = f"{die[0] + column * step_x:.2f} {die[1] + row * step_y:.2f} " \
+              f"{die[0] + (column + 1) * step_x:.2f} {die[1] + (row + 1) * step_y:.2f}"
+        print(f"{column:6d} {row:4d} {box:>28}  {os.path.basename(by[0]) if by else 'NOT DRAWN'} / "
+              f"{' '.join(sorted(crossed[(column, row)]))}")
+    for fault in faults:
+        print(f"FAULT {fault}")
+    # Only undrawn windows call for another draw: a failed draw or an empty list ends the search.
+    verdict = "FAIL" if missed or faults or not crossed else "PASS"
+    print(f"CHECK eco_drc_windows: {len(crossed) - len(missed)} of {len(crossed)} windows that the rerouted nets cross "
+          f"were drawn by {len(usable)} passing draws, {len(missed)} not drawn, {len(faults)} faults: {verdict}")
+    return 2 if faults or not crossed else 1 if missed else 0
+
+
+def crossed_windows(layout_def, route_report, total):
+    nets = rerouted_nets(route_report)
+    boxes, die = net_boxes(layout_def, nets)
+    width, height = die[2] - die[0], die[3] - die[1]
+    columns, rows = grid(total, width, height)
+    step_x, step_y = width / columns, height / rows
+    crossed = {}
+    for net, found in boxes.items():
+        for left, bottom, right, top in found:
+            for column in range(int((left - die[0]) / step_x), int((right - die[0]) / step_x) + 1):
+                for row in range(int((bottom - die[1]) / step_y), int((top - die[1]) / step_y) + 1):
+                    crossed.setdefault((min(column, columns - 1), min(row, rows - 1)), set()).add(net)
+    return nets, boxes, die, (columns, rows), crossed
+
+
+def check_gain(layout_def, route_report, total, new, folders):
+    """Whether a draw whose windows are cut adds a crossed window that the earlier draws left out."""
+    _, _, _, (columns, rows), crossed = crossed_windows(layout_def, route_report, total)
+    earlier = set().union(*(drawn_windows(folder, columns, rows) for folder in folders))
+    added = sorted((drawn_windows(new, columns, rows) & crossed.keys()) - earlier)
+    print(f"{new}: adds {len(added)} undrawn windows {' '.join(f'{column},{row}' for column, row in added)}")
+    return 0 if added else 1
+
+
 def main():
+    if sys.argv[1] == "gain":
+        sys.exit(check_gain(sys.argv[2], sys.argv[3], int(sys.argv[4]), sys.argv[5], sys.argv[6:]))
+    if sys.argv[1] == "nets":
+        sys.exit(check_nets(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:]))
     die_windows = int(sys.argv[1])
     folders = sys.argv[2:]
     covered = {}
