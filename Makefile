@@ -287,32 +287,47 @@ ci:
 	[ $$failed -eq 0 ]
 
 # WHOLE SIGN-OFF
-# make signoff builds every stage that sign-off reads in both outlines, runs the project's own checks on each
-# (whose extraction the checks' faults read) and then the whole sign-off of each configuration, one after the
-# other, and fails if any fails. A whole run took about 20 minutes on this block and needs much of the memory, so
-# the configurations do not run side by side. Each run keeps its log beside its report, and only the verdict and
-# the lines above it are printed. OUTLINES=portrait limits it to one outline. make signoff-record also writes
-# runs/signoff.csv, and make release applies the release bars, on the layouts whose figures were recorded.
+# make signoff builds every stage that sign-off reads in both outlines, then the release fix on each layout with its
+# views, runs the project's own checks on each layout and each fix (whose extraction the checks' faults read), then
+# the whole sign-off of each configuration and of each fix's configurations, one after the other, and fails if any
+# fails. A whole run took about 20 minutes on this block and needs much of the memory, so the configurations do not
+# run side by side. Each run keeps its log beside its report, opened by the limits file that the configuration
+# includes, and only the verdict and the lines above it are printed. OUTLINES=portrait limits it to one outline. make
+# signoff-record also writes runs/signoff.csv, and make release applies the release bars, on the layouts whose
+# figures were recorded. The fix is RELEASE_ECO_PATCH, or ECO_PATCH where that is given on the command line.
 OUTLINES ?= landscape portrait
 SIGNOFF_CONFIGS := $(foreach outline,$(OUTLINES),$(CONFIGS_$(outline)))
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_ARGS ?=
+RELEASE_ECO_PATCH ?= eco/halt_on_overflow.patch
+SIGNOFF_ECO_PATCH = $(if $(filter command line,$(origin ECO_PATCH)),$(ECO_PATCH),$(RELEASE_ECO_PATCH))
+SIGNOFF_ECO = $(MAKE) --no-print-directory ECO_PATCH=$(SIGNOFF_ECO_PATCH) \
+    ECO_NAME=$(basename $(notdir $(SIGNOFF_ECO_PATCH))) ECO_SIGNOFF_DIR=$(SIGNOFF_DIR)
 
 .PHONY: signoff-record release
 
 signoff:
+	@test -f $(SIGNOFF_ECO_PATCH) || { echo "signoff: the fix $(SIGNOFF_ECO_PATCH) does not exist"; exit 1; }
 	@mkdir -p $(SIGNOFF_DIR)
 	@for outline in $(OUTLINES); do \
 	    $(MAKE) --no-print-directory OUTLINE=$$outline final views || exit 1; \
 	done
+	@for outline in $(OUTLINES); do \
+	    $(SIGNOFF_ECO) OUTLINE=$$outline eco && $(SIGNOFF_ECO) OUTLINE=$$outline eco-views || exit 1; \
+	done
 	@status=0; for outline in $(OUTLINES); do \
 	        $(MAKE) --no-print-directory -k OUTLINE=$$outline checks || status=1; \
+	        $(SIGNOFF_ECO) -k OUTLINE=$$outline eco-checks || status=1; \
 	    done; \
 	    for config in $(SIGNOFF_CONFIGS); do \
 	        out=$(SIGNOFF_DIR)/$$(basename $$config .toml); \
 	        echo "signoff run $$config $(SIGNOFF_ARGS) --out $$out"; \
-	        signoff run $$config $(SIGNOFF_ARGS) --out $$out > $$out.log 2>&1 || status=1; \
+	        echo "limits: $$($(config_limits) $$config)" > $$out.log; \
+	        signoff run $$config $(SIGNOFF_ARGS) --out $$out >> $$out.log 2>&1 || status=1; \
 	        tail -n 40 $$out.log; \
+	    done; \
+	    for outline in $(OUTLINES); do \
+	        $(SIGNOFF_ECO) OUTLINE=$$outline eco-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	    done; exit $$status
 
 signoff-record:
@@ -320,6 +335,10 @@ signoff-record:
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release SIGNOFF_DIR=build/signoff/release
+
+# The limits files that a configuration includes.
+config_limits = python3 -c 'import sys, tomllib; \
+    print(" ".join(f for f in tomllib.load(open(sys.argv[1], "rb"))["include"] if f.endswith(".limits.toml")))'
 
 include checks/checks.mk
 
@@ -380,8 +399,6 @@ ECO_CONFIGS_landscape := signoff/pnc_eco.toml signoff/pnc_1250_eco.toml
 ECO_CONFIGS_portrait := signoff/pnc_portrait_eco.toml
 ECO_SIGNOFF_DIR ?= build/signoff
 eco_signoff_out = $(ECO_SIGNOFF_DIR)/$(patsubst pnc_%,%,$(basename $(notdir $(1))))_$(ECO_NAME)
-config_limits = python3 -c 'import sys, tomllib; \
-    print(" ".join(f for f in tomllib.load(open(sys.argv[1], "rb"))["include"] if f.endswith(".limits.toml")))'
 
 .PHONY: eco-signoff-record
 eco-signoff-record:
