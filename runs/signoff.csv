@@ -50,6 +50,23 @@ pnc_1250,setup_slack_ns,0.014314
 pnc_1250,synth_cells,51064
 pnc_1250,timed_endpoints,66416
 pnc_1250,wire_length_um,352812
+pnc_1250-eco,bench_cycles,30753
+pnc_1250-eco,bench_drain_cycles,3072
+pnc_1250-eco,bench_lanes,4
+pnc_1250-eco,bench_latency_cycles,60
+pnc_1250-eco,cell_area_um2,10131
+pnc_1250-eco,core_area_um2,59445.8
+pnc_1250-eco,die_area_um2,61589.2
+pnc_1250-eco,drain_cycles_times_lanes,12288
+pnc_1250-eco,excepted_endpoints,0
+pnc_1250-eco,exceptions,2
+pnc_1250-eco,hold_slack_ns,0.007682
+pnc_1250-eco,period_ns,0.8
+pnc_1250-eco,power_mw,39.5187
+pnc_1250-eco,setup_slack_ns,0.014124
+pnc_1250-eco,synth_cells,52126
+pnc_1250-eco,timed_endpoints,66416
+pnc_1250-eco,wire_length_um,352971
 pnc_portrait,bench_cycles,30753
 pnc_portrait,bench_drain_cycles,3072
 pnc_portrait,bench_lanes,4
