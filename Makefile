@@ -161,7 +161,7 @@ $(FLOW_DIR)/views/pnc_model.sdc: $(FUNC_SDC)
 # checks read, and the timing models are written from it too.
 $(FLOW_DIR)/views/pnc.spef: $(FLOW_DIR)/final/pnc.odb checks/extract.tcl
 	@mkdir -p $(@D)
-	$(call run,views_spef,CHECK_DEF=$(FLOW_DIR)/final/pnc.def CHECK_SPEF=$@ openroad -no_init -exit checks/extract.tcl)
+	$(call run,views_spef,CHECK_DEF=$(FLOW_DIR)/final/pnc.def CHECK_SPEF=$@ openroad -no_init -threads $(CHECKS_THREADS) -exit checks/extract.tcl)
 
 VIEW_INPUTS := $(FLOW_DIR)/final/pnc.odb $(FLOW_DIR)/views/pnc_model.sdc $(FLOW_DIR)/views/pnc.spef flow/views.tcl \
     $(CORNERS_COMMON)
@@ -287,32 +287,47 @@ ci:
 	[ $$failed -eq 0 ]
 
 # WHOLE SIGN-OFF
-# make signoff builds every stage that sign-off reads in both outlines, runs the project's own checks on each
-# (whose extraction the checks' faults read) and then the whole sign-off of each configuration, one after the
-# other, and fails if any fails. A whole run took about 20 minutes on this block and needs much of the memory, so
-# the configurations do not run side by side. Each run keeps its log beside its report, and only the verdict and
-# the lines above it are printed. OUTLINES=portrait limits it to one outline. make signoff-record also writes
-# runs/signoff.csv, and make release applies the release bars, on the layouts whose figures were recorded.
+# make signoff builds every stage that sign-off reads in both outlines, then the release fix on each layout with its
+# views, runs the project's own checks on each layout and each fix (whose extraction the checks' faults read), then
+# the whole sign-off of each configuration and of each fix's configurations, one after the other, and fails if any
+# fails. A whole run took about 20 minutes on this block and needs much of the memory, so the configurations do not
+# run side by side. Each run keeps its log beside its report, opened by the limits file that the configuration
+# includes, and only the verdict and the lines above it are printed. OUTLINES=portrait limits it to one outline. make
+# signoff-record also writes runs/signoff.csv, and make release applies the release bars, on the layouts whose
+# figures were recorded. The fix is RELEASE_ECO_PATCH, or ECO_PATCH where that is given on the command line.
 OUTLINES ?= landscape portrait
 SIGNOFF_CONFIGS := $(foreach outline,$(OUTLINES),$(CONFIGS_$(outline)))
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_ARGS ?=
+RELEASE_ECO_PATCH ?= eco/halt_on_overflow.patch
+SIGNOFF_ECO_PATCH = $(if $(filter command line,$(origin ECO_PATCH)),$(ECO_PATCH),$(RELEASE_ECO_PATCH))
+SIGNOFF_ECO = $(MAKE) --no-print-directory ECO_PATCH=$(SIGNOFF_ECO_PATCH) \
+    ECO_NAME=$(basename $(notdir $(SIGNOFF_ECO_PATCH))) ECO_SIGNOFF_DIR=$(SIGNOFF_DIR)
 
 .PHONY: signoff-record release
 
 signoff:
+	@test -f $(SIGNOFF_ECO_PATCH) || { echo "signoff: the fix $(SIGNOFF_ECO_PATCH) does not exist"; exit 1; }
 	@mkdir -p $(SIGNOFF_DIR)
 	@for outline in $(OUTLINES); do \
 	    $(MAKE) --no-print-directory OUTLINE=$$outline final views || exit 1; \
 	done
+	@for outline in $(OUTLINES); do \
+	    $(SIGNOFF_ECO) OUTLINE=$$outline eco && $(SIGNOFF_ECO) OUTLINE=$$outline eco-views || exit 1; \
+	done
 	@status=0; for outline in $(OUTLINES); do \
 	        $(MAKE) --no-print-directory -k OUTLINE=$$outline checks || status=1; \
+	        $(SIGNOFF_ECO) -k OUTLINE=$$outline eco-checks || status=1; \
 	    done; \
 	    for config in $(SIGNOFF_CONFIGS); do \
 	        out=$(SIGNOFF_DIR)/$$(basename $$config .toml); \
 	        echo "signoff run $$config $(SIGNOFF_ARGS) --out $$out"; \
-	        signoff run $$config $(SIGNOFF_ARGS) --out $$out > $$out.log 2>&1 || status=1; \
+	        echo "limits: $$($(config_limits) $$config)" > $$out.log; \
+	        signoff run $$config $(SIGNOFF_ARGS) --out $$out >> $$out.log 2>&1 || status=1; \
 	        tail -n 40 $$out.log; \
+	    done; \
+	    for outline in $(OUTLINES); do \
+	        $(SIGNOFF_ECO) OUTLINE=$$outline eco-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	    done; exit $$status
 
 signoff-record:
@@ -320,6 +335,10 @@ signoff-record:
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release SIGNOFF_DIR=build/signoff/release
+
+# The limits files that a configuration includes.
+config_limits = python3 -c 'import sys, tomllib; \
+    print(" ".join(f for f in tomllib.load(open(sys.argv[1], "rb"))["include"] if f.endswith(".limits.toml")))'
 
 include checks/checks.mk
 
@@ -396,23 +415,29 @@ eco: $(ECO_START)/final/pnc.odb $(ECO_START)/synth/pnc.v
 	$(call run,eco_gds,GDS_ALLOW_EMPTY='^fakeram7_256x256$$' python3 flow/gds.py $(ECO_DIR)/final/pnc.def \
 	    $(ECO_DIR)/final/pnc.gds)
 
-# The fix is judged with its outline's locked limits, its own [frozen] table and its targets. make
-# eco-signoff-record writes its figures into runs/signoff.csv under the name pnc-eco (pnc_portrait-eco), beside the
-# released layout's.
-ECO_CONFIG_landscape := signoff/pnc_eco.toml
-ECO_CONFIG_portrait := signoff/pnc_portrait_eco.toml
-ECO_SIGNOFF_OUT_landscape = build/signoff/eco_$(ECO_NAME)
-ECO_SIGNOFF_OUT_portrait = build/signoff/portrait_eco_$(ECO_NAME)
-ECO_SIGNOFF_OUT = $(ECO_SIGNOFF_OUT_$(OUTLINE))
+# The fix is judged with its outline's locked limits, its own [frozen] table and its targets, the landscape layout at
+# both grades. make eco-signoff-record writes its figures into runs/signoff.csv under the configuration's name
+# (pnc-eco, pnc_1250-eco, pnc_portrait-eco), beside the released layout's. Each run's log opens with the limits file
+# that its configuration includes, and the configurations run one after the other.
+ECO_CONFIGS_landscape := signoff/pnc_eco.toml signoff/pnc_1250_eco.toml
+ECO_CONFIGS_portrait := signoff/pnc_portrait_eco.toml
+ECO_SIGNOFF_DIR ?= build/signoff
+eco_signoff_out = $(ECO_SIGNOFF_DIR)/$(patsubst pnc_%,%,$(basename $(notdir $(1))))_$(ECO_NAME)
 
 .PHONY: eco-signoff-record
 eco-signoff-record:
 	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS=--record
 
 eco-signoff:
-	@mkdir -p build/signoff
-	signoff run $(ECO_CONFIG_$(OUTLINE)) -D eco=$(ECO_DIR) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) \
-	    > $(ECO_SIGNOFF_OUT).log 2>&1; status=$$?; tail -n 40 $(ECO_SIGNOFF_OUT).log; exit $$status
+	@mkdir -p $(ECO_SIGNOFF_DIR)
+	@status=0; for config in $(ECO_CONFIGS_$(OUTLINE)); do \
+	    out=$(ECO_SIGNOFF_DIR)/$$(basename $$config .toml | sed 's/^pnc_//')_$(ECO_NAME); \
+	    echo "signoff run $$config -D eco=$(ECO_DIR) $(SIGNOFF_ARGS) --out $$out"; \
+	    echo "limits: $$($(config_limits) $$config)" > $$out.log; \
+	    signoff run $$config -D eco=$(ECO_DIR) $(SIGNOFF_ARGS) --out $$out >> $$out.log 2>&1 || status=1; \
+	    tail -n 40 $$out.log; \
+	done; \
+	$(MAKE) --no-print-directory eco-drc-windows || status=1; exit $$status
 
 # CHANGE HELD AT ITS RESET VALUE
 # make eco-held proves the patched synthesis, with the new register ECO_HOLD taken out and its loads reading
@@ -440,3 +465,85 @@ eco-picture:
 	    ECO_REPORT=$(ECO_DIR)/final/eco.txt ECO_EDITS=$(ECO_DIR)/patch/edits.txt \
 	    openroad -gui -no_init flow/eco_picture.tcl
 	convert $(ECO_DIR)/final/region_full.png -resize 50% -colors 64 $(ECO_DIR)/final/region.png
+
+# DRC OVER THE FIX
+# Sign-off's DRC runs the deck on a draw of the die's windows that favours those with more wire, so a fix's wiring
+# may fall outside it. The windows that the rerouted nets cross are listed from the fix's DEF, and held to the draws
+# of the fix's sign-off runs. While some stay undrawn, a run of drc alone draws again with the next of
+# ECO_DRC_SEEDS, into its own folder. A draw counts only where its drc passed on the fix's GDS, and the list with the
+# drawing runs is kept beside the runs' logs (NAME_drc_windows.txt). A failed draw ends the search, and the target
+# fails.
+ECO_DRC_SEEDS ?= 1 2 3 4 5 6
+ECO_DRC_JOBS ?= 4
+ECO_DRC_CONFIG = $(firstword $(ECO_CONFIGS_$(OUTLINE)))
+ECO_DRC_OUT = $(call eco_signoff_out,$(ECO_DRC_CONFIG))
+
+.PHONY: eco-drc-windows
+eco-drc-windows:
+	scripts/eco_drc_draws.sh $(ECO_DRC_CONFIG) $(ECO_DIR) $(ECO_DRC_OUT) $(ECO_DRC_JOBS) "$(ECO_DRC_SEEDS)" \
+	    $(wildcard $(foreach config,$(ECO_CONFIGS_$(OUTLINE)),$(call eco_signoff_out,$(config))))
+
+# ECO VIEWS
+# The hand-off views of the fix, written from its final database as make views writes them from the released one,
+# each corner of each grade in a session of its own, into $(ECO_DIR)/views/handoff. The timing models and constraints
+# carry the outline's name with _eco, and views/eco keeps the committed copies. The abstract and the pin table are
+# held word for word to the released ones, so they take the released views' header.
+ECO_VIEW_PREFIX := $(VIEW_PREFIX)_eco
+eco_view_name = $(if $(filter 1125,$(1)),$(ECO_VIEW_PREFIX),$(ECO_VIEW_PREFIX)_$(1))
+ECO_VIEW_NAMES := $(foreach grade,$(VIEW_GRADES),$(call eco_view_name,$(grade)))
+ECO_TIMING_VIEWS := $(foreach name,$(ECO_VIEW_NAMES),$(name)_ss.lib $(name)_ff.lib $(name).sdc)
+ECO_HANDOFF_VIEWS := $(VIEW_PREFIX).lef $(VIEW_PREFIX).v pnc.spef $(ECO_TIMING_VIEWS) $(VIEW_PREFIX)_pins.txt
+ECO_VIEW_DIR = $(ECO_DIR)/views
+
+.PHONY: eco-views update-eco-views
+eco-views: LOG_DIR = $(ECO_DIR)/logs
+eco-views: $(addprefix $(ECO_VIEW_DIR)/handoff/,$(ECO_HANDOFF_VIEWS))
+
+$(ECO_VIEW_DIR)/pnc_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(ECO_VIEW_DIR)/pnc.spef: $(ECO_DIR)/final/pnc.odb checks/extract.tcl
+	@mkdir -p $(@D)
+	$(call run,eco_views_spef,CHECK_DEF=$(ECO_DIR)/final/pnc.def CHECK_SPEF=$@ openroad -no_init -threads $(CHECKS_THREADS) -exit checks/extract.tcl)
+
+ECO_VIEW_INPUTS = $(ECO_DIR)/final/pnc.odb $(ECO_VIEW_DIR)/pnc_model.sdc $(ECO_VIEW_DIR)/pnc.spef flow/views.tcl \
+    $(CORNERS_COMMON)
+ECO_VIEW_SESSION = RESULTS_DIR=$(ECO_DIR) MODEL_SDC=$(ECO_VIEW_DIR)/pnc_model.sdc VIEW_SPEF=$(ECO_VIEW_DIR)/pnc.spef \
+    $(MODE_SDCS) $(LAYOUT) flow/views.tcl
+
+define eco_grade_views
+$$(ECO_VIEW_DIR)/$(2)_ff.lib: $$(ECO_VIEW_INPUTS)
+	$$(call run,eco_views_$(1)_ff,SPEED_GRADE=$(1) VIEW_NAME=$(2) VIEW_CORNER=ff $$(ECO_VIEW_SESSION))
+
+$$(addprefix $$(ECO_VIEW_DIR)/$(2),_ss.lib .sdc) $(3) &: $$(ECO_VIEW_INPUTS)
+	$$(call run,eco_views_$(1)_ss,SPEED_GRADE=$(1) VIEW_NAME=$(2) VIEW_CORNER=ss $(4) $$(ECO_VIEW_SESSION))
+endef
+$(foreach grade,$(VIEW_GRADES),$(eval $(call eco_grade_views,$(grade),$(call eco_view_name,$(grade)),\
+    $(if $(filter 1125,$(grade)),$(addprefix $(ECO_VIEW_DIR)/$(VIEW_PREFIX),.lef .v)),\
+    $(if $(filter 1125,$(grade)),VIEW_ABSTRACT=$(VIEW_PREFIX)))))
+
+$(ECO_VIEW_DIR)/handoff/$(VIEW_PREFIX)_pins.txt: $(ECO_DIR)/final/pnc.odb flow/pin_table.py
+	@mkdir -p $(@D)
+	python3 flow/pin_table.py $(ECO_DIR)/final/pnc.def > $@
+
+$(ECO_VIEW_DIR)/handoff/$(VIEW_PREFIX).lef: $(ECO_VIEW_DIR)/$(VIEW_PREFIX).lef
+	@mkdir -p $(@D)
+	sed 's|^# generated-by: .*$$|# Made by make views from the final layout.|' $< > $@
+
+$(ECO_VIEW_DIR)/handoff/%.lib: $(ECO_VIEW_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed 's|^/\* generated-by: .*\*/$$|/* Made by make eco-views from the final layout of the fix. */|' $< > $@
+
+$(ECO_VIEW_DIR)/handoff/%.sdc: $(ECO_VIEW_DIR)/%.sdc
+	@mkdir -p $(@D)
+	sed 's|^# generated-by: .*$$|# Made by make eco-views from the final layout of the fix.|' $< > $@
+
+$(ECO_VIEW_DIR)/handoff/%: $(ECO_VIEW_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The committed copies are renewed by hand once the fix is signed off.
+update-eco-views: eco-views
+	@mkdir -p views/eco
+	cp $(addprefix $(ECO_VIEW_DIR)/handoff/,$(ECO_TIMING_VIEWS)) views/eco/
