@@ -183,7 +183,7 @@ too-large drill stops at        assignment, spares    assignment, group
 ==============================  ====================  ====================
 
 Where the change enters
-----------------------
+-----------------------
 
 The second pass used the whole halt branch as the patch (RTL, documents,
 model and bench), whose RTL part is the one above. No flow stage ran
@@ -238,18 +238,18 @@ mends the too-large drill's stop below.
 
 Both outlines now take 2 moved pins and 13 logic spares:
 
-==============  =====================================  =====================================
-outline         landscape r13                          portrait r14
-==============  =====================================  =====================================
-admission pin   ``_085252_ D`` (OR5 at 198.6, 88.3 um)  ``_085252_ E`` (OR5 at 84.7, 129.9 um)
-released net    ``_015220_`` (number_valid QN,         ``_015218_`` (enable QN,
-                296.2 ps slack)                        255.2 ps slack)
-read-back pin   ``_058097_ C`` (OR3 at 236.7, 63.7 um)  ``_058097_ C`` (OR3 at 71.2, 234.1 um)
-read-back net   ``_019169_``, 911.5 ps slack           ``_019169_``, 930.7 ps slack
-new register    ``spare_30_flop_1``, 21.2 um           ``spare_09_flop_1``, 16.5 um
-logic spares    1 AO22x1, 3 AOI21x1, 5 INVx1,          the same types
+==============  ==========================================  ==========================================
+outline         landscape r13                               portrait r14
+==============  ==========================================  ==========================================
+admission pin   ``_085252_ D`` (OR5 at 198.6, 88.3 um)      ``_085252_ E`` (OR5 at 84.7, 129.9 um)
+released net    ``_015220_`` (number_valid QN,              ``_015218_`` (enable QN,
+                296.2 ps slack)                             255.2 ps slack)
+read-back pin   ``_058097_ C`` (OR3 at 236.7, 63.7 um)      ``_058097_ C`` (OR3 at 71.2, 234.1 um)
+read-back net   ``_019169_``, 911.5 ps slack                ``_019169_``, 930.7 ps slack
+new register    ``spare_30_flop_1``, 21.2 um                ``spare_09_flop_1``, 16.5 um
+logic spares    1 AO22x1, 3 AOI21x1, 5 INVx1,               the same types
                 3 NAND2x1, 1 OAI21x1
-==============  =====================================  =====================================
+==============  ==========================================  ==========================================
 
 On the landscape layout ``number_valid``'s output had 19.5 ps more slack
 than ``enable``'s (276.7 ps, from a probe of the released layout), so
@@ -376,17 +376,62 @@ too-large drill stops at        assignment, group     count before the
                                 without a pin         proof, 6 types short
 ==============================  ====================  ====================
 
+Final stage runs
+----------------
+
+The stage then times a fix at the fastest grade that its outline is
+signed off at, passed to the slack step and the route only, so that no
+flow stage sees another grade: 1.25 GHz on the landscape layout and
+1.125 GHz on the portrait one, which was built with the 1.25 GHz
+constraints and is signed off at 1.125 GHz alone. The release patch
+``eco/halt_on_overflow.patch`` (the same RTL as above, with its
+documents, model and bench) then went through the stage on both
+outlines, and the three drills were run again on the same code:
+
+::
+
+   make eco ECO_PATCH=eco/halt_on_overflow.patch LAYOUT_THREADS=4 SYNTH_THREADS=4
+   make eco OUTLINE=portrait ECO_PATCH=eco/halt_on_overflow.patch LAYOUT_THREADS=4 SYNTH_THREADS=4
+   make eco ECO_PATCH=tests/cases/NAME.patch LAYOUT_THREADS=4 SYNTH_THREADS=4
+
+=============================  =============================  =============================
+figure                         landscape r13, 800 ps          portrait r14, 888.9 ps
+=============================  =============================  =============================
+early count                    every type free within 60 um   every type free within 60 um
+admission pin                  ``_085252_ D`` (number_valid)  ``_085252_ E`` (enable)
+read-back pin                  ``_058097_ C``                 ``_058097_ C``
+spares                         13 logic, ``spare_30_flop_1``  13 logic, ``spare_09_flop_1``
+eco_check                      18,084 of 18,084 agree         18,084 of 18,084 agree
+nets rerouted, untouched       31, 0                          32, 0
+wire (um)                      M2 27.4 M3 91.0 M4 181.2       M2 21.9 M3 74.4 M4 235.7
+                               M5 261.7 M6 205.9 M7 234.1     M5 246.7 M6 485.7 M7 327.6
+route violations, faults       0, 0                           0, 0
+setup WNS SS before, after     15.8, 15.8 ps                  47.6, 47.0 ps
+hold WNS FF before, after      7.9, 7.9 ps                    8.0, 7.9 ps
+new register output, SS        +53.2 ps (to write_index[1])   +89.2 ps (to write_last)
+timing gate                    passed, GDS written            passed, GDS written
+=============================  =============================  =============================
+
+The plain drill took its 6 spares and rerouted 15 nets, and the gate
+drill its 2 spares and 5 nets, both through the timing gate. The
+too-large drill was refused by the count before the proof on both
+outlines, on the landscape layout with the six short types above and on
+the portrait one with ``16 SDFHx1 on clk for 15 free, 10 AO22x1 for 7
+free, 14 AOI21x1 for 7 free, 9 INVx1 for 3 free, 20 NAND2x1 for 13
+free`` within 60 um of (85.1, 132.0) um. The whole stage took about
+5 minutes on each outline, most of it in the cut (69 s), the dry run
+(66 s) and the GDS (41 s). The fixes' sign-off is in
+``runs/r18_halt_fix.rst``.
+
 Unchecked
 ---------
 
-* No sign-off ran on either result.
-* The portrait fix misses setup by 3.2 ps in the stage's own timing. No
-  buffer is inserted on a new register's long output wire yet.
-* The portrait run of the too-large drill was not made.
+* No spare buffer is put on a new register's long output wire. The
+  portrait fix would miss the 800 ps constraints by 3.2 ps, which its
+  grade does not ask for.
 * ``eco_check`` and the cut's confirmation are simulations on biased
   draws, not a proof. The first form that the new search took shows how
-  a rare input can hide a difference.
-* The gate drill passed the stage again on the second pass's code
-  (timing gate passed, worst setup through the touched nets +656.2 ps at
-  SS). The drill was started but had not finished when this record was
-  written.
+  a rare input can hide a difference. Sign-off's equivalence check
+  proves each fix's layout against the patched RTL.
+* The early count ranks its candidate nets by logic depth only, since
+  the slack step runs after it.
