@@ -142,12 +142,18 @@ def main():
             by_type[master][cluster] += 1
 
             # Ties and open outputs
-            # A spare that a fix has taken must be wired exactly as its edits give, on every pin.
+            # A spare that a fix has taken must be wired exactly as its edits give, on every pin. A pin that the
+            # edits leave alone keeps its released net: the tie net, except on a flop's clock, scan and output pins,
+            # which stay on their tree and chain (the scan check traces the chains).
             tie_net = f"spare_{cluster}_tie_lo"
             if name in taken:
                 pins = {pin: net for (instance, pin), net in connections.items() if instance == name}
                 given = {pin: net for (instance, pin), net in wired.items() if instance == name}
                 for pin in sorted(pins.keys() | given.keys()):
+                    if kind == "flop" and pin not in given and pin != "D":
+                        if pin == "CLK" and pins.get(pin) in (None, tie_net):
+                            faults.append(f"{name} has no clock")
+                        continue
                     if pins.get(pin) != given.get(pin, tie_net):
                         faults.append(f"{name} {pin} is on {pins.get(pin)}, the fix gives {given.get(pin, tie_net)}")
             elif kind == "tie":
