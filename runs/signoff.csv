@@ -20,19 +20,19 @@ pnc-eco,bench_cycles,30753
 pnc-eco,bench_drain_cycles,3072
 pnc-eco,bench_lanes,4
 pnc-eco,bench_latency_cycles,60
-pnc-eco,cell_area_um2,10137.5
+pnc-eco,cell_area_um2,10131
 pnc-eco,core_area_um2,59445.8
 pnc-eco,die_area_um2,61589.2
 pnc-eco,drain_cycles_times_lanes,12288
 pnc-eco,excepted_endpoints,0
 pnc-eco,exceptions,2
-pnc-eco,hold_slack_ns,0.007368
+pnc-eco,hold_slack_ns,0.007682
 pnc-eco,period_ns,0.8889
-pnc-eco,power_mw,38.0762
-pnc-eco,setup_slack_ns,0.060855
-pnc-eco,synth_cells,52126
-pnc-eco,timed_endpoints,66416
-pnc-eco,wire_length_um,353980
+pnc-eco,power_mw,38.0927
+pnc-eco,setup_slack_ns,0.044439
+pnc-eco,synth_cells,51105
+pnc-eco,timed_endpoints,66418
+pnc-eco,wire_length_um,353599
 pnc_1250,bench_cycles,30753
 pnc_1250,bench_drain_cycles,3072
 pnc_1250,bench_lanes,4
@@ -62,11 +62,11 @@ pnc_1250-eco,excepted_endpoints,0
 pnc_1250-eco,exceptions,2
 pnc_1250-eco,hold_slack_ns,0.007682
 pnc_1250-eco,period_ns,0.8
-pnc_1250-eco,power_mw,39.5187
-pnc_1250-eco,setup_slack_ns,0.014124
-pnc_1250-eco,synth_cells,52126
-pnc_1250-eco,timed_endpoints,66416
-pnc_1250-eco,wire_length_um,352971
+pnc_1250-eco,power_mw,39.519
+pnc_1250-eco,setup_slack_ns,0.013539
+pnc_1250-eco,synth_cells,51105
+pnc_1250-eco,timed_endpoints,66418
+pnc_1250-eco,wire_length_um,353599
 pnc_portrait,bench_cycles,30753
 pnc_portrait,bench_drain_cycles,3072
 pnc_portrait,bench_lanes,4
@@ -94,10 +94,10 @@ pnc_portrait-eco,die_area_um2,61553.8
 pnc_portrait-eco,drain_cycles_times_lanes,12288
 pnc_portrait-eco,excepted_endpoints,0
 pnc_portrait-eco,exceptions,2
-pnc_portrait-eco,hold_slack_ns,0.006217
+pnc_portrait-eco,hold_slack_ns,0.005292
 pnc_portrait-eco,period_ns,0.8889
-pnc_portrait-eco,power_mw,37.7039
-pnc_portrait-eco,setup_slack_ns,0.052143
-pnc_portrait-eco,synth_cells,52126
-pnc_portrait-eco,timed_endpoints,66416
-pnc_portrait-eco,wire_length_um,341851
+pnc_portrait-eco,power_mw,37.7048
+pnc_portrait-eco,setup_slack_ns,0.052217
+pnc_portrait-eco,synth_cells,51105
+pnc_portrait-eco,timed_endpoints,66418
+pnc_portrait-eco,wire_length_um,342354
