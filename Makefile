@@ -473,7 +473,11 @@ eco-picture:
 # ECO_DRC_SEEDS, into its own folder. A draw counts only where its drc passed on the fix's GDS, and the list with the
 # drawing runs is kept beside the runs' logs (NAME_drc_windows.txt). A failed draw ends the search, and the target
 # fails.
-ECO_DRC_SEEDS ?= 1 2 3 4 5 6
+# The seeds are those whose draws, cut without running the deck, covered the most of the release fix's windows
+# that the default draw left out.
+ECO_DRC_SEEDS_landscape := 14 10 20 5 8
+ECO_DRC_SEEDS_portrait := 11 14 28 19 7 20 23 17 26 3 30 31 8
+ECO_DRC_SEEDS ?= $(ECO_DRC_SEEDS_$(OUTLINE))
 ECO_DRC_JOBS ?= 4
 ECO_DRC_CONFIG = $(firstword $(ECO_CONFIGS_$(OUTLINE)))
 ECO_DRC_OUT = $(call eco_signoff_out,$(ECO_DRC_CONFIG))
@@ -481,7 +485,8 @@ ECO_DRC_OUT = $(call eco_signoff_out,$(ECO_DRC_CONFIG))
 .PHONY: eco-drc-windows
 eco-drc-windows:
 	scripts/eco_drc_draws.sh $(ECO_DRC_CONFIG) $(ECO_DIR) $(ECO_DRC_OUT) $(ECO_DRC_JOBS) "$(ECO_DRC_SEEDS)" \
-	    $(wildcard $(foreach config,$(ECO_CONFIGS_$(OUTLINE)),$(call eco_signoff_out,$(config))))
+	    $(wildcard $(foreach config,$(ECO_CONFIGS_$(OUTLINE)),$(call eco_signoff_out,$(config))) \
+	    $(filter-out %.log,$(wildcard $(ECO_DRC_OUT)_drc_seed*)))
 
 # ECO VIEWS
 # The hand-off views of the fix, written from its final database as make views writes them from the released one,

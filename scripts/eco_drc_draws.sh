@@ -21,6 +21,7 @@ total=$(sed -n "s/.* of the die's \([0-9]*\) windows.*/\1/p" $record | head -n 1
 for seed in $seeds; do
     [ $status -eq 1 ] || break
     run=${out}_drc_seed$seed
+    case " $folders " in *" $run "*) continue ;; esac
     echo "signoff run $config -D eco=$eco --only drc --seed $seed -j $jobs --out $run"
     setsid signoff run $config -D eco=$eco --only drc --seed $seed -j $jobs --out $run > $run.log 2>&1 &
     draw=$!
