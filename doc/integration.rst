@@ -186,11 +186,20 @@ Software sequence
    set get ``SLVERR`` and change nothing.
 3. Write SYMNUM with the slot and symbol of the next symbol to arrive,
    and read it back after that symbol to confirm which symbol it took.
-4. Write CTRL.ENABLE = 1.
+4. Write CTRL = 0x3 on release 1.5, which sets ENABLE and
+   HALT_ON_OVERFLOW in one write, or CTRL = 0x1 for the behaviour of
+   release 1.4. Every later CTRL write must keep bit 1 as chosen here,
+   because each CTRL write sets both bits.
 5. Read STATUS now and then, and write ones to clear what was seen.
+   With the halt set, a ring overflow stops admission until OVERFLOW is
+   cleared. The demapper then receives the rest of the one symbol that
+   was waiting ahead of the overflowing one and nothing that started
+   after it (Interface, section Overflow halt).
 
 After ``rst_n`` alone, step 3 must be repeated and a set committed
-again. After ``axi_rst_n`` alone, every step must be repeated.
+again, and an OVERFLOW that software had not yet read is lost with the
+status, so software must treat the reset as an overflow. After
+``axi_rst_n`` alone, every step must be repeated.
 
 Scan
 ----
@@ -325,62 +334,62 @@ Both layouts carry the same 40 clusters of spare cells (Specification,
 section Spare cells), so that a late fix can be made in metal only, on
 the base masks already made. The SoC team asks for such a fix with the
 change in RTL terms and the outline it takes, and we return it as a
-patch and a new layout:
+patch, a new layout and its views:
 
 1. The change is written as one patch against the released tree, RTL
-   together with the reference model, the specification and the
-   testbench, so that the bench judges the changed design. A real fix
-   goes into ``eco/``, and a drill into ``tests/cases/``. One patch
-   serves both outlines, since they share the netlist.
+   together with the reference model, the specification, the interface
+   and the testbench, so that the bench judges the changed design. A
+   real fix goes into ``eco/``, and a drill into ``tests/cases/``. One
+   patch serves both outlines, since they share the netlist.
 2. ``make eco ECO_PATCH=FILE`` applies it to a copy of the tree in the
-   outline's folder, synthesizes the copy, proves the new netlist
-   against the released one to find the registers and outputs whose
-   input logic changed, maps that logic onto the nearest free spares
-   within 60 um, and routes only the touched nets on the outline's
-   released database. Every base-layer cell, fill included, and the
-   pins and outline stay. Right after synthesis the new registers are
-   counted against the free spare flops, and a change that needs more
-   flops on a clock than any place of the layout has free within reach
-   stops there. If a needed cell type has no free spare within reach of
-   its patch group, the stage stops with a message that names every type
-   short, with the counts needed and free, and writes no layout. It also
-   stops, with no layout, where the proof leaves a point undecided
-   (``runs/r10_eco_drill.rst``).
-3. ``make eco-signoff ECO_NAME=NAME`` judges the result with the
-   outline's ECO configuration: the outline's locked limits, a
-   ``[frozen]`` table that holds the ports, base layers, pins, pin order
-   and outline of its released layout, equivalence of the new netlist
-   with the changed RTL's synthesis, and timing, DRC, LVS, IR drop and
-   the bench on the changed design. It times the 1.125 GHz grade only;
-   a fix for the landscape layout's 1.25 GHz grade must also be timed
-   with that grade's constraints.
+   outline's folder and synthesizes the copy. A dry run then counts
+   every spare type that the change needs, flops by clock, against the
+   free spares in the layout and within 60 um of each patch group, and
+   refuses a change that they can't take, naming each type short. The
+   new netlist is proved against the released one to find the changed
+   registers and outputs. The stage moves input pins of existing cells
+   where the change enters onto patch nets, choosing the released net
+   with the most slack, maps the patch logic onto the nearest free
+   spares, simulates the edited layout netlist against the new netlist
+   at every compare point, and routes only the touched nets. It stops,
+   with no layout, on a spare shortage, an undecided proof point, a
+   difference in that simulation, or a negative slack after the route
+   at the outline's fastest sign-off grade. Every base-layer cell, fill
+   included, and the pins and outline stay (``runs/r16_eco_stage.rst``).
+3. ``make eco-views``, ``make eco-checks`` and ``make eco-signoff``
+   write the fix's views, run the project's own checks on its layout,
+   and judge it with the outline's ECO configurations: the outline's
+   locked limits, a ``[frozen]`` table that holds the ports, base
+   layers, pins, pin order and outline of its released layout, goals of
+   no cell added, removed, moved or resized, and the rebuilt views.
+   ``make eco-drc-windows`` then holds the DRC draws to every window
+   that the fix's rerouted nets cross.
 
-``OUTLINE=portrait`` on both commands selects the portrait layout
-(``make eco OUTLINE=portrait ECO_PATCH=FILE``, then ``make eco-signoff
-OUTLINE=portrait ECO_NAME=NAME``). The landscape outline is the
-default. Each outline's configuration freezes the final DEF of its own
-released layout and records its figures under its own name:
+``OUTLINE=portrait`` on each command selects the portrait layout. Each
+configuration freezes the final DEF of its outline's released layout
+and records its figures under its own name:
 
-==========  ===================================  ======================  ==============================
-outline     configuration                        record name             folder
-==========  ===================================  ======================  ==============================
-landscape   ``signoff/pnc_eco.toml``             ``pnc-eco``             ``build/eco/NAME/``
-portrait    ``signoff/pnc_portrait_eco.toml``    ``pnc_portrait-eco``    ``build/portrait/eco/NAME/``
-==========  ===================================  ======================  ==============================
+==========  =========  ===================================  ======================  ==============================
+outline     grade      configuration                        record name             folder
+==========  =========  ===================================  ======================  ==============================
+landscape   1.125 GHz  ``signoff/pnc_eco.toml``             ``pnc-eco``             ``build/eco/NAME/``
+landscape   1.25 GHz   ``signoff/pnc_1250_eco.toml``        ``pnc_1250-eco``        ``build/eco/NAME/``
+portrait    1.125 GHz  ``signoff/pnc_portrait_eco.toml``    ``pnc_portrait-eco``    ``build/portrait/eco/NAME/``
+==========  =========  ===================================  ======================  ==============================
 
-The drill patch was run on the landscape layout r11
-(``runs/r12_eco_drill.rst``) and on the portrait layout r14
-(``runs/r15_portrait_eco_drill.rst``). On r14 the stage took six spares
-within 30 um and rerouted 15 nets with no cell moved, and its sign-off
-gave ``SIGNOFF PASS pnc_portrait-eco: 29 passed`` with the record
-written.
-
-The SoC receives the new GDS and netlist from the folder's ``final/``
-and replaces only the metal and via masks. The outline's pin table and
-abstract stay valid. The stage writes no new timing models: a fix whose
-ports' timing moves must have them made again from its layout. A spare
-flop that a fix takes into use stays on its scan chain, so the chain
-order in ``Scan`` above does not change.
+Release 1.5's overflow halt is such a fix on both layouts
+(``eco/halt_on_overflow.patch``, ``runs/r18_halt_fix.rst``). It moves
+two pins of base cells and takes 13 logic spares and one ``axi_clk``
+spare flop of a register-block cluster on each layout, and reroutes 31
+nets on r13 and 32 on r14. The SoC receives the new GDS and netlist
+from the folder's ``final/`` and ``views/`` and replaces only the metal
+and via masks. The abstract and the pin table do not change, which the
+ECO configurations hold. The timing models and constraints of the fix
+are committed in ``views/eco/`` (``pnc_eco_ss.lib``, ``pnc_eco_ff.lib``
+and ``pnc_eco.sdc`` at 1.125 GHz, ``pnc_eco_1250_*`` at 1.25 GHz and
+``pnc_portrait_eco_*`` for the portrait), each within 1 ps of flat
+timing. A spare flop that a fix takes into use stays on its scan chain,
+so the chain order in ``Scan`` above does not change.
 
 Known weaknesses
 ----------------

@@ -210,6 +210,36 @@ without the SRAMs. Each run has its record below the table.
      - 0 judged
      - 56,217
      - 10,114
+   * - r16
+     - ECO stage on the overflow halt: pins rewired where a change enters, spare count before the proof, timing gate; drills again
+     - GDS of the fix on r13 and r14 (stage only)
+     - +15.8 at 800 ps (r13), +47.0 at 888.9 ps (r14), stage timing
+     - 0
+     - +7.9
+     - 0
+     - 0 router violations
+     - 56,276 / 56,217
+     - 10,131 / 10,114
+   * - r17
+     - budget origin traced on the drills of r13 and r14
+     - sign-off slack only
+     - +52.1 (r14 drill)
+     - 0
+     - +6.2
+     - 0
+     - not run
+     - 56,217
+     - 10,114
+   * - r18
+     - release 1.5 fix (overflow halt) on r13 and r14: 2 pins, 13 spares and one flop each, 31 and 32 nets
+     - GDS, whole sign-off of pnc-eco, pnc_1250-eco and pnc_portrait-eco with record
+     - +44.4 / +13.5 (r13), +52.2 (r14)
+     - 0
+     - +7.7 (r13), +5.3 (r14)
+     - 0
+     - 0 in the default draw; rerouted windows not all drawn
+     - 56,276 / 56,217
+     - 10,131 / 10,114
 
 Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r03_mutant_bench.rst``, ``r04_rtl_freeze.rst``,
@@ -217,7 +247,8 @@ Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r08_eco_drill.rst``, ``r09_power_recovery.rst``, ``r10_eco_drill.rst``,
 ``r11_speed_grade.rst`` (with r09 at 800 ps and trial a), ``r12_eco_drill.rst``,
 ``r13_clock_tree.rst`` (landscape, release 1.4), ``r14_portrait.rst`` (portrait, release 1.4),
-``r15_portrait_eco_drill.rst``,
+``r15_portrait_eco_drill.rst``, ``r16_eco_stage.rst``,
+``r17_budget_origin.rst``, ``r18_halt_fix.rst`` (release 1.5),
 with ``register_gating.rst`` and ``scan_reorder.rst`` (the two trials),
 ``r06_drc_windows.rst``, ``r07_drc_windows.rst``,
 ``r09_drc_windows.rst``, ``r11_drc_windows.rst`` and ``r13_drc_windows.rst`` (DRC draws),

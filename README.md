@@ -19,6 +19,44 @@ column slot, signed off at 1.125 GHz.
 The pictures are the final layouts as `make final` drew them
 (`build/flow/final/pnc.png` and `build/portrait/flow/final/pnc.png`).
 
+## Release 1.5 (in progress)
+
+Release 1.5 is release 1.4's base layers with one functional fix in
+metal only on both layouts: CTRL bit 1, `HALT_ON_OVERFLOW`. While it
+is set, a ring overflow stops admission until software clears
+`OVERFLOW`, so that the SoC's firmware receives no symbol that started
+after the overflowing one (Specification and Interface, sections
+Overflow halt). With the bit clear the block is release 1.4, cycle for
+cycle, which `make eco-held` proves on the synthesized netlists. The
+change is the patch `eco/halt_on_overflow.patch` (specification,
+interface, RTL, model and bench, reviewed before its first metal fix;
+Design review, section Overflow halt), and `make eco` puts it onto the
+released databases with spare cells only. `rtl/`, `model/`, `tb/`, the
+constraints and the flow stay as released, and `make` rebuilds 1.4's
+layouts.
+
+On each layout the fix moves two input pins of base cells onto patch
+nets and takes 13 logic spares and one `axi_clk` spare flop of a
+register-block cluster; no base cell is added, removed, moved or
+resized, and only the fix's 31 (r13) and 32 (r14) nets are rerouted.
+Sign-off with `--record` on the tree of commit `3f080dd` gave:
+
+| configuration | layout | limits | verdict | setup at SS | hold at FF | power |
+|---|---|---|---|---|---|---|
+| `signoff/pnc_eco.toml` (pnc-eco) | r13 fix, 1.125 GHz | `pnc.limits.toml` | SIGNOFF PASS, 30 passed | +44.4 ps | +7.7 ps | 38.09 mW |
+| `signoff/pnc_1250_eco.toml` (pnc_1250-eco) | r13 fix, 1.25 GHz | `pnc_1250.limits.toml` | SIGNOFF PASS, 30 passed | +13.5 ps | +7.7 ps | 39.52 mW |
+| `signoff/pnc_portrait_eco.toml` (pnc_portrait-eco) | r14 fix, 1.125 GHz | `pnc_portrait.limits.toml` | SIGNOFF PASS, 30 passed | +52.2 ps | +5.3 ps | 37.71 mW |
+
+Every own check passed on both fixes (`make eco-checks`), and the
+fixes' timing models and constraints are in `views/eco/`, within 1 ps
+of flat timing; the abstracts and pin tables are unchanged. The
+records are `runs/r18_halt_fix.rst` (the fixes, with pictures of their
+regions), `runs/r16_eco_stage.rst` (the stage's faults and their fixes)
+and `runs/r17_budget_origin.rst` (the budgets' origin shift on a fix).
+Not done yet: sign-off's DRC draws on the fixes have not covered every
+window that a rerouted net crosses, and `make release` has not been run
+on 1.5. Release 1.4 stays buildable from commit `72404d8`.
+
 ## Release 1.4
 
 Release 1.4 adds the portrait derivative beside the landscape outline
@@ -271,20 +309,25 @@ link to a cache folder.
   releases 1.0 to 1.2 were written from it (`runs/r11_speed_grade.rst`,
   section Extraction).
 - The metal-only ECO stage maps only onto the spare types of a
-  cluster, within 60 um, and writes no new timing models. On the drill
-  the port budgets' origin, the mean clock arrival, read 0.8 ps later
-  with no clock net touched; the cause was not traced. Its early count
-  of new flops refuses a change only where the flops alone rule it out
-  (the too-large drill is refused later, at the spares' count), and the
-  cut expects a clock gate's compare point under another name than the
-  proof gives, so a change to a gate's enable would stop the stage
-  rather than pass (`runs/r10_eco_drill.rst`). The stage takes the
-  outline since 1.4; its drill on the portrait layout r14 gave `SIGNOFF
-  PASS pnc_portrait-eco: 29 passed` with 587 um of new wire, twice
-  r11's, because the two changed flops stand 114 um apart there
-  (`runs/r15_portrait_eco_drill.rst`). That the portrait's ECO
-  configuration takes the portrait limits rests on its include line,
-  which no check holds.
+  cluster, within 60 um, and puts no spare buffer on a new register's
+  long output wire: the portrait fix would miss the 800 ps constraints
+  by 3.2 ps, which its grade does not ask for. Its check before the
+  route is a simulation on biased draws; sign-off's equivalence check
+  is the proof (`runs/r16_eco_stage.rst`). A metal fix moves the port
+  budgets' origin by up to about 1.7 ps with no clock net touched,
+  because the extracted load of clock nets beside the rerouted nets
+  changes and the register nearest the mean arrival is a near-tie
+  (`runs/r17_budget_origin.rst`). That the portrait's ECO
+  configurations take the portrait limits rests on their include line,
+  which each run's log shows but no check holds.
+- DRC over the 1.5 fixes: the rerouted nets cross 36 windows on r13 and
+  72 on r14, of which sign-off's default draws held 14 and 15. Windows
+  cut for seeds 1 to 35 (r13) and 1 to 33 (r14) left 3 and 7 of them in
+  no draw. `make eco-drc-windows` runs the named seeds; their results
+  are in `runs/r18_halt_fix.rst`.
+- The overflow halt's `event_overflow` term can't be seen at the ports:
+  a start in its one cycle finds no free bank and is dropped anyway. A
+  bench mutant that removes it survives.
 - The layout tool times a gate's inputs that carry one signal as
   switching together. Sign-off does not, and the timing models are
   written as sign-off times, so they agree with sign-off rather than
