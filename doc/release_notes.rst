@@ -1,6 +1,92 @@
 Release notes, pnc
 ==================
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's base layers, r13 (landscape) and r14
+(portrait), with one functional fix in metal only: CTRL bit 1,
+``HALT_ON_OVERFLOW``. While it is set, a ring overflow stops admission
+until software clears ``OVERFLOW``, so that the SoC's firmware, which
+re-times its demapper after an overflow, receives no symbol that
+started after the overflowing one (Specification, section Overflow
+halt; Interface, section Overflow halt). With the bit clear the block
+is release 1.4, cycle for cycle. The change is
+``eco/halt_on_overflow.patch``, which ``make eco`` applies to a copy of
+the released tree. ``rtl/``, ``model/``, ``tb/``, the constraints and
+the flow stay as released, so that ``make`` still builds 1.4's
+databases. Release 1.4 stays buildable from commit ``72404d8``.
+
+==========  =========  =======================================  ===========  ======================
+outline     grade      configuration                            layout       sign-off
+==========  =========  =======================================  ===========  ======================
+landscape   1.125 GHz  ``signoff/pnc_eco.toml`` (pnc-eco)       r13 fix      SIGNOFF PASS, 30
+landscape   1.25 GHz   ``signoff/pnc_1250_eco.toml``            r13 fix      SIGNOFF PASS, 30
+                       (pnc_1250-eco)
+portrait    1.125 GHz  ``signoff/pnc_portrait_eco.toml``        r14 fix      SIGNOFF PASS, 30
+                       (pnc_portrait-eco)
+==========  =========  =======================================  ===========  ======================
+
+What changes from 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+* **Register.** CTRL bit 1 is ``HALT_ON_OVERFLOW``, reset by
+  ``axi_rst_n`` and read back. Every CTRL write with ``wstrb[0]`` high
+  writes both bits, so the bring-up ends with CTRL = 0x3 where the halt
+  is wanted (Integration notes, Software sequence). Software that wrote
+  ones to unused CTRL bits must now write 0 to bit 1.
+* **Admission.** A start that arrives while the bit is set and an
+  overflow has been seen is dropped as a disabled block drops it, with
+  ``DROPPED``. The halt counts the overflow from the cycle in which it
+  drops the open symbol, two cycles before ``OVERFLOW`` can be read, so
+  the start in the next valid cycle is halted too.
+* **Layouts.** On each layout the fix moves two input pins of base
+  cells onto patch nets and takes 13 logic spares and one ``axi_clk``
+  spare flop of a register-block cluster, which stays on its scan
+  chain. No base cell is added, removed, moved or resized, and 31
+  (r13) and 32 (r14) nets are rerouted (``runs/r18_halt_fix.rst``).
+* **Views.** The abstracts and pin tables do not change. The timing
+  models and constraints of the fixed layouts are in ``views/eco/``,
+  and the netlist, parasitics and GDS are built into each fix's folder.
+* **ECO stage.** The stage rewires base-cell pins where a change
+  enters, counts every spare type before the proof, simulates the
+  edited layout netlist at every compare point before the route, and
+  stops on a negative slack after it. A clock gate's enable can now be
+  changed. The budgets' origin shift seen on the drills is traced
+  (``runs/r16_eco_stage.rst``, ``runs/r17_budget_origin.rst``).
+
+Figures
+~~~~~~~
+
+=================================  ====================  ====================
+figure (sign-off, 1.125 GHz)       r13 fix               r14 fix
+=================================  ====================  ====================
+setup at SS                        +44.4 ps              +52.2 ps
+setup at SS, 1.25 GHz              +13.5 ps              not judged
+hold at FF                         +7.7 ps               +5.3 ps
+power on the workload              38.09 mW              37.71 mW
+static drop, worst rail            0.81%                 1.02%
+fix's worst path (stage timing)    +53.2 ps at 800 ps    +89.2 ps at 888.9 ps
+new wire                           1,001 um              1,392 um
+=================================  ====================  ====================
+
+The figures come from the sign-off runs with ``--record`` on the tree
+of commit ``3f080dd`` and the stage's own timing
+(``runs/r18_halt_fix.rst``). Every own check passed on both fixes.
+
+Known weaknesses of 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off's DRC draws on each fix have not yet covered every window
+  that the fix's rerouted nets cross: 33 of 36 on r13 and 49 of 72 on
+  r14 were drawn, all passing. Further draws by named seeds are run by
+  ``make eco-drc-windows``, and ``signoff/pending`` lists the item.
+* ``make release`` has not been run on release 1.5, which is therefore
+  not signed off.
+* The halt term ``event_overflow`` can't be seen at the ports, because
+  a start in its one cycle finds no free bank and is dropped anyway. A
+  bench mutant that removes it survives.
+
 Release 1.4
 -----------
 
