@@ -202,10 +202,13 @@ make signoff
 
 From a clean checkout with `build/` empty, this builds every stage that
 sign-off reads (synthesis to GDS and the hand-off views) in both
-outlines, runs the project's own checks on each layout, at both grades
-for the landscape one, and then the whole sign-off of `pnc`,
-`pnc_1250` and `pnc_portrait`, one after the other, and fails if any
-fails. `OUTLINES=portrait` or `OUTLINES=landscape` limits it to one
+outlines, puts the release fix (`RELEASE_ECO_PATCH`, the overflow
+halt) onto each layout with its views, runs the project's own checks on
+each layout and each fix, at both grades for the landscape one, and
+then the whole sign-off of `pnc`, `pnc_1250` and `pnc_portrait` and of
+the fixes' `pnc-eco`, `pnc_1250-eco` and `pnc_portrait-eco`, one after
+the other, and fails if any fails. It has not yet been run whole with
+the fixes. `OUTLINES=portrait` or `OUTLINES=landscape` limits it to one
 outline. `make signoff-record` also writes `runs/signoff.csv`, and
 `make release` applies sign-off's release bars. The 1.4 release run
 took 85 minutes from a clean checkout on a 15-core machine with
@@ -226,7 +229,8 @@ Earlier release runs, with fewer configurations, took 27 to 61 minutes
 | `make checks` | the project's own checks of the targets above, the landscape's timing checks at both grades |
 | `make check-exit-slack SPEED_GRADE=1250` | one timing check at one grade (1125 or 1250); the flow's stages default to 1250 |
 | `make eco ECO_PATCH=FILE` | a metal-only fix on the released layout, in `build/eco/NAME/`, or with `OUTLINE=portrait` on the portrait one in `build/portrait/eco/NAME/` (integration notes, metal-only fixes) |
-| `make eco-signoff ECO_NAME=NAME` | that fix judged with `signoff/pnc_eco.toml` or `signoff/pnc_portrait_eco.toml`; `make eco-signoff-record` also writes its figures under `pnc-eco` or `pnc_portrait-eco` |
+| `make eco-held`, `eco-views`, `eco-checks`, `eco-picture` (same `ECO_PATCH`) | the fix with its new register held at reset proved equal to the released synthesis; the fix's views; the own checks on its layout; a picture of its region |
+| `make eco-signoff ECO_PATCH=FILE` | that fix judged with `signoff/pnc_eco.toml` and `signoff/pnc_1250_eco.toml`, or `signoff/pnc_portrait_eco.toml`, then `make eco-drc-windows`; `make eco-signoff-record` also writes the figures under `pnc-eco`, `pnc_1250-eco` or `pnc_portrait-eco` |
 | `make report-hold`, `report-unit-paths`, `report-hold-buffers` | the hold, unit-path and hold-buffer reports that the run records quote |
 | `make report-register-gating`, `report-power-parts` | every register group with its clock gate and load duty, and the power by part, by threshold flavour and by clock, from a sign-off run's activity and power |
 | `make report-ir-map SIGNOFF_OUT=FOLDER` | the static drop's worst points beside their rail's via stack, and the current by class, SRAM and tile, from a sign-off run |
