@@ -78,7 +78,7 @@ Known weaknesses of 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * Sign-off's DRC draws on each fix have not yet covered every window
-  that the fix's rerouted nets cross: 33 of 36 on r13 and 57 of 72 on
+  that the fix's rerouted nets cross: 33 of 36 on r13 and 61 of 72 on
   r14 were drawn, all passing. Further draws by named seeds are run by
   ``make eco-drc-windows``, and ``signoff/pending`` lists the item.
 * ``make release`` has not been run on release 1.5, which is therefore

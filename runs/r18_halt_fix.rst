@@ -229,9 +229,9 @@ figure                             r13 fix               r14 fix
 windows the rerouted nets cross    36                    72
 in the default draw                14                    15
 further draws run to the end       seeds 14, 10, 20,     seeds 11, 14, 28,
-                                   5, 8                  19, 7, 20
-windows drawn, violations          33 of 36, 0           57 of 72, 0
-never drawn                        22,1 22,2 24,2        15, listed by the
+                                   5, 8                  19, 7, 20, 23, 17, 26
+windows drawn, violations          33 of 36, 0           61 of 72, 0
+never drawn                        22,1 22,2 24,2        11, listed by the
                                                          target
 =================================  ====================  ====================
 
@@ -240,7 +240,7 @@ blocks break too. On r13 the three windows left out lie at the die's
 south edge below the register block, where the halt register's nets
 (``_015229_``, the fix's nets 0 and 1 and the read-back taps) run to
 the AXI pins' side, and none of the 35 seeds whose windows were cut
-drew them. On r14 seven more named seeds (23, 17, 26, 3, 30, 31, 8) were
+drew them. On r14 four more named seeds (3, 30, 31, 8) were
 running when this record was written and are not counted; cut without
 the deck, they would bring the count to 65 of 72, and seven windows
 beside the west SRAM column (columns 5 to 7, rows 13 to 20) and at

@@ -55,7 +55,7 @@ regions), `runs/r16_eco_stage.rst` (the stage's faults and their fixes)
 and `runs/r17_budget_origin.rst` (the budgets' origin shift on a fix).
 Not done yet: sign-off's DRC draws on the fixes, all passing, have
 covered 33 of the 36 windows that the fix's rerouted nets cross on r13
-and 57 of 72 on r14, which `signoff/pending` lists as
+and 61 of 72 on r14, which `signoff/pending` lists as
 `eco_drc_windows`, and `make release` has not been run on 1.5. The
 release is therefore not signed off. Release 1.4 stays buildable from commit `72404d8`.
 
