@@ -481,10 +481,16 @@ ECO_DRC_SEEDS ?= $(ECO_DRC_SEEDS_$(OUTLINE))
 ECO_DRC_JOBS ?= 4
 ECO_DRC_CONFIG = $(firstword $(ECO_CONFIGS_$(OUTLINE)))
 ECO_DRC_OUT = $(call eco_signoff_out,$(ECO_DRC_CONFIG))
+# ECO_DRC_EARLIER=DIR takes a seed's draw from the sign-off folder DIR of another build instead of drawing it again,
+# where sign-off's drc passed there on a GDS with this fix's SHA-256; any other draw is drawn again.
+ECO_DRC_EARLIER ?=
+ECO_DRC_EARLIER_DRAWS = $(if $(ECO_DRC_EARLIER),$(filter-out %.log,$(wildcard \
+    $(ECO_DRC_EARLIER)/$(notdir $(ECO_DRC_OUT))_drc_seed*)))
 
 .PHONY: eco-drc-windows
 eco-drc-windows:
 	scripts/eco_drc_draws.sh $(ECO_DRC_CONFIG) $(ECO_DIR) $(ECO_DRC_OUT) $(ECO_DRC_JOBS) "$(ECO_DRC_SEEDS)" \
+	    "$(filter $(foreach seed,$(ECO_DRC_SEEDS),%_drc_seed$(seed)),$(ECO_DRC_EARLIER_DRAWS))" \
 	    $(wildcard $(foreach config,$(ECO_CONFIGS_$(OUTLINE)),$(call eco_signoff_out,$(config))) \
 	    $(filter-out %.log,$(wildcard $(ECO_DRC_OUT)_drc_seed*)))
 

@@ -1,14 +1,31 @@
 #!/bin/bash
-# Usage: eco_drc_draws.sh CONFIG ECO_DIR OUT JOBS "SEEDS" FOLDER...
+# Usage: eco_drc_draws.sh CONFIG ECO_DIR OUT JOBS "SEEDS" "EARLIER" FOLDER...
+# EARLIER names folders of draws made before, in another build: a draw of one of the SEEDS is taken from them, and
+# not drawn again, only where sign-off's drc passed on a GDS whose SHA-256 is that of this fix's GDS.
 config=$1
 eco=$2
 out=$3
 jobs=$4
 seeds=$5
-shift 5
+earlier=$6
+shift 6
 folders="$*"
 record=${out}_drc_windows.txt
 windows="$eco/final/pnc.def $eco/final/eco.txt"
+
+# EARLIER DRAWS OF THIS GDS
+digest=$(sha256sum $eco/final/pnc.gds | cut -d ' ' -f 1)
+for draw in $earlier; do
+    case " $folders " in *"_drc_seed${draw##*_drc_seed} "*) continue ;; esac
+    if python3 -c 'import json, sys; run = json.load(open(sys.argv[1] + "/report.json")); \
+            sys.exit(0 if run["checks"].get("drc", {}).get("status") == "pass" \
+            and sys.argv[2] in run.get("inputs", {}).values() else 1)' $draw $digest 2> /dev/null; then
+        echo "taken from an earlier build: $draw, whose drc passed on this GDS ($digest)"
+        folders="$folders $draw"
+    else
+        echo "not taken: $draw, whose drc did not pass on this GDS ($digest)"
+    fi
+done
 
 # WINDOWS OF THE FIX
 python3 scripts/drc_windows.py nets $windows $eco/final/pnc.gds $folders > $record 2>&1
@@ -21,7 +38,7 @@ total=$(sed -n "s/.* of the die's \([0-9]*\) windows.*/\1/p" $record | head -n 1
 for seed in $seeds; do
     [ $status -eq 1 ] || break
     run=${out}_drc_seed$seed
-    case " $folders " in *" $run "*) continue ;; esac
+    case " $folders " in *"_drc_seed$seed "*) continue ;; esac
     echo "signoff run $config -D eco=$eco --only drc --seed $seed -j $jobs --out $run"
     setsid signoff run $config -D eco=$eco --only drc --seed $seed -j $jobs --out $run > $run.log 2>&1 &
     draw=$!
