@@ -217,35 +217,51 @@ DRC over the fix
 Sign-off's DRC runs the deck on 128 of the die's 638 windows, drawn
 with a bias toward windows with more wire. ``make eco-drc-windows``
 lists the windows that the fix's rerouted nets cross and holds them to
-the draws of passing drc runs on the fix's own GDS, drawing again with
-the seeds that it names. The seeds were chosen by cutting the windows
-of seeds 1 to 35 (r13) and 1 to 33 (r14) without running the deck, and
-taking, one after the other, the seed that added the most windows that
-the default draw left out.
+the draws of passing drc runs on the fix's own GDS (its SHA-256 in the
+run's report), drawing again with the seeds that it names. The seeds
+were chosen by cutting the windows of many seeds without running the
+deck (``signoff run ... --only drc --seed N``, stopped once the
+windows were written; r13: seeds 1 to 95 and the even seeds 96 to 194,
+r14: seeds 1 to 33 and 36 onward): first, one after the other, the
+seed that added the most windows that the default draw left out, then
+each seed that alone drew a window still left out.
 
 =================================  ====================  ====================
 figure                             r13 fix               r14 fix
 =================================  ====================  ====================
 windows the rerouted nets cross    36                    72
-in the default draw                14                    15
+in the default draws               14                    15
 further draws run to the end       seeds 14, 10, 20,     seeds 11, 14, 28,
-                                   5, 8                  19, 7, 20, 23, 17, 26
-windows drawn, violations          33 of 36, 0           61 of 72, 0
-never drawn                        22,1 22,2 24,2        11, listed by the
-                                                         target
+                                   5, 8, 40, 44, 168     19, 7, 20, 23, 17,
+                                                         26, 3, 30, 31, 8,
+                                                         42, 55, 62, 75,
+                                                         129, 140
+windows drawn, violations          36 of 36, 0           71 of 72, 0
+never drawn                        none                  7,17
 =================================  ====================  ====================
 
-Every draw passed with no violation outside the 13 rules that stock
-blocks break too. On r13 the three windows left out lie at the die's
-south edge below the register block, where the halt register's nets
-(``_015229_``, the fix's nets 0 and 1 and the read-back taps) run to
-the AXI pins' side, and none of the 35 seeds whose windows were cut
-drew them. On r14 four more named seeds (3, 30, 31, 8) were
-running when this record was written and are not counted; cut without
-the deck, they would bring the count to 65 of 72, and seven windows
-beside the west SRAM column (columns 5 to 7, rows 13 to 20) and at
-(12, 22) were in none of the 33 cut draws. The item stands in ``signoff/pending`` until every
-window is drawn.
+Every draw passed with no violation outside the 13 or 14 rules that
+stock blocks break too (``make eco-drc-windows`` on this tree, with
+the draws in ``build/signoff``): ``CHECK eco_drc_windows: 36 of 36
+windows ... PASS`` on r13 and ``71 of 72 ... FAIL`` on r14. The window
+left out, (7, 17), lies beside the west SRAM column of r14 and is
+crossed by the fix's net 0 only; it was in none of the cut draws
+(seeds 1 to 33 and 36 to the last listed under Unchecked). The windows
+that took the longest to draw were few in wire: counted from each
+fix's DEF (``python3 scripts/drc_windows.py wire DEF 638 WINDOW...``),
+r14's (5, 17), (6, 13) and (7, 17), first drawn by seeds 140, 129 and
+none, hold 23, 49 and 109 um of signal wire, ranks 472, 421 and 356 of
+638, against a median window's 175 um, which fits the draw's bias.
+r13's (24, 2), first drawn by seed 168, holds 399 um, rank 261,
+against a median of 206 um, so wire alone does not explain its rarity;
+this was not traced further. The item stands in ``signoff/pending``
+until every window is drawn.
+
+The check takes a draw only where sign-off's drc passed on this fix's
+GDS: given the ECO drill's sign-off folder as an earlier draw, it
+refused it (``not taken: build/signoff/eco_eco_drill, whose drc did
+not pass on this GDS``), and with only the default draws and seed 14
+it failed at 25 of 36.
 
 Unchecked
 ---------

@@ -11,7 +11,8 @@ What was run
 an empty folder and ``HOME`` an empty folder, on a 15-core machine with
 47 GiB, on 2026-12-24 from 17:59 to 19:25 UTC: 85.1 minutes of wall time.
 It built both outlines and ran the three configurations with the
-release bars, one after the other. TIMELINE
+release bars, one after the other: 14 minutes for both flows, 19 for
+the own checks and 52 for the three sign-offs.
 
 The record that the release bars compare against is the one in
 ``runs/signoff.csv`` written by ``make signoff-record`` on the tree of

@@ -214,7 +214,46 @@ def check_gain(layout_def, route_report, total, new, folders):
     return 0 if added else 1
 
 
+def window_wire(layout_def, total, windows):
+    """The routed signal wire in each named window of the die, special nets left out, beside the median window's."""
+    names = []
+    listing = False
+    with open(layout_def) as layout:
+        for line in layout:
+            words = line.split()
+            if words and words[0] == "NETS":
+                listing = True
+            elif words[:2] == ["END", "NETS"]:
+                break
+            elif listing and words and words[0] == "-":
+                names.append(words[1])
+    boxes, die = net_boxes(layout_def, names)
+    columns, rows = grid(total, die[2] - die[0], die[3] - die[1])
+    step_x, step_y = (die[2] - die[0]) / columns, (die[3] - die[1]) / rows
+    wire = {(column, row): 0.0 for column in range(columns) for row in range(rows)}
+    for found in boxes.values():
+        for left, bottom, right, top in found:
+            length = (right - left) + (top - bottom)
+            # A segment's length is shared among the windows along it, in steps of at most 1 um.
+            steps = max(1, int(length))
+            for step in range(steps):
+                x = left + (right - left) * (step + 0.5) / steps
+                y = bottom + (top - bottom) * (step + 0.5) / steps
+                window = (min(int((x - die[0]) / step_x), columns - 1), min(int((y - die[1]) / step_y), rows - 1))
+                wire[window] += length / steps
+    ranked = sorted(wire, key=wire.get, reverse=True)
+    print(f"{layout_def}: {columns} columns by {rows} rows, median window {wire[ranked[len(ranked) // 2]]:.0f} um "
+          f"of signal wire")
+    for column, row in windows:
+        print(f"window {column},{row}: {wire[(column, row)]:.0f} um, "
+              f"rank {ranked.index((column, row)) + 1} of {len(ranked)}")
+    return 0
+
+
 def main():
+    if sys.argv[1] == "wire":
+        sys.exit(window_wire(sys.argv[2], int(sys.argv[3]),
+                             [tuple(int(value) for value in word.split(",")) for word in sys.argv[4:]]))
     if sys.argv[1] == "gain":
         sys.exit(check_gain(sys.argv[2], sys.argv[3], int(sys.argv[4]), sys.argv[5], sys.argv[6:]))
     if sys.argv[1] == "nets":
