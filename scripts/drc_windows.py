@@ -1,3 +1,4 @@
+import functools
 import glob
 import hashlib
 import json
@@ -133,26 +134,69 @@ def die_window_count(folder):
     return None
 
 
+@functools.lru_cache(maxsize=None)
+def sha256(path):
+    with open(path, "rb") as stream:
+        return hashlib.sha256(stream.read()).hexdigest()
+
+
+@functools.lru_cache(maxsize=None)
+def undated_digest(path):
+    """The GDS's digest with the dates of its library and cell headers (BGNLIB, BGNSTR) left out."""
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        data = stream.read()
+    offset = 0
+    while offset + 4 <= len(data):
+        length = int.from_bytes(data[offset:offset + 2], "big")
+        if length < 4:
+            break
+        record = data[offset:offset + length]
+        if record[2] in (0x01, 0x05):
+            record = record[:4] + bytes(len(record) - 4)
+        digest.update(record)
+        offset += length
+    return digest.hexdigest()
+
+
+def judged(folder, gds):
+    """Whether sign-off's drc in FOLDER passed on GDS: on this very file, or on a GDS that the run's own build still
+    holds, with the digest that the run read, and that differs from this one only in its headers' dates. Gives the
+    verdict and the reason."""
+    path = os.path.join(folder, "report.json")
+    if not os.path.exists(path):
+        return False, f"{folder} has no report"
+    with open(path) as report:
+        run = json.load(report)
+    status = run["checks"].get("drc", {}).get("status")
+    if status != "pass":
+        return False, f"{folder}: drc is {status or 'not run'}"
+    inputs = run.get("inputs", {})
+    if sha256(gds) in inputs.values():
+        return True, f"{folder}: drc passed on this GDS"
+    # A run's inputs are named from its project's root, the folder above build/signoff/NAME.
+    root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(folder))))
+    for name, digest in inputs.items():
+        if not name.endswith(".gds"):
+            continue
+        earlier = os.path.join(root, name)
+        if os.path.exists(earlier) and sha256(earlier) == digest and undated_digest(earlier) == undated_digest(gds):
+            return True, f"{folder}: drc passed on {earlier}, which differs from this GDS only in its headers' dates"
+    return False, f"{folder} judged another GDS than {gds}"
+
+
 def check_nets(layout_def, route_report, gds, folders):
-    # A draw counts only where sign-off's drc passed on this very GDS.
-    with open(gds, "rb") as stream:
-        digest = hashlib.sha256(stream.read()).hexdigest()
+    # A draw counts only where sign-off's drc passed on this GDS, or on one that differs from it only in dates.
     faults = []
     usable = []
     total = None
     for folder in folders:
-        path = os.path.join(folder, "report.json")
-        if not os.path.exists(path):
-            faults.append(f"{folder} has no report")
-            continue
-        with open(path) as report:
-            run = json.load(report)
-        status = run["checks"].get("drc", {}).get("status")
-        if status != "pass":
-            faults.append(f"{folder}: drc is {status or 'not run'}")
-        elif digest not in run.get("inputs", {}).values():
-            faults.append(f"{folder} judged another GDS than {gds}")
+        passed, reason = judged(folder, gds)
+        if not passed:
+            faults.append(reason)
         else:
+            if "only in its headers' dates" in reason:
+                print(reason)
             usable.append(folder)
             total = total or die_window_count(folder)
     if total is None:
@@ -251,6 +295,10 @@ def window_wire(layout_def, total, windows):
 
 
 def main():
+    if sys.argv[1] == "judged":
+        passed, reason = judged(sys.argv[2], sys.argv[3])
+        print(("taken: " if passed else "not taken: ") + reason)
+        sys.exit(0 if passed else 1)
     if sys.argv[1] == "wire":
         sys.exit(window_wire(sys.argv[2], int(sys.argv[3]),
                              [tuple(int(value) for value in word.split(",")) for word in sys.argv[4:]]))

@@ -1,7 +1,9 @@
 #!/bin/bash
 # Usage: eco_drc_draws.sh CONFIG ECO_DIR OUT JOBS "SEEDS" "EARLIER" FOLDER...
 # EARLIER names folders of draws made before, in another build: a draw of one of the SEEDS is taken from them, and
-# not drawn again, only where sign-off's drc passed on a GDS whose SHA-256 is that of this fix's GDS.
+# not drawn again, only where sign-off's drc passed on this fix's GDS (its SHA-256), or on a GDS that the other
+# build still holds, with the SHA-256 that the run read, and that differs from this one only in the dates that the
+# GDS writer puts into the library's and each cell's header.
 config=$1
 eco=$2
 out=$3
@@ -14,16 +16,10 @@ record=${out}_drc_windows.txt
 windows="$eco/final/pnc.def $eco/final/eco.txt"
 
 # EARLIER DRAWS OF THIS GDS
-digest=$(sha256sum $eco/final/pnc.gds | cut -d ' ' -f 1)
 for draw in $earlier; do
     case " $folders " in *"_drc_seed${draw##*_drc_seed} "*) continue ;; esac
-    if python3 -c 'import json, sys; run = json.load(open(sys.argv[1] + "/report.json")); \
-            sys.exit(0 if run["checks"].get("drc", {}).get("status") == "pass" \
-            and sys.argv[2] in run.get("inputs", {}).values() else 1)' $draw $digest 2> /dev/null; then
-        echo "taken from an earlier build: $draw, whose drc passed on this GDS ($digest)"
+    if python3 scripts/drc_windows.py judged $draw $eco/final/pnc.gds; then
         folders="$folders $draw"
-    else
-        echo "not taken: $draw, whose drc did not pass on this GDS ($digest)"
     fi
 done
 
