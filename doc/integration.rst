@@ -389,7 +389,15 @@ are committed in ``views/eco/`` (``pnc_eco_ss.lib``, ``pnc_eco_ff.lib``
 and ``pnc_eco.sdc`` at 1.125 GHz, ``pnc_eco_1250_*`` at 1.25 GHz and
 ``pnc_portrait_eco_*`` for the portrait), each within 1 ps of flat
 timing. A spare flop that a fix takes into use stays on its scan chain,
-so the chain order in ``Scan`` above does not change.
+so the chain order in ``Scan`` above does not change. The release run
+of 1.5 gave ``SIGNOFF PASS`` for ``pnc-eco``, ``pnc_1250-eco`` and
+``pnc_portrait-eco`` with the release bars on a clean checkout of
+commit ``1601fca`` (``runs/release.rst``, section Release 1.5).
+Sign-off's DRC draws on the fixes, all passing, cover every window
+that r13's rerouted nets cross and 71 of r14's 72; r14's window at
+69.4 to 79.3 um by 165.4 to 175.1 um, beside the west SRAM column,
+was not drawn, and should be covered by the SoC's own DRC over the
+merged layout.
 
 Known weaknesses
 ----------------

@@ -17,13 +17,24 @@ the released tree. ``rtl/``, ``model/``, ``tb/``, the constraints and
 the flow stay as released, so that ``make`` still builds 1.4's
 databases. Release 1.4 stays buildable from commit ``72404d8``.
 
+The release run, ``make release`` on a clean checkout of commit
+``1601fca``, rebuilt all four layouts byte for byte (DEF) in 203
+minutes and gave ``SIGNOFF PASS`` for all six configurations with
+sign-off's release bars, 31 passed each. It exited with 2 on the
+project's DRC check over the fixes, whose named draws it could not
+take by digest from the record build, since a GDS carries its write
+dates, and whose own draws were stopped for time; with ``2be3d91`` the
+check took them on the release build and gave 36 of 36 rerouted
+windows drawn on r13 and 71 of 72 on r14 (``runs/release.rst``,
+section Release 1.5).
+
 ==========  =========  =======================================  ===========  ======================
 outline     grade      configuration                            layout       sign-off
 ==========  =========  =======================================  ===========  ======================
-landscape   1.125 GHz  ``signoff/pnc_eco.toml`` (pnc-eco)       r13 fix      SIGNOFF PASS, 30
-landscape   1.25 GHz   ``signoff/pnc_1250_eco.toml``            r13 fix      SIGNOFF PASS, 30
+landscape   1.125 GHz  ``signoff/pnc_eco.toml`` (pnc-eco)       r13 fix      SIGNOFF PASS, 31
+landscape   1.25 GHz   ``signoff/pnc_1250_eco.toml``            r13 fix      SIGNOFF PASS, 31
                        (pnc_1250-eco)
-portrait    1.125 GHz  ``signoff/pnc_portrait_eco.toml``        r14 fix      SIGNOFF PASS, 30
+portrait    1.125 GHz  ``signoff/pnc_portrait_eco.toml``        r14 fix      SIGNOFF PASS, 31
                        (pnc_portrait-eco)
 ==========  =========  =======================================  ===========  ======================
 
@@ -70,19 +81,20 @@ fix's worst path (stage timing)    +53.2 ps at 800 ps    +89.2 ps at 888.9 ps
 new wire                           1,001 um              1,392 um
 =================================  ====================  ====================
 
-The figures come from the sign-off runs with ``--record`` on the tree
-of commit ``3f080dd`` and the stage's own timing
+The verdicts above are the release run's on ``1601fca``. The figures
+come from the sign-off runs with ``--record`` on the tree of commit
+``3f080dd``, which the release run matched, and the stage's own timing
 (``runs/r18_halt_fix.rst``). Every own check passed on both fixes.
 
 Known weaknesses of 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* Sign-off's DRC draws on each fix have not yet covered every window
-  that the fix's rerouted nets cross: 33 of 36 on r13 and 61 of 72 on
-  r14 were drawn, all passing. Further draws by named seeds are run by
-  ``make eco-drc-windows``, and ``signoff/pending`` lists the item.
-* ``make release`` has not been run on release 1.5, which is therefore
-  not signed off.
+* Sign-off's DRC draws on each fix, all passing, cover all 36 windows
+  that r13's rerouted nets cross and 71 of r14's 72; r14's window
+  (7, 17), beside the west SRAM column, was in none of 197 cut draws,
+  and ``signoff/pending`` lists the item.
+* ``make release`` exits with 2 on that check, and took the draws only
+  in a run after it (``runs/release.rst``).
 * The halt term ``event_overflow`` can't be seen at the ports, because
   a start in its one cycle finds no free bank and is dropped anyway. A
   bench mutant that removes it survives.

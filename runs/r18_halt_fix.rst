@@ -218,13 +218,13 @@ Sign-off's DRC runs the deck on 128 of the die's 638 windows, drawn
 with a bias toward windows with more wire. ``make eco-drc-windows``
 lists the windows that the fix's rerouted nets cross and holds them to
 the draws of passing drc runs on the fix's own GDS (its SHA-256 in the
-run's report), drawing again with the seeds that it names. The seeds
-were chosen by cutting the windows of many seeds without running the
-deck (``signoff run ... --only drc --seed N``, stopped once the
-windows were written; r13: seeds 1 to 95 and the even seeds 96 to 194,
-r14: seeds 1 to 33 and 36 onward): first, one after the other, the
-seed that added the most windows that the default draw left out, then
-each seed that alone drew a window still left out.
+run's report, or one that differs from it only in header dates),
+drawing again with the seeds that it names. The seeds were chosen by
+cutting the windows of many seeds without running the deck
+(``signoff run ... --only drc --seed N``, stopped once the windows
+were written; the seeds are listed under Unchecked): first, one after
+the other, the seed that added the most windows that the default draw
+left out, then each seed that alone drew a window still left out.
 
 =================================  ====================  ====================
 figure                             r13 fix               r14 fix
@@ -246,7 +246,7 @@ the draws in ``build/signoff``): ``CHECK eco_drc_windows: 36 of 36
 windows ... PASS`` on r13 and ``71 of 72 ... FAIL`` on r14. The window
 left out, (7, 17), lies beside the west SRAM column of r14 and is
 crossed by the fix's net 0 only; it was in none of the cut draws
-(seeds 1 to 33 and 36 to the last listed under Unchecked). The windows
+(the seeds listed under Unchecked). The windows
 that took the longest to draw were few in wire: counted from each
 fix's DEF (``python3 scripts/drc_windows.py wire DEF 638 WINDOW...``),
 r14's (5, 17), (6, 13) and (7, 17), first drawn by seeds 140, 129 and
@@ -266,8 +266,13 @@ it failed at 25 of 36.
 Unchecked
 ---------
 
-* ``make release`` has not been run on release 1.5.
-* The DRC windows above were not all drawn.
+* ``make release`` on a clean checkout of ``1601fca`` gave ``SIGNOFF
+  PASS`` for all six configurations but exited with 2 on this DRC
+  check, whose named draws it could not take by digest and which were
+  stopped for time (``runs/release.rst``, section Release 1.5).
+* r14's window (7, 17) was in no draw. The cut draws held to it were
+  seeds 1 to 32 and 36 to 200 on r14 (197 draws); on r13 seeds 1 to 33,
+  36 to 95 and the even seeds 96 to 194 (143 draws) were cut.
 * ``eco_check`` before the route is a simulation; the proof of each
   fix's layout against the patched RTL is sign-off's ``equiv``.
 * The bench mutant that removes the halt's ``event_overflow`` term

@@ -1,6 +1,134 @@
 Release runs
 ============
 
+Release 1.5
+-----------
+
+What was run
+~~~~~~~~~~~~
+
+``make release ECO_DRC_EARLIER=/var/cache/pnc/build/signoff`` on a
+clean clone of commit ``1601fca``, with ``build/`` an empty folder and
+``HOME`` an empty folder, on a 15-core machine with 47 GiB, on
+2026-12-25 from 03:18 to 06:41 UTC: 203.4 minutes of wall time. It
+built both outlines, put the release fix (``eco/halt_on_overflow.patch``)
+onto each layout with its views, ran the own checks on the four
+layouts, and ran the six configurations with the release bars, one
+after the other. ``ECO_DRC_EARLIER`` named the record build's
+sign-off folder, from which the DRC check over each fix was to take
+the named seeds' draws by the GDS's digest. By the logs' times: both
+flows, both fixes and their views 03:18 to 03:51; the own checks
+03:51 to 04:31; ``pnc`` 04:31 to 04:52, ``pnc_1250`` to 05:26,
+``pnc_portrait`` to 05:42, ``pnc-eco`` to 05:57, ``pnc_1250-eco`` to
+06:12, the DRC check over the r13 fix to 06:25 (below) and
+``pnc_portrait-eco`` to 06:39 and the DRC check over the r14 fix to
+06:41. Further DRC draws and a CI run shared the machine from 03:18 to
+about 03:40 and from 04:53 to 05:38.
+
+The records that the release bars compare against are those in
+``runs/signoff.csv``: the ``pnc``, ``pnc_1250`` and ``pnc_portrait``
+rows written by ``make signoff-record`` on the tree of ``0e7b032``
+(release 1.4), and the ``pnc-eco``, ``pnc_1250-eco`` and
+``pnc_portrait-eco`` rows written with ``--record`` on the tree of
+``3f080dd``. Between those trees and ``1601fca`` the RTL, the patch,
+the constraints, the layout stages and the ECO stage did not change;
+the commits added run records, documentation, the DRC check's named
+seeds and its ``ECO_DRC_EARLIER``.
+
+Verdict
+~~~~~~~
+
+::
+
+   SIGNOFF PASS pnc: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS pnc_1250: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS pnc_portrait: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS pnc-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS pnc_1250-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS pnc_portrait-eco: 31 passed; not applicable: antenna, levels, faults
+
+``make release`` exited with 2: every configuration passed, and the
+project's DRC check over each fix failed. The clean checkout built the
+four layouts (r13, r14 and their fixes) with final DEFs byte for byte
+those of the record build. Their GDS files differ from the record
+build's only in the dates that the GDS writer puts into the library's
+and each cell's header (245 records on r13's fix, 244 on the others),
+so the check took none of the record build's draws by digest and
+started the first named seed's draw itself. At 12 to 20 minutes for
+each of 7 (r13) and 17 (r14) seeds, one after the other, the draws
+would not have ended within the session, so each outline's first draw
+was stopped by hand soon after it began, and the check failed on it:
+``FAULT build/signoff/release/eco_halt_on_overflow_drc_seed14 has no
+report``, 14 of 36 windows drawn by the two configurations' own draws,
+and ``FAULT ..._drc_seed11 has no report``, 15 of 72. The
+configurations' own drc passed on each fix's default draw.
+
+Commit ``2be3d91`` lets the check take an earlier build's draw where
+the GDS that the draw judged is still in that build, has the digest
+that the draw's report holds, and differs from the fix's GDS only in
+those dates. On the release build afterwards, with the two stopped
+draws' folders deleted, the check ran twice. The first run, by a
+mistake still at ``1601fca``, drew seed 14 on r13's release GDS to
+the end (drc passed, 19 crossed windows) before it was stopped in
+seed 10's draw, whose folder was deleted. The second, at ``2be3d91``
+(``make eco-drc-windows ECO_SIGNOFF_DIR=build/signoff/release
+ECO_DRC_EARLIER=/var/cache/pnc/build/signoff``, once for each
+outline), took the other named draws from the record build so (7 on
+r13, 19 on r14) and drew nothing new::
+
+   CHECK eco_drc_windows: 36 of 36 windows that the rerouted nets cross were drawn by 10 passing draws, 0 not drawn, 0 faults: PASS
+   CHECK eco_drc_windows: 71 of 72 windows that the rerouted nets cross were drawn by 20 passing draws, 1 not drawn, 0 faults: FAIL
+
+r14's window (7, 17) is undrawn as on the record build
+(``runs/r18_halt_fix.rst``, section DRC over the fix), and the item
+stays in ``signoff/pending``.
+
+``rebuilt`` found the five views of each configuration, as the commit
+holds them, equal to the ones just built (the fixes' timing models and
+constraints in ``views/eco/``, and the released abstract and pin table
+for the fixes). ``record`` found all 19 recorded figures of each
+configuration within their bounds: setup 0.045214, 0.014314, 0.050926,
+0.044439, 0.013539 and 0.052217 ns, hold 0.007682, 0.007682, 0.006942,
+0.007682, 0.007682 and 0.005292 ns, power 38.092, 39.518, 37.704,
+38.093, 39.519 and 37.705 mW. All 30 planted faults of the released
+configurations were caught (26 for ``pnc``, two for each other). The
+ECO configurations plant none. ``frozen`` found no change of ports,
+base layers, pins, pin order or outline on either fix, and the goals
+held 0 cells added, removed, moved or resized. All 54 own checks
+passed on the four layouts.
+
+Excerpts of the report
+~~~~~~~~~~~~~~~~~~~~~~
+
+From ``build/signoff/release/pnc.log`` and the logs beside it, times
+left out::
+
+   pnc                    pnc_1250               pnc_portrait
+   PASS  lock     3 of 3  PASS  lock     3 of 3  PASS  lock     3 of 3
+   PASS  rebuilt  5 of 5  PASS  rebuilt  5 of 5  PASS  rebuilt  5 of 5
+   PASS  slack   36 of 36 PASS  slack   36 of 36 PASS  slack   36 of 36
+   PASS  equiv    6 of 6  PASS  equiv    6 of 6  PASS  equiv    6 of 6
+   PASS  drc      3 of 3  PASS  drc      3 of 3  PASS  drc      3 of 3
+   PASS  goals    6 of 6  PASS  goals    6 of 6  PASS  goals    6 of 6
+   PASS  faults  26 of 26 PASS  faults   2 of 2  PASS  faults   2 of 2
+   PASS  record  19 of 19 PASS  record  19 of 19 PASS  record  19 of 19
+
+   pnc-eco                pnc_1250-eco           pnc_portrait-eco
+   PASS  lock     2 of 2  PASS  lock     2 of 2  PASS  lock     2 of 2
+   PASS  rebuilt  5 of 5  PASS  rebuilt  5 of 5  PASS  rebuilt  5 of 5
+   PASS  slack   36 of 36 PASS  slack   36 of 36 PASS  slack   36 of 36
+   PASS  frozen   5 of 5  PASS  frozen   5 of 5  PASS  frozen   5 of 5
+   PASS  equiv    6 of 6  PASS  equiv    6 of 6  PASS  equiv    6 of 6
+   PASS  drc      3 of 3  PASS  drc      3 of 3  PASS  drc      3 of 3
+   PASS  goals    8 of 8  PASS  goals    8 of 8  PASS  goals    8 of 8
+   PASS  record  19 of 19 PASS  record  19 of 19 PASS  record  19 of 19
+
+Each log's first line names the limits file that its configuration
+includes: ``signoff/pnc.limits.toml`` for ``pnc`` and ``pnc-eco``,
+``signoff/pnc_1250.limits.toml`` for ``pnc_1250`` and
+``pnc_1250-eco``, ``signoff/pnc_portrait.limits.toml`` for
+``pnc_portrait`` and ``pnc_portrait-eco``.
+
 Release 1.4
 -----------
 

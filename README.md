@@ -19,7 +19,7 @@ column slot, signed off at 1.125 GHz.
 The pictures are the final layouts as `make final` drew them
 (`build/flow/final/pnc.png` and `build/portrait/flow/final/pnc.png`).
 
-## Release 1.5 (in progress)
+## Release 1.5
 
 Release 1.5 is release 1.4's base layers with one functional fix in
 metal only on both layouts: CTRL bit 1, `HALT_ON_OVERFLOW`. While it
@@ -53,11 +53,25 @@ of flat timing; the abstracts and pin tables are unchanged. The
 records are `runs/r18_halt_fix.rst` (the fixes, with pictures of their
 regions), `runs/r16_eco_stage.rst` (the stage's faults and their fixes)
 and `runs/r17_budget_origin.rst` (the budgets' origin shift on a fix).
-Not done yet: sign-off's DRC draws on the fixes, all passing, have
-covered 33 of the 36 windows that the fix's rerouted nets cross on r13
-and 61 of 72 on r14, which `signoff/pending` lists as
-`eco_drc_windows`, and `make release` has not been run on 1.5. The
-release is therefore not signed off. Release 1.4 stays buildable from commit `72404d8`.
+
+The release run, `make release` on a clean checkout of commit
+`1601fca` with `build/` and `HOME` empty, took 203 minutes. It rebuilt
+all four layouts with DEFs byte for byte those of the record build,
+and gave `SIGNOFF PASS` with sign-off's release bars for all six
+configurations: `pnc`, `pnc_1250` and `pnc_portrait` (31 passed each,
+all 30 planted faults caught) and `pnc-eco`, `pnc_1250-eco` and
+`pnc_portrait-eco` (31 passed each), every view equal to the committed
+one and every recorded figure within bounds. It exited with 2 on the
+project's DRC check over the fixes: the release's GDS differs from the
+record build's in its header dates, so the check took none of the
+record build's DRC draws by digest, and its own draws were stopped for
+time. With `2be3d91`, which lets it take a draw of a GDS that differs
+only in those dates, it found on the release build 36 of 36 rerouted
+windows drawn on r13 and 71 of 72 on r14, all draws passing
+(`runs/release.rst`, section Release 1.5). r14's window (7, 17),
+beside the west SRAM column, was in none of 197 cut draws, and
+`signoff/pending` lists it as `eco_drc_windows`. Release 1.4 stays
+buildable from commit `72404d8`.
 
 ## Release 1.4
 
@@ -207,10 +221,11 @@ halt) onto each layout with its views, runs the project's own checks on
 each layout and each fix, at both grades for the landscape one, and
 then the whole sign-off of `pnc`, `pnc_1250` and `pnc_portrait` and of
 the fixes' `pnc-eco`, `pnc_1250-eco` and `pnc_portrait-eco`, one after
-the other, and fails if any fails. It has not yet been run whole with
-the fixes. `OUTLINES=portrait` or `OUTLINES=landscape` limits it to one
+the other, and fails if any fails. `OUTLINES=portrait` or `OUTLINES=landscape` limits it to one
 outline. `make signoff-record` also writes `runs/signoff.csv`, and
-`make release` applies sign-off's release bars. The 1.4 release run
+`make release` applies sign-off's release bars. The 1.5 release run
+took 203 minutes from a clean checkout, six configurations and the
+fixes' own checks included (`runs/release.rst`). The 1.4 release run
 took 85 minutes from a clean checkout on a 15-core machine with
 47 GiB: 14 minutes for both flows, 19 for the own checks and 52 for the
 three sign-offs.
@@ -231,6 +246,7 @@ Earlier release runs, with fewer configurations, took 27 to 61 minutes
 | `make eco ECO_PATCH=FILE` | a metal-only fix on the released layout, in `build/eco/NAME/`, or with `OUTLINE=portrait` on the portrait one in `build/portrait/eco/NAME/` (integration notes, metal-only fixes) |
 | `make eco-held`, `eco-views`, `eco-checks`, `eco-picture` (same `ECO_PATCH`) | the fix with its new register held at reset proved equal to the released synthesis; the fix's views; the own checks on its layout; a picture of its region |
 | `make eco-signoff ECO_PATCH=FILE` | that fix judged with `signoff/pnc_eco.toml` and `signoff/pnc_1250_eco.toml`, or `signoff/pnc_portrait_eco.toml`, then `make eco-drc-windows`; `make eco-signoff-record` also writes the figures under `pnc-eco`, `pnc_1250-eco` or `pnc_portrait-eco` |
+| `make eco-drc-windows ECO_PATCH=FILE [ECO_DRC_EARLIER=DIR]` | the windows that the fix's rerouted nets cross held to passing DRC draws, drawing the named seeds that are missing; `ECO_DRC_EARLIER` takes them from another build's sign-off folder where that draw judged the same GDS, header dates aside |
 | `make report-hold`, `report-unit-paths`, `report-hold-buffers` | the hold, unit-path and hold-buffer reports that the run records quote |
 | `make report-register-gating`, `report-power-parts` | every register group with its clock gate and load duty, and the power by part, by threshold flavour and by clock, from a sign-off run's activity and power |
 | `make report-ir-map SIGNOFF_OUT=FOLDER` | the static drop's worst points beside their rail's via stack, and the current by class, SRAM and tile, from a sign-off run |
@@ -327,10 +343,13 @@ link to a cache folder.
   configurations take the portrait limits rests on their include line,
   which each run's log shows but no check holds.
 - DRC over the 1.5 fixes: the rerouted nets cross 36 windows on r13 and
-  72 on r14, of which sign-off's default draws held 14 and 15. Windows
-  cut for seeds 1 to 35 (r13) and 1 to 33 (r14) left 3 and 7 of them in
-  no draw. `make eco-drc-windows` runs the named seeds; their results
-  are in `runs/r18_halt_fix.rst`.
+  72 on r14, of which sign-off's default draws held 14 and 15. The
+  named seeds of `make eco-drc-windows` bring them to 36 of 36 and 71
+  of 72, all passing; r14's (7, 17) was in none of the 197 draws cut
+  on r14 (`runs/r18_halt_fix.rst`). A clean build's GDS differs from
+  another's in its header dates, so `ECO_DRC_EARLIER` takes a draw of
+  another build only where that build still holds the GDS that the
+  draw judged and the two differ in those dates alone.
 - The overflow halt's `event_overflow` term can't be seen at the ports:
   a start in its one cycle finds no free bank and is dropped anyway. A
   bench mutant that removes it survives.
