@@ -57,7 +57,7 @@ so the check took none of the record build's draws by digest and
 started the first named seed's draw itself. At 12 to 20 minutes for
 each of 7 (r13) and 17 (r14) seeds, one after the other, the draws
 would not have ended within the session, so each outline's first draw
-was stopped by hand soon after it began, and the check failed on it:
+was stopped soon after it began, and the check failed on it:
 ``FAULT build/signoff/release/eco_halt_on_overflow_drc_seed14 has no
 report``, 14 of 36 windows drawn by the two configurations' own draws,
 and ``FAULT ..._drc_seed11 has no report``, 15 of 72. The
@@ -67,9 +67,9 @@ Commit ``2be3d91`` lets the check take an earlier build's draw where
 the GDS that the draw judged is still in that build, has the digest
 that the draw's report holds, and differs from the fix's GDS only in
 those dates. On the release build afterwards, with the two stopped
-draws' folders deleted, the check ran twice. The first run, by a
-mistake still at ``1601fca``, drew seed 14 on r13's release GDS to
-the end (drc passed, 19 crossed windows) before it was stopped in
+draws' folders deleted, the check ran twice. The first run was made
+at ``1601fca``, whose check does not take such draws: it drew seed 14
+on r13's release GDS to the end (drc passed, 19 crossed windows) before it was stopped in
 seed 10's draw, whose folder was deleted. The second, at ``2be3d91``
 (``make eco-drc-windows ECO_SIGNOFF_DIR=build/signoff/release
 ECO_DRC_EARLIER=/var/cache/pnc/build/signoff``, once for each
