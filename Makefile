@@ -476,7 +476,7 @@ eco-picture:
 # The seeds are those whose draws, cut without running the deck, covered the most of the release fix's windows
 # that the default draw left out.
 ECO_DRC_SEEDS_landscape := 14 10 20 5 8 40 44 168
-ECO_DRC_SEEDS_portrait := 11 14 28 19 7 20 23 17 26 3 30 31 8 42 55 62 75 129 140
+ECO_DRC_SEEDS_portrait := 11 14 28 19 7 20 23 17 26 3 30 31 8 42 55 62 75 129 140 248
 ECO_DRC_SEEDS ?= $(ECO_DRC_SEEDS_$(OUTLINE))
 ECO_DRC_JOBS ?= 4
 ECO_DRC_CONFIG = $(firstword $(ECO_CONFIGS_$(OUTLINE)))
