@@ -25,8 +25,8 @@ project's DRC check over the fixes, whose named draws it could not
 take by digest from the record build, since a GDS carries its write
 dates, and whose own draws were stopped for time; with ``2be3d91`` the
 check took them on the release build and gave 36 of 36 rerouted
-windows drawn on r13 and 71 of 72 on r14 (``runs/release.rst``,
-section Release 1.5).
+windows drawn on r13 and, with seed 248's draw added, 72 of 72 on r14
+(``runs/release.rst``, section Release 1.5).
 
 ==========  =========  =======================================  ===========  ======================
 outline     grade      configuration                            layout       sign-off
@@ -90,11 +90,10 @@ Known weaknesses of 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * Sign-off's DRC draws on each fix, all passing, cover all 36 windows
-  that r13's rerouted nets cross and 71 of r14's 72; r14's window
-  (7, 17), beside the west SRAM column, was in none of 197 cut draws,
-  and ``signoff/pending`` lists the item.
-* ``make release`` exits with 2 on that check, and took the draws only
-  in a run after it (``runs/release.rst``).
+  that r13's rerouted nets cross and all 72 of r14's, but only with 8
+  and 20 further seeds' draws, found by cutting up to 248 seeds.
+* ``make release`` on ``1601fca`` exited with 2 on that check, which
+  took the draws only in runs after it (``runs/release.rst``).
 * The halt term ``event_overflow`` can't be seen at the ports, because
   a start in its one cycle finds no free bank and is dropped anyway. A
   bench mutant that removes it survives.

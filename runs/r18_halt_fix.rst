@@ -235,27 +235,26 @@ further draws run to the end       seeds 14, 10, 20,     seeds 11, 14, 28,
                                    5, 8, 40, 44, 168     19, 7, 20, 23, 17,
                                                          26, 3, 30, 31, 8,
                                                          42, 55, 62, 75,
-                                                         129, 140
-windows drawn, violations          36 of 36, 0           71 of 72, 0
-never drawn                        none                  7,17
+                                                         129, 140, 248
+windows drawn, violations          36 of 36, 0           72 of 72, 0
+never drawn                        none                  none
 =================================  ====================  ====================
 
 Every draw passed with no violation outside the 13 or 14 rules that
 stock blocks break too (``make eco-drc-windows`` on this tree, with
 the draws in ``build/signoff``): ``CHECK eco_drc_windows: 36 of 36
-windows ... PASS`` on r13 and ``71 of 72 ... FAIL`` on r14. The window
-left out, (7, 17), lies beside the west SRAM column of r14 and is
-crossed by the fix's net 0 only; it was in none of the cut draws
-(the seeds listed under Unchecked). The windows
+windows ... PASS`` on r13 and ``72 of 72 ... PASS`` on r14. The last
+window, r14's (7, 17) beside the west SRAM column, crossed by the
+fix's net 0 only, was in none of the cut draws up to seed 247 and in
+seed 248's (the seeds cut are listed under Unchecked). The windows
 that took the longest to draw were few in wire: counted from each
 fix's DEF (``python3 scripts/drc_windows.py wire DEF 638 WINDOW...``),
 r14's (5, 17), (6, 13) and (7, 17), first drawn by seeds 140, 129 and
-none, hold 23, 49 and 109 um of signal wire, ranks 472, 421 and 356 of
+248, hold 23, 49 and 109 um of signal wire, ranks 472, 421 and 356 of
 638, against a median window's 175 um, which fits the draw's bias.
 r13's (24, 2), first drawn by seed 168, holds 399 um, rank 261,
 against a median of 206 um, so wire alone does not explain its rarity;
-this was not traced further. The item stands in ``signoff/pending``
-until every window is drawn.
+this was not traced further.
 
 The check takes a draw only where sign-off's drc passed on this fix's
 GDS: given the ECO drill's sign-off folder as an earlier draw, it
@@ -270,9 +269,10 @@ Unchecked
   PASS`` for all six configurations but exited with 2 on this DRC
   check, whose named draws it could not take by digest and which were
   stopped for time (``runs/release.rst``, section Release 1.5).
-* r14's window (7, 17) was in no draw. The cut draws held to it were
-  seeds 1 to 32 and 36 to 200 on r14 (197 draws); on r13 seeds 1 to 33,
-  36 to 95 and the even seeds 96 to 194 (143 draws) were cut.
+* The seeds' draws were cut without the deck for seeds 1 to 32 and 36
+  to 248 on r14 (245 draws) and 1 to 33, 36 to 95 and the even seeds
+  96 to 194 on r13 (143 draws); other seeds were not looked at. The
+  search gives no bound on how many seeds a later fix's windows need.
 * ``eco_check`` before the route is a simulation; the proof of each
   fix's layout against the patched RTL is sign-off's ``equiv``.
 * The bench mutant that removes the halt's ``event_overflow`` term

@@ -79,9 +79,14 @@ r13, 19 on r14) and drew nothing new::
    CHECK eco_drc_windows: 36 of 36 windows that the rerouted nets cross were drawn by 10 passing draws, 0 not drawn, 0 faults: PASS
    CHECK eco_drc_windows: 71 of 72 windows that the rerouted nets cross were drawn by 20 passing draws, 1 not drawn, 0 faults: FAIL
 
-r14's window (7, 17) is undrawn as on the record build
-(``runs/r18_halt_fix.rst``, section DRC over the fix), and the item
-stays in ``signoff/pending``.
+r14's window (7, 17) was then undrawn as on the record build. Seed
+248's draw, found later by cutting more seeds and drawn on the record
+build (drc passed), was named in ``da8c817``; the check at that
+commit on the release build took it so too and gave::
+
+   CHECK eco_drc_windows: 72 of 72 windows that the rerouted nets cross were drawn by 21 passing draws, 0 not drawn, 0 faults: PASS
+
+(``runs/r18_halt_fix.rst``, section DRC over the fix).
 
 ``rebuilt`` found the five views of each configuration, as the commit
 holds them, equal to the ones just built (the fixes' timing models and

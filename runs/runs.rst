@@ -237,7 +237,7 @@ without the SRAMs. Each run has its record below the table.
      - 0
      - +7.7 (r13), +5.3 (r14)
      - 0
-     - 0 in every draw; rerouted windows drawn 36 of 36 (r13), 71 of 72 (r14)
+     - 0 in every draw; rerouted windows drawn 36 of 36 (r13), 72 of 72 (r14)
      - 56,276 / 56,217
      - 10,131 / 10,114
 

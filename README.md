@@ -67,11 +67,12 @@ record build's in its header dates, so the check took none of the
 record build's DRC draws by digest, and its own draws were stopped for
 time. With `2be3d91`, which lets it take a draw of a GDS that differs
 only in those dates, it found on the release build 36 of 36 rerouted
-windows drawn on r13 and 71 of 72 on r14, all draws passing
-(`runs/release.rst`, section Release 1.5). r14's window (7, 17),
-beside the west SRAM column, was in none of 197 cut draws, and
-`signoff/pending` lists it as `eco_drc_windows`. Release 1.4 stays
-buildable from commit `72404d8`.
+windows drawn on r13 and 71 of 72 on r14, all draws passing. The last
+r14 window, (7, 17) beside the west SRAM column, was first held by the
+cut draw of seed 248; its draw passed, and the check then gave 72 of 72
+on the release build too (`runs/release.rst`, section Release 1.5).
+Nothing is pending in `signoff/pending`. Release 1.4 stays buildable
+from commit `72404d8`.
 
 ## Release 1.4
 
@@ -344,9 +345,10 @@ link to a cache folder.
   which each run's log shows but no check holds.
 - DRC over the 1.5 fixes: the rerouted nets cross 36 windows on r13 and
   72 on r14, of which sign-off's default draws held 14 and 15. The
-  named seeds of `make eco-drc-windows` bring them to 36 of 36 and 71
-  of 72, all passing; r14's (7, 17) was in none of the 197 draws cut
-  on r14 (`runs/r18_halt_fix.rst`). A clean build's GDS differs from
+  named seeds of `make eco-drc-windows` (8 on r13, 20 on r14) bring
+  them to 36 of 36 and 72 of 72, all passing; the last windows were
+  found only by cutting up to 248 seeds' draws (`runs/r18_halt_fix.rst`).
+  A later fix would need such a search again. A clean build's GDS differs from
   another's in its header dates, so `ECO_DRC_EARLIER` takes a draw of
   another build only where that build still holds the GDS that the
   draw judged and the two differ in those dates alone.
