@@ -358,8 +358,8 @@ Arrival envelope
 ~~~~~~~~~~~~~~~~
 
 Output keeps symbol order, so the bound can only hold when the previous
-symbol has drained. The SoC guarantees this envelope, and the block is
-specified inside it only. With ``S_k`` the cycle of symbol ``k``'s
+symbol has drained. The SoC guarantees this envelope, and the latency
+bound holds inside it only. With ``S_k`` the cycle of symbol ``k``'s
 start and ``E_k`` the cycle of its last sample:
 
 * ``S_{k+1} - S_k >= 10,034`` (the shortest 120 kHz symbol, against the
@@ -420,8 +420,8 @@ reset           minimum length      clears
 ==============  ==================  ===================================================
 ``rst_n``       4 ``clk`` cycles    input stage, ring pointers, table banks, ramps, lane
                                     and combiner valid bits, FIFO, output registers,
-                                    status, the symbol number's valid bit, the active
-                                    set (to an illegal, all-zero set)
+                                    status, the symbol number (to zero, not valid),
+                                    the active set (to an illegal, all-zero set)
 ``axi_rst_n``   2 ``axi_clk``       AXI channel state, shadow registers, ``ENABLE``,
                 cycles              the commit request
 ==============  ==================  ===================================================
@@ -540,7 +540,8 @@ Ring, issue and stall
   ``a[2:0]``, 32 bits a sample (Q in the upper half). Even words are in
   one SRAM of the pair and odd words in the other, so reads and writes
   alternate between them. Each symbol starts on a new word, and a
-  partial last word is written when the symbol ends.
+  partial last word is written when the symbol ends. A symbol that
+  follows a dropped one starts on the dropped symbol's first word.
 * A full assembly register is written in the next cycle. A write has
   priority over a read, and a read then waits a cycle. Each SRAM's read
   register is refilled two cycles ahead of use, so a one-cycle wait
@@ -595,7 +596,9 @@ stages). A pop returns its credit two cycles later, through a register
 in the output stage. The FIFO therefore has ``D = 19 + 2 + 1 = 22``
 entries. With fewer, a ``dm_ready`` that falls for one cycle would cost
 more than one cycle of output, and the drain would no longer reach one
-sample a cycle.
+sample a cycle. The output register holds one issued sample beyond the
+FIFO's 22 entries, because a pop moves the head of the FIFO into it
+whenever ``dm_valid`` is low.
 
 Timing budgets
 --------------
