@@ -24,7 +24,14 @@ FLOW_DIR ?= $(BUILD_DIR)/flow
 CONFIGS_landscape := signoff/pnc.toml signoff/pnc_1250.toml
 CONFIGS_portrait := signoff/pnc_portrait.toml
 LOG_DIR := $(FLOW_DIR)/logs
-DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# SOURCE
+# rtl/, model/, tb/ and doc/ stay as release 1.4 left them. The layouts are built from a copy in build/source with
+# the changes of eco/ applied in order, and its design.json, which names the patched files, is the one that sign-off
+# reads.
+SOURCE_DIR := build/source
+SOURCE_PATCHES := eco/halt_on_overflow.patch eco/write_handshake.patch
+RELEASED_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_FILES ?= $(addprefix $(SOURCE_DIR)/,$(RELEASED_FILES))
 FUNC_SDC := constraints/pnc_func.sdc
 SHIFT_SDC := constraints/pnc_shift.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/rc.tcl tools/layout.tcl
@@ -76,8 +83,12 @@ define run
 	@cat $(LOG_DIR)/$(1).time
 endef
 
+.PHONY: source
+source:
+	@python3 scripts/source_tree.py $(SOURCE_DIR) $(SOURCE_PATCHES)
+
 # SYNTHESIS
-$(FLOW_DIR)/synth/inputs: FORCE
+$(FLOW_DIR)/synth/inputs: source FORCE
 	$(if $(DESIGN_FILES),,$(error design.json lists no RTL files))
 	$(call stamp,$(DESIGN_FILES) tools/synth.tcl $(FUNC_SDC))
 
@@ -245,7 +256,7 @@ SIGNOFF_JOBS ?= 12
 
 .PHONY: ci signoff signoff-function signoff-early
 
-signoff-function:
+signoff-function: source
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # The placed layout is judged early by each of its outline's configurations.
@@ -264,10 +275,12 @@ ci-flow-portrait signoff-early-portrait:
 # MODEL SELF-TEST
 # The reference model against the physics it stands for: known phase ramps on synthetic samples are removed.
 .PHONY: model-selftest
-model-selftest:
+# The model is the one in build/source, with every change applied.
+model-selftest: source
 	@mkdir -p build/selftest
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module pnc_model_selftest \
-	    -Mdir build/selftest -f tests/model_selftest.f > build/selftest/build.log 2>&1 \
+	    -Mdir build/selftest $(addprefix $(SOURCE_DIR)/,$(filter-out tests/%,$(shell cat tests/model_selftest.f))) \
+	    $(filter tests/%,$(shell cat tests/model_selftest.f)) > build/selftest/build.log 2>&1 \
 	    || { tail -n 20 build/selftest/build.log; exit 1; }
 	build/selftest/Vpnc_model_selftest > build/selftest/run.log 2>&1; grep "^SELFTEST" build/selftest/run.log
 	@grep -q '^SELFTEST PASS' build/selftest/run.log
@@ -287,37 +300,26 @@ ci:
 	[ $$failed -eq 0 ]
 
 # WHOLE SIGN-OFF
-# make signoff builds every stage that sign-off reads in both outlines, then the release fix on each layout with its
-# views, runs the project's own checks on each layout and each fix (whose extraction the checks' faults read), then
-# the whole sign-off of each configuration and of each fix's configurations, one after the other, and fails if any
-# fails. A whole run took about 20 minutes on this block and needs much of the memory, so the configurations do not
-# run side by side. Each run keeps its log beside its report, opened by the limits file that the configuration
-# includes, and only the verdict and the lines above it are printed. OUTLINES=portrait limits it to one outline. make
-# signoff-record also writes runs/signoff.csv, and make release applies the release bars, on the layouts whose
-# figures were recorded. The fix is RELEASE_ECO_PATCH, or ECO_PATCH where that is given on the command line.
+# make signoff builds every stage that sign-off reads in both outlines, runs the project's own checks on each layout,
+# then the whole sign-off of each configuration, one after the other, and fails if any fails. A whole run took about
+# 20 minutes on this block and needs much of the memory, so the configurations do not run side by side. Each run
+# keeps its log beside its report, opened by the limits file that the configuration includes, and only the verdict
+# and the lines above it are printed. OUTLINES=portrait limits it to one outline. make signoff-record also writes
+# runs/signoff.csv, and make release applies the release bars, on the layouts whose figures were recorded.
 OUTLINES ?= landscape portrait
 SIGNOFF_CONFIGS := $(foreach outline,$(OUTLINES),$(CONFIGS_$(outline)))
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_ARGS ?=
-RELEASE_ECO_PATCH ?= eco/halt_on_overflow.patch
-SIGNOFF_ECO_PATCH = $(if $(filter command line,$(origin ECO_PATCH)),$(ECO_PATCH),$(RELEASE_ECO_PATCH))
-SIGNOFF_ECO = $(MAKE) --no-print-directory ECO_PATCH=$(SIGNOFF_ECO_PATCH) \
-    ECO_NAME=$(basename $(notdir $(SIGNOFF_ECO_PATCH))) ECO_SIGNOFF_DIR=$(SIGNOFF_DIR)
 
 .PHONY: signoff-record release
 
 signoff:
-	@test -f $(SIGNOFF_ECO_PATCH) || { echo "signoff: the fix $(SIGNOFF_ECO_PATCH) does not exist"; exit 1; }
 	@mkdir -p $(SIGNOFF_DIR)
 	@for outline in $(OUTLINES); do \
 	    $(MAKE) --no-print-directory OUTLINE=$$outline final views || exit 1; \
 	done
-	@for outline in $(OUTLINES); do \
-	    $(SIGNOFF_ECO) OUTLINE=$$outline eco && $(SIGNOFF_ECO) OUTLINE=$$outline eco-views || exit 1; \
-	done
 	@status=0; for outline in $(OUTLINES); do \
 	        $(MAKE) --no-print-directory -k OUTLINE=$$outline checks || status=1; \
-	        $(SIGNOFF_ECO) -k OUTLINE=$$outline eco-checks || status=1; \
 	    done; \
 	    for config in $(SIGNOFF_CONFIGS); do \
 	        out=$(SIGNOFF_DIR)/$$(basename $$config .toml); \
@@ -325,9 +327,6 @@ signoff:
 	        echo "limits: $$($(config_limits) $$config)" > $$out.log; \
 	        signoff run $$config $(SIGNOFF_ARGS) --out $$out >> $$out.log 2>&1 || status=1; \
 	        tail -n 40 $$out.log; \
-	    done; \
-	    for outline in $(OUTLINES); do \
-	        $(SIGNOFF_ECO) OUTLINE=$$outline eco-signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	    done; exit $$status
 
 signoff-record:

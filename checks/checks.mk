@@ -109,7 +109,7 @@ $(CHECKS_DIR)/fourstate_cells.v: $(wildcard $(CELL_MODELS))
 	          s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODELS); \
 	  done; } > $@
 
-check-fourstate: $(CHECKS_DIR)/fourstate_cells.v
+check-fourstate: $(CHECKS_DIR)/fourstate_cells.v source
 	$(call check_run,fourstate_rtl,tools/fourstate.sh fourstate_tb tb/models/ICGx1_ASAP7_75t_R.sv \
 	    tb/models/fakeram7_256x256.sv $(DESIGN_FILES) checks/fourstate_tb.sv)
 	$(call check_run,fourstate_netlist,tools/fourstate.sh fourstate_tb +define+NETLIST $< \

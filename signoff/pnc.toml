@@ -1,6 +1,6 @@
 include = ["signoff/pnc.limits.toml", "signoff/pnc.design.toml", "signoff/pnc.faults.toml", "signoff/pnc.check_faults.toml",
            "signoff/pnc.view_faults.toml"]
-design = "design.json"
+design = "build/source/design.json"
 
 # A trial layout in another folder is judged with -D flow=FOLDER.
 [vars]

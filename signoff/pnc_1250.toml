@@ -1,5 +1,5 @@
 include = ["signoff/pnc_1250.limits.toml", "signoff/pnc.design.toml", "signoff/pnc_1250.check_faults.toml"]
-design = "design.json"
+design = "build/source/design.json"
 
 # A trial layout in another folder is judged with -D flow=FOLDER.
 [vars]
