@@ -122,10 +122,11 @@ set REPAIR_DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQ
 set SLVT_SHARE_LIMIT 32
 set SETUP_MARGIN 15
 # Hold is repaired with a margin for what extraction moves. After routing the wires are extracted, so less is
-# kept, but still 7 ps, because flat timing at the top reads hold inside a block 4 to 6 ps worse than the block
-# alone.
+# kept, but still the specification's 7 ps, because flat timing at the top reads hold inside a block 4 to 6 ps
+# worse than the block alone, and 3 ps more, because sign-off's timing read the worst hold end of r19's first
+# route 1.6 ps below the router's own (6.7 against 8.3 ps, mostly in the arrivals of two gated clock branches).
 set HOLD_MARGIN 10
-set ROUTED_HOLD_MARGIN 7
+set ROUTED_HOLD_MARGIN 10
 
 # ROUTING
 set MIN_ROUTING_LAYER M2
