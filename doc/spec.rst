@@ -691,7 +691,10 @@ Clock trees
 
 Each clock has one tree from its north pin, built for skew under 30 ps
 among registers and insertion under 300 ps. The two trees are balanced
-at the registers that cross between them.
+at the registers that cross between them, with buffers of about 20 ps
+at the root of the earlier tree. A buffer that would take that tree
+past the insertion target, less 5 ps for routing, is left out, so the
+crossing registers can then differ by up to one buffer.
 
 SRAM clocks
 ^^^^^^^^^^^

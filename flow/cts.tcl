@@ -359,6 +359,7 @@ for {set round 0} {$round < 8} {incr round} {
     if {$side ne "" && ($gap > 0) != ($side eq "axi_clk")} {
         if {abs($gap) > abs($last_gap)} {
             remove_buffers $last_buffer
+            set last_buffer ""
             incr balance_buffers -1
             estimate_parasitics -placement
         }
@@ -374,6 +375,26 @@ for {set round 0} {$round < 8} {incr round} {
     set last_gap $gap
     incr balance_buffers
     estimate_parasitics -placement
+}
+
+# A balance buffer that takes the later tree's last register past CLOCK_INSERTION_LIMIT, less what routing adds, is
+# taken back. On r20 the sixth buffer moved axi_clk at the crossing from 278.4 to 298.9 ps against 290.4 ps for
+# clk, and its insertion to 304.6 ps after routing. The gap of one buffer or less that is left is timed like any
+# skew, and hold repair follows.
+if {$balance_buffers > 0 && $last_buffer ne ""} {
+    set side_registers [lmap pin [all_registers -rise_clock $side -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [string match ICG* [get_property $cell ref_name]]} continue
+        set pin
+    }]
+    set latest [tcl::mathfunc::max {*}[lmap pin $side_registers { clock_arrival $pin }]]
+    if {$latest > $CLOCK_INSERTION_LIMIT - $CLOCK_INSERTION_ALLOWANCE} {
+        remove_buffers $last_buffer
+        incr balance_buffers -1
+        estimate_parasitics -placement
+        puts [format "crossing: the last buffer taken back, %s reached %.1f ps, the gap is %.1f ps" $side $latest \
+            [expr {[mean_arrival [dict get $crossing clk]] - [mean_arrival [dict get $crossing axi_clk]]}]]
+    }
 }
 puts "crossing: $balance_buffers balance buffers"
 

@@ -99,6 +99,9 @@ foreach flavour {SL L R} {
 }
 set CLOCK_BALANCE_BUFFER BUFx4_ASAP7_75t_SL
 set CLOCK_BALANCE_TOLERANCE 5
+# The plan's insertion target, and what routing added to the latest register of a tree on r20 (1.7 ps), rounded up.
+set CLOCK_INSERTION_LIMIT 300
+set CLOCK_INSERTION_ALLOWANCE 5
 # Each SRAM clock leads its read registers by 55 ps at FF, derived in the specification, section Clock trees.
 set SRAM_CLOCK_LEAD 55
 set SRAM_CLOCK_TOLERANCE 5
