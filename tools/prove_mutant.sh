@@ -15,7 +15,7 @@ rtl_file=$(sed -n 's#^+++ b/\(rtl/[^[:space:]]*\).*#\1#p' "$patch_file" | head -
 module=$(basename "$rtl_file" .sv)
 rm -rf "$work/variant"
 mkdir -p "$work/variant/rtl"
-cp "$root"/rtl/*.sv "$work/variant/rtl/"
+cp "$root"/build/source/rtl/*.sv "$work/variant/rtl/"
 (cd "$work/variant" && patch -p1 -s < "$patch_file")
 
 # EQCHECK
@@ -31,7 +31,7 @@ done
 rm -rf "$work/eqcheck"
 mkdir -p "$work/eqcheck/in"
 gatesyn ref --top "$module" $(printf -- '--lib %s ' "${libs[@]}") -o "$work/eqcheck/in/ref.v" \
-    --findings "$work/eqcheck/in/findings.txt" "$root"/rtl/*.sv > "$work/eqcheck/ref.log" 2>&1
+    --findings "$work/eqcheck/in/findings.txt" "$root"/build/source/rtl/*.sv > "$work/eqcheck/ref.log" 2>&1
 gatesyn --top "$module" $(printf -- '--lib %s ' "${libs[@]}") --threads 4 --same-polarity \
     --stages "$work/eqcheck/in/stages" -o "$work/eqcheck/in/variant.v" "$work"/variant/rtl/*.sv \
     > "$work/eqcheck/synth.log" 2>&1
@@ -74,7 +74,7 @@ done
 # Both variants go in under their own names, the original module as it stands.
 rm -rf "$work/sby"
 mkdir -p "$work/sby"
-cp "$root"/rtl/*.sv "$root"/tests/proofs/"$name".sv "$root"/tests/proofs/"$name".sby "$work/sby/"
+cp "$root"/build/source/rtl/*.sv "$root"/tests/proofs/"$name".sv "$root"/tests/proofs/"$name".sby "$work/sby/"
 cp "$root"/tb/models/ICGx1_ASAP7_75t_R.sv "$work/sby/"
 sed "s/^module $module\b/module ${module}_mutant/" "$work/variant/$rtl_file" > "$work/sby/${module}_mutant.sv"
 status=0
