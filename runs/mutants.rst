@@ -118,7 +118,7 @@ Proofs
 ------
 
 ``tools/prove_mutant.sh NAME RESET`` applies ``tests/proofs/NAME.patch``
-to a copy of ``rtl/`` in ``build/mutants_work/NAME``, runs the
+to a copy of ``build/source/rtl/`` in ``build/mutants_work/NAME``, runs the
 equivalence check on the module with registers paired and then with
 registers free from one cycle of the named reset, and then runs
 ``tests/proofs/NAME.sby`` on the miter in ``tests/proofs/NAME.sv``.
@@ -131,6 +131,7 @@ proof                                      registers paired     registers free  
 ``phase_table_entry_enable rst=1``         no answer            not equivalent        passes,
                                                                                       with the
                                                                                       port rule
+``regs_symnum_slot_hold axi_rst_n=0``      not run (clock)      not run (clock)       passes
 =========================================  ===================  ====================  =========
 
 The equivalence check takes no assumption on inputs. For 104 and 92 it
@@ -141,6 +142,41 @@ budget. The registers-paired check cannot pass for any of the
 three: 91 and 92 change a register's next value, and 104 differs only
 in states that the design never reaches.
 
+The write fix's survivor
+------------------------
+
+Sign-off's mutant check on r19 (``signoff run signoff/pnc.toml
+--record``, default draw, RTL of ``build/source``) caught 29 of 30
+mutants over all modules and 19 of 20 in control logic. The control
+survivor is 104 above. The new survivor is in the write fix's code::
+
+   survivor 1 (all): build/source/rtl/pnc_regs.sv:300: u_regs.symnum_slot[4] stuck at 0
+   in 'if (write_done & write_word == WORD_SYMNUM) begin', in the logic of
+   u_regs.symnum_slot (Yosys's $mux, pin A, bit 4 of 7)
+
+The mutant clears slot bit 4 one ``axi_clk`` cycle after a SYMNUM write
+instead of holding it. The register is loaded at the edge at which
+``symnum_write`` rises, ``symnum_write`` lasts one ``axi_clk`` cycle,
+and the core reads the slot only in the two ``clk`` cycles of that
+level (the load, or the load that waits one cycle for a start), so the
+held value is never read. ``tools/prove_mutant.sh regs_symnum_slot_hold
+axi_rst_n=0`` proves the register block's miter
+(``tests/proofs/regs_symnum_slot_hold``) by k-induction in about 5 s,
+with no assumption on the bus inputs. It claims every output equal at
+every cycle but the slot, and the slot equal whenever ``symnum_write``
+is high, and it proves that ``symnum_write`` is never high in two
+cycles in a row. Two cover points reach a write of bit 4 and the cycle
+after it, where the mutant has cleared it. The same miter with the slot
+claimed equal at every cycle fails (in 9 steps at depth 12). The
+equivalence check of the script gave no answer for this module, whose
+clock is ``axi_clk`` where the script names ``clk``.
+
+The core side of the argument is read from the RTL, not proved. It
+holds for every ``rst_n`` of the specified minimum of 4 ``clk`` cycles.
+A core reset of one ``clk`` cycle in the first cycle of the level would
+fire the load again in the second and, with a start there, let the
+waiting load read the cleared bit one cycle after the level.
+
 Not checked
 -----------
 
@@ -148,3 +184,5 @@ Not checked
 - The two input rules of the ring controller, outside simulation.
 - The release path of the 104 miter is a model of the lane stages, not
   the rotators themselves.
+- The core's use of the SYMNUM slot only within its load's level, for
+  the write fix's survivor, and a core reset shorter than its minimum.
