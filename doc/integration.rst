@@ -11,9 +11,9 @@ layout is signed off with its own configurations:
 ==========  =========  ===================================  ===========  ============  ======================  ======
 outline     grade      configuration                        ``clk``      ``axi_clk``   die                     layout
 ==========  =========  ===================================  ===========  ============  ======================  ======
-landscape   1.125 GHz  ``signoff/pnc.toml``                 888.9 ps     1,777.8 ps    282.312 x 218.160 um    r13
-landscape   1.25 GHz   ``signoff/pnc_1250.toml``            800 ps       1,600 ps      282.312 x 218.160 um    r13
-portrait    1.125 GHz  ``signoff/pnc_portrait.toml``        888.9 ps     1,777.8 ps    218.160 x 282.150 um    r14
+landscape   1.125 GHz  ``signoff/pnc.toml``                 888.9 ps     1,777.8 ps    282.312 x 218.160 um    r19
+landscape   1.25 GHz   ``signoff/pnc_1250.toml``            800 ps       1,600 ps      282.312 x 218.160 um    r19
+portrait    1.125 GHz  ``signoff/pnc_portrait.toml``        888.9 ps     1,777.8 ps    218.160 x 282.150 um    r20
 ==========  =========  ===================================  ===========  ============  ======================  ======
 
 The landscape outline is the Specification's, for a row slot. The
@@ -24,14 +24,17 @@ scan chains. The budgets outside the block are those of the grade: the
 ``sa_*`` and core ports 400 ps, the demapper link 578 ps and AXI4-Lite
 800 ps at 1.125 GHz, and 360, 520 and 720 ps at 1.25 GHz.
 
-Figures come from the layouts of release 1.4: r13 (landscape) and r14
+Figures come from the layouts of release 1.6: r19 (landscape) and r20
 (portrait), from the whole sign-off runs of all three configurations
-on the tree of commit ``0e7b032`` and the project's own checks and
-reports on the same layouts, recorded in ``runs/r13_clock_tree.rst``
-and ``runs/r14_portrait.rst``. Where a figure depends on the grade,
-both are given for the landscape outline. Release 1.3's figures, on
-the landscape layout r11, are in ``runs/r11_speed_grade.rst``, 1.2's,
-on r09, in ``runs/r09_power_recovery.rst``, 1.1's, on r07, in
+(``pnc`` and ``pnc_1250`` on the tree of commit ``91887ce``,
+``pnc_portrait`` on ``33d0189``) and the project's own checks and
+reports on the same layouts, recorded in ``runs/r19_write_fix.rst``.
+Where a figure depends on the grade, both are given for the landscape
+outline. The figures of release 1.4 and its metal-only fixes of 1.5,
+on r13 and r14, are in ``runs/r13_clock_tree.rst``,
+``runs/r14_portrait.rst`` and ``runs/r18_halt_fix.rst``, release 1.3's,
+on r11, in ``runs/r11_speed_grade.rst``, 1.2's, on r09, in
+``runs/r09_power_recovery.rst``, 1.1's, on r07, in
 ``runs/r07_spares.rst``, and 1.0's, on r06, in ``runs/r06_closure.rst``.
 
 What the SoC receives
@@ -73,7 +76,7 @@ gate's inputs timed one by one as sign-off times them. An own check
 (``make check-timing-models``) times a wrapper through each model with
 the locked port budgets and compares every port group's worst setup
 and hold slack with flat timing at the same corner. The largest
-difference was 0.6 ps on r13 at both grades and 1.0 ps on r14, against
+difference was 1.1 ps on r19 at both grades and 1.1 ps on r20, against
 a tolerance of 5 ps, which stays under the 8 ps hold uncertainty. The
 two landscape grades' models differ only in their names, because a
 model's arcs do not depend on the period, and the SDC views differ in
@@ -99,28 +102,28 @@ Clocks
   arrivals within these bounds:
 
   =====================================  ===============  ===============
-  crossing                               r13 (landscape)  r14 (portrait)
+  crossing                               r19 (landscape)  r20 (portrait)
   =====================================  ===============  ===============
-  ``axi_clk`` to ``clk``, hold at FF     10.1 ps          16.4 ps
-  ``clk`` to ``axi_clk``, hold at FF     40.6 ps          29.5 ps
-  either, setup at SS                    at least 207 ps  at least 233 ps
+  ``axi_clk`` to ``clk``, hold at FF     11.0 ps          16.4 ps
+  ``clk`` to ``axi_clk``, hold at FF     54.8 ps          42.3 ps
+  either, setup at SS                    at least 194 ps  at least 187 ps
   =====================================  ===============  ===============
 
-  ``clk`` may therefore reach its pin at most 10 ps (landscape) or
-  16 ps (portrait) after ``axi_clk``, and ``axi_clk`` at most 40 ps or
-  29 ps after ``clk``.
+  ``clk`` may therefore reach its pin at most 11 ps (landscape) or
+  16 ps (portrait) after ``axi_clk``, and ``axi_clk`` at most 54 ps or
+  42 ps after ``clk``.
 * Insertion from the clock pins to the registers, the same at both
   grades (``make check-clock-trees``):
 
   ===========  ==================  ==================
-  clock        r13, SS / FF        r14, SS / FF
+  clock        r19, SS / FF        r20, SS / FF
   ===========  ==================  ==================
-  ``clk``      287 / 192 ps        284 / 187 ps
-  ``axi_clk``  272 / 182 ps        277 / 185 ps
+  ``clk``      288 / 194 ps        294 / 188 ps
+  ``axi_clk``  272 / 178 ps        282 / 184 ps
   ===========  ==================  ==================
 
-  Skew among the block's registers at SS is 18.0 ps for ``clk`` and
-  2.6 ps for ``axi_clk`` on r13, and 17.8 and 4.0 ps on r14. The
+  Skew among the block's registers at SS is 17.0 ps for ``clk`` and
+  3.5 ps for ``axi_clk`` on r19, and 19.0 ps and 4.4 ps on r20. The
   Liberty models carry the insertion in their port arcs.
 
 Resets
@@ -132,7 +135,9 @@ active low. Each must be held low for at least 4 ``clk`` cycles
 synchronously to its clock. Either may be applied alone, in any order
 and at any time, with the outcomes that the Specification gives
 (section Resets). No port accepts a transfer while the logic behind it
-is in reset.
+is in reset. A register write acts one ``axi_clk`` cycle after its
+handshake and only if ``axi_rst_n`` was high at the handshake edge, so
+a write that the bus reset cuts has no effect.
 
 Arrival envelope
 ----------------
@@ -165,14 +170,14 @@ demapper above the slot, and the route across the SoC is short. The
 worst setup slack inside the block at SS (``make check-exit-slack``):
 
 =================  ========================  ==================
-path               r13 (landscape)           r14 (portrait)
+path               r19 (landscape)           r20 (portrait)
 =================  ========================  ==================
-``dm_ready`` in    46.0 ps (15.1 at 1.25)    49.6 ps
-``dm_*`` out       130.7 ps (99.8 at 1.25)   120.0 ps
+``dm_ready`` in    45.2 ps (14.3 at 1.25)    52.9 ps
+``dm_*`` out       145.5 ps (114.6 at 1.25)  146.3 ps
 =================  ========================  ==================
 
 ``dm_ready`` is the block's worst setup path in every configuration
-(sign-off ``slack``: 45.2 ps, 14.3 ps and 50.9 ps). It may stay low
+(sign-off ``slack``: 45.1 ps, 14.2 ps and 52.8 ps). It may stay low
 for any time. The block stops reading its ring when its 22-entry FIFO
 is full, and input goes on into the ring until the ring overflows,
 which the block flags.
@@ -186,10 +191,10 @@ Software sequence
    set get ``SLVERR`` and change nothing.
 3. Write SYMNUM with the slot and symbol of the next symbol to arrive,
    and read it back after that symbol to confirm which symbol it took.
-4. Write CTRL = 0x3 on release 1.5, which sets ENABLE and
-   HALT_ON_OVERFLOW in one write, or CTRL = 0x1 for the behaviour of
-   release 1.4. Every later CTRL write must keep bit 1 as chosen here,
-   because each CTRL write sets both bits.
+4. Write CTRL = 0x3, which sets ENABLE and HALT_ON_OVERFLOW in one
+   write, or CTRL = 0x1 to run without the halt. Every later CTRL write
+   must keep bit 1 as chosen here, because each CTRL write sets both
+   bits.
 5. Read STATUS now and then, and write ones to clear what was seen.
    With the halt set, a ring overflow stops admission until OVERFLOW is
    cleared. The demapper then receives the rest of the one symbol that
@@ -205,14 +210,14 @@ Scan
 ----
 
 Twelve chains run from ``scan_in[c]`` to ``scan_out[c]``, with 1,286
-flops in chains 0 to 5 and 1,285 in chains 6 to 11, the 80 spare flops
-included, in an order that follows the clock tree's leaves. The order
+flops in each, the 80 spare flops included, in an order that follows
+the clock tree's leaves. The order
 differs between the outlines, which stitch their chains on their own
 layouts, and ``scan_chains.txt`` beside each final layout lists it.
 They shift at 100 MHz with ``scan_en`` = 1. Every flop passes the
 inverse of its scan input, because the kit's scan flop has only an
-inverted output, so chains 6 to 11, with an odd number of flops,
-invert the data that passes through them, and chains 0 to 5 do not.
+inverted output, so with an even number of flops no chain inverts the
+data that passes through it.
 In both outlines chains 9, 10 and 11 each pass between the two clocks
 once, through a lockup latch. In shift mode every SRAM chip enable is
 held low. Each chain was flushed with 256 bits in a zero-delay
@@ -232,19 +237,17 @@ Power
   ===========================  ====================  =====================
   layout                       drop                  worst point
   ===========================  ====================  =====================
-  r13 landscape, 1.125 GHz     0.81% (5.69 mV) VSS   clock leaf buffer
-                                                     at (144.9, 23.8) um
-  r13 landscape, 1.25 GHz      0.89% (6.23 mV) VSS   the same
-  r14 portrait, 1.125 GHz      1.02% (7.12 mV) VDD   clock leaf buffer
-                                                     at (84.7, 67.8) um
+  r19 landscape, 1.125 GHz     0.58% (4.08 mV) VDD   clock leaf buffer
+                                                     at (192.2, 26.7) um
+  r19 landscape, 1.25 GHz      0.64% (4.48 mV) VDD   the same
+  r20 portrait, 1.125 GHz      0.94% (6.56 mV) VDD   clock trunk buffer
+                                                     at (84.3, 131.0) um
   ===========================  ====================  =====================
 
   The SoC's own drop to the M9 pins adds to it, so the SoC may spend
   the rest of the 2% for each rail that the specification allows, about
-  1.0% of each rail for the portrait and 1.1% for the landscape outline
-  at the faster grade. The portrait's worst point is at the west edge
-  of the central band, 3.2 um along the rail from its via stack
-  (``make report-ir-map``).
+  1.0% of each rail for the portrait and 1.3% for the landscape outline
+  at the faster grade.
 * Signals use M2 to M7, and the block's power mesh takes M8 and M9.
 
 Power on the workload
@@ -259,27 +262,27 @@ bus is nearly idle (write valid under 0.5%). Note that ``power_mw``
 counts the specification's assumed 3 mW for each SRAM, 24 mW in all,
 on top of the SRAMs' own Liberty power, because the kit's SRAM view is
 typical only. The SoC's budget should therefore take the SRAMs from the
-memory's real views where it has them. On r13 and r14 (``make report-power-parts``):
+memory's real views where it has them. On r19 and r20 (``make report-power-parts``):
 
 =====================  ===============  ===============  ===============
-part                   r13, 1.125 GHz   r13, 1.25 GHz    r14, 1.125 GHz
+part                   r19, 1.125 GHz   r19, 1.25 GHz    r20, 1.125 GHz
 =====================  ===============  ===============  ===============
-SRAMs, Liberty         1.96 mW          2.07 mW          1.97 mW
+SRAMs, Liberty         1.96 mW          2.07 mW          1.96 mW
 SRAMs, assumed         24.00 mW         24.00 mW         24.00 mW
-registers              5.47 mW          6.07 mW          5.40 mW
-clock tree             3.69 mW          4.09 mW          3.44 mW
-data logic             2.76 mW          3.06 mW          2.71 mW
-hold buffers           0.21 mW          0.23 mW          0.19 mW
-all                    38.09 mW         39.52 mW         37.70 mW
-of which leakage       1.13 mW          1.13 mW          1.12 mW
+registers              5.45 mW          6.05 mW          5.50 mW
+clock tree             4.12 mW          4.57 mW          3.73 mW
+data logic             2.81 mW          3.11 mW          2.94 mW
+hold buffers           0.19 mW          0.21 mW          0.17 mW
+all                    38.54 mW         40.02 mW         38.29 mW
+of which leakage       1.13 mW          1.13 mW          1.18 mW
 =====================  ===============  ===============  ===============
 
 The SRAMs' Liberty power is 1.03 mW of leakage and the rest clock and
 access energy. The register, clock tree and logic figures include
-their share of the leakage, of which the SLVT cells (4,087 on r13,
-4,064 on r14) take 0.08 mW. ``clk`` takes all but 0.2 mW of the power
-in each case, and ``axi_clk`` 0.17 to 0.20 mW. The 520 spare cells are
-tied off and draw no dynamic power.
+their share of the leakage, of which the SLVT cells (4,493 on r19,
+9,463 on r20) take 0.08 and 0.14 mW. ``clk`` takes all but 0.2 mW of
+the power in each case, and ``axi_clk`` 0.14 to 0.20 mW. The 520 spare
+cells are tied off and draw no dynamic power.
 
 Pins
 ----
@@ -291,7 +294,7 @@ position in the final layout. Positions are in um from the die's
 south-west corner:
 
 ==========================  ==========================  ==========================
-ports                       landscape (r13)             portrait (r14)
+ports                       landscape (r19)             portrait (r20)
 ==========================  ==========================  ==========================
 ``sa_*`` (130)              west, y 13.7 to 204.4       south, x 9.4 to 208.8
 ``dm_*`` (35)               east, y 79.4 to 138.7       north, x 79.4 to 138.7
@@ -315,13 +318,14 @@ SRAMs
 The SRAM has one typical timing view. Every timing figure that touches
 an SRAM is therefore an estimate: its arcs and its setup requirement
 carry a 10% derate, and its hold requirement 30%. The worst SRAM input
-keeps 18.7 ps (r13) and 22.2 ps (r14) of hold beyond the 8 ps
+keeps 28.3 ps (r19) and 10.8 ps (r20) of hold beyond the 8 ps
 uncertainty at FF (the project's timing session on its own extraction,
 which gives each via its resistance). Each SRAM's clock comes through
 a clock gate in its wrapper, open only in cycles with an access and
-always in shift, and leads its read registers by 43.2 to 60.6 ps (r13)
-and 42.2 to 59.4 ps (r14) at FF, inside the window of 40 to 75 ps
-(Specification, section Clock trees). In the portrait outline the SRAMs
+always in shift, and leads its read registers by 49.5 to 70.6 ps (r19)
+and 36.2 to 57.7 ps (r20) at FF. The window is 40 to 75 ps (Specification,
+section Clock trees), and one SRAM of r20, ``g_sub[2]``'s odd one, is
+under it. In the portrait outline the SRAMs
 are flipped north to south (R180 and MX), which the LEF abstract
 shows as their blockages. Power and IR drop take 3 mW for each SRAM.
 The GDS has no SRAM layout, so DRC and LVS took the SRAMs as their LEF
@@ -377,24 +381,16 @@ landscape   1.25 GHz   ``signoff/pnc_1250_eco.toml``        ``pnc_1250-eco``    
 portrait    1.125 GHz  ``signoff/pnc_portrait_eco.toml``    ``pnc_portrait-eco``    ``build/portrait/eco/NAME/``
 ==========  =========  ===================================  ======================  ==============================
 
-Release 1.5's overflow halt is such a fix on both layouts
-(``eco/halt_on_overflow.patch``, ``runs/r18_halt_fix.rst``). It moves
-two pins of base cells and takes 13 logic spares and one ``axi_clk``
-spare flop of a register-block cluster on each layout, and reroutes 31
-nets on r13 and 32 on r14. The SoC receives the new GDS and netlist
-from the folder's ``final/`` and ``views/`` and replaces only the metal
-and via masks. The abstract and the pin table do not change, which the
-ECO configurations hold. The timing models and constraints of the fix
-are committed in ``views/eco/`` (``pnc_eco_ss.lib``, ``pnc_eco_ff.lib``
-and ``pnc_eco.sdc`` at 1.125 GHz, ``pnc_eco_1250_*`` at 1.25 GHz and
-``pnc_portrait_eco_*`` for the portrait), each within 1 ps of flat
-timing. A spare flop that a fix takes into use stays on its scan chain,
-so the chain order in ``Scan`` above does not change. The release run
-of 1.5 gave ``SIGNOFF PASS`` for ``pnc-eco``, ``pnc_1250-eco`` and
-``pnc_portrait-eco`` with the release bars on a clean checkout of
-commit ``1601fca`` (``runs/release.rst``, section Release 1.5).
-Sign-off's DRC draws on the fixes, all passing, cover every window
-that the rerouted nets cross on both layouts (36 on r13, 72 on r14).
+Release 1.5's overflow halt was such a fix on r13 and r14
+(``eco/halt_on_overflow.patch``, ``runs/r18_halt_fix.rst``). It moved
+two pins of base cells and took 13 logic spares and one ``axi_clk``
+spare flop of a register-block cluster on each layout. Release 1.6
+carries it in the base layers of r19 and r20, so the fixes of 1.5, their
+configurations and their views in ``views/eco/`` are not part of it.
+They run as they did at commit ``15b1df9``. ``make eco`` copies the
+released tree, so a fix on r19 or r20 must carry both patches of
+``eco/`` in its own. A spare flop that a fix takes into use stays on
+its scan chain, so the chain order in ``Scan`` above does not change.
 
 Known weaknesses
 ----------------
@@ -405,23 +401,27 @@ weakness                                          effect on the SoC
 No SRAM layout in the kit; the GDS holds empty    The SoC must merge the memory layout and run
 cells, and DRC and LVS took the SRAMs as pins.    its own DRC and LVS over the SRAMs.
 SRAM timing and power rest on a typical view      Figures near the SRAMs are estimates; input
-with derates.                                     hold at FF keeps more than 18 ps beyond 8 ps.
-Sign-off's DRC checks sampled windows: four       Windows never drawn (mostly over the SRAMs and
-draws covered 270 of 638 windows on r13.          in empty corners) were not checked.
-Six draws covered 296 on r14.
-Sign-off's RTL check rests 477 (r13) and 479      Those registers are compared on random cycles
-(r14) of about 48,300 compare points on 20,000    only; the placed netlist is proved equal to
+with derates.                                     hold at FF keeps more than 10 ps beyond 8 ps.
+On r20 one SRAM's clock leads its read            Its input hold rests on the tree and sign-off's
+registers by 36.2 ps at FF, under the             hold check with the view's derates, which
+window of 40 to 75 ps.                            passes, not on the window's margin.
+Sign-off's DRC checks sampled windows: only the   Windows never drawn (mostly over the SRAMs and
+default draw of 128 of 638 windows was run on     in empty corners) were not checked on these
+r19 and r20.                                      layouts.
+Sign-off's RTL check rests 475 (r19) and 475       Those registers are compared on random cycles
+(r20) of about 48,320 compare points on 20,000    only; the placed netlist is proved equal to
 random cycles.                                    the RTL by the equivalence check.
 One control mutant (phase table entry enable)     None seen; a reset in one cycle is argued, not
 is proved equivalent only without a core reset    proved, never to change an entry that a drain
 in the cycle of a table load.                     reads.
 The commit and SYMNUM sweeps of the testbench     A change of the exact cycle at which those
 check one step, not its position; the status      requests reach the core would go unseen by the
-clear's position was read from the design.        bench.
+clear, CTRL and OVERFLOW positions were read      bench.
+from the design.
 The scan flush is a zero-delay simulation.        Shift timing rests on sign-off's shift mode.
-The flow repairs hold to 7 ps beyond the          The Liberty models carry no internal path. A
-uncertainty; sign-off read the worst hold at FF   top that times the block flat, with its own
-as 7.7 ps beyond it on r13 (a scan input) and     extraction and derates, has about 7 ps at FF
-6.9 ps on r14 (``sa_q[13]`` into its port         in hand before a path inside the block misses.
-register).
+The flow repairs hold to 10 ps beyond the         The Liberty models carry no internal path. A
+uncertainty, because its own timing read hold     top that times the block flat, with its own
+up to 1.6 ps better than sign-off; sign-off       extraction and derates, has at least 7 ps at
+read the worst hold at FF as 8.2 ps beyond it     FF in hand before a path inside the block
+on r19 (a scan input) and 7.2 ps on r20.          misses.
 ================================================  ==============================================

@@ -1,6 +1,74 @@
 Release notes, pnc
 ==================
 
+Release 1.6
+-----------
+
+Release 1.6 mends two faults of the register block, carries release
+1.5's overflow halt in its base layers, and keeps at least 7 ps of
+hold at FF beyond the uncertainty. It has new layouts of both outlines,
+r19 (landscape) and r20 (portrait), built from the released tree with
+``eco/halt_on_overflow.patch`` and ``eco/write_handshake.patch``
+applied by ``make source``. ``rtl/``, ``model/`` and ``tb/`` stay as
+released, and the Specification and Interface of this release are the
+patched ones in ``build/source/doc/``. Release 1.5 stays buildable from
+commit ``15b1df9``, whose ``make signoff`` also runs its metal-only
+fixes.
+
+==========  =========  =====================================  ======  ========================
+outline     grade      configuration                          layout  sign-off (``--record``)
+==========  =========  =====================================  ======  ========================
+landscape   1.125 GHz  ``signoff/pnc.toml``                   r19     SIGNOFF PASS, 30
+landscape   1.25 GHz   ``signoff/pnc_1250.toml``              r19     SIGNOFF PASS, 29
+portrait    1.125 GHz  ``signoff/pnc_portrait.toml``          r20     SIGNOFF PASS, 29
+==========  =========  =====================================  ======  ========================
+
+No release run (``make release``) was made of 1.6.
+
+What changes from 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+* **Register writes.** A write acts one ``axi_clk`` cycle after its
+  handshake, and only when the handshake completed at an edge with
+  ``axi_rst_n`` high. A write cut by ``axi_rst_n`` changes nothing. The
+  refusal of a write is still decided at its decode, so response and
+  action agree, and a SYMNUM or STATUS write that ``rst_n`` meets
+  between decode and action is dropped. Every offset from a write's
+  handshake to a start or an event is 4 ``clk`` cycles later than in
+  1.5: a status clear keeps the flags of starts from +1, a CTRL write
+  is seen by starts from +2, an OVERFLOW clear admits starts from +3,
+  and an overflow from -1 keeps the bit.
+* **SYMNUM.** A one-byte write keeps the other byte of the core's
+  number as it stands when the load reaches the core, advanced by any
+  start before it, also for a load in the cycle of a start.
+* **Hold.** The routed repair aims at 10 ps beyond the uncertainty,
+  because the router's timing read a hold end 1.6 ps better than
+  sign-off. Sign-off reads +8.2 ps (r19) and +7.2 ps (r20) at FF.
+* **Clock stage.** A crossing balance buffer that takes the later tree
+  past 300 ps of insertion, less 5 ps for routing, is taken back. On
+  r20 ``axi_clk``'s crossing registers lead ``clk``'s by 12.1 ps at the
+  clock stage.
+* **Views.** The timing models and constraints are new. The abstracts
+  and pin tables are unchanged. ``views/eco/`` holds 1.5's fixes and is
+  not part of 1.6.
+
+Figures
+~~~~~~~
+
+=================================  ====================  ====================
+figure (sign-off, 1.125 GHz)       r19 (landscape)       r20 (portrait)
+=================================  ====================  ====================
+setup at SS                        +45.1 ps              +52.8 ps
+setup at SS, 1.25 GHz              +14.2 ps              not judged
+hold at FF                         +8.2 ps               +7.2 ps
+power on the workload              38.54 mW              38.29 mW
+static drop, worst rail            0.58%                 0.94% (6.56 mV)
+cells routed                       57,224                56,943
+=================================  ====================  ====================
+
+Known misses: one SRAM clock lead of r20, 36.2 ps at FF, under the
+window of 40 to 75 ps (``signoff/pending``).
+
 Release 1.5
 -----------
 

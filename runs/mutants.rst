@@ -131,7 +131,7 @@ proof                                      registers paired     registers free  
 ``phase_table_entry_enable rst=1``         no answer            not equivalent        passes,
                                                                                       with the
                                                                                       port rule
-``regs_symnum_slot_hold axi_rst_n=0``      not run (clock)      not run (clock)       passes
+``regs_symnum_slot_hold axi_rst_n=0``      refused (clock)      refused (clock)       passes
 =========================================  ===================  ====================  =========
 
 The equivalence check takes no assumption on inputs. For 104 and 92 it

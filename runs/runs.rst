@@ -240,6 +240,36 @@ without the SRAMs. Each run has its record below the table.
      - 0 in every draw; rerouted windows drawn 36 of 36 (r13), 72 of 72 (r14)
      - 56,276 / 56,217
      - 10,131 / 10,114
+   * - r19
+     - release 1.6, landscape: write fix and overflow halt in the RTL (eco/ patches), routed hold aim 10 ps
+     - GDS, whole sign-off of pnc and pnc_1250 with record
+     - +45.1 / +14.2
+     - 0
+     - +8.2
+     - 0
+     - 0 (default draw)
+     - 57,224
+     - 10,218
+   * - r20a
+     - release 1.6, portrait, first layout
+     - GDS, whole sign-off of pnc_portrait with record (pass); own clock-tree check failed (axi_clk insertion 304.6 ps, one SRAM lead 39.2 ps)
+     - +56.3
+     - 0
+     - +8.1
+     - 0
+     - 0 (default draw)
+     - 56,995
+     - 10,204
+   * - r20
+     - release 1.6, portrait: crossing balance held under 300 ps of insertion
+     - GDS, whole sign-off of pnc_portrait with record; own clock-tree check fails on one SRAM lead (36.2 ps)
+     - +52.8
+     - 0
+     - +7.2
+     - 0
+     - 0 (default draw)
+     - 56,943
+     - 10,240
 
 Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r03_mutant_bench.rst``, ``r04_rtl_freeze.rst``,
@@ -249,6 +279,7 @@ Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r13_clock_tree.rst`` (landscape, release 1.4), ``r14_portrait.rst`` (portrait, release 1.4),
 ``r15_portrait_eco_drill.rst``, ``r16_eco_stage.rst``,
 ``r17_budget_origin.rst``, ``r18_halt_fix.rst`` (release 1.5),
+``r19_write_fix.rst`` (release 1.6: r19, r20a and r20),
 with ``register_gating.rst`` and ``scan_reorder.rst`` (the two trials),
 ``r06_drc_windows.rst``, ``r07_drc_windows.rst``,
 ``r09_drc_windows.rst``, ``r11_drc_windows.rst`` and ``r13_drc_windows.rst`` (DRC draws),

@@ -3,19 +3,19 @@ pnc,bench_cycles,30753
 pnc,bench_drain_cycles,3072
 pnc,bench_lanes,4
 pnc,bench_latency_cycles,60
-pnc,cell_area_um2,10131
+pnc,cell_area_um2,10218.1
 pnc,core_area_um2,59445.8
 pnc,die_area_um2,61589.2
 pnc,drain_cycles_times_lanes,12288
 pnc,excepted_endpoints,0
 pnc,exceptions,2
-pnc,hold_slack_ns,0.007682
+pnc,hold_slack_ns,0.008242
 pnc,period_ns,0.8889
-pnc,power_mw,38.0922
-pnc,setup_slack_ns,0.045214
-pnc,synth_cells,51064
-pnc,timed_endpoints,66416
-pnc,wire_length_um,352812
+pnc,power_mw,38.5434
+pnc,setup_slack_ns,0.045099
+pnc,synth_cells,51858
+pnc,timed_endpoints,66440
+pnc,wire_length_um,355018
 pnc-eco,bench_cycles,30753
 pnc-eco,bench_drain_cycles,3072
 pnc-eco,bench_lanes,4
@@ -37,19 +37,19 @@ pnc_1250,bench_cycles,30753
 pnc_1250,bench_drain_cycles,3072
 pnc_1250,bench_lanes,4
 pnc_1250,bench_latency_cycles,60
-pnc_1250,cell_area_um2,10131
+pnc_1250,cell_area_um2,10218.1
 pnc_1250,core_area_um2,59445.8
 pnc_1250,die_area_um2,61589.2
 pnc_1250,drain_cycles_times_lanes,12288
 pnc_1250,excepted_endpoints,0
 pnc_1250,exceptions,2
-pnc_1250,hold_slack_ns,0.007682
+pnc_1250,hold_slack_ns,0.008242
 pnc_1250,period_ns,0.8
-pnc_1250,power_mw,39.5185
-pnc_1250,setup_slack_ns,0.014314
-pnc_1250,synth_cells,51064
-pnc_1250,timed_endpoints,66416
-pnc_1250,wire_length_um,352812
+pnc_1250,power_mw,40.0188
+pnc_1250,setup_slack_ns,0.014199
+pnc_1250,synth_cells,51858
+pnc_1250,timed_endpoints,66440
+pnc_1250,wire_length_um,355018
 pnc_1250-eco,bench_cycles,30753
 pnc_1250-eco,bench_drain_cycles,3072
 pnc_1250-eco,bench_lanes,4
@@ -71,19 +71,19 @@ pnc_portrait,bench_cycles,30753
 pnc_portrait,bench_drain_cycles,3072
 pnc_portrait,bench_lanes,4
 pnc_portrait,bench_latency_cycles,60
-pnc_portrait,cell_area_um2,10114
+pnc_portrait,cell_area_um2,10239.8
 pnc_portrait,core_area_um2,59411.2
 pnc_portrait,die_area_um2,61553.8
 pnc_portrait,drain_cycles_times_lanes,12288
 pnc_portrait,excepted_endpoints,0
 pnc_portrait,exceptions,2
-pnc_portrait,hold_slack_ns,0.006942
+pnc_portrait,hold_slack_ns,0.007221
 pnc_portrait,period_ns,0.8889
-pnc_portrait,power_mw,37.7037
-pnc_portrait,setup_slack_ns,0.050926
-pnc_portrait,synth_cells,51064
-pnc_portrait,timed_endpoints,66416
-pnc_portrait,wire_length_um,341420
+pnc_portrait,power_mw,38.2941
+pnc_portrait,setup_slack_ns,0.05283
+pnc_portrait,synth_cells,51858
+pnc_portrait,timed_endpoints,66440
+pnc_portrait,wire_length_um,337787
 pnc_portrait-eco,bench_cycles,30753
 pnc_portrait-eco,bench_drain_cycles,3072
 pnc_portrait-eco,bench_lanes,4
