@@ -766,7 +766,9 @@ to +6.1 ps from their choice to the final layout, so an aim of 50 ps
 left one SRAM at 41.4 ps, and the aim sits at the middle of the 48 to
 67 ps that such a move keeps inside the window.
 Where the tree's levels are too far apart for the aim, a weaker or
-slower buffer on the tap takes up the rest. Each tap is legalized before
+slower buffer on the tap takes up the rest. Where even that leaves a
+lead under 40 ps, the tap takes the level above through two buffers in
+series, still on the register tree. Each tap is legalized before
 it is timed, and the taps are chosen a second time once all of them are
 in place, because every tap loads the tree above other SRAMs' read
 registers.

@@ -251,7 +251,8 @@ foreach pass {1 2} {
         set candidates {}
         # Another SRAM's clock net is no candidate, since a tap there would move that SRAM's arrival after it was set.
         foreach net [lrange [tree_nets [$block findNet $clock_net]] 1 end] {
-            if {[string match *_clock_buffer [[[$net getFirstOutput] getInst] getName]]} continue
+            if {[string match *_clock_buffer [[[$net getFirstOutput] getInst] getName]]
+                || [string match *_clock_delay [[[$net getFirstOutput] getInst] getName]]} continue
             lassign [[[$net getFirstOutput] getInst] getLocation] x y
             set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
             if {$distance <= $SRAM_CLOCK_REACH} {
@@ -329,6 +330,48 @@ foreach pass {1 2} {
                 if {[lead_cost $lead] < [lead_cost [lindex $best 1]]} {
                     set best [list $source $lead $master]
                 }
+            }
+        }
+        # On r20 one SRAM's lead fell between two levels of the tree, 38.8 ps from the nearer one and 83 ps or more
+        # from the one above, with every weaker buffer. Where the second pass still leaves a lead under the
+        # Specification's window, the tap takes the net above through a delay buffer of its own, and the pair of
+        # buffer sizes with the best lead is kept. Both stand beside the net's driver.
+        if {$pass == 2 && [lindex $best 1] < $SRAM_CLOCK_LEAD_MIN && [llength $above]} {
+            set source [lindex $above 0 0]
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $SRAM_CLOCK_CHAIN_BUFFERS 0]] \
+                "${name}_clock_delay"]
+            set delayed [odb::dbNet_create $block "${name}_clock_delayed"]
+            $delayed setSigType CLOCK
+            [$delay findITerm A] connect $source
+            [$delay findITerm Y] connect $delayed
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect $delayed
+            set chain {}
+            foreach delay_master $SRAM_CLOCK_CHAIN_BUFFERS {
+                foreach tap_master $SRAM_CLOCK_CHAIN_BUFFERS {
+                    $delay swapMaster [[ord::get_db] findMaster $delay_master]
+                    $buffer swapMaster [[ord::get_db] findMaster $tap_master]
+                    place_at_driver $delay $source
+                    place_at_driver $buffer $delayed
+                    estimate_parasitics -placement
+                    set lead [sram_lead $name $register_clocks]
+                    puts [format "SRAM clock try %d: %s from %s through %s and %s, %.1f ps ahead" $pass $name \
+                        [$source getName] $delay_master $tap_master $lead]
+                    if {![llength $chain] || [lead_cost $lead] < [lead_cost [lindex $chain 0]]} {
+                        set chain [list $lead $delay_master $tap_master]
+                    }
+                }
+            }
+            if {[lead_cost [lindex $chain 0]] < [lead_cost [lindex $best 1]]} {
+                $delay swapMaster [[ord::get_db] findMaster [lindex $chain 1]]
+                place_at_driver $delay $source
+                set best [list $delayed [lindex $chain 0] [lindex $chain 2]]
+            } else {
+                $input disconnect
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $delayed
             }
         }
         $buffer swapMaster [[ord::get_db] findMaster [lindex $best 2]]

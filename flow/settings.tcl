@@ -110,6 +110,9 @@ set SRAM_CLOCK_LEAD_MAX 75
 # tap is chosen no closer than this to the window's top.
 set SRAM_CLOCK_ROUTING_ALLOWANCE 8
 set SRAM_CLOCK_REACH 200
+# The Specification's window starts at 40 ps. A lead under it is met by a tap through two buffers, of these sizes.
+set SRAM_CLOCK_LEAD_MIN 40
+set SRAM_CLOCK_CHAIN_BUFFERS {BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set SRAM_CLOCK_WIRE_COST 0.05
 set SRAM_CLOCK_BUFFER BUFx12f_ASAP7_75t_SL
 set SRAM_CLOCK_WEAKER_BUFFERS {BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_L
