@@ -27,7 +27,7 @@ scan chains. The budgets outside the block are those of the grade: the
 Figures come from the layouts of release 1.6: r19 (landscape) and r20
 (portrait), from the whole sign-off runs of all three configurations
 (``pnc`` and ``pnc_1250`` on the tree of commit ``91887ce``,
-``pnc_portrait`` on ``33d0189``) and the project's own checks and
+``pnc_portrait`` on ``7d6b6c9``) and the project's own checks and
 reports on the same layouts, recorded in ``runs/r19_write_fix.rst``.
 Where a figure depends on the grade, both are given for the landscape
 outline. The figures of release 1.4 and its metal-only fixes of 1.5,
@@ -76,7 +76,7 @@ gate's inputs timed one by one as sign-off times them. An own check
 (``make check-timing-models``) times a wrapper through each model with
 the locked port budgets and compares every port group's worst setup
 and hold slack with flat timing at the same corner. The largest
-difference was 1.1 ps on r19 at both grades and 1.1 ps on r20, against
+difference was 1.1 ps on r19 at both grades and 1.2 ps on r20, against
 a tolerance of 5 ps, which stays under the 8 ps hold uncertainty. The
 two landscape grades' models differ only in their names, because a
 model's arcs do not depend on the period, and the SDC views differ in
@@ -104,26 +104,26 @@ Clocks
   =====================================  ===============  ===============
   crossing                               r19 (landscape)  r20 (portrait)
   =====================================  ===============  ===============
-  ``axi_clk`` to ``clk``, hold at FF     11.0 ps          16.4 ps
-  ``clk`` to ``axi_clk``, hold at FF     54.8 ps          42.3 ps
-  either, setup at SS                    at least 194 ps  at least 187 ps
+  ``axi_clk`` to ``clk``, hold at FF     11.0 ps          13.5 ps
+  ``clk`` to ``axi_clk``, hold at FF     54.8 ps          45.0 ps
+  either, setup at SS                    at least 194 ps  at least 183 ps
   =====================================  ===============  ===============
 
   ``clk`` may therefore reach its pin at most 11 ps (landscape) or
-  16 ps (portrait) after ``axi_clk``, and ``axi_clk`` at most 54 ps or
-  42 ps after ``clk``.
+  13 ps (portrait) after ``axi_clk``, and ``axi_clk`` at most 54 ps or
+  45 ps after ``clk``.
 * Insertion from the clock pins to the registers, the same at both
   grades (``make check-clock-trees``):
 
   ===========  ==================  ==================
   clock        r19, SS / FF        r20, SS / FF
   ===========  ==================  ==================
-  ``clk``      288 / 194 ps        294 / 188 ps
-  ``axi_clk``  272 / 178 ps        282 / 184 ps
+  ``clk``      288 / 194 ps        298 / 191 ps
+  ``axi_clk``  272 / 178 ps        281 / 184 ps
   ===========  ==================  ==================
 
   Skew among the block's registers at SS is 17.0 ps for ``clk`` and
-  3.5 ps for ``axi_clk`` on r19, and 19.0 ps and 4.4 ps on r20. The
+  3.5 ps for ``axi_clk`` on r19, and 19.2 ps and 3.6 ps on r20. The
   Liberty models carry the insertion in their port arcs.
 
 Resets
@@ -172,12 +172,12 @@ worst setup slack inside the block at SS (``make check-exit-slack``):
 =================  ========================  ==================
 path               r19 (landscape)           r20 (portrait)
 =================  ========================  ==================
-``dm_ready`` in    45.2 ps (14.3 at 1.25)    52.9 ps
-``dm_*`` out       145.5 ps (114.6 at 1.25)  146.3 ps
+``dm_ready`` in    45.2 ps (14.3 at 1.25)    55.5 ps
+``dm_*`` out       145.5 ps (114.6 at 1.25)  113.1 ps
 =================  ========================  ==================
 
 ``dm_ready`` is the block's worst setup path in every configuration
-(sign-off ``slack``: 45.1 ps, 14.2 ps and 52.8 ps). It may stay low
+(sign-off ``slack``: 45.1 ps, 14.2 ps and 56.5 ps). It may stay low
 for any time. The block stops reading its ring when its 22-entry FIFO
 is full, and input goes on into the ring until the ring overflows,
 which the block flags.
@@ -240,7 +240,7 @@ Power
   r19 landscape, 1.125 GHz     0.58% (4.08 mV) VDD   clock leaf buffer
                                                      at (192.2, 26.7) um
   r19 landscape, 1.25 GHz      0.64% (4.48 mV) VDD   the same
-  r20 portrait, 1.125 GHz      0.94% (6.56 mV) VDD   clock trunk buffer
+  r20 portrait, 1.125 GHz      0.97% (6.76 mV) VDD   clock trunk buffer
                                                      at (84.3, 131.0) um
   ===========================  ====================  =====================
 
@@ -269,18 +269,18 @@ part                   r19, 1.125 GHz   r19, 1.25 GHz    r20, 1.125 GHz
 =====================  ===============  ===============  ===============
 SRAMs, Liberty         1.96 mW          2.07 mW          1.96 mW
 SRAMs, assumed         24.00 mW         24.00 mW         24.00 mW
-registers              5.45 mW          6.05 mW          5.50 mW
-clock tree             4.12 mW          4.57 mW          3.73 mW
-data logic             2.81 mW          3.11 mW          2.94 mW
+registers              5.45 mW          6.05 mW          5.44 mW
+clock tree             4.12 mW          4.57 mW          3.74 mW
+data logic             2.81 mW          3.11 mW          2.74 mW
 hold buffers           0.19 mW          0.21 mW          0.17 mW
-all                    38.54 mW         40.02 mW         38.29 mW
-of which leakage       1.13 mW          1.13 mW          1.18 mW
+all                    38.54 mW         40.02 mW         38.05 mW
+of which leakage       1.13 mW          1.13 mW          1.12 mW
 =====================  ===============  ===============  ===============
 
 The SRAMs' Liberty power is 1.03 mW of leakage and the rest clock and
 access energy. The register, clock tree and logic figures include
 their share of the leakage, of which the SLVT cells (4,493 on r19,
-9,463 on r20) take 0.08 and 0.14 mW. ``clk`` takes all but 0.2 mW of
+3,861 on r20) take 0.08 mW. ``clk`` takes all but 0.2 mW of
 the power in each case, and ``axi_clk`` 0.14 to 0.20 mW. The 520 spare
 cells are tied off and draw no dynamic power.
 
@@ -318,14 +318,15 @@ SRAMs
 The SRAM has one typical timing view. Every timing figure that touches
 an SRAM is therefore an estimate: its arcs and its setup requirement
 carry a 10% derate, and its hold requirement 30%. The worst SRAM input
-keeps 28.3 ps (r19) and 10.8 ps (r20) of hold beyond the 8 ps
+keeps 28.3 ps (r19) and 18.6 ps (r20) of hold beyond the 8 ps
 uncertainty at FF (the project's timing session on its own extraction,
 which gives each via its resistance). Each SRAM's clock comes through
 a clock gate in its wrapper, open only in cycles with an access and
 always in shift, and leads its read registers by 49.5 to 70.6 ps (r19)
-and 36.2 to 57.7 ps (r20) at FF. The window is 40 to 75 ps (Specification,
-section Clock trees), and one SRAM of r20, ``g_sub[2]``'s odd one, is
-under it. In the portrait outline the SRAMs
+and 48.8 to 65.7 ps (r20) at FF, inside the window of 40 to 75 ps
+(Specification, section Clock trees). One SRAM of r20, ``g_sub[2]``'s
+odd one, takes its clock through two buffers from the tree's root net,
+since no net near it lay at the right level. In the portrait outline the SRAMs
 are flipped north to south (R180 and MX), which the LEF abstract
 shows as their blockages. Power and IR drop take 3 mW for each SRAM.
 The GDS has no SRAM layout, so DRC and LVS took the SRAMs as their LEF
@@ -401,14 +402,11 @@ weakness                                          effect on the SoC
 No SRAM layout in the kit; the GDS holds empty    The SoC must merge the memory layout and run
 cells, and DRC and LVS took the SRAMs as pins.    its own DRC and LVS over the SRAMs.
 SRAM timing and power rest on a typical view      Figures near the SRAMs are estimates; input
-with derates.                                     hold at FF keeps more than 10 ps beyond 8 ps.
-On r20 one SRAM's clock leads its read            Its input hold rests on the tree and sign-off's
-registers by 36.2 ps at FF, under the             hold check with the view's derates, which
-window of 40 to 75 ps.                            passes, not on the window's margin.
+with derates.                                     hold at FF keeps more than 18 ps beyond 8 ps.
 Sign-off's DRC checks sampled windows: only the   Windows never drawn (mostly over the SRAMs and
 default draw of 128 of 638 windows was run on     in empty corners) were not checked on these
 r19 and r20.                                      layouts.
-Sign-off's RTL check rests 475 (r19) and 475       Those registers are compared on random cycles
+Sign-off's RTL check rests 475 (r19) and 474       Those registers are compared on random cycles
 (r20) of about 48,320 compare points on 20,000    only; the placed netlist is proved equal to
 random cycles.                                    the RTL by the equivalence check.
 One control mutant (phase table entry enable)     None seen; a reset in one cycle is argued, not
@@ -423,5 +421,5 @@ The flow repairs hold to 10 ps beyond the         The Liberty models carry no in
 uncertainty, because its own timing read hold     top that times the block flat, with its own
 up to 1.6 ps better than sign-off; sign-off       extraction and derates, has at least 7 ps at
 read the worst hold at FF as 8.2 ps beyond it     FF in hand before a path inside the block
-on r19 (a scan input) and 7.2 ps on r20.          misses.
+on r19 (a scan input) and 8.4 ps on r20.          misses.
 ================================================  ==============================================

@@ -43,11 +43,12 @@ What changes from 1.5
   start before it, also for a load in the cycle of a start.
 * **Hold.** The routed repair aims at 10 ps beyond the uncertainty,
   because the router's timing read a hold end 1.6 ps better than
-  sign-off. Sign-off reads +8.2 ps (r19) and +7.2 ps (r20) at FF.
+  sign-off. Sign-off reads +8.2 ps (r19) and +8.4 ps (r20) at FF.
 * **Clock stage.** A crossing balance buffer that takes the later tree
   past 300 ps of insertion, less 5 ps for routing, is taken back. On
   r20 ``axi_clk``'s crossing registers lead ``clk``'s by 12.1 ps at the
-  clock stage.
+  clock stage. An SRAM whose clock lead would stay under 40 ps takes the
+  tree level above through two buffers, which one SRAM of r20 does.
 * **Views.** The timing models and constraints are new. The abstracts
   and pin tables are unchanged. ``views/eco/`` holds 1.5's fixes and is
   not part of 1.6.
@@ -58,16 +59,15 @@ Figures
 =================================  ====================  ====================
 figure (sign-off, 1.125 GHz)       r19 (landscape)       r20 (portrait)
 =================================  ====================  ====================
-setup at SS                        +45.1 ps              +52.8 ps
+setup at SS                        +45.1 ps              +56.5 ps
 setup at SS, 1.25 GHz              +14.2 ps              not judged
-hold at FF                         +8.2 ps               +7.2 ps
-power on the workload              38.54 mW              38.29 mW
-static drop, worst rail            0.58%                 0.94% (6.56 mV)
-cells routed                       57,224                56,943
+hold at FF                         +8.2 ps               +8.4 ps
+power on the workload              38.54 mW              38.05 mW
+static drop, worst rail            0.58%                 0.97% (6.76 mV)
+cells routed                       57,224                56,890
 =================================  ====================  ====================
 
-Known misses: one SRAM clock lead of r20, 36.2 ps at FF, under the
-window of 40 to 75 ps (``signoff/pending``).
+Nothing is pending in ``signoff/pending``.
 
 Release 1.5
 -----------

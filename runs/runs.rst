@@ -260,9 +260,9 @@ without the SRAMs. Each run has its record below the table.
      - 0 (default draw)
      - 56,995
      - 10,204
-   * - r20
+   * - r20b
      - release 1.6, portrait: crossing balance held under 300 ps of insertion
-     - GDS, whole sign-off of pnc_portrait with record; own clock-tree check fails on one SRAM lead (36.2 ps)
+     - GDS, whole sign-off of pnc_portrait with record (pass); own clock-tree check failed on one SRAM lead (36.2 ps)
      - +52.8
      - 0
      - +7.2
@@ -270,6 +270,16 @@ without the SRAMs. Each run has its record below the table.
      - 0 (default draw)
      - 56,943
      - 10,240
+   * - r20
+     - release 1.6, portrait: an SRAM lead under 40 ps tapped from the level above through two buffers
+     - GDS, whole sign-off of pnc_portrait with record; every own check passes
+     - +56.5
+     - 0
+     - +8.4
+     - 0
+     - 0 (default draw)
+     - 56,890
+     - 10,180
 
 Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r03_mutant_bench.rst``, ``r04_rtl_freeze.rst``,
@@ -279,7 +289,7 @@ Records: ``r01_trial_placement.rst``, ``r02_first_signoff.rst``,
 ``r13_clock_tree.rst`` (landscape, release 1.4), ``r14_portrait.rst`` (portrait, release 1.4),
 ``r15_portrait_eco_drill.rst``, ``r16_eco_stage.rst``,
 ``r17_budget_origin.rst``, ``r18_halt_fix.rst`` (release 1.5),
-``r19_write_fix.rst`` (release 1.6: r19, r20a and r20),
+``r19_write_fix.rst`` (release 1.6: r19, r20a, r20b and r20),
 with ``register_gating.rst`` and ``scan_reorder.rst`` (the two trials),
 ``r06_drc_windows.rst``, ``r07_drc_windows.rst``,
 ``r09_drc_windows.rst``, ``r11_drc_windows.rst`` and ``r13_drc_windows.rst`` (DRC draws),

@@ -71,19 +71,19 @@ pnc_portrait,bench_cycles,30753
 pnc_portrait,bench_drain_cycles,3072
 pnc_portrait,bench_lanes,4
 pnc_portrait,bench_latency_cycles,60
-pnc_portrait,cell_area_um2,10239.8
+pnc_portrait,cell_area_um2,10179.6
 pnc_portrait,core_area_um2,59411.2
 pnc_portrait,die_area_um2,61553.8
 pnc_portrait,drain_cycles_times_lanes,12288
 pnc_portrait,excepted_endpoints,0
 pnc_portrait,exceptions,2
-pnc_portrait,hold_slack_ns,0.007221
+pnc_portrait,hold_slack_ns,0.008446
 pnc_portrait,period_ns,0.8889
-pnc_portrait,power_mw,38.2941
-pnc_portrait,setup_slack_ns,0.05283
+pnc_portrait,power_mw,38.0518
+pnc_portrait,setup_slack_ns,0.056541
 pnc_portrait,synth_cells,51858
 pnc_portrait,timed_endpoints,66440
-pnc_portrait,wire_length_um,337787
+pnc_portrait,wire_length_um,344965
 pnc_portrait-eco,bench_cycles,30753
 pnc_portrait-eco,bench_drain_cycles,3072
 pnc_portrait-eco,bench_lanes,4

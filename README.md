@@ -39,7 +39,7 @@ overflow halt of release 1.5 in new layouts of both outlines, r19
   a start three or four cycles before the handshake (Specification,
   section Numbering).
 - Hold at FF keeps at least 7 ps beyond the 8 ps uncertainty on both
-  layouts (+8.2 ps on r19, +7.2 ps on r20, where release 1.5's portrait
+  layouts (+8.2 ps on r19, +8.4 ps on r20, where release 1.5's portrait
   fix kept +5.3 ps), since the routed repair now aims at 10 ps.
 
 The changes are patches in `eco/`: `halt_on_overflow.patch` (release
@@ -52,18 +52,17 @@ The Specification and Interface that hold for this release are
 therefore `build/source/doc/spec.rst` and `build/source/doc/interface.rst`.
 
 Sign-off with `--record` gave, on the tree of commit `91887ce` for the
-landscape layout and of `33d0189` for the portrait one:
+landscape layout and of `7d6b6c9` for the portrait one:
 
 | configuration | layout | verdict | setup at SS | hold at FF | power on the workload |
 |---|---|---|---|---|---|
 | `signoff/pnc.toml` | r19, 1.125 GHz | SIGNOFF PASS, 30 passed | +45.1 ps | +8.2 ps | 38.54 mW |
 | `signoff/pnc_1250.toml` | r19, 1.25 GHz | SIGNOFF PASS, 29 passed | +14.2 ps | +8.2 ps | 40.02 mW |
-| `signoff/pnc_portrait.toml` | r20, 1.125 GHz | SIGNOFF PASS, 29 passed | +52.8 ps | +7.2 ps | 38.29 mW |
+| `signoff/pnc_portrait.toml` | r20, 1.125 GHz | SIGNOFF PASS, 29 passed | +56.5 ps | +8.4 ps | 38.05 mW |
 
-The one change to the flow between the two commits leaves r19's final
-DEF the same byte for byte. Every own check passes on r19. On r20 `make check-clock-trees` fails on
-one SRAM clock lead of 36.2 ps at FF, under the window of 40 to 75 ps,
-which is listed in `signoff/pending` (Open points below). The record is
+The two changes to the clock stage between those commits leave r19's
+final DEF the same byte for byte. Every own check passes on both
+layouts, and `signoff/pending` is empty. The record is
 `runs/r19_write_fix.rst`. The bench runs that fail on release 1.5's
 design and pass on this one are listed there.
 
@@ -114,37 +113,37 @@ at 1.3:1. The portrait core is the same area turned, 213.84 by
 
 Figures come from the layouts of release 1.6: sign-off's whole runs of
 all three configurations (`pnc` and `pnc_1250` on the tree of commit
-`91887ce`, `pnc_portrait` on `33d0189`), the project's own checks and
+`91887ce`, `pnc_portrait` on `7d6b6c9`), the project's own checks and
 reports on the same layouts, and the testbench in those runs. The
 landscape column gives the 1.125 GHz figure first and the 1.25 GHz one
 after the slash.
 
 | target | limit | landscape r19, 1.125 / 1.25 GHz | portrait r20, 1.125 GHz | source |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | >= 0 | +45.1 / +14.2 ps (`dm_ready` into the output registers) | +52.8 ps (`dm_ready` into the FIFO read pointer) | sign-off `slack` |
-| hold at SS and FF, 8 ps | >= 0, repaired to 7 ps at FF | +28.5 ps at SS, +8.2 ps at FF (a scan input), both grades | +26.6 ps at SS, +7.2 ps at FF (`scan_in[1]` into a spare flop's scan input) | sign-off `slack` |
-| ramp accumulators, worst setup slack at SS | >= 0 | 185.2 / 96.3 ps | 195.6 ps | `make check-exit-slack` |
-| demapper link, worst setup slack at SS | >= 0 | `dm_ready` in 45.2 / 14.3 ps, `dm_*` out 145.5 / 114.6 ps | 52.9 ps, 146.3 ps | `make check-exit-slack` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps | >= 0 | +45.1 / +14.2 ps (`dm_ready` into the output registers) | +56.5 ps (`dm_ready` into the output registers) | sign-off `slack` |
+| hold at SS and FF, 8 ps | >= 0, repaired to 7 ps at FF | +28.5 ps at SS, +8.2 ps at FF (a scan input), both grades | +27.7 ps at SS, +8.4 ps at FF (`scan_in[1]` into a spare flop's scan input) | sign-off `slack` |
+| ramp accumulators, worst setup slack at SS | >= 0 | 185.2 / 96.3 ps | 190.2 ps | `make check-exit-slack` |
+| demapper link, worst setup slack at SS | >= 0 | `dm_ready` in 45.2 / 14.3 ps, `dm_*` out 145.5 / 114.6 ps | 55.5 ps, 113.1 ps | `make check-exit-slack` |
 | first output after last input | <= 96 cycles | 60 cycles | 60 cycles | testbench `FIGURE latency_cycles` |
 | drain of a 3,072-sample symbol | <= 10,045 cycles, and x 4 lanes <= 12,288 | 3,072 cycles, 12,288 | the same | testbench `FIGURE drain_cycles` |
 | port budgets | as locked for each configuration | met | met | sign-off `sdc`, `slack` |
-| power on the workload at TT | <= 42 / <= 44 mW (project goals) | 38.54 / 40.02 mW | 38.29 mW | sign-off `power`, `goals` |
-| cells routed | <= 58,500 (project goal) | 57,224 | 56,943 | sign-off `goals` |
-| hold buffers | <= 1,500 (project goal) | 833, none at an SRAM input | 688, none at an SRAM input | `make report-hold-buffers` |
-| SLVT share | <= 32% of cells | 7.9% | 16.6% | `make check-slvt` |
-| utilization at the floorplan | 54% | 54.2% (55.1% routed) | 54.2% (55.2% routed) | `make check-utilization` |
+| power on the workload at TT | <= 42 / <= 44 mW (project goals) | 38.54 / 40.02 mW | 38.05 mW | sign-off `power`, `goals` |
+| cells routed | <= 58,500 (project goal) | 57,224 | 56,890 | sign-off `goals` |
+| hold buffers | <= 1,500 (project goal) | 833, none at an SRAM input | 694, none at an SRAM input | `make report-hold-buffers` |
+| SLVT share | <= 32% of cells | 7.9% | 6.8% | `make check-slvt` |
+| utilization at the floorplan | 54% | 54.2% (55.1% routed) | 54.2% (55.1% routed) | `make check-utilization` |
 | outline | frozen core at 1.3:1, die <= 61,600 um2 | 277.99 x 213.84 um core, 61,589 um2 die | 213.84 x 277.83 um core, 61,554 um2 die | `make check-utilization`, sign-off `goals` |
-| static IR drop, 3 mW an SRAM | <= 2% a rail | 0.58% (4.08 mV) / 0.64% (4.48 mV) | 0.94% (6.56 mV) | sign-off `ir` |
-| clock skew among registers | < 30 ps | 17.0 ps `clk`, 3.5 ps `axi_clk` (SS) | 19.0 ps, 4.4 ps | `make check-clock-trees` |
-| clock insertion | < 300 ps | 288.4 ps `clk`, 272.2 ps `axi_clk` (SS) | 293.9 ps, 281.8 ps | `make check-clock-trees` |
-| SRAM clock lead at FF | 40 to 75 ps | 49.5 to 70.6 ps | 36.2 to 57.7 ps | `make check-clock-trees` |
+| static IR drop, 3 mW an SRAM | <= 2% a rail | 0.58% (4.08 mV) / 0.64% (4.48 mV) | 0.97% (6.76 mV) | sign-off `ir` |
+| clock skew among registers | < 30 ps | 17.0 ps `clk`, 3.5 ps `axi_clk` (SS) | 19.2 ps, 3.6 ps | `make check-clock-trees` |
+| clock insertion | < 300 ps | 288.4 ps `clk`, 272.2 ps `axi_clk` (SS) | 297.8 ps, 281.2 ps | `make check-clock-trees` |
+| SRAM clock lead at FF | 40 to 75 ps | 49.5 to 70.6 ps | 48.8 to 65.7 ps | `make check-clock-trees` |
 | scan | 12 chains balanced to one flop | 12 chains of 1,286, all flushed | the same | `make check-scan` |
 | control outputs after reset | never unknown | none, after both resets and after each alone, RTL and netlist | the same | `make check-fourstate` |
 | registers that nothing reads | none | none of 15,360 | none of 15,360 | `make check-unread-registers` |
 | abstract against the layout | equal | equal, supply on M8 and M9 | equal | `make check-abstract` |
-| timing models against flat timing | within 5 ps | within 1.1 ps at both grades | within 1.1 ps | `make check-timing-models` |
+| timing models against flat timing | within 5 ps | within 1.1 ps at both grades | within 1.2 ps | `make check-timing-models` |
 | spare cells | every register within 40 um of a cluster | 35.9 um; 520 spares in 40 clusters | 33.6 um | `make check-spares` |
-| cells | about 52,000 | 51,858 at synthesis, 57,224 routed (520 spares) | 51,858, 56,943 | synthesis, sign-off `size` |
+| cells | about 52,000 | 51,858 at synthesis, 57,224 routed (520 spares) | 51,858, 56,890 | synthesis, sign-off `size` |
 | DRC, LVS | as a stock block | pass | pass | sign-off `drc`, `lvs` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | the same | sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.76% of branches | the same | sign-off `coverage` |
@@ -232,15 +231,6 @@ link to a cache folder.
 
 ## Open points and known weaknesses
 
-- r20 misses the SRAM clock lead window on one SRAM: `g_sub[2]`'s odd
-  SRAM leads its read registers by 36.2 ps at FF, against the window
-  of 40 to 75 ps that the Specification derives (section Clock trees),
-  so `make check-clock-trees` fails on r20 and the miss stands in
-  `signoff/pending`. The tree's nets within reach of that SRAM give
-  38.8 ps or far more than 75 ps. Two tries, nets up to 300 um away and
-  stronger tap buffers, found nothing better and changed the landscape
-  layout, and were taken out (`runs/r19_write_fix.rst`). Sign-off's
-  hold check on the SRAM inputs, with the view's derates, passes.
 - The locked limits plan 104,000 cells, twice the estimate of about
   52,000 that the requirements give. Sign-off's size check therefore
   allows up to 156,000 synthesized cells, where 78,000 would follow
@@ -252,7 +242,7 @@ link to a cache folder.
 - Sign-off's DRC checks 128 of the die's 638 windows a run. On r19 and
   r20 only the default draw was run, and it found nothing. Earlier
   layouts had more draws: 296 windows on r14 and 270 on r13, all clean.
-- Sign-off's RTL check proved all but 475 (r19) and 475 (r20) of about
+- Sign-off's RTL check proved all but 475 (r19) and 474 (r20) of about
   48,320 compare points, which rest on 20,000 random cycles.
 - Of the mutants that survived, one real one now fails a test, three
   are proved equivalent (one under two of the ring controller's own
@@ -278,16 +268,19 @@ link to a cache folder.
   1.6 ps better than sign-off (8.3 against 6.7 ps, in the arrivals of
   two gated clock branches), so its routed repair aims 3 ps past the
   7 ps target. Sign-off read +8.2 ps at FF on r19 (a scan input) and
-  +7.2 ps on r20 beyond the 8 ps uncertainty. SRAM input hold rests on
+  +8.4 ps on r20 beyond the 8 ps uncertainty. SRAM input hold rests on
   a 30% derate of the typical hold requirement.
 - On r20 the crossing balance left `axi_clk`'s crossing registers
   12.1 ps ahead of `clk`'s at the clock stage, because a further
   balance buffer would have taken `axi_clk` past 300 ps of insertion.
   The crossings' margins in the integration notes are those of this
-  layout.
+  layout. The core clock's insertion on r20 is 297.8 ps at SS, 2.2 ps
+  under the plan's 300 ps, and one SRAM of r20 takes its clock from the
+  tree's root net through two buffers, since no net near it lay at the
+  level that its lead needs (`runs/r19_write_fix.rst`).
 - `dm_ready` into the output registers is the worst setup path of every
   configuration: +14.2 ps at 1.25 GHz on r19.
-- The portrait's static drop, 0.94% (6.56 mV) at a clock leaf buffer, is higher
+- The portrait's static drop, 0.97% (6.76 mV) at a clock trunk buffer, is higher
   than the landscape's 0.58%. The M5 straps at the SRAM channels' ends
   that the design review proposed for it were not added (Design
   review, section Portrait floorplan).
