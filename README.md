@@ -157,7 +157,8 @@ derated by 10% (arcs, setup) and 30% (hold), and are estimates.
 make ci
 ```
 
-CI runs it from `.ci/run` on a clean checkout. It runs the reference
+CI runs it from `.ci/run` on a clean checkout. It applies the changes
+of `eco/` to a copy of the tree (`make source`) and runs the reference
 model's self-test; sign-off's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks; synthesis, floorplan and placement with their
 constraint, macro, supply, floorplan and scan checks; equivalence of the
