@@ -11,6 +11,6 @@ needs = ["build/flow/final/pnc.def"]
 name = "view_model_driver_in_arcs"
 build = "python3 tests/faults/view_model_driver_in_arcs.py"
 command = "make check-timing-models SPEED_GRADE=1125"
-says = "dm_outputs ff setup"
+says = "outside (dm_outputs ff setup"
 release = true
 needs = ["build/flow/final/pnc.def", "build/checks/pnc.spef"]

@@ -12,6 +12,6 @@ needs = ["build/flow/final/pnc.def", "build/checks/pnc.spef"]
 name = "view_model_driver_in_arcs_1250"
 build = "python3 tests/faults/view_model_driver_in_arcs.py views/pnc_1250_ff.lib"
 command = "make check-timing-models SPEED_GRADE=1250"
-says = "dm_outputs ff setup"
+says = "outside (dm_outputs ff setup"
 release = true
 needs = ["build/flow/final/pnc.def", "build/checks/pnc.spef"]

@@ -2,7 +2,7 @@ import os
 
 SPEF = "build/checks/pnc.spef"
 REGISTER = r"g_sub\[2\]\.u_ramp\.theta\[0\]\$_DFF_P_"
-ADDED_PF = 0.05
+ADDED_PF = 0.2
 
 with open(SPEF) as parasitics:
     lines = parasitics.readlines()
@@ -30,8 +30,8 @@ for number, line in enumerate(lines):
 else:
     raise SystemExit(f"{SPEF}: no net leaves {output_pin}")
 
-# 50 fF more at the register's output, about what a 250 um detour across the block would add to the accumulator
-# loop.
+# 200 fF more at the register's output, about what a 1,000 um detour across the block would add to the accumulator
+# loop. On r19 the 50 fF of earlier layouts left this ramp 95 ps of slack, and 200 fF takes it to -105 ps.
 header = lines[start].split()
 lines[start] = f"{header[0]} {header[1]} {float(header[2]) + ADDED_PF:g}\n"
 for number in range(start, len(lines)):
