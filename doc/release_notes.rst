@@ -23,7 +23,13 @@ landscape   1.25 GHz   ``signoff/pnc_1250.toml``              r19     SIGNOFF PA
 portrait    1.125 GHz  ``signoff/pnc_portrait.toml``          r20     SIGNOFF PASS, 29
 ==========  =========  =====================================  ======  ========================
 
-No release run (``make release``) was made of 1.6.
+``make release`` on a clean checkout of ``7d6b6c9`` rebuilt both layouts with
+the record build's DEFs byte for byte in 101 minutes and gave ``SIGNOFF
+PASS pnc_portrait: 31 passed``; ``pnc`` and ``pnc_1250`` failed only on two
+planted faults of the own checks that no longer fitted r19. With them
+fitted (``38549b2``), both ran again with the release bars on the release
+build, ``pnc`` a third time once that build's ``build/source`` matched the
+newer documents: ``SIGNOFF PASS pnc: 31 passed`` and ``SIGNOFF PASS pnc_1250: 31 passed`` (``runs/release.rst``, section Release 1.6).
 
 What changes from 1.5
 ~~~~~~~~~~~~~~~~~~~~~

@@ -200,8 +200,6 @@ Not checked
 -----------
 
 * Only the default DRC draw (128 of 638 windows) ran on each layout.
-* No release run (``make release``) was made, so the rebuild of both
-  layouts from a clean checkout was not seen.
 * The offsets at which a commit and a SYMNUM load reach a start (+2
   and +3 ``clk`` cycles from the handshake on this design) are not
   pinned by the bench, which checks one step only.

@@ -1,6 +1,82 @@
 Release runs
 ============
 
+Release 1.6
+-----------
+
+What was run
+~~~~~~~~~~~~
+
+``make release`` on a clean clone of commit ``7d6b6c9``, with
+``build/`` an empty folder and ``HOME`` an empty folder, on a 15-core
+machine with 47 GiB, on 2026-12-25 from 17:50 to 19:31 UTC: 101.3
+minutes of wall time. It applied the changes of ``eco/`` in
+``build/source``, built both outlines with their views, ran the own
+checks on both layouts and ran the three configurations with the
+release bars, one after the other. By the files' times: the landscape
+flow to 18:00, the portrait flow and views to 18:15, the own checks to
+about 18:38, ``pnc`` to 18:56, ``pnc_1250`` to 19:15 and
+``pnc_portrait`` to 19:31. The record build's last portrait sign-off
+and a CI run shared the machine until about 19:08.
+
+Both final DEFs have the SHA-256 of the record build's (r19
+``490ff76f...``, r20 ``56faa605...``).
+
+Results
+~~~~~~~
+
+::
+
+   SIGNOFF FAIL pnc (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+   SIGNOFF FAIL pnc_1250 (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+   SIGNOFF PASS pnc_portrait: 31 passed; not applicable: frozen, antenna, levels
+   make release exit 2
+
+Every check but ``faults`` passed in all three, ``rebuilt`` and
+``record`` included. Two planted faults of the own checks, planted only
+at a release, no longer caught anything on r19, in both landscape
+configurations::
+
+   error view_model_driver_in_arcs: the command prints 'dm_outputs ff setup' without the fault too
+   fail ramp_net_capacitance: the command exited with 0 and did not print 'CHECK exit_slack 1125 MHz: worst -'
+
+r19's clean timing-model check has ``dm_outputs ff setup`` as its worst
+group, and its ramp loop keeps more slack than r13's, so that 50 fF at
+one ramp register left 95 ps. Commit ``38549b2`` makes the first fault
+expect the text of a group outside the tolerance and the second add
+200 fF (-104.9 ps at 1.125 GHz, -193.8 ps at 1.25 GHz). Sign-off
+refuses ``--only`` with ``--release``, so ``pnc`` and ``pnc_1250`` were
+run again whole with the release bars on the release build, in the
+clone brought to ``38549b2``. Side by side, ``pnc`` was killed (exit
+137) by the machine's memory, and it ran again after ``pnc_1250``:
+
+::
+
+   SIGNOFF PASS pnc_1250: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF FAIL pnc (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+           fail output_valid_without_reset: the command exited with 0 and did not print
+           'axi_rst_n alone vs none: FAIL'
+
+The pull brought later documents into ``doc/``, so the release build's
+``build/source`` no longer matched the released tree, and the copy in
+which sign-off planted that fault made ``build/source`` again before
+its check and lost the fault (``source: build/source from the released
+tree`` in the fault's log). After ``make source`` in the clone,
+``pnc`` ran a third time::
+
+   SIGNOFF PASS pnc: 31 passed; not applicable: frozen, antenna, levels
+
+All 27 own checks passed on both layouts in the release run (their
+logs in the release build). The run's log also holds lines of an
+earlier release run on a clone that was stopped and removed at 17:42,
+one of whose processes went on in the removed folder; its lines end in
+errors on the folder and judge nothing.
+
+With the two faults fitted, all three configurations pass with the
+release bars on the release build: every view equal to the committed
+one, every recorded figure within bounds and every planted fault
+caught.
+
 Release 1.5
 -----------
 

@@ -70,7 +70,15 @@ Release 1.5's fix in metal only, on r13 and r14, is not needed by these
 layouts. Its stage and configurations (`make eco`, `make eco-signoff`,
 `signoff/*_eco.toml`, `views/eco/`) stay in the tree outside the build
 and CI, and run as they did at commit `15b1df9`, where `make signoff`
-rebuilds release 1.5. No release run (`make release`) was made of 1.6.
+rebuilds release 1.5.
+
+`make release` on a clean checkout of `7d6b6c9` rebuilt both layouts with
+the record build's DEFs byte for byte in 101 minutes and gave `SIGNOFF
+PASS pnc_portrait: 31 passed`; `pnc` and `pnc_1250` failed only on two
+planted faults of the own checks that no longer fitted r19. With them
+fitted (`38549b2`), both ran again with the release bars on the release
+build, `pnc` a third time once that build's `build/source` matched the
+newer documents: `SIGNOFF PASS pnc: 31 passed` and `SIGNOFF PASS pnc_1250: 31 passed` (`runs/release.rst`, section Release 1.6).
 
 ## Earlier releases
 
