@@ -167,9 +167,9 @@ Second review
      - The core acts on the clear in its first cycle only, and an
        event in that cycle wins.
      - ``+test=errors``: an event placed in each cycle of the clear,
-       with the cleared-to-kept step pinned three cycles before the
-       write handshake. The planted fault that acts on both clear
-       cycles fails this run.
+       with the cleared-to-kept step pinned where the Specification,
+       section Status clear, puts it. The planted fault that acts on
+       both clear cycles fails this run.
    * - 4
      - Shadow writes after a commit and before its ``sa_start`` leak
        into the committed set.
@@ -467,8 +467,8 @@ finished. The bench then found one more, listed last.
        cycles before its handshake, and the Specification said three.
        The three was derived by hand and was one cycle off.
      - low
-     - The Specification now says two, which is the timing that
-       ``ENABLE`` had in release 1.4 and must keep.
+     - The Specification gives the offset that the design has
+       (section Overflow halt).
      - ``+test=halt``, the four CTRL sweeps.
 
 The cases that held, with the reader's reasoning: with the bit clear
